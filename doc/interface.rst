@@ -159,7 +159,7 @@ Word  Content
 1     Flags (below)
 2     TONE_ENABLE in bits 7:0
 3     Number of the last frame that entered the channelizer
-4     Samples lost to a full capture FIFO
+4     Capture FIFO overflows, each a run of lost samples
 5     Packet FIFO overruns
 6     Bad packets
 7     Output frames dropped

@@ -81,8 +81,8 @@ together. The capture FIFO restarts at the next frame boundary of the ADC
 stream, and the output FIFO restarts with the next whole frame.
 
 While a domain is in reset its port accepts nothing. Samples that arrive
-while the capture is in reset are lost, and samples lost to a full capture
-FIFO are counted in status. host_valid is ignored while rst_host_n is
+while the capture is in reset are lost, and each run of samples lost to a
+full capture FIFO is counted in status. host_valid is ignored while rst_host_n is
 asserted, and out_valid is low while rst_link_n is asserted. The state after
 each reset and the first transfer after its release are given in section 6
 of the Dufur-PM interface specification.
@@ -136,15 +136,15 @@ bin        8 x 5  Bin of each tone, tone t in bits 5t+4 to 5t
 The capture hands over one sample per transfer in the core domain. The
 channelizer always accepts.
 
-===================  =====  =========  ==================================================
-Signal               Bits   Direction  Meaning
-===================  =====  =========  ==================================================
-sample_valid         1      cap to chn A sample is presented in this cycle
-sample_data          14     cap to chn Two's complement sample
-sample_first         1      cap to chn Sample 0 of a frame
-sample_restart       1      cap to chn First frame after a capture start or reset
-sample_lost          1      cap to chn Samples were lost to a full FIFO before this one
-===================  =====  =========  ==================================================
+===================  =====  ==========  ==================================================
+Signal               Bits   Direction   Meaning
+===================  =====  ==========  ==================================================
+sample_valid         1      cap to chn  A sample is presented in this cycle
+sample_data          14     cap to chn  Two's complement sample
+sample_first         1      cap to chn  Sample 0 of a frame
+sample_restart       1      cap to chn  First frame after a capture start or reset
+sample_lost          1      cap to chn  Samples were lost to a full FIFO before this one
+===================  =====  ==========  ==================================================
 
 3.4 Channelizer to FFT
 ----------------------
@@ -321,18 +321,18 @@ two-tone workload at 70% or less. The budget below, in percent of full load,
 is an estimate made before the RTL and is replaced by the measured figures of
 the placed netlist.
 
-============================================  =========  ========  =====
-Unit                                          Full load  Two tones Idle
-============================================  =========  ========  =====
-Core trunk to the root gates                  7          7         7
-Packet receiver, status frames, host side     3          3         3
-Capture                                       4          4         0
-Channelizer lanes and history                 38         38        0
-FFT, split stage, bin buffer                  22         6         0
-Canceller and tone loop                       20         5         0
-Frame builder and output FIFO                 6          3         1
-Total                                         100        66        11
-============================================  =========  ========  =====
+============================================  =========  =========  =====
+Unit                                          Full load  Two tones  Idle
+============================================  =========  =========  =====
+Core trunk to the root gates                  7          7          7
+Packet receiver, status frames, host side     3          3          3
+Capture                                       4          4          0
+Channelizer lanes and history                 38         38         0
+FFT, split stage, bin buffer                  22         6          0
+Canceller and tone loop                       20         5          0
+Frame builder and output FIFO                 6          3          1
+Total                                         100        66         11
+============================================  =========  =========  =====
 
 The two-tone figure rests on the direct-bin mode of the FFT unit. With two or
 fewer tones enabled the 16-point FFT is stopped and each enabled bin is

@@ -1,0 +1,22 @@
+// ============================================================================
+// dufur_clock_mux.sv
+// Clock multiplexer built from one kit cell
+// ============================================================================
+
+module dufur_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  // Instantiated cell, so synthesis can neither restructure nor share it
+  (* keep *)
+  sg13g2_mux2_1 u_cell (
+    .X  (clk_out),
+    .A0 (clk0),
+    .A1 (clk1),
+    .S  (select)
+  );
+
+endmodule

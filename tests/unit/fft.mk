@@ -1,0 +1,35 @@
+# ============================================================================
+# fft.mk
+# FFT unit bench against the reference model
+# ============================================================================
+
+FFT_RTL := \
+	rtl/dufur_pkg.sv \
+	rtl/dufur_fft_twiddle.sv \
+	rtl/dufur_fft_program.sv \
+	rtl/dufur_fft_control.sv \
+	rtl/dufur_fft_input.sv \
+	rtl/dufur_fft_bank.sv \
+	rtl/dufur_fft_butterfly.sv \
+	rtl/dufur_fft_multiplier.sv \
+	rtl/dufur_fft_combine.sv \
+	rtl/dufur_fft_output.sv \
+	rtl/dufur_fft.sv
+
+FFT_CASES := tests/cases/unit_fft
+FFT_BUILD := $(BUILD)/unit_fft
+
+.PHONY: unit-fft unit-fft-vectors
+
+# Frames of 1, 2, 3 and 8 tones, fill frames and a reset, back to back at the
+# full rate, each bin compared with the model
+unit-fft:
+	mkdir -p $(FFT_BUILD)
+	$(SIM_RUN) --timescale 1ns/1ps --top fft_tb --threads $(SIM_THREADS) \
+	    $(FFT_RTL) tests/unit/fft_tb.sv +cases=$(FFT_CASES) \
+	    2>&1 | tee $(FFT_BUILD)/unit-fft.log
+	grep -q "^unit-fft: [0-9]* passed, 0 failed" $(FFT_BUILD)/unit-fft.log
+
+# Regenerate the committed cases from the model
+unit-fft-vectors:
+	$(PYTHON) model/gen_fft_vectors.py $(FFT_CASES)

@@ -64,11 +64,13 @@ Opcode  Packet          Nibbles  Fields after the opcode
 0x6     STATUS_REQUEST  1        none
 ======  ==============  =======  ===============================================================
 
-Complete packets enter an 8-entry packet FIFO that is drained by the core.
-A packet that arrives while the FIFO is full is discarded and counted as an
-overrun. At the minimum packet spacing no overrun occurs unless coefficient
-writes are held back, by a pending swap or a running BIST, for longer than
-eight packets take to arrive.
+Complete packets enter an 8-entry packet FIFO that is drained by the core
+in arrival order. A packet that arrives while the FIFO is full is discarded
+and counted as an overrun. At the minimum packet spacing no overrun occurs
+unless coefficient writes or swaps are held back, by a pending swap or a
+running BIST, for longer than eight packets take to arrive, or unless
+STATUS_REQUEST packets follow one another closer than 150 ns. A COEF_WRITE to
+a word address above 95 is ignored.
 
 2.3 Coefficient writes and swap
 -------------------------------
@@ -174,7 +176,7 @@ Bit    Flag              Meaning
 0      ACTIVE_HALF       Active coefficient half
 1      SWAP_PENDING      A swap waits for the next frame boundary
 2      RELOAD            BIST has run, coefficients must be reloaded
-3      BIST_BUSY         BIST is running
+3      BIST_BUSY         0, since no status frame is written while BIST runs
 4      BIST_REFUSED      A BIST_START was refused (sticky)
 5      CONFIG_REFUSED    A TONE_ENABLE or TONE_BIN write was refused (sticky)
 6      CAPTURE_RUN       The capture is running
@@ -187,9 +189,10 @@ Bit    Flag              Meaning
 5 BIST
 ======
 
-BIST_START is accepted only when no tone is enabled, the capture is stopped
-and the output FIFO is empty. Otherwise it is refused and BIST_REFUSED is
-set. An accepted BIST runs March C- on both ports of every macro, stops the
+BIST_START takes effect after every earlier packet has taken effect. It is
+accepted only when no tone is enabled, the capture is stopped, the datapath
+has finished its last frame and the output FIFO is empty. Otherwise, and
+while BIST runs, it is refused and BIST_REFUSED is set. An accepted BIST runs March C- on both ports of every macro, stops the
 output link reader for its duration, and ends by clearing the output FIFO,
 setting RELOAD and BIST_DONE and reporting BIST_PASS. RELOAD is cleared by the
 next COEF_SWAP. While BIST runs, COEF_WRITE packets wait in the packet FIFO,

@@ -84,6 +84,7 @@ module dufur_core
 
   // Channelizer status
   logic [15:0] frame_number_latest;
+  logic        datapath_busy;
   logic        filling;
 
   // Channelizer to FFT
@@ -317,6 +318,7 @@ module dufur_core
   ) u_chn (
     .clk                 (clk_chn),
     .rst_n               (rst_dp_n),
+    .rst_cfg_n           (rst_core_n),
     .sample_valid        (sample_valid),
     .sample_data         (sample_data),
     .sample_first        (sample_first),
@@ -589,6 +591,9 @@ module dufur_core
   // Packet interface and output FIFO
   // ==========================================================================
 
+  // BIST waits until the last frame has left the datapath
+  assign datapath_busy = cap_busy | chn_busy | fft_busy | cnl_busy | tlp_busy;
+
   dufur_packet #(
     .LANES               (LANES)
   ) u_pkt (
@@ -626,6 +631,7 @@ module dufur_core
     .bist_link_stop      (bist_link_stop),
     .ofifo_clear         (ofifo_clear),
     .bist_link_stopped   (bist_link_stopped),
+    .datapath_busy       (datapath_busy),
     .frame_number_latest (frame_number_latest),
     .filling             (filling),
     .sample_lost         (sample_lost),

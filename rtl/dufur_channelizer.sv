@@ -11,6 +11,7 @@ module dufur_channelizer
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        rst_cfg_n,
 
   // Capture stream
   input  logic                        sample_valid,
@@ -112,6 +113,7 @@ module dufur_channelizer
   ) u_sequencer (
     .clk               (clk),
     .rst_n             (rst_n),
+    .rst_cfg_n         (rst_cfg_n),
     .frame_ready       (frame_ready),
     .ready_slot        (ready_slot),
     .ready_number      (ready_number),

@@ -11,6 +11,7 @@ module dufur_chn_sequencer
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        rst_cfg_n,
 
   // Completed frames
   input  logic                        frame_ready,
@@ -153,14 +154,22 @@ module dufur_chn_sequencer
   assign frame_filling = (frame_fill != 5'(FILL_FRAMES));
 
   // Coefficient halves
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The active half is configuration, so a datapath reset leaves it and a
+  // pending swap alone and only rst_n clears them.
+  always_ff @(posedge clk or negedge rst_cfg_n) begin
+    if (!rst_cfg_n) begin
       active_half <= 1'b0;
       swap_pending <= 1'b0;
-      coef_ready <= 1'b0;
     end else begin
       active_half <= half_next;
       swap_pending <= swap_pending_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_ready <= 1'b0;
+    end else begin
       coef_ready <= ~swap_pending_next & ~start_pending_next & ~(read_next & step_next != 7'(LAST_STEP));
     end
   end

@@ -68,6 +68,7 @@ module chn_tb;
   ) u_chn (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .rst_cfg_n           (rst_n),
     .sample_valid        (sample_valid),
     .sample_data         (sample_data),
     .sample_first        (sample_first),

@@ -1,0 +1,23 @@
+# ============================================================================
+# tools.mk
+# Tool commands used by the project's make files
+# ============================================================================
+
+# Simulation
+SIM            ?= poppy
+SIM_RUN        ?= $(SIM) sim
+SIM_THREADS    ?= 2
+
+# Synthesis: the script takes its thread count, output folder, constraints
+# and the RTL files in order
+SYNTH          ?= gatesyn
+SYNTH_THREADS  ?= 4
+SYNTH_RUN      ?= $(SYNTH) tools/synth.tcl $(SYNTH_THREADS)
+
+# Place and route: one Tcl script a stage
+PNR            ?= laypnr
+PNR_THREADS    ?= 4
+PNR_RUN        ?= $(PNR) -threads $(PNR_THREADS) -no_init -no_splash -exit
+
+# Equivalence
+EQUIV          ?= eqcheck

@@ -1,0 +1,226 @@
+.. ============================================================================
+.. floorplan.rst
+.. Floorplan and power grid of the Dufur-PM chip
+.. ============================================================================
+
+==================================
+Dufur-PM floorplan and power grid
+==================================
+
+1 Design
+========
+
+Dufur-PM is a square die of 2320 µm with a ring of 63 pads around a core of
+1610 µm. The six SRAM macros stand along the core edges where their data
+enters and leaves: the history pair and the coefficient table in the north
+half for the channelizer, the tone state pair on the south edge for the
+canceller and tone loop, and the output FIFO on the east edge beside the
+output pads. Data flows from the ADC pads on the west to the output pads on
+the east. The core power grid is fed by the five VDD and five VSS pads alone,
+through a core ring on the two top metals.
+
+2 Die and core
+==============
+
+2.1 Die
+-------
+
+The die is the larger of the size that the pads need and the size that the
+core needs. Each pad cell is 80 µm wide and 180 µm deep, its bond pad adds
+70 µm outside the cell and the seal ring another 70 µm. The figures are given
+in the following table.
+
+===================================  ==============================================  ===========
+Quantity                             Derivation                                      Value
+===================================  ==============================================  ===========
+Margin from die edge to pad row      70 (bond pad) + 70 (seal ring)                  140 µm
+Margin from die edge to core         140 + 180 (pad cell) + 35 (core ring band)      355 µm
+Die set by the east pads             21 × 80 + 2 × (180 + 140)                       2320 µm
+Core set by 53% start utilization    √((0.68 + 0.54) mm² / 0.53), estimate           1517 µm
+Die set by that core                 1517 + 2 × 355                                  2227 µm
+Die                                  max(2320, 2227)                                 2320 µm
+Core                                 2320 − 2 × 355                                  1610 µm
+===================================  ==============================================  ===========
+
+The pads therefore set the die, and the core fills the ring's inner area. The
+core is snapped to the placement grid of 0.48 µm by 3.78 µm and measures
+1609.44 µm by 1606.50 µm, from (355.20, 355.32) to (1964.64, 1961.82), with
+425 rows of 3353 sites.
+
+2.2 Start utilization
+---------------------
+
+Start utilization is the area of the standard cells and macros over the core
+area, taken after the flip-flops are swapped for scan flip-flops and before
+placement, clock tree and repair add cells. It must be 53% or less. Because
+the pads set the die, it lies below that bound. The floorplan check prints the
+figure with its terms at every run. Trial netlists taken during RTL work read
+between 41% and 46%, with 535,768 µm² of macros in 2,585,565 µm² of core.
+
+3 Pad ring
+==========
+
+The pad row starts 140 µm inside the die edge. The corners hold sg13g2_Corner
+cells and every gap between pads is closed by I/O fillers, so the pad supply
+rails run unbroken round the die. The sides carry the interfaces in the
+following table. The full order, with each pad's cell and position, is given
+in the Dufur-PM pinout.
+
+=====  =====  ======================================================================
+Side   Pads   Order
+=====  =====  ======================================================================
+West   19     ADC data bits 0 to 13 from south to north, adc_clk in the middle, one
+              pad of each supply kind among them
+North  14     Core supply pads over the west part, the host pads together at the
+              east end between an IOVDD and an IOVSS pad
+East   21     Output bits 0 to 15 from south to north with out_valid in the middle,
+              abutted, an IOVDD and an IOVSS pad among them
+South  9      test_mode, core_clk, rst_n and scan_en in the middle, core_clk at the
+              die centre, supply pads at both ends
+=====  =====  ======================================================================
+
+The pads are spread evenly over the west and south sides. On the north side
+the host group is packed at 84 µm pitch into the east end, and the supply pads
+share the rest. The east side is full, so its pads abut.
+
+4 Macros
+========
+
+4.1 Placement
+-------------
+
+Macros are placed R0 or MX only, because their supply pins run upright on
+Metal4 and the Metal5 straps of the grid must cross them. All their pins lie
+on one long edge, which faces the logic that reads them. Each macro's lower
+left corner is snapped down to the routing grid (0.48 µm in x, 0.42 µm in y).
+The macros are listed in the following table, with positions in µm.
+
+========  ================================  ================  ==================  ======  =========
+Instance  Macro                             Size              Lower left          Orient  Pins face
+========  ================================  ================  ==================  ======  =========
+u_hist0   RM_IHPSG13_2P_256x32_c2_bm_bist   702.83 × 136.97   (415.20, 1824.48)   R0      South
+u_hist1   RM_IHPSG13_2P_256x32_c2_bm_bist   702.83 × 136.97   (1157.76, 1824.48)  R0      South
+u_coef    RM_IHPSG13_1P_256x64_c2_bm_bist   784.48 × 118.78   (415.20, 1455.72)   MX      North
+u_tone0   RM_IHPSG13_2P_256x32_c2_bm_bist   702.83 × 136.97   (407.04, 355.32)    MX      North
+u_tone1   RM_IHPSG13_2P_256x32_c2_bm_bist   702.83 × 136.97   (1209.60, 355.32)   MX      North
+u_ofifo   RM_IHPSG13_2P_256x16_c2_bm_bist   419.95 × 136.97   (1544.64, 1089.90)  R0      South
+========  ================================  ================  ==================  ======  =========
+
+The history pair starts 60 µm east of the core's north-west corner with
+40 µm between the two macros, which leaves 104 µm between u_hist1 and the
+north-east corner for the host nets. The coefficient table sits under the
+west end of the pair, with a band of 250 µm between the two rows of pins for
+the channelizer lanes. The tone state pair is centred on the south edge with
+the 100 µm channel of the core clock trunk between its macros. The output
+FIFO stands at mid-height on the east edge. The macros cover 535,768 µm².
+
+4.2 Keep-outs
+-------------
+
+Every macro keeps a halo of 40 µm. The placement rows are cut back by the
+halo, so no cell can be legalized inside it. A gap of less than 120 µm between
+two halos, or between a halo and the core edge, is a routing channel and
+carries a soft placement blockage, so that placement leaves it to the wires
+that pass and to buffers. The channels are listed in the following table.
+
+=================================  ===========================  =======
+Channel                            Between                      Width
+=================================  ===========================  =======
+West of the history pair           u_hist0 halo and core edge   20 µm
+East of the history pair           u_hist1 halo and core edge   64 µm
+West of the coefficient table      u_coef halo and core edge    20 µm
+Clock trunk                        u_tone0 and u_tone1 halos    20 µm
+West of the tone state pair        u_tone0 halo and core edge   12 µm
+East of the tone state pair        u_tone1 halo and core edge   12 µm
+=================================  ===========================  =======
+
+5 Power grid
+============
+
+5.1 Structure
+-------------
+
+The core grid is a mesh on the two top metals over Metal1 rails, with Metal5
+straps over each macro. Its only feed is the core ring, and the ring's only
+feed is the supply rail of the pad ring, which the five VDD and five VSS pads
+drive. The grid's parts are listed in the following table.
+
+=====================  ===========  ==========  ==========  ==========================================
+Part                   Layer        Width       Pitch       Notes
+=====================  ===========  ==========  ==========  ==========================================
+Core ring              TopMetal1/2  10 µm       3 µm gap    5 µm from the core, wired to the pad rail
+Straps, upright        TopMetal1    2.2 µm      75.6 µm     Every 20 rows, offset 13.6 µm
+Straps, level          TopMetal2    2.2 µm      75.6 µm     Offset 13.6 µm
+Rails                  Metal1       0.44 µm     3.78 µm     Along every row, up to TopMetal1 by vias
+Macro straps           Metal5       2.0 µm      20 µm       Across the macro's Metal4 supply pins
+=====================  ===========  ==========  ==========  ==========================================
+
+The SRAMs' VDD!, VDDARRAY! and VSS! pins join VDD and VSS, and their Metal5
+straps connect down to the Metal4 pins and up to the TopMetal1 straps that
+pass over the macro.
+
+5.2 Static drop
+---------------
+
+The static drop limit is the specification's, 1.6% of 1.2 V (19 mV) at the
+full-load workload. The mesh carries level current in TopMetal2 and upright
+current in TopMetal1, with sheet resistances of 0.0145 Ω and 0.021 Ω per
+square spread over a pitch of 75.6 µm by a width of 2.2 µm. That gives
+0.50 Ω and 0.72 Ω per square of core. For a square core fed round its edge
+and loaded evenly, the drop at the centre is about 0.074 × √(0.50 × 0.72) Ω
+× I, or 4.4 mV for every 100 mA of core current. The straps therefore keep
+the mesh well inside the limit up to about 400 mA, and the ring, the pad rail
+and the vias take the rest of the budget. The sign-off command measures the
+drop on the extracted grid with the pads as the only sources.
+
+6 Routing and placement settings
+================================
+
+Signals and clocks route on Metal1 to Metal5, and the two top metals carry
+the grid alone. The signal ports take the Metal5 shape of their bond pads.
+Tracks on Metal1 to Metal5 are laid at 0.48 µm in x and 0.42 µm in y, on the
+cells' own grid. Global routing keeps 65% of Metal2, 50% of Metal3 and 15% of
+Metal4 and Metal5 in reserve, because cell pins crowd Metal2. Every net has a
+fanout limit of 8, clocks included.
+
+Placement is timing driven, at a target density of 0.60, and legalized into
+the rows. scan_en and the clock nets are left unbuffered for the stages that
+follow: the scan enable tree is built once the chains are stitched, and the
+clock trees by clock tree synthesis.
+
+7 Scan
+======
+
+After the floorplan every flip-flop is replaced by the scan flip-flop of the
+same function and drive (sg13g2_dfrbp to sg13g2_sdfrbp, sg13g2_dfrbpq to
+sg13g2_sdfrbpq), under its own name. SCE goes to scan_en. Clock gates that
+synthesis infers have their test enable tied low, so they get scan_en too and
+open in shift like the units' root gates. The scan inputs stay open until the
+chains are stitched by location after placement, with up to 14 chains from
+adc_data to out_data.
+
+8 Checks
+========
+
+The flow stops at any of the faults in the following table, so that no
+database with the fault is written.
+
+==========================  ============================================================
+Fault                       Check
+==========================  ============================================================
+Unconstrained logic         The timer's setup check lists no unconstrained endpoint, no
+                            unclocked register, no port without a delay and no loop. An
+                            asynchronous input bounded by a maximum delay and an open
+                            scan input are excused.
+Constraint without match    A port, pin, cell, net or clock query that finds nothing
+Illegal macro               A macro not fixed, turned other than R0 or MX, outside the
+                            core, off the manufacturing grid, or overlapping another
+Unconnected supply          A supply pin of any cell off its net, or a supply net whose
+                            shapes are not all joined
+==========================  ============================================================
+
+After placement the floorplan check holds the placed design and the flow's
+settings to the targets above: die and core sizes, start utilization, macro
+places, orientations and halos, no row or cell in a halo, the pad sides and
+order of the pinout, scan flip-flops and scan enables, the chains once they
+are stitched, and the routing layers of the flow, ports and wires.

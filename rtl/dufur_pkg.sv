@@ -20,6 +20,10 @@ package dufur_pkg;
   localparam int PHASE_WIDTH   = 48;
   localparam int BIN_INDEX_WIDTH = 5;
 
+  // Reset values of the gain registers
+  localparam logic [15:0] LOOP_GAIN_RESET   = 16'h0021;
+  localparam logic [15:0] CANCEL_GAIN_RESET = 16'h0043;
+
   // History fill after a capture start, in frames, is 3 x LANES
 
   // Frame context, latched when the channelizer starts a frame

@@ -101,6 +101,7 @@ module dufur_core
   logic [19:0] bin_re;
   logic [19:0] bin_im;
   frame_ctx_t  bin_ctx;
+  logic        bin_restart;
 
   // Tone loop to packet interface
   logic        phase_valid;
@@ -467,6 +468,7 @@ module dufur_core
     .bin_re       (bin_re),
     .bin_im       (bin_im),
     .bin_ctx      (bin_ctx),
+    .bin_restart  (bin_restart),
     .bin_soon     (bin_soon),
     .fft_busy     (fft_busy)
   );
@@ -475,11 +477,23 @@ module dufur_core
   // Canceller, tone loop and tone state
   // ==========================================================================
 
-  // --------------------------------------------------------------------------
-  // Canceller to tone loop, completed at integration
-  // The ports between u_cnl and u_tlp are declared by those units. Their nets
-  // go here and are connected in both instances below.
-  // --------------------------------------------------------------------------
+  // Canceller to tone loop
+  logic               loop_frame_start;
+  frame_ctx_t         loop_frame_ctx;
+  logic [3:0]         loop_amplitude_shift;
+  logic               cancel_valid;
+  logic [2:0]         cancel_tone;
+  logic               cancel_first;
+  logic               cancel_second;
+  logic               cancel_last;
+  logic signed [22:0] cancel_re;
+  logic signed [22:0] cancel_im;
+  logic [63:0]        loop_state_data;
+  logic [7:0]         loop_bin_written;
+  logic               phasor_valid;
+  logic [2:0]         phasor_tone;
+  logic signed [21:0] phasor_re;
+  logic signed [21:0] phasor_im;
 
   dufur_canceller u_cnl (
     .clk               (clk_cnl),
@@ -495,8 +509,24 @@ module dufur_core
     .tone_read_enable  (tone_read_enable),
     .tone_read_address (tone_read_address),
     .tone_read_data    (tone_read_data),
+    .bin_restart       (bin_restart),
+    .frame_start       (loop_frame_start),
+    .frame_ctx         (loop_frame_ctx),
+    .amplitude_shift   (loop_amplitude_shift),
+    .cancel_valid      (cancel_valid),
+    .cancel_tone       (cancel_tone),
+    .cancel_first      (cancel_first),
+    .cancel_second     (cancel_second),
+    .cancel_last       (cancel_last),
+    .cancel_re         (cancel_re),
+    .cancel_im         (cancel_im),
+    .state_data        (loop_state_data),
+    .bin_written       (loop_bin_written),
+    .phasor_valid      (phasor_valid),
+    .phasor_tone       (phasor_tone),
+    .phasor_re         (phasor_re),
+    .phasor_im         (phasor_im),
     .cnl_busy          (cnl_busy)
-    // Canceller to tone loop ports, completed at integration
   );
 
   dufur_tone_loop u_tlp (
@@ -511,8 +541,23 @@ module dufur_core
     .phase_value        (phase_value),
     .phase_done         (phase_done),
     .phase_ctx          (phase_ctx),
+    .frame_start        (loop_frame_start),
+    .frame_ctx          (loop_frame_ctx),
+    .amplitude_shift    (loop_amplitude_shift),
+    .cancel_valid       (cancel_valid),
+    .cancel_tone        (cancel_tone),
+    .cancel_first       (cancel_first),
+    .cancel_second      (cancel_second),
+    .cancel_last        (cancel_last),
+    .cancel_re          (cancel_re),
+    .cancel_im          (cancel_im),
+    .state_data         (loop_state_data),
+    .bin_written        (loop_bin_written),
+    .phasor_valid       (phasor_valid),
+    .phasor_tone        (phasor_tone),
+    .phasor_re          (phasor_re),
+    .phasor_im          (phasor_im),
     .tlp_busy           (tlp_busy)
-    // Canceller to tone loop ports, completed at integration
   );
 
   // Tone state: u_tone0 holds bits 31:0 and u_tone1 bits 63:32 of each word,

@@ -19,6 +19,7 @@ module dufur_fft
   output logic [19:0] bin_re,
   output logic [19:0] bin_im,
   output frame_ctx_t  bin_ctx,
+  output logic        bin_restart,
   output logic        bin_soon,
   output logic        fft_busy
 );
@@ -147,6 +148,7 @@ module dufur_fft
     .output_index           (output_index),
     .output_source          (output_source),
     .bin_ctx                (bin_ctx),
+    .bin_restart            (bin_restart),
     .bin_soon               (bin_soon),
     .fft_busy               (fft_busy)
   );

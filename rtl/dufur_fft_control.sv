@@ -58,6 +58,7 @@ module dufur_fft_control
   output logic [4:0] output_index,
   output logic [1:0] output_source,
   output frame_ctx_t bin_ctx,
+  output logic       bin_restart,
   output logic       bin_soon,
   output logic       fft_busy
 );
@@ -100,6 +101,8 @@ module dufur_fft_control
 
   logic        frame_open;
   frame_ctx_t  frame_ctx;
+  logic        fill_seen;
+  logic        frame_restart;
   logic        frame_fft;
   logic        frame_direct;
   logic        frame_has_b;
@@ -200,6 +203,25 @@ module dufur_fft_control
       tail_active <= 1'b0;
     end else if (tail_active) begin
       tail_step <= tail_step + 6'd1;
+    end
+  end
+
+  // First frame with bins after a history fill
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_seen <= 1'b0;
+      frame_restart <= 1'b0;
+    end else if (branch_valid && branch_index == 5'd0) begin
+      fill_seen <= branch_fill;
+      frame_restart <= fill_seen & !branch_fill;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_restart <= 1'b0;
+    end else if (tail_start) begin
+      bin_restart <= frame_restart;
     end
   end
 

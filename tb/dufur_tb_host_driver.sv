@@ -1,0 +1,141 @@
+// ============================================================================
+// dufur_tb_host_driver.sv
+// Host link driver replaying the packet schedule
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module dufur_tb_host_driver #(
+  parameter int ENTRIES = 4096
+) (
+  input  logic       host_clk,
+  input  logic       loaded,
+  output logic [3:0] host_data,
+  output logic       host_valid,
+  output logic       rst_n
+);
+
+  localparam real HOST_PERIOD = 20.0;
+  localparam real HOST_PHASE  = 12.337;
+  localparam real DRIVE_DELAY = 5.0;
+
+  // Bench commands (nibble count 0)
+  localparam int RESET_LOW      = 1;
+  localparam int RESET_HIGH     = 2;
+  localparam int END_RUN        = 3;
+  localparam int REQUIRE_STATUS = 4;
+
+  localparam logic [3:0] OPCODE_RESET = 4'h4;
+  localparam int         MAX_NIBBLES  = 30;
+
+  logic [127:0] schedule [0:3*ENTRIES];
+  int           entries;
+  real          end_ns;
+  int           last_edge;
+
+  task automatic load(input string path);
+    int time_of;
+    int count;
+    for (int i = 0; i <= 3 * ENTRIES; i++) begin
+      schedule[i] = '0;
+    end
+    $readmemh(path, schedule);
+    entries = int'(schedule[0]);
+    end_ns = 0.0;
+    if (entries <= 0 || entries > ENTRIES) begin
+      dufur_tb.scoreboard.fail($sformatf("%s holds %0d schedule entries (1 to %0d allowed)", path, entries, ENTRIES));
+    end
+    for (int i = 0; i < entries; i++) begin
+      time_of = int'(schedule[1 + 3 * i]);
+      count = int'(schedule[2 + 3 * i]);
+      if (count > MAX_NIBBLES) begin
+        dufur_tb.scoreboard.fail($sformatf("schedule entry %0d has %0d nibbles", i, count));
+      end
+      if (count == 0 && schedule[3 + 3 * i][31:16] == END_RUN) begin
+        end_ns = HOST_PHASE + HOST_PERIOD * time_of;
+      end
+    end
+    if (end_ns == 0.0) begin
+      dufur_tb.scoreboard.fail($sformatf("%s has no end of run", path));
+    end
+  endtask
+
+  task automatic wait_edge(input int number);
+    while (last_edge < number) begin
+      @(posedge host_clk);
+      last_edge++;
+    end
+  endtask
+
+  // Schedule replay
+  initial begin
+    int           time_of;
+    int           count;
+    int           free;
+    logic [127:0] value;
+    logic [3:0]   nibble;
+
+    host_data = 4'h0;
+    host_valid = 1'b0;
+    rst_n = 1'b0;
+    last_edge = -1;
+    free = 0;
+    wait (loaded);
+
+    for (int i = 0; i < entries; i++) begin
+      time_of = int'(schedule[1 + 3 * i]);
+      count = int'(schedule[2 + 3 * i]);
+      value = schedule[3 + 3 * i];
+
+      if (count == 0) begin
+        if (time_of <= last_edge) begin
+          dufur_tb.scoreboard.fail($sformatf("schedule entry %0d at host cycle %0d is out of order", i, time_of));
+        end
+        wait_edge(time_of);
+        #(DRIVE_DELAY);
+        case (int'(value[31:16]))
+          RESET_LOW: begin
+            rst_n = 1'b0;
+            dufur_tb.scoreboard.note_cut("rst_n asserted");
+          end
+          RESET_HIGH: begin
+            rst_n = 1'b1;
+          end
+          END_RUN: begin
+            dufur_tb.scoreboard.finish_run();
+          end
+          REQUIRE_STATUS: begin
+            dufur_tb.scoreboard.require_status(int'(value[15:0]));
+          end
+          default: begin
+            dufur_tb.scoreboard.fail($sformatf("schedule entry %0d has unknown command %0h", i, value));
+          end
+        endcase
+      end
+      else begin
+        if (time_of < free) begin
+          dufur_tb.scoreboard.fail($sformatf("packet %0d at host cycle %0d leaves no idle cycle", i, time_of));
+        end
+
+        // Nibbles from the most significant one, host_valid high throughout
+        for (int n = 0; n < count; n++) begin
+          nibble = value[4 * (count - 1 - n) +: 4];
+          wait_edge(time_of + n);
+          #(DRIVE_DELAY);
+          host_valid = 1'b1;
+          host_data = nibble;
+        end
+        wait_edge(time_of + count);
+        #(DRIVE_DELAY);
+        host_valid = 1'b0;
+        host_data = 4'h0;
+        free = time_of + count + 1;
+
+        if (value[4 * (count - 1) +: 4] == OPCODE_RESET && count == 2 && value[0] | value[2]) begin
+          dufur_tb.scoreboard.note_cut("datapath or link reset packet");
+        end
+      end
+    end
+  end
+
+endmodule

@@ -43,6 +43,7 @@
     "rtl/dufur_sram_2p_256x32.sv",
     "rtl/dufur_sync.sv",
     "rtl/dufur_tlp_cordic.sv",
+    "rtl/dufur_tlp_latency_check.sv",
     "rtl/dufur_tone_loop.sv"
   ],
   "inc": [],

@@ -304,7 +304,11 @@ module dufur_chn_sequencer
   end
 
   // Checks: exactly 96 MAC cycles per frame, and no frame lost to an overrun
+  // The last cycle's state is kept in a register reset with the unit, since
+  // $past would carry a value from before a reset that stopped the clock.
   logic [7:0] check_cycles;
+  logic       check_active;
+  logic [2:0] check_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -316,13 +320,27 @@ module dufur_chn_sequencer
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_active <= 1'b0;
+      check_slot <= '0;
+    end else begin
+      check_active <= active;
+      check_slot <= ready_slot;
+    end
+  end
+
+  logic check_slot_changed;
+
+  assign check_slot_changed = ready_slot != check_slot;
+
   frame_length_back_to_back: assert property (@(posedge clk) disable iff (!rst_n)
     !(start_now && active && check_cycles != 8'(CYCLES_MAC - 1)));
   frame_length_end: assert property (@(posedge clk) disable iff (!rst_n)
-    !(!active && $past(active) && check_cycles != 8'(CYCLES_MAC)));
+    !(!active && check_active && check_cycles != 8'(CYCLES_MAC)));
   frame_overrun: assert property (@(posedge clk) disable iff (!rst_n)
     !(frame_ready && start_pending && !start_now));
   record_overwritten: assert property (@(posedge clk) disable iff (!rst_n)
-    !(start_pending && ready_slot != $past(ready_slot)));
+    !(start_pending && check_slot_changed));
 
 endmodule

@@ -506,10 +506,7 @@ module dufur_tone_loop
   // Assertions
   // ==========================================================================
 
-  // Loop latency: word 1 of each tone's state is written within 26 cycles
-  // of its own bin. The window is spelled out on the whole tone vector
-  // because simulators differ on ranged delays and on $past in generate
-  // loops.
+  // Loop latency: word 1 of each tone's state within 26 cycles of its bin
   logic [7:0] word1_written;
 
   always_comb begin
@@ -518,18 +515,15 @@ module dufur_tone_loop
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
-      |$past(bin_written, 26) |-> ($past(bin_written, 26) & ~(
-          word1_written | $past(word1_written, 1) | $past(word1_written, 2) |
-          $past(word1_written, 3) | $past(word1_written, 4) | $past(word1_written, 5) |
-          $past(word1_written, 6) | $past(word1_written, 7) | $past(word1_written, 8) |
-          $past(word1_written, 9) | $past(word1_written, 10) | $past(word1_written, 11) |
-          $past(word1_written, 12) | $past(word1_written, 13) | $past(word1_written, 14) |
-          $past(word1_written, 15) | $past(word1_written, 16) | $past(word1_written, 17) |
-          $past(word1_written, 18) | $past(word1_written, 19) | $past(word1_written, 20) |
-          $past(word1_written, 21) | $past(word1_written, 22) | $past(word1_written, 23) |
-          $past(word1_written, 24) | $past(word1_written, 25))) == 8'h00)
-    else $error("tones %08b: state written more than 26 cycles after the bin", $past(bin_written, 26));
+  dufur_tlp_latency_check #(
+    .TONES (8),
+    .LIMIT (26)
+  ) u_latency_check (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .bin_written   (bin_written),
+    .state_written (word1_written)
+  );
 
   // A rotation never waits behind another rotation
   assert property (@(posedge clk) disable iff (!rst_n) !(skid_valid && cancel_valid))

@@ -11,6 +11,7 @@ LOOP_RTL    := rtl/dufur_pkg.sv \
                rtl/dufur_cnl_weights.sv \
                rtl/dufur_canceller.sv \
                rtl/dufur_tlp_cordic.sv \
+               rtl/dufur_tlp_latency_check.sv \
                rtl/dufur_tone_loop.sv
 
 LOOP_BENCH  := tests/unit/loop_tone_ram.sv \

@@ -50,14 +50,14 @@ or whose opcode is not listed, is discarded and counted as a bad packet.
 -----------
 
 The packets are listed in the following table. Lengths count the opcode. The
-coefficient word carries LANES x 16 bits, so its length is given for
-LANES = 4.
+coefficient word carries LANES x 16 bits, so its length is given for the
+chip's LANES = 3.
 
 ======  ==============  =======  ===============================================================
 Opcode  Packet          Nibbles  Fields after the opcode
 ======  ==============  =======  ===============================================================
 0x1     REG_WRITE       7        Register address (8 bits), data (16 bits)
-0x2     COEF_WRITE      19       Word address (8 bits, 0 to 95), coefficient word (64 bits)
+0x2     COEF_WRITE      15       Word address (8 bits, 0 to 95), coefficient word (48 bits)
 0x3     COEF_SWAP       1        none
 0x4     RESET           2        Domains (4 bits): bit 0 datapath, bit 1 capture, bit 2 output link
 0x5     BIST_START      1        none

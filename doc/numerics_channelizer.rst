@@ -51,24 +51,26 @@ The prototype is a windowed sinc with its cutoff at half a bin spacing
 
 where w is the Kaiser window with beta = 8.5 and c scales the sum of all taps
 to 32 x 2^15. Every polyphase branch (the taps p(32j + b) of one b) then sums
-to 2^15 within 3 LSB, and the largest coefficient is 32753. The set is made
-by the design script model/coefficients.py, which also writes the test file
-of the set at LANES = 4.
+to 2^15 within 3 LSB. The set is made by the design script
+model/coefficients.py, which also writes the test file of the set at
+LANES = 4 for the unit bench. The chip is built at LANES = 3 (288 taps), the
+lane count whose synthesized size comes nearest the planned 32,000 cells
+(runs table, trial synthesis).
 
-The response of the quantized set at LANES = 4 is given in the following
-table. Offsets are from the bin centre in bins of 1.25 MHz, and levels are
+The response of the quantized set at LANES = 3, as printed by
+model/coefficients.py --lanes 3, is given in the following table. Offsets are from the bin centre in bins of 1.25 MHz, and levels are
 relative to the gain at the centre.
 
 ==============================================  ===========
 Figure                                          Value
 ==============================================  ===========
-Passband ripple, offsets within +-0.25 bin      0.0009 dB
-Gain at 0.375 bin                               -0.435 dB
-Gain at 0.45 bin (top-rated Doppler)            -2.63 dB
+Passband ripple, offsets within +-0.25 bin      0.032 dB
+Gain at 0.375 bin                               -1.03 dB
+Gain at 0.45 bin (top-rated Doppler)            -3.30 dB
 Gain at 0.5 bin                                 -6.02 dB
-Stopband, 1 bin and more                        -92.5 dB
-Stopband, 1.5 bins and more                     -96.5 dB
-Stopband, 2 bins and more                       -96.5 dB
+Stopband, 1 bin and more                        -89.6 dB
+Stopband, 1.5 bins and more                     -90.8 dB
+Stopband, 2 bins and more                       -94.9 dB
 ==============================================  ===========
 
 The stopband is set by the 16-bit quantization of the coefficients, since
@@ -102,11 +104,12 @@ age 3l, 3l + 1 and 3l + 2, so that with q(b, k, l) the lane-l field of word
    v(b) = \mathrm{sat}_{18}\left( \left\lfloor
           \frac{s(b) + 2^{11}}{2^{12}} \right\rfloor \right)
 
-The sum s(b) is exact (33 bits at LANES = 4). It is rounded half up at bit 12
+The sum s(b) is exact (33 bits at LANES = 4, 32 at LANES = 3). It is rounded half up at bit 12
 and saturated to the 18-bit range -131072 to 131071. With the coefficient
 set of section 1.3, a branch has a gain of 8 at DC, so a full-scale tone at
 a bin centre gives a branch amplitude of about 65528, half the 18-bit range.
-The sum of the absolute coefficients of any branch is at most 57047, so no
+The sum of the absolute coefficients of any branch is at most 50955 at
+LANES = 3 and 57047 at LANES = 4, so no
 14-bit input can reach saturation with this set. Saturation is reached only
 with coefficient sets of larger gain.
 

@@ -93,8 +93,10 @@ of the Dufur-PM interface specification.
 3.1 Unit list
 -------------
 
-The core is built from the units below. Planned cell counts are for
-LANES = 4 and are estimates until synthesis.
+The core is built from the units below. The lane count LANES is 3, the value
+within 3 to 6 whose synthesized size comes nearest the planned 32,000 cells.
+The cell counts by unit at LANES = 3 and 4 are recorded in runs/, in the
+trial synthesis record.
 
 =================  ========  ==================  ===========================================================
 Unit               Instance  Module              Function
@@ -212,14 +214,16 @@ done by coef_active, the active half.
 4 Memories
 ==========
 
-The macros at LANES = 4 are listed in the following table. Every macro's
+The macros at LANES = 3 and 4 are listed in the following table. At
+LANES = 3 the coefficient word uses 48 of the 64 bits and u_hist1 serves
+lane 2 alone. Every macro's
 A_DLY and B_DLY are tied to 1.
 
 ====================================  ==================  ====================  ====================  =============================================
 Macro                                 Instance            Port A                Port B                Use
 ====================================  ==================  ====================  ====================  =============================================
 RM_IHPSG13_1P_256x64_c2_bm_bist       u_coef              clk_core, read/write  none                  Coefficients, two halves of 128 words
-RM_IHPSG13_2P_256x32_c2_bm_bist       u_hist0, u_hist1    clk_core, read        clk_core, write       Sample history for lanes 0 and 1, 2 and 3
+RM_IHPSG13_2P_256x32_c2_bm_bist       u_hist0, u_hist1    clk_core, read        clk_core, write       Sample history for lanes 0 and 1, lanes 2 and 3
 RM_IHPSG13_2P_256x32_c2_bm_bist       u_tone0, u_tone1    clk_core, read        clk_core, write       Tone state, bits 31:0 and 63:32 of each word
 RM_IHPSG13_2P_256x16_c2_bm_bist       u_ofifo             clk_core, write       clk_host, read        Output FIFO
 ====================================  ==================  ====================  ====================  =============================================
@@ -243,8 +247,9 @@ port A and written on port B in the tone's two-cycle issue slot.
 
 The channelizer starts frame m once its 32 samples are stored, and runs 96
 multiply-accumulate cycles. The 14 free cycles of each frame take coefficient
-writes. The FFT starts when branch 31 arrives and finishes its share of the
-frame within 110 cycles. The split stage then writes the bin pairs, and the
+writes. The FFT computes its first stage while the branch sums arrive,
+writes its first bin pair 32 cycles after branch 31 and its last 16 cycles
+later, and so finishes its share of the frame within 110 cycles. The split stage then writes the bin pairs, and the
 canceller issues each tone as soon as its own bin and its neighbors' bins are
 written.
 

@@ -144,7 +144,7 @@ leaves one candidate, which the bench reports together with its ADC sample
 index, and every later phase frame of the segment must then match that
 candidate exactly, word for word. A frame that matches no remaining
 candidate fails the run. A new segment is entered when a phase frame carries
-the first frame number after the history fill (frame 12 at LANES = 4).
+the first frame number after the history fill (frame 9 at the chip's LANES = 3).
 
 Configuration changes while tones run (swaps, enables, bin changes) are
 placed so that their last nibble falls half a frame after a frame-aligned

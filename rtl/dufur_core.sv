@@ -6,7 +6,7 @@
 module dufur_core
   import dufur_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        core_clk,
   input  logic        adc_clk,

@@ -8,6 +8,10 @@ SIM            ?= poppy
 SIM_RUN        ?= $(SIM) sim
 SIM_THREADS    ?= 2
 
+# Options of one run: top, seed, parameters as NAME=VALUE words, time scale
+sim_options     = --top $(1) --threads $(SIM_THREADS) $(if $(2),--seed $(2)) \
+                  $(foreach parameter,$(3),-G $(parameter)) $(if $(4),--timescale $(4))
+
 # Synthesis: the script takes its thread count, output folder, constraints
 # and the RTL files in order
 SYNTH          ?= gatesyn

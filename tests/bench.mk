@@ -58,8 +58,8 @@ bench-sim:
 	@mkdir -p $(BENCH_BUILD)/sim
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-	    $(SIM_RUN) -f tests/kit_models.f $(BENCH_RTL) $(BENCH_TB) --top dufur_tb --timescale 1ns/1ps \
-	        --threads $(SIM_THREADS) +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/sim/$$run.log 2>&1 || true; \
+	    $(SIM_RUN) $(call sim_options,dufur_tb,,,1ns/1ps) -f tests/kit_models.f $(BENCH_RTL) $(BENCH_TB) \
+	        +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/sim/$$run.log 2>&1 || true; \
 	    if $(call bench_verdict,$(BENCH_BUILD)/sim/$$run.log); then \
 	        echo "PASS  $$run (four-state)"; \
 	    else \

@@ -25,8 +25,8 @@ CHN_BENCH   := tests/unit/chn_sram_1p_model.sv \
 unit-chn:
 	mkdir -p $(CHN_BUILD)
 	for lanes in $(CHN_LANES); do \
-	    $(SIM_RUN) --timescale 1ps/1ps --top chn_tb -G LANES=$$lanes --seed $(CHN_SEED) \
-	        --threads $(SIM_THREADS) $(CHN_RTL) $(CHN_BENCH) \
+	    $(SIM_RUN) $(call sim_options,chn_tb,$(CHN_SEED),LANES=$$lanes,1ps/1ps) \
+	        $(CHN_RTL) $(CHN_BENCH) \
 	        2>&1 | tee $(CHN_BUILD)/unit-chn-lanes$$lanes.log; \
 	    grep -q "^[0-9]* passed, 0 failed" $(CHN_BUILD)/unit-chn-lanes$$lanes.log; \
 	done

@@ -25,7 +25,7 @@ FFT_BUILD := $(BUILD)/unit_fft
 # full rate, each bin compared with the model
 unit-fft:
 	mkdir -p $(FFT_BUILD)
-	$(SIM_RUN) --timescale 1ns/1ps --top fft_tb --threads $(SIM_THREADS) \
+	$(SIM_RUN) $(call sim_options,fft_tb,,,1ns/1ps) \
 	    $(FFT_RTL) tests/unit/fft_tb.sv +cases=$(FFT_CASES) \
 	    2>&1 | tee $(FFT_BUILD)/unit-fft.log
 	grep -q "^unit-fft: [0-9]* passed, 0 failed" $(FFT_BUILD)/unit-fft.log

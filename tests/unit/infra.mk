@@ -25,7 +25,7 @@ INFRA_BENCH = tests/unit/infra_tb.sv
 
 # Four-state simulation
 unit-infra:
-	$(SIM_RUN) -f tests/kit_models.f $(INFRA_RTL) $(INFRA_BENCH) --top infra_tb
+	$(SIM_RUN) $(call sim_options,infra_tb) -f tests/kit_models.f $(INFRA_RTL) $(INFRA_BENCH)
 
 # Two-state simulation, as the sign-off bench runs
 INFRA_VERILATOR_DIR = build/infra/verilator

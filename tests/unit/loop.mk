@@ -24,7 +24,7 @@ LOOP_CASES  := tests/cases/unit_loop/stimulus.hex \
 
 unit-loop:
 	mkdir -p $(LOOP_BUILD)
-	$(SIM_RUN) --timescale 1ps/1ps --top loop_tb --seed $(LOOP_SEED) --threads $(SIM_THREADS) \
+	$(SIM_RUN) $(call sim_options,loop_tb,$(LOOP_SEED),,1ps/1ps) \
 	    $(LOOP_RTL) $(LOOP_BENCH) 2>&1 | tee $(LOOP_BUILD)/unit-loop.log
 	grep -q "^[0-9]* passed, 0 failed" $(LOOP_BUILD)/unit-loop.log
 

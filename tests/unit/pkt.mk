@@ -30,7 +30,7 @@ unit-pkt-case:
 # Four-state simulation
 unit-pkt:
 	mkdir -p $(PKT_BUILD)
-	$(SIM_RUN) --timescale 1ps/1ps --top pkt_tb --seed $(PKT_SEED) --threads $(SIM_THREADS) \
+	$(SIM_RUN) $(call sim_options,pkt_tb,$(PKT_SEED),,1ps/1ps) \
 	    $(PKT_RTL) $(PKT_BENCH) +seed=$(PKT_SEED) +link_dump=$(PKT_BUILD)/link.txt 2>&1 | tee $(PKT_BUILD)/unit-pkt.log
 	grep -q "^[0-9]* passed, 0 failed" $(PKT_BUILD)/unit-pkt.log
 	$(PYTHON) model/packets.py

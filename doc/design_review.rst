@@ -63,10 +63,11 @@ DR14   Moderate  At LANES 5 or 6 a third history macro does not fit the    A new
                  north row.                                                above 4 is chosen.
 DR15   Moderate  Packet resets come from configuration flip-flops, so a    Packet resets forced inactive while test_mode is 1.         Scan shift simulation with ones in the configuration
                  1 shifted through them clears flip-flops in mid-shift.                                                                registers.
-R2.1   Serious   Two tones with equal offsets from their bin centers       None yet. The neighbor's leakage is a stationary phasor     Directed model case with equal offsets against the true
-                 make a neighbor's leakage stationary against the tone,    that the decision-directed error cannot see. Leakage at     phase (open, section 3).
-                 so the decision-directed error is zero and the leakage    two bins lies in the prototype's stopband, so the error is
-                 stays in the phase.                                       bounded by the stopband figure.
+R2.1   Serious   Two tones with equal offsets from their bin centers       None needed. The leakage is indeed invisible to the         model/test_equal_offsets.py: tones in bins 3 and 5 at
+                 make a neighbor's leakage stationary against the tone,    update, but a neighbor two bins away lies at 1.55 bins or   equal offsets of +0.40, +0.45 and -0.45 bin move the
+                 so the decision-directed error is zero and the leakage    more from the tone's bin, where the 288-tap prototype       tone's phase by at most 2 counts against the tone alone
+                 stays in the phase.                                       rejects it by 90.8 dB, about 0.3 count of 2^-16 cycle,      (bound 4). It fails with a boxcar prototype.
+                                                                           not the 1% of the case.
 R2.2   Serious   Tones in bins 1 and 8 are neighbors and the first waits   Neighbors are the tones two bins away, tones are at least   SVA on every tone; unit bench of the loop with tones 5,
                  14 cycles for the other's bin, 32 in all. Tones 5, 7, 9   two bins apart, the oldest ready tone issues first, and     7, 9 and 11.
                  and 11 become ready together. One cycle was allowed for   the state write takes two cycles. Worst total 25 cycles.
@@ -85,5 +86,4 @@ R2.5   Moderate  The output link has no frame delimiter, so after a link   The r
 =============
 
 Covers that have not been run at the time of writing are listed in the
-README's table of results. R2.1 has no fix in the design, and stands as an
-open item with its bound.
+README's table of results.

@@ -10,14 +10,19 @@ Dufur-PM floorplan and power grid
 1 Design
 ========
 
-Dufur-PM is a square die of 2320 µm with a ring of 63 pads around a core of
-1610 µm. The six SRAM macros stand along the core edges where their data
-enters and leaves: the history pair and the coefficient table in the north
-half for the channelizer, the tone state pair on the south edge for the
-canceller and tone loop, and the output FIFO on the east edge beside the
+Dufur-PM is a square die with a ring of 63 pads around a core whose size
+follows the netlist. The six SRAM macros stand along the core edges where
+their data enters and leaves: the history pair and the coefficient table in
+the north half for the channelizer, the tone state pair on the south edge for
+the canceller and tone loop, and the output FIFO on the east edge beside the
 output pads. Data flows from the ADC pads on the west to the output pads on
 the east. The core power grid is fed by the five VDD and five VSS pads alone,
 through a core ring on the two top metals.
+
+The figures in this document are those of run P7 of the Dufur-PM floorplan
+and placement run record, on a netlist of 53,825 cells with 8,642
+flip-flops. The floorplan stage computes them anew from the netlist at every
+run and prints each step of the arithmetic in its log.
 
 2 Die and core
 ==============
@@ -25,37 +30,55 @@ through a core ring on the two top metals.
 2.1 Die
 -------
 
-The die is the larger of the size that the pads need and the size that the
-core needs. Each pad cell is 80 µm wide and 180 µm deep, its bond pad adds
-70 µm outside the cell and the seal ring another 70 µm. The figures are given
-in the following table.
+The die is the larger of the size that the core needs and the size that the
+pads need. The core is sized at 53% start utilization. Each pad cell is 80 µm
+wide and 180 µm deep, its bond pad adds 70 µm outside the cell and the seal
+ring another 70 µm, and the core ring takes a band of 35 µm inside the pads.
+The derivation and the figures of run P7 are given in the following table.
 
-===================================  ==============================================  ===========
-Quantity                             Derivation                                      Value
-===================================  ==============================================  ===========
-Margin from die edge to pad row      70 (bond pad) + 70 (seal ring)                  140 µm
-Margin from die edge to core         140 + 180 (pad cell) + 35 (core ring band)      355 µm
-Die set by the east pads             21 × 80 + 2 × (180 + 140)                       2320 µm
-Core set by 53% start utilization    √((0.68 + 0.54) mm² / 0.53), estimate           1517 µm
-Die set by that core                 1517 + 2 × 355                                  2227 µm
-Die                                  max(2320, 2227)                                 2320 µm
-Core                                 2320 − 2 × 355                                  1610 µm
-===================================  ==============================================  ===========
+==============================  =========================================================  ==============
+Quantity                        Derivation                                                 Value
+==============================  =========================================================  ==============
+Standard cells                  Cell masters of the netlist, flip-flops as their scan      1,010,617 µm²
+                                twins (885,177 + 125,440 for 8,642 flip-flops)
+Macros                          Six SRAM masters                                           535,768 µm²
+Core area at 53%                (1,010,617 + 535,768) / 0.53                               2,917,707 µm²
+Core side                       √2,917,707 = 1708.13, rounded up to 3,559 sites of         1708.32 × 1708.56 µm
+                                0.48 µm and 452 rows of 3.78 µm
+Core margin                     70 (bond pad) + 70 (seal ring) + 180 (pad cell) + 35       355 µm
+Die set by the core             Core side + 2 × 355 from the snapped core corner,          2419 µm
+                                rounded up to whole microns
+Die set by the pads             21 east pads × 80 + 2 × (180 + 140)                        2320 µm
+Die                             max(2419, 2320)                                            2419 µm
+==============================  =========================================================  ==============
 
-The pads therefore set the die, and the core fills the ring's inner area. The
-core is snapped to the placement grid of 0.48 µm by 3.78 µm and measures
-1609.44 µm by 1606.50 µm, from (355.20, 355.32) to (1964.64, 1961.82), with
-425 rows of 3353 sites.
+The core therefore sets the die, and the pads spread out along the sides.
+The core fills the ring's inner area, snapped to the placement grid of
+0.48 µm by 3.78 µm. It measures 1708.80 µm by 1708.56 µm, from
+(355.20, 355.32) to (2064.00, 2063.88), with 452 rows of 3560 sites.
 
 2.2 Start utilization
 ---------------------
 
 Start utilization is the area of the standard cells and macros over the core
-area, taken after the flip-flops are swapped for scan flip-flops and before
-placement, clock tree and repair add cells. It must be 53% or less. Because
-the pads set the die, it lies below that bound. The floorplan check prints the
-figure with its terms at every run. Trial netlists taken during RTL work read
-between 41% and 46%, with 535,768 µm² of macros in 2,585,565 µm² of core.
+area, taken with scan flip-flops and before placement, clock tree and repair
+add cells. It must be 53% or less. The floorplan computes it before the scan
+swap, from the area of each flip-flop's scan twin, so that the core is sized
+for the swap that follows. The figures of run P7 are given in the following
+table.
+
+=======================================  ==============  ==============  ===========
+Netlist                                  Cells           Core            Utilization
+=======================================  ==============  ==============  ===========
+At the floorplan, scan twins counted     1,010,617 µm²   2,919,587 µm²   52.97%
+After the scan swap                      1,009,020 µm²   2,919,587 µm²   52.91%
+After placement and repair               1,036,409 µm²   2,919,587 µm²   53.85%
+=======================================  ==============  ==============  ===========
+
+The macros' 535,768 µm² are counted in every row. The scan stage removes 220
+tie cells and buffers that drive nothing once the test enables of the
+inferred clock gates are joined to scan_en, which is why its figure lies
+slightly below the floorplan's.
 
 3 Pad ring
 ==========
@@ -63,8 +86,9 @@ between 41% and 46%, with 535,768 µm² of macros in 2,585,565 µm² of core.
 The pad row starts 140 µm inside the die edge. The corners hold sg13g2_Corner
 cells and every gap between pads is closed by I/O fillers, so the pad supply
 rails run unbroken round the die. The sides carry the interfaces in the
-following table. The full order, with each pad's cell and position, is given
-in the Dufur-PM pinout.
+following table. The full order, with each pad's cell, is given in the
+Dufur-PM pinout, and the floorplan stage writes each pad's centre for the die
+of its run.
 
 =====  =====  ======================================================================
 Side   Pads   Order
@@ -74,14 +98,16 @@ West   19     ADC data bits 0 to 13 from south to north, adc_clk in the middle, 
 North  14     Core supply pads over the west part, the host pads together at the
               east end between an IOVDD and an IOVSS pad
 East   21     Output bits 0 to 15 from south to north with out_valid in the middle,
-              abutted, an IOVDD and an IOVSS pad among them
+              an IOVDD and an IOVSS pad among them
 South  9      test_mode, core_clk, rst_n and scan_en in the middle, core_clk at the
               die centre, supply pads at both ends
 =====  =====  ======================================================================
 
-The pads are spread evenly over the west and south sides. On the north side
-the host group is packed at 84 µm pitch into the east end, and the supply pads
-share the rest. The east side is full, so its pads abut.
+The pads are spread evenly, on whole microns, over the length of the west,
+east and south rows (from 320 µm to the die size less 320 µm). On the north
+side the host group is packed at 84 µm pitch into the east end, and the
+supply pads share the rest. The east pads abut only when the pads set the
+die. In run P7 the east pitch is 84.7 µm and core_clk is centred at 1210 µm.
 
 4 Macros
 ========
@@ -91,23 +117,25 @@ share the rest. The east side is full, so its pads abut.
 
 Macros are placed R0 or MX only, because their supply pins run upright on
 Metal4 and the Metal5 straps of the grid must cross them. All their pins lie
-on one long edge, which faces the logic that reads them. Each macro's lower
-left corner is snapped down to the routing grid (0.48 µm in x, 0.42 µm in y).
-The macros are listed in the following table, with positions in µm.
+on one long edge, which faces the logic that reads them. Every place is taken
+from the core edges and centre, so the plan holds for any core size. Each
+macro's lower left corner is snapped down to the routing grid (0.48 µm in x,
+0.42 µm in y). The macros of run P7 are listed in the following table, with
+positions in µm.
 
 ========  ================================  ================  ==================  ======  =========
 Instance  Macro                             Size              Lower left          Orient  Pins face
 ========  ================================  ================  ==================  ======  =========
-u_hist0   RM_IHPSG13_2P_256x32_c2_bm_bist   702.83 × 136.97   (415.20, 1824.48)   R0      South
-u_hist1   RM_IHPSG13_2P_256x32_c2_bm_bist   702.83 × 136.97   (1157.76, 1824.48)  R0      South
-u_coef    RM_IHPSG13_1P_256x64_c2_bm_bist   784.48 × 118.78   (415.20, 1455.72)   MX      North
-u_tone0   RM_IHPSG13_2P_256x32_c2_bm_bist   702.83 × 136.97   (407.04, 355.32)    MX      North
-u_tone1   RM_IHPSG13_2P_256x32_c2_bm_bist   702.83 × 136.97   (1209.60, 355.32)   MX      North
-u_ofifo   RM_IHPSG13_2P_256x16_c2_bm_bist   419.95 × 136.97   (1544.64, 1089.90)  R0      South
+u_hist0   RM_IHPSG13_2P_256x32_c2_bm_bist   702.83 × 136.97   (415.20, 1926.54)   R0      South
+u_hist1   RM_IHPSG13_2P_256x32_c2_bm_bist   702.83 × 136.97   (1157.76, 1926.54)  R0      South
+u_coef    RM_IHPSG13_1P_256x64_c2_bm_bist   784.48 × 118.78   (415.20, 1557.78)   MX      North
+u_tone0   RM_IHPSG13_2P_256x32_c2_bm_bist   702.83 × 136.97   (456.48, 355.32)    MX      North
+u_tone1   RM_IHPSG13_2P_256x32_c2_bm_bist   702.83 × 136.97   (1259.52, 355.32)   MX      North
+u_ofifo   RM_IHPSG13_2P_256x16_c2_bm_bist   419.95 × 136.97   (1644.00, 1140.72)  R0      South
 ========  ================================  ================  ==================  ======  =========
 
 The history pair starts 60 µm east of the core's north-west corner with
-40 µm between the two macros, which leaves 104 µm between u_hist1 and the
+40 µm between the two macros, which leaves 203 µm between u_hist1 and the
 north-east corner for the host nets. The coefficient table sits under the
 west end of the pair, with a band of 250 µm between the two rows of pins for
 the channelizer lanes. The tone state pair is centred on the south edge with
@@ -121,17 +149,18 @@ Every macro keeps a halo of 40 µm. The placement rows are cut back by the
 halo, so no cell can be legalized inside it. A gap of less than 120 µm between
 two halos, or between a halo and the core edge, is a routing channel and
 carries a soft placement blockage, so that placement leaves it to the wires
-that pass and to buffers. The channels are listed in the following table.
+that pass and to buffers. The channels of run P7 are listed in the following
+table. The gap between u_hist1's halo and the core edge (163 µm) is wider
+than a channel and takes cells.
 
 =================================  ===========================  =======
 Channel                            Between                      Width
 =================================  ===========================  =======
 West of the history pair           u_hist0 halo and core edge   20 µm
-East of the history pair           u_hist1 halo and core edge   64 µm
 West of the coefficient table      u_coef halo and core edge    20 µm
 Clock trunk                        u_tone0 and u_tone1 halos    20 µm
-West of the tone state pair        u_tone0 halo and core edge   12 µm
-East of the tone state pair        u_tone1 halo and core edge   12 µm
+West of the tone state pair        u_tone0 halo and core edge   61 µm
+East of the tone state pair        u_tone1 halo and core edge   62 µm
 =================================  ===========================  =======
 
 5 Power grid
@@ -184,9 +213,13 @@ Metal4 and Metal5 in reserve, because cell pins crowd Metal2. Every net has a
 fanout limit of 8, clocks included.
 
 Placement is timing driven, at a target density of 0.60, and legalized into
-the rows. scan_en and the clock nets are left unbuffered for the stages that
-follow: the scan enable tree is built once the chains are stitched, and the
-clock trees by clock tree synthesis.
+the rows. After global placement the nets are repaired for slew, capacitance
+and fanout, and setup is repaired at the slow corner with ideal clocks and a
+margin of 0.05 ns, by sizing and buffering alone. Logic and pin order stay as
+synthesis wrote them, so that the placed netlist keeps the synthesized
+netlist's structure for the equivalence check. scan_en and the clock nets are
+left unbuffered for the stages that follow: the scan enable tree is built
+once the chains are stitched, and the clock trees by clock tree synthesis.
 
 7 Scan
 ======
@@ -220,7 +253,11 @@ Unconnected supply          A supply pin of any cell off its net, or a supply ne
 ==========================  ============================================================
 
 After placement the floorplan check holds the placed design and the flow's
-settings to the targets above: die and core sizes, start utilization, macro
-places, orientations and halos, no row or cell in a halo, the pad sides and
-order of the pinout, scan flip-flops and scan enables, the chains once they
-are stitched, and the routing layers of the flow, ports and wires.
+settings to the targets above. It recomputes the die from the cell and macro
+masters of the scan netlist, the pad count of the pinout and the site of the
+kit, and requires the die within 2 µm of that figure and the start
+utilization at 53% or less. It also checks the core against the ring's inner
+area, the macro places, orientations and halos, that no row or cell lies in a
+halo, the pad sides and order of the pinout, scan flip-flops and scan
+enables, the chains once they are stitched, and the routing layers of the
+flow, ports and wires.

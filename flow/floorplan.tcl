@@ -12,51 +12,7 @@ proc microns {value} {
 }
 
 # ----------------------------------------------------------------------------
-# Die and core
-# ----------------------------------------------------------------------------
-
-# The 21 east pads set the die: 21 x 80 + 2 x (180 + 140) = 2320 um. The core
-# fills the ring's inner area less a 35 um band for the core ring.
-set die_size     2320.0
-set pad_offset    140.0
-set pad_width      80.0
-set pad_depth     180.0
-set ring_band      35.0
-set core_margin  [expr {$pad_offset + $pad_depth + $ring_band}]
-
-initialize_floorplan -site CoreSite \
-    -die_area  [list 0 0 $die_size $die_size] \
-    -core_area [list $core_margin $core_margin [expr {$die_size - $core_margin}] [expr {$die_size - $core_margin}]]
-
-# Tracks on the cells' grid
-set pitch_x 0.48
-set pitch_y 0.42
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    make_tracks $layer -x_offset 0 -x_pitch $pitch_x -y_offset 0 -y_pitch $pitch_y
-}
-make_tracks TopMetal1
-make_tracks TopMetal2
-set_routing
-
-set core [$block getCoreArea]
-set core_x0 [microns [$core xMin]]
-set core_y0 [microns [$core yMin]]
-set core_x1 [microns [$core xMax]]
-set core_y1 [microns [$core yMax]]
-
-# ----------------------------------------------------------------------------
-# Supply nets
-# ----------------------------------------------------------------------------
-
-# Made before the pads, so that the ring's abutted supply pins join them
-add_global_connection -net VDD   -pin_pattern {^(VDD|VDD!|VDDARRAY!|vdd)$} -power
-add_global_connection -net VSS   -pin_pattern {^(VSS|VSS!|vss)$} -ground
-add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
-add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
-global_connect
-
-# ----------------------------------------------------------------------------
-# Pad ring
+# Pad order
 # ----------------------------------------------------------------------------
 
 # The pad order is that of the Dufur-PM pinout. Each list runs west to east
@@ -84,6 +40,118 @@ set pads(south) {
     pad_south_vss0 pad_south_iovdd0 pad_south_iovss0 pad_test_mode pad_core_clk pad_rst_n
     pad_scan_en pad_south_iovss1 pad_south_vdd0
 }
+
+# ----------------------------------------------------------------------------
+# Die and core
+# ----------------------------------------------------------------------------
+
+set pad_offset    140.0
+set pad_width      80.0
+set pad_depth     180.0
+set ring_band      35.0
+set core_margin  [expr {$pad_offset + $pad_depth + $ring_band}]
+set utilization    0.53
+
+# Start area from the netlist. Each flip-flop counts as its scan twin,
+# because the swap follows the floorplan and the core is sized for it.
+set cell_area  0.0
+set scan_area  0.0
+set macro_area 0.0
+set flops      0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master isCore]} {
+        set cell_area [expr {$cell_area + $area}]
+        set twin [scan_twin [$master getName]]
+        if {$twin ne ""} {
+            set twin [[ord::get_db] findMaster $twin]
+            set scan_area [expr {$scan_area + [microns [$twin getWidth]] * [microns [$twin getHeight]] - $area}]
+            incr flops
+        }
+    }
+}
+set start_area [expr {$cell_area + $scan_area + $macro_area}]
+
+# Square core at the start utilization, rounded up to whole sites and rows
+foreach lib [[ord::get_db] getLibs] {
+    if {[$lib findSite CoreSite] ne "NULL"} {
+        set site [$lib findSite CoreSite]
+    }
+}
+set site_width  [microns [$site getWidth]]
+set site_height [microns [$site getHeight]]
+set core_side   [expr {sqrt($start_area / $utilization)}]
+set core_sites  [expr {int(ceil($core_side / $site_width - 1e-9))}]
+set core_rows   [expr {int(ceil($core_side / $site_height - 1e-9))}]
+
+# The core's lower left corner is snapped up to the grid and its upper right
+# corner down. The die is therefore measured from the snapped corner and
+# rounded up to whole microns, which keeps every row and site.
+set corner_x    [expr {ceil($core_margin / $site_width - 1e-9) * $site_width}]
+set corner_y    [expr {ceil($core_margin / $site_height - 1e-9) * $site_height}]
+set die_core    [expr {ceil(max($corner_x + $core_sites * $site_width, $corner_y + $core_rows * $site_height) + $core_margin - 1e-9)}]
+
+# The longest side of the pad ring, with its pads abutted
+set side_pads 0
+foreach side {west east south} {
+    set side_pads [expr {max($side_pads, [llength $pads($side)])}]
+}
+set side_pads [expr {max($side_pads, [llength $pads(north_supply)] + [llength $pads(north_host)])}]
+set die_pads  [expr {$side_pads * $pad_width + 2 * ($pad_depth + $pad_offset)}]
+set die_size  [expr {max($die_pads, $die_core)}]
+
+puts [format "floorplan: cells %.0f um2 + scan twins of %d flip-flops %.0f um2 + macros %.0f um2 = %.0f um2" \
+    $cell_area $flops $scan_area $macro_area $start_area]
+puts [format "floorplan: core %.0f um2 / %.2f = %.0f um2, side %.2f um, on the grid %d sites x %.2f = %.2f um by %d rows x %.2f = %.2f um" \
+    $start_area $utilization [expr {$start_area / $utilization}] $core_side \
+    $core_sites $site_width [expr {$core_sites * $site_width}] $core_rows $site_height [expr {$core_rows * $site_height}]]
+puts [format "floorplan: die for the core %.0f um (core margin %g + %g + %g = %g um), for the pads %d x %g + 2 x (%g + %g) = %.0f um, die %.0f um" \
+    $die_core $pad_offset $pad_depth $ring_band $core_margin $side_pads $pad_width $pad_depth $pad_offset $die_pads $die_size]
+
+initialize_floorplan -site CoreSite \
+    -die_area  [list 0 0 $die_size $die_size] \
+    -core_area [list $core_margin $core_margin [expr {$die_size - $core_margin}] [expr {$die_size - $core_margin}]]
+
+# Tracks on the cells' grid
+set pitch_x 0.48
+set pitch_y 0.42
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $pitch_x -y_offset 0 -y_pitch $pitch_y
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+set_routing
+
+set core [$block getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+set core_size [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+puts [format "floorplan: core (%.2f, %.2f) to (%.2f, %.2f), %.2f x %.2f um, start utilization %.0f / %.0f = %.2f%%" \
+    $core_x0 $core_y0 $core_x1 $core_y1 [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] \
+    $start_area $core_size [expr {100.0 * $start_area / $core_size}]]
+if {$start_area > $utilization * $core_size} {
+    error "the core is short of the start utilization"
+}
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+# Made before the pads, so that the ring's abutted supply pins join them
+add_global_connection -net VDD   -pin_pattern {^(VDD|VDD!|VDDARRAY!|vdd)$} -power
+add_global_connection -net VSS   -pin_pattern {^(VSS|VSS!|vss)$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+global_connect
+
+# ----------------------------------------------------------------------------
+# Pad ring
+# ----------------------------------------------------------------------------
 
 make_fake_io_site -name pad_site -width 1 -height $pad_depth
 make_fake_io_site -name corner_site -width $pad_depth -height $pad_depth
@@ -275,3 +343,24 @@ check_macros
 check_constraints
 
 save_stage floorplan
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Pad centres along each side, from the die's lower left corner, for the
+# pinout
+set report [open $build/floorplan/pads.rpt w]
+foreach {side names} [list west $pads(west) north [concat $pads(north_supply) $pads(north_host)] east $pads(east) south $pads(south)] {
+    set number 0
+    foreach name $names {
+        set box [[$block findInst $name] getBBox]
+        if {$side in {west east}} {
+            set centre [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        } else {
+            set centre [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        }
+        puts $report [format "%-6s %3d  %-18s %8.1f" $side [incr number] $name $centre]
+    }
+}
+close $report

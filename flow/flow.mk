@@ -11,7 +11,7 @@ FLOW_RTL   ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; prin
 
 FLOW_TCL   := flow/setup.tcl $(FLOW_SDC)
 
-.PHONY: synth floorplan scan pdn place check-floorplan flow-force
+.PHONY: synth floorplan scan pdn place picture check-floorplan flow-force
 
 synth:     $(FLOW_BUILD)/synth/dufur_chip.v
 floorplan: $(FLOW_BUILD)/floorplan/dufur_chip.odb
@@ -84,3 +84,16 @@ $(FLOW_BUILD)/place/dufur_chip.def: $(FLOW_BUILD)/place/dufur_chip.odb
 
 check-floorplan: $(FLOW_BUILD)/place/dufur_chip.odb
 	python3 scripts/check_floorplan.py --start $(FLOW_BUILD)/pdn/dufur_chip.def --placed $(FLOW_BUILD)/place/dufur_chip.def
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+# The router writes no picture, so the open tool draws it from the DEF
+PICTURE           ?= $(dir $(FLOW_BUILD))place.png
+PICTURE_THUMBNAIL ?= runs/placed.png
+PICTURE_RUN       ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+picture: $(FLOW_BUILD)/place/dufur_chip.def
+	LAYOUT_DEF=$< LAYOUT_PICTURE=$(PICTURE) LAYOUT_THUMBNAIL=$(PICTURE_THUMBNAIL) \
+		$(PICTURE_RUN) scripts/layout_picture.tcl $(call flow_log,$(FLOW_BUILD)/place/picture.log)

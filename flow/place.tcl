@@ -1,6 +1,6 @@
 # ============================================================================
 # place.tcl
-# Timing-driven global placement
+# Timing-driven placement with repair
 # ============================================================================
 
 source flow/setup.tcl
@@ -21,6 +21,18 @@ set_dont_touch [get_nets [$scan_en getName]]
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -density 0.60
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+
+# Logic and pin order stay as synthesis wrote them, so that the placed
+# netlist stays close to the synthesized one for the equivalence check. The
+# repair meets the period without them.
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 
 # Legal places, out of the macro halos, for the stitching that follows
 detailed_placement

@@ -74,8 +74,8 @@ while {$removed > 0} {
 # are stitched after placement.
 set flops 0
 foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^sg13g2_(dfrbpq?_[12])$} $master -> kind]} continue
+    set twin [scan_twin [[$inst getMaster] getName]]
+    if {$twin eq ""} continue
     set name  [$inst getName]
     set nets  {}
     foreach iterm [$inst getITerms] {
@@ -85,7 +85,7 @@ foreach inst [$block getInsts] {
         }
     }
     odb::dbInst_destroy $inst
-    set flop [odb::dbInst_create $block [$db findMaster sg13g2_s$kind] $name]
+    set flop [odb::dbInst_create $block [$db findMaster $twin] $name]
     foreach {pin net} $nets {
         [$flop findITerm $pin] connect $net
     }

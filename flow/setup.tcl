@@ -127,6 +127,16 @@ set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_ei
 # The kit's fanout limit binds every net, clocks included
 set_max_fanout 8 [current_design]
 
+# Scan flip-flop of the same function and drive, or nothing for a cell that
+# is no flip-flop. The floorplan sizes the core by it and the scan stage
+# swaps to it.
+proc scan_twin {master} {
+    if {[regexp {^sg13g2_(dfrbpq?_[12])$} $master -> kind]} {
+        return sg13g2_s$kind
+    }
+    return ""
+}
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -18,15 +19,14 @@ PAD_WIDTH             = 80.0
 PAD_DEPTH             = 180.0
 BOND_AND_SEAL         = 140.0
 RING_BAND             = 35.0
-EAST_PADS             = 21
-DIE_LEAST             = EAST_PADS * PAD_WIDTH + 2 * (PAD_DEPTH + BOND_AND_SEAL)
 CORE_MARGIN           = BOND_AND_SEAL + PAD_DEPTH + RING_BAND
 START_UTILIZATION_MAX = 53.0
 HALO                  = 40.0
 SIGNAL_LAYERS         = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CHAINS_MAX            = 14
 SNAP                  = 4.0
-ROW_HEIGHT            = 3.78
+DIE_TOLERANCE         = 2.0
+SITE                  = "CoreSite"
 
 # Planned orientation of each macro
 MACROS = {
@@ -46,8 +46,9 @@ DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "
 
 
 def read_lef(paths):
-    """{master: (class, width, height)} from LEF files."""
+    """{master: (class, width, height)} and {site: (width, height)} from LEF files."""
     masters = {}
+    sites = {}
     for path in paths:
         text = Path(path).read_text(errors="replace")
         for name, body in re.findall(r"^MACRO\s+(\S+)[ \t]*\n(.*?)^END\s+\1[ \t]*$", text, re.M | re.S):
@@ -55,7 +56,11 @@ def read_lef(paths):
             size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M)
             if kind and size:
                 masters[name] = (kind[1], float(size[1]), float(size[2]))
-    return masters
+        for name, body in re.findall(r"^SITE\s+(\S+)[ \t]*\n(.*?)^END\s+\1[ \t]*$", text, re.M | re.S):
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M)
+            if size:
+                sites[name] = (float(size[1]), float(size[2]))
+    return masters, sites
 
 
 def sections(text, name):
@@ -67,7 +72,7 @@ def sections(text, name):
 
 
 class Layout:
-    def __init__(self, path, masters):
+    def __init__(self, path, masters, row_height):
         text = Path(path).read_text(errors="replace")
         self.units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
         die = [float(v) / self.units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
@@ -76,7 +81,7 @@ class Layout:
         for site, x, y, count, step in re.findall(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M):
             x0, y0 = float(x) / self.units, float(y) / self.units
             width = int(count) * float(step) / self.units
-            self.rows.append((x0, y0, x0 + width, y0 + ROW_HEIGHT))
+            self.rows.append((x0, y0, x0 + width, y0 + row_height))
         self.insts = {}
         for line in sections(text, "COMPONENTS"):
             match = re.match(r"- (\S+) (\S+)(.*)", line)
@@ -153,28 +158,55 @@ def macro_of(layout, unit):
     return found[0] if len(found) == 1 else None
 
 
-def check_die(layout, results):
-    width, height = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
-    core = layout.core()
-    core_width, core_height = core[2] - core[0], core[3] - core[1]
-    print(f"die least for the pads: {EAST_PADS} x {PAD_WIDTH:g} + 2 x ({PAD_DEPTH:g} + {BOND_AND_SEAL:g}) = {DIE_LEAST:g} um")
-    print(f"core margin: {BOND_AND_SEAL:g} + {PAD_DEPTH:g} + {RING_BAND:g} = {CORE_MARGIN:g} um")
-    results.check(abs(width - DIE_LEAST) < 1e-3 and abs(height - DIE_LEAST) < 1e-3,
-                  f"die {width:.2f} x {height:.2f} um, square at {DIE_LEAST:g} um")
-    wanted = DIE_LEAST - 2 * CORE_MARGIN
-    results.check(abs(core_width - wanted) < SNAP and abs(core_height - wanted) < SNAP,
-                  f"core {core_width:.2f} x {core_height:.2f} um at ({core[0]:.2f}, {core[1]:.2f}), "
-                  f"the ring's inner area {DIE_LEAST:g} - 2 x {CORE_MARGIN:g} = {wanted:g} um within {SNAP:g}")
+def cell_and_macro_area(layout):
+    """Standard cells and macros of a layout, in um2."""
+    cells = sum(inst["area"] for inst in layout.insts.values() if inst["class"] == "CORE")
+    macros = sum(inst["area"] for inst in layout.insts.values() if inst["class"] == "BLOCK")
+    return cells, macros
+
+
+def ceil_to(value, step):
+    return math.ceil(value / step - 1e-9) * step
+
+
+def check_die(start, placed, pinout, site, results):
+    """The die from the netlist at the start: the larger of the die that the
+    core at the start utilization needs and the die that the pads need."""
+    cells, macros = cell_and_macro_area(start)
+    site_width, site_height = site
+    needed = (cells + macros) / (START_UTILIZATION_MAX / 100.0)
+    side = math.sqrt(needed)
+    core_width, core_height = ceil_to(side, site_width), ceil_to(side, site_height)
+    corner_x, corner_y = ceil_to(CORE_MARGIN, site_width), ceil_to(CORE_MARGIN, site_height)
+    die_core = math.ceil(max(corner_x + core_width, corner_y + core_height) + CORE_MARGIN - 1e-9)
+    side_pads = max(len(pads) for pads in pinout.values())
+    die_pads = side_pads * PAD_WIDTH + 2 * (PAD_DEPTH + BOND_AND_SEAL)
+    die = max(die_core, die_pads)
+    print(f"      start area {cells:,.0f} um2 of cells + {macros:,.0f} um2 of macros = {cells + macros:,.0f} um2")
+    print(f"      core for {START_UTILIZATION_MAX:g}%: {cells + macros:,.0f} / {START_UTILIZATION_MAX / 100:.2f} = {needed:,.0f} um2, "
+          f"side {side:.2f} um, on the grid {core_width:.2f} x {core_height:.2f} um")
+    print(f"      core margin {BOND_AND_SEAL:g} + {PAD_DEPTH:g} + {RING_BAND:g} = {CORE_MARGIN:g} um, "
+          f"die for the core {die_core:g} um")
+    print(f"      die for the pads {side_pads} x {PAD_WIDTH:g} + 2 x ({PAD_DEPTH:g} + {BOND_AND_SEAL:g}) = {die_pads:g} um, "
+          f"die max({die_core:g}, {die_pads:g}) = {die:g} um")
+
+    width, height = placed.die[2] - placed.die[0], placed.die[3] - placed.die[1]
+    results.check(abs(width - die) <= DIE_TOLERANCE and abs(height - die) <= DIE_TOLERANCE,
+                  f"die {width:.2f} x {height:.2f} um, square at {die:g} um within {DIE_TOLERANCE:g}")
+    core = placed.core()
+    inner = (placed.die[0] + CORE_MARGIN, placed.die[1] + CORE_MARGIN, placed.die[2] - CORE_MARGIN, placed.die[3] - CORE_MARGIN)
+    results.check(all(abs(a - b) < SNAP for a, b in zip(core, inner)),
+                  f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um at ({core[0]:.2f}, {core[1]:.2f}), "
+                  f"the ring's inner area {inner[2] - inner[0]:g} um within {SNAP:g}")
     return core
 
 
 def check_utilization(layout, core, results, label, bar):
-    cells = sum(inst["area"] for inst in layout.insts.values() if inst["class"] == "CORE")
-    macros = sum(inst["area"] for inst in layout.insts.values() if inst["class"] == "BLOCK")
+    cells, macros = cell_and_macro_area(layout)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     share = 100.0 * (cells + macros) / core_area
     words = (f"{label} utilization ({cells:,.0f} um2 of cells + {macros:,.0f} um2 of macros) / "
-             f"{core_area:,.0f} um2 of core = {share:.1f}%")
+             f"{core_area:,.0f} um2 of core = {share:.2f}%")
     if bar is None:
         print(f"      {words}")
     else:
@@ -343,17 +375,19 @@ def main():
 
     platform = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2/lef"
     srams = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram/lef"
-    masters = read_lef([platform / "sg13g2_tech.lef", platform / "sg13g2_stdcell.lef", platform / "sg13g2_io.lef",
-                        platform / "bondpad_70x70.lef", *sorted(srams.glob("RM_IHPSG13_*.lef"))])
+    masters, sites = read_lef([platform / "sg13g2_tech.lef", platform / "sg13g2_stdcell.lef", platform / "sg13g2_io.lef",
+                               platform / "bondpad_70x70.lef", *sorted(srams.glob("RM_IHPSG13_*.lef"))])
+    site = sites[SITE]
 
     results = Results()
-    start = Layout(arguments.start, masters)
-    placed = Layout(arguments.placed, masters)
+    start = Layout(arguments.start, masters, site[1])
+    placed = Layout(arguments.placed, masters, site[1])
+    pinout = read_pinout(arguments.pinout)
     setup = (Path(arguments.flow) / "setup.tcl").read_text()
     floorplan = (Path(arguments.flow) / "floorplan.tcl").read_text()
 
     print("Die and core")
-    core = check_die(placed, results)
+    core = check_die(start, placed, pinout, site, results)
     print("Utilization")
     check_utilization(start, start.core(), results, "start", START_UTILIZATION_MAX)
     check_utilization(placed, core, results, "placed", None)
@@ -362,7 +396,7 @@ def main():
     check_keepouts(placed, results)
     check_settings(floorplan, results)
     print("Pads")
-    check_pads(placed, read_pinout(arguments.pinout), results)
+    check_pads(placed, pinout, results)
     print("Scan")
     check_scan(placed, results)
     print("Routing layers")

@@ -1,0 +1,44 @@
+# ============================================================================
+# layout_picture.tcl
+# Pictures of a placed layout from its DEF
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set srams    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# ----------------------------------------------------------------------------
+# Views and layout
+# ----------------------------------------------------------------------------
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_io.lef
+read_lef $platform/lef/bondpad_70x70.lef
+foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
+    read_lef $srams/lef/$macro.lef
+}
+
+read_def $::env(LAYOUT_DEF)
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# The supply grid covers the cells at this scale, so it is left out, and so
+# are the instance names
+set options {}
+foreach option {Nets/Power Nets/Ground Misc/Instances/Names} {
+    lappend options -display_option [list $option false]
+}
+
+if {[info exists ::env(LAYOUT_PICTURE)]} {
+    file mkdir [file dirname $::env(LAYOUT_PICTURE)]
+    save_image -width 800 {*}$options $::env(LAYOUT_PICTURE)
+}
+
+# At 500 pixels a row is less than a pixel high and no cell is drawn, so the
+# small picture shows their density instead
+if {[info exists ::env(LAYOUT_THUMBNAIL)]} {
+    file mkdir [file dirname $::env(LAYOUT_THUMBNAIL)]
+    save_image -width 500 {*}$options -display_option [list "Heat Maps/Placement Density" true] $::env(LAYOUT_THUMBNAIL)
+}

@@ -10,7 +10,7 @@ Dufur-PM pinout
 1 Pad ring
 ==========
 
-The die is 2320 µm square and carries a ring of 63 pads: 42 signal pads,
+The die is 2419 µm square in run P7 and carries a ring of 63 pads: 42 signal pads,
 five VDD and five VSS core supply pads, and eleven pad supply pads. Inputs
 use sg13g2_IOPadIn and outputs sg13g2_IOPadOut30mA. The VDD and VSS pads
 (sg13g2_IOPadVdd, sg13g2_IOPadVss) are the only feeds of the core power grid,
@@ -34,8 +34,9 @@ East   Output link                 17      1    1    1      1      21
 South  Core clock, reset and test  4       1    1    1      2      9
 =====  ==========================  ======  ===  ===  =====  =====  =====
 
-The 21 east pads fill their side exactly and so set the die size, which is
-derived in the Dufur-PM floorplan and power grid document.
+The core, sized from the netlist, sets the die, which is derived in the
+Dufur-PM floorplan and power grid document. The 21 east pads would need
+2320 µm. The centres below are those of run P7 and move with the die.
 
 2 Pad order
 ===========
@@ -57,25 +58,25 @@ least.
 ===  ===============  =================  ============  ======  ==========  ======
 No.  Instance         Cell               Signal        Dir     Test use    Centre
 ===  ===============  =================  ============  ======  ==========  ======
-1    pad_west_vss0    sg13g2_IOPadVss    VSS           supply              364
-2    pad_adc_data_0   sg13g2_IOPadIn     adc_data[0]   in      scan in 0   453
-3    pad_adc_data_1   sg13g2_IOPadIn     adc_data[1]   in      scan in 1   541
-4    pad_adc_data_2   sg13g2_IOPadIn     adc_data[2]   in      scan in 2   629
-5    pad_adc_data_3   sg13g2_IOPadIn     adc_data[3]   in      scan in 3   718
-6    pad_west_iovdd0  sg13g2_IOPadIOVdd  IOVDD         supply              806
-7    pad_adc_data_4   sg13g2_IOPadIn     adc_data[4]   in      scan in 4   895
-8    pad_adc_data_5   sg13g2_IOPadIn     adc_data[5]   in      scan in 5   983
-9    pad_adc_data_6   sg13g2_IOPadIn     adc_data[6]   in      scan in 6   1072
-10   pad_adc_clk      sg13g2_IOPadIn     adc_clk       in                  1160
-11   pad_adc_data_7   sg13g2_IOPadIn     adc_data[7]   in      scan in 7   1248
-12   pad_adc_data_8   sg13g2_IOPadIn     adc_data[8]   in      scan in 8   1337
-13   pad_adc_data_9   sg13g2_IOPadIn     adc_data[9]   in      scan in 9   1425
-14   pad_west_iovss0  sg13g2_IOPadIOVss  IOVSS         supply              1514
-15   pad_adc_data_10  sg13g2_IOPadIn     adc_data[10]  in      scan in 10  1602
-16   pad_adc_data_11  sg13g2_IOPadIn     adc_data[11]  in      scan in 11  1691
-17   pad_adc_data_12  sg13g2_IOPadIn     adc_data[12]  in      scan in 12  1779
-18   pad_adc_data_13  sg13g2_IOPadIn     adc_data[13]  in      scan in 13  1867
-19   pad_west_vdd0    sg13g2_IOPadVdd    VDD           supply              1956
+1    pad_west_vss0    sg13g2_IOPadVss    VSS           supply              367
+2    pad_adc_data_0   sg13g2_IOPadIn     adc_data[0]   in      scan in 0   460
+3    pad_adc_data_1   sg13g2_IOPadIn     adc_data[1]   in      scan in 1   554
+4    pad_adc_data_2   sg13g2_IOPadIn     adc_data[2]   in      scan in 2   648
+5    pad_adc_data_3   sg13g2_IOPadIn     adc_data[3]   in      scan in 3   741
+6    pad_west_iovdd0  sg13g2_IOPadIOVdd  IOVDD         supply              835
+7    pad_adc_data_4   sg13g2_IOPadIn     adc_data[4]   in      scan in 4   929
+8    pad_adc_data_5   sg13g2_IOPadIn     adc_data[5]   in      scan in 5   1022
+9    pad_adc_data_6   sg13g2_IOPadIn     adc_data[6]   in      scan in 6   1116
+10   pad_adc_clk      sg13g2_IOPadIn     adc_clk       in                  1210
+11   pad_adc_data_7   sg13g2_IOPadIn     adc_data[7]   in      scan in 7   1303
+12   pad_adc_data_8   sg13g2_IOPadIn     adc_data[8]   in      scan in 8   1397
+13   pad_adc_data_9   sg13g2_IOPadIn     adc_data[9]   in      scan in 9   1490
+14   pad_west_iovss0  sg13g2_IOPadIOVss  IOVSS         supply              1584
+15   pad_adc_data_10  sg13g2_IOPadIn     adc_data[10]  in      scan in 10  1678
+16   pad_adc_data_11  sg13g2_IOPadIn     adc_data[11]  in      scan in 11  1771
+17   pad_adc_data_12  sg13g2_IOPadIn     adc_data[12]  in      scan in 12  1865
+18   pad_adc_data_13  sg13g2_IOPadIn     adc_data[13]  in      scan in 13  1959
+19   pad_west_vdd0    sg13g2_IOPadVdd    VDD           supply              2052
 ===  ===============  =================  ============  ======  ==========  ======
 
 2.2 North side
@@ -89,20 +90,20 @@ of the side holds core supply pads.
 ===  ================  =================  ============  ======  ========  ======
 No.  Instance          Cell               Signal        Dir     Test use  Centre
 ===  ================  =================  ============  ======  ========  ======
-1    pad_north_vdd0    sg13g2_IOPadVdd    VDD           supply            404
-2    pad_north_iovss0  sg13g2_IOPadIOVss  IOVSS         supply            572
-3    pad_north_vss0    sg13g2_IOPadVss    VSS           supply            740
-4    pad_north_iovdd0  sg13g2_IOPadIOVdd  IOVDD         supply            908
-5    pad_north_vdd1    sg13g2_IOPadVdd    VDD           supply            1076
-6    pad_north_vss1    sg13g2_IOPadVss    VSS           supply            1244
-7    pad_north_iovdd1  sg13g2_IOPadIOVdd  IOVDD         supply            1370
-8    pad_host_data_0   sg13g2_IOPadIn     host_data[0]  in                1454
-9    pad_host_data_1   sg13g2_IOPadIn     host_data[1]  in                1538
-10   pad_host_clk      sg13g2_IOPadIn     host_clk      in                1622
-11   pad_host_data_2   sg13g2_IOPadIn     host_data[2]  in                1706
-12   pad_host_data_3   sg13g2_IOPadIn     host_data[3]  in                1790
-13   pad_host_valid    sg13g2_IOPadIn     host_valid    in                1874
-14   pad_north_iovss1  sg13g2_IOPadIOVss  IOVSS         supply            1958
+1    pad_north_vdd0    sg13g2_IOPadVdd    VDD           supply            412
+2    pad_north_iovss0  sg13g2_IOPadIOVss  IOVSS         supply            597
+3    pad_north_vss0    sg13g2_IOPadVss    VSS           supply            781
+4    pad_north_iovdd0  sg13g2_IOPadIOVdd  IOVDD         supply            966
+5    pad_north_vdd1    sg13g2_IOPadVdd    VDD           supply            1150
+6    pad_north_vss1    sg13g2_IOPadVss    VSS           supply            1335
+7    pad_north_iovdd1  sg13g2_IOPadIOVdd  IOVDD         supply            1469
+8    pad_host_data_0   sg13g2_IOPadIn     host_data[0]  in                1553
+9    pad_host_data_1   sg13g2_IOPadIn     host_data[1]  in                1637
+10   pad_host_clk      sg13g2_IOPadIn     host_clk      in                1721
+11   pad_host_data_2   sg13g2_IOPadIn     host_data[2]  in                1805
+12   pad_host_data_3   sg13g2_IOPadIn     host_data[3]  in                1889
+13   pad_host_valid    sg13g2_IOPadIn     host_valid    in                1973
+14   pad_north_iovss1  sg13g2_IOPadIOVss  IOVSS         supply            2057
 ===  ================  =================  ============  ======  ========  ======
 
 2.3 East side
@@ -114,27 +115,27 @@ IOVSS pad sit among the outputs for their switching current.
 ===  ===============  ===================  ============  ======  ===========  ======
 No.  Instance         Cell                 Signal        Dir     Test use     Centre
 ===  ===============  ===================  ============  ======  ===========  ======
-1    pad_east_vss0    sg13g2_IOPadVss      VSS           supply               360
-2    pad_out_data_0   sg13g2_IOPadOut30mA  out_data[0]   out     scan out 0   440
-3    pad_out_data_1   sg13g2_IOPadOut30mA  out_data[1]   out     scan out 1   520
-4    pad_out_data_2   sg13g2_IOPadOut30mA  out_data[2]   out     scan out 2   600
-5    pad_out_data_3   sg13g2_IOPadOut30mA  out_data[3]   out     scan out 3   680
-6    pad_east_iovdd0  sg13g2_IOPadIOVdd    IOVDD         supply               760
-7    pad_out_data_4   sg13g2_IOPadOut30mA  out_data[4]   out     scan out 4   840
-8    pad_out_data_5   sg13g2_IOPadOut30mA  out_data[5]   out     scan out 5   920
-9    pad_out_data_6   sg13g2_IOPadOut30mA  out_data[6]   out     scan out 6   1000
-10   pad_out_data_7   sg13g2_IOPadOut30mA  out_data[7]   out     scan out 7   1080
-11   pad_out_valid    sg13g2_IOPadOut30mA  out_valid     out                  1160
-12   pad_out_data_8   sg13g2_IOPadOut30mA  out_data[8]   out     scan out 8   1240
-13   pad_out_data_9   sg13g2_IOPadOut30mA  out_data[9]   out     scan out 9   1320
-14   pad_out_data_10  sg13g2_IOPadOut30mA  out_data[10]  out     scan out 10  1400
-15   pad_out_data_11  sg13g2_IOPadOut30mA  out_data[11]  out     scan out 11  1480
-16   pad_east_iovss0  sg13g2_IOPadIOVss    IOVSS         supply               1560
-17   pad_out_data_12  sg13g2_IOPadOut30mA  out_data[12]  out     scan out 12  1640
-18   pad_out_data_13  sg13g2_IOPadOut30mA  out_data[13]  out     scan out 13  1720
-19   pad_out_data_14  sg13g2_IOPadOut30mA  out_data[14]  out                  1800
-20   pad_out_data_15  sg13g2_IOPadOut30mA  out_data[15]  out                  1880
-21   pad_east_vdd0    sg13g2_IOPadVdd      VDD           supply               1960
+1    pad_east_vss0    sg13g2_IOPadVss      VSS           supply               362
+2    pad_out_data_0   sg13g2_IOPadOut30mA  out_data[0]   out     scan out 0   447
+3    pad_out_data_1   sg13g2_IOPadOut30mA  out_data[1]   out     scan out 1   532
+4    pad_out_data_2   sg13g2_IOPadOut30mA  out_data[2]   out     scan out 2   617
+5    pad_out_data_3   sg13g2_IOPadOut30mA  out_data[3]   out     scan out 3   701
+6    pad_east_iovdd0  sg13g2_IOPadIOVdd    IOVDD         supply               786
+7    pad_out_data_4   sg13g2_IOPadOut30mA  out_data[4]   out     scan out 4   871
+8    pad_out_data_5   sg13g2_IOPadOut30mA  out_data[5]   out     scan out 5   955
+9    pad_out_data_6   sg13g2_IOPadOut30mA  out_data[6]   out     scan out 6   1040
+10   pad_out_data_7   sg13g2_IOPadOut30mA  out_data[7]   out     scan out 7   1125
+11   pad_out_valid    sg13g2_IOPadOut30mA  out_valid     out                  1210
+12   pad_out_data_8   sg13g2_IOPadOut30mA  out_data[8]   out     scan out 8   1294
+13   pad_out_data_9   sg13g2_IOPadOut30mA  out_data[9]   out     scan out 9   1379
+14   pad_out_data_10  sg13g2_IOPadOut30mA  out_data[10]  out     scan out 10  1464
+15   pad_out_data_11  sg13g2_IOPadOut30mA  out_data[11]  out     scan out 11  1548
+16   pad_east_iovss0  sg13g2_IOPadIOVss    IOVSS         supply               1633
+17   pad_out_data_12  sg13g2_IOPadOut30mA  out_data[12]  out     scan out 12  1718
+18   pad_out_data_13  sg13g2_IOPadOut30mA  out_data[13]  out     scan out 13  1803
+19   pad_out_data_14  sg13g2_IOPadOut30mA  out_data[14]  out                  1887
+20   pad_out_data_15  sg13g2_IOPadOut30mA  out_data[15]  out                  1972
+21   pad_east_vdd0    sg13g2_IOPadVdd      VDD           supply               2057
 ===  ===============  ===================  ============  ======  ===========  ======
 
 2.4 South side
@@ -147,13 +148,13 @@ takes the clock trunk to the core centre.
 ===  ================  =================  =========  ======  ========  ======
 No.  Instance          Cell               Signal     Dir     Test use  Centre
 ===  ================  =================  =========  ======  ========  ======
-1    pad_south_vss0    sg13g2_IOPadVss    VSS        supply            413
-2    pad_south_iovdd0  sg13g2_IOPadIOVdd  IOVDD      supply            600
-3    pad_south_iovss0  sg13g2_IOPadIOVss  IOVSS      supply            787
-4    pad_test_mode     sg13g2_IOPadIn     test_mode  in                973
-5    pad_core_clk      sg13g2_IOPadIn     core_clk   in                1160
-6    pad_rst_n         sg13g2_IOPadIn     rst_n      in                1347
-7    pad_scan_en       sg13g2_IOPadIn     scan_en    in                1533
-8    pad_south_iovss1  sg13g2_IOPadIOVss  IOVSS      supply            1720
-9    pad_south_vdd0    sg13g2_IOPadVdd    VDD        supply            1907
+1    pad_south_vss0    sg13g2_IOPadVss    VSS        supply            419
+2    pad_south_iovdd0  sg13g2_IOPadIOVdd  IOVDD      supply            617
+3    pad_south_iovss0  sg13g2_IOPadIOVss  IOVSS      supply            814
+4    pad_test_mode     sg13g2_IOPadIn     test_mode  in                1012
+5    pad_core_clk      sg13g2_IOPadIn     core_clk   in                1210
+6    pad_rst_n         sg13g2_IOPadIn     rst_n      in                1407
+7    pad_scan_en       sg13g2_IOPadIn     scan_en    in                1605
+8    pad_south_iovss1  sg13g2_IOPadIOVss  IOVSS      supply            1803
+9    pad_south_vdd0    sg13g2_IOPadVdd    VDD        supply            2000
 ===  ================  =================  =========  ======  ========  ======

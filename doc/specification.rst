@@ -366,3 +366,16 @@ and stops the output FIFO reader through a synchronized request and
 acknowledge. BIST destroys the macros' contents, so it ends by clearing the
 FIFO pointers and flagging in status that coefficients must be reloaded. Tone
 state needs no reload, because a tone's first frame does not read it.
+
+8 Floorplan
+===========
+
+The die is square. The core is sized from the netlist at the floorplan at
+53% utilization, with scan flip-flops and before the clock tree and repair,
+and the die is the core plus 2 x (35 um core ring + 180 um pad + 140 um bond
+pad and seal ring), or the 2320 um that the 21 east pads need, whichever is
+larger. With the trial netlist the core sets the die at 2419 um (run P7).
+The macros are placed R0 or MX, never rotated, with their pins facing the
+logic that reads them, and the data flows from west to east. The derivation,
+the macro plan and the power grid are given in the Dufur-PM floorplan and
+power grid document, and the pad order in the Dufur-PM pinout.

@@ -56,6 +56,15 @@ set_clock_gating -cells sg13g2_slgcp_1
 
 read_sdc $sdc
 
+# Leaf gates need timed clears. rst_n and test_mode reach every clear pin
+# through the reset synchronizers, and behind their pads gatesyn takes the
+# SDC's bound for asynchronous inputs as untimed (SEQ-011 "no enable can be
+# taken"). Synthesis alone therefore times both as inputs of clk_core, with
+# the same one-period bound. A second clock would put the crossings' bounds
+# on them again, so the host domain keeps its enable multiplexers.
+unset_path_exceptions -from [get_ports rst_n]
+set_input_delay -clock clk_core 0.0 [get_ports {rst_n test_mode}]
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------

@@ -44,12 +44,23 @@ module dufur_pkt_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
+  // Storage clock, open only on writes. The test enable is tied low here
+  // and joins scan_en with the inferred gates at scan insertion.
+  logic entry_clk;
+
+  dufur_clock_gate u_gate_entry (
+    .clk         (write_clk),
+    .enable      (write_enable),
+    .test_enable (1'b0),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       for (int i = 0; i < 8; i++) begin
         entry[i] <= '0;
       end
-    end else if (write_enable) begin
+    end else begin
       entry[write_binary[2:0]] <= write_data;
     end
   end

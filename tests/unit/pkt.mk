@@ -8,6 +8,7 @@ PKT_SEED    ?= 1
 
 PKT_RTL     := rtl/dufur_pkg.sv \
                rtl/dufur_sync.sv \
+               rtl/dufur_clock_gate.sv \
                rtl/dufur_pkt_receiver.sv \
                rtl/dufur_pkt_fifo.sv \
                rtl/dufur_pkt_decoder.sv \
@@ -31,7 +32,7 @@ unit-pkt-case:
 unit-pkt:
 	mkdir -p $(PKT_BUILD)
 	$(SIM_RUN) $(call sim_options,pkt_tb,$(PKT_SEED),,1ps/1ps) \
-	    $(PKT_RTL) $(PKT_BENCH) +seed=$(PKT_SEED) +link_dump=$(PKT_BUILD)/link.txt 2>&1 | tee $(PKT_BUILD)/unit-pkt.log
+	    -f tests/kit_models.f $(PKT_RTL) $(PKT_BENCH) +seed=$(PKT_SEED) +link_dump=$(PKT_BUILD)/link.txt 2>&1 | tee $(PKT_BUILD)/unit-pkt.log
 	grep -q "^[0-9]* passed, 0 failed" $(PKT_BUILD)/unit-pkt.log
 	$(PYTHON) model/packets.py
 	$(PYTHON) model/packets.py --check-link $(PKT_BUILD)/link.txt
@@ -40,7 +41,8 @@ unit-pkt:
 unit-pkt-verilator:
 	mkdir -p $(PKT_BUILD)
 	verilator --binary --timing --assert -Wno-fatal --timescale 1ps/1ps -j $(SIM_THREADS) \
-	    -Mdir $(PKT_BUILD)/verilator -o pkt_tb --top-module pkt_tb $(PKT_RTL) $(PKT_BENCH) \
+	    -Wno-SPECIFYIGN -DFUNCTIONAL -Mdir $(PKT_BUILD)/verilator -o pkt_tb --top-module pkt_tb \
+	    -f tests/kit_models.f $(PKT_RTL) $(PKT_BENCH) \
 	    > $(PKT_BUILD)/verilator-build.log 2>&1
 	$(PKT_BUILD)/verilator/pkt_tb +seed=$(PKT_SEED) 2>&1 | tee $(PKT_BUILD)/unit-pkt-verilator.log
 	grep -q "^[0-9]* passed, 0 failed" $(PKT_BUILD)/unit-pkt-verilator.log

@@ -13,7 +13,7 @@ include flow/flow.mk
 include tests/bench.mk
 include $(wildcard tests/unit/*.mk)
 
-.PHONY: all model-test units ci lock function-signoff early clean
+.PHONY: all model-test units ci lock function-signoff early gated-share clean
 
 all: place
 
@@ -40,6 +40,9 @@ function-signoff:
 
 early: place
 	signoff run signoff/dufur.toml -j 4 --early $(FLOW_BUILD)/place/dufur_chip.def --out $(BUILD)/signoff/early
+
+gated-share: synth
+	$(PYTHON) scripts/gated_share.py $(FLOW_BUILD)/synth/dufur_chip.v
 
 ci:
 	scripts/ci.sh

@@ -61,3 +61,36 @@ account for most of the excess. Without buffers and inverters T2 holds
 53,760 cells, under the locked ceiling of 64,000 cells, which the sign-off
 command's size check has not yet judged. Reducing the canceller and tone
 loop is open work.
+
+4 Leaf clock gates
+==================
+
+T1 and T2 inferred no leaf clock gate. Synthesis took every enable behind the
+padded rst_n and the test bypass of the reset synchronizers as untimed
+(SEQ-011, "no enable can be taken"). Timing rst_n and test_mode to clk_core
+for synthesis alone (run T3) brought 1,487 leaf gates for 7,066 bits, and
+the enable multiplexers that the gates replace took the netlist from 67,645
+to 53,825 cells. Gating the packet FIFO storage with an instantiated gate
+(run T4) gives the counts in the following table, from scripts/cell_count.py
+and scripts/gated_share.py on the netlist of T4.
+
+=========  ======  =======  =====
+Unit       Cells   Buffers  Flops
+=========  ======  =======  =====
+u_cap      1,363   414      341
+u_chn      5,558   565      863
+u_fft      11,084  1,396    1,905
+u_cnl      15,470  2,025    2,175
+u_tlp      12,607  1,310    1,351
+u_pkt      5,898   1,412    1,565
+u_mbist    661     94       51
+u_crg      44      0        28
+Other      823
+Total      53,508  7,504    8,642
+=========  ======  =======  =====
+
+In T4, 93.2% of the 8,642 flip-flops are behind a root or leaf gate, against
+the specification's 90%. T2 had 81.2% (root gates alone) and T3 87.8%. The
+host-side registers of the packet interface outside the FIFO keep their
+enable multiplexers, because a second clock on the reset pin during
+synthesis removes every gate again.

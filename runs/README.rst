@@ -1,0 +1,38 @@
+.. ============================================================================
+.. README.rst
+.. Runs of the Dufur-PM flow
+.. ============================================================================
+
+=============
+Dufur-PM runs
+=============
+
+Every run that decided something is listed in the following table, with the
+stage it reached. Slacks are at the slow corner (1.08 V, 125 C) in ns, with
+ideal clocks before the clock tree. Area is standard cells and macros in
+mm2. A dash marks a figure that the stage does not give.
+
+===  =========================================  =========  =====  =====  =====  ========  ===  ====
+Run  Change                                     Stage      WNS    TNS    Hold   Overflow  DRC  Area
+===  =========================================  =========  =====  =====  =====  ========  ===  ====
+T1   Full RTL, LANES = 4                        Synthesis  -1.24  -388   -      -         -    1.54
+T2   LANES = 3                                  Synthesis  -1.31  -      -      -         -    1.50
+T3   Reset timed for synthesis, leaf gates      Synthesis  -      -      -      -         -    1.42
+T4   Packet FIFO storage gated                  Synthesis  -      -      -      -         -    1.42
+P1   T1 on the fixed 2320 um die                Placement  -0.51  -0.51  -0.56  -         -    1.69
+P2   Die sized from the netlist, no repair      Placement  -0.56  -0.56  -      -         -    -
+P3   Repair after placement                     Placement  +0.81  0      -      -         -    -
+P5   T2 netlist                                 Placement  +0.58  0      -      -         -    -
+P7   T3 netlist, logic and pins kept in repair  Placement  +0.70  0      -0.67  -         -    1.55
+===  =========================================  =========  =====  =====  =====  ========  ===  ====
+
+Synthesis slacks are the synthesis tool's own estimate before repair. Hold
+at placement is read with ideal clocks and is repaired after the clock tree.
+No run has reached global routing, so no overflow or DRC figure exists yet.
+
+The records are:
+
+- trial_synthesis.rst: runs T1 to T4, cell counts by unit, the choice of
+  LANES and the leaf clock gates.
+- floorplan_placement.rst: runs P1 to P7, the die sized from the netlist and
+  the repair after placement.

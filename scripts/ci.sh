@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh
+# Runs every integration check and counts the results
+# ============================================================================
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name="$1"
+    shift
+    local log="build/ci/${name}.log"
+    local start=$SECONDS
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  ${name}  ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  ${name}  ($((SECONDS - start)) s), last lines of ${log}:"
+        tail -n 25 "$log" | sed 's/^/      /'
+    fi
+}
+
+# Models and unit benches
+step model                make model-test
+step unit-infra           make unit-infra
+step unit-chn             make unit-chn
+step unit-fft             make unit-fft
+step unit-loop            make unit-loop
+step unit-pkt             make unit-pkt
+
+# Locked limits, design, bench and mutants under the sign-off command
+step function             make function-signoff
+
+# Flow through global placement
+step place                make place
+step gated-share          make gated-share
+step equivalence          make equiv
+step early                make early
+step floorplan-targets    make check-floorplan
+
+echo
+if ((failed > 0)); then
+    echo "failed: ${failures[*]}"
+fi
+echo "ci: ${passed} passed, ${failed} failed"
+((failed == 0))

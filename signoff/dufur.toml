@@ -1,0 +1,62 @@
+# ============================================================================
+# dufur.toml
+# Sign-off configuration of the flat chip level
+# ============================================================================
+
+include = "signoff/dufur.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/synth/dufur_chip.v"
+def   = "build/flow/final/dufur_chip.def"
+gds   = "build/flow/final/dufur_chip.gds"
+
+# Pad views per corner
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Macros. The coefficient macro's views come from the kit, because the
+# platform's copy gives A_DOUT a maximum capacitance of 6.4e-14 pF.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/dufur_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dufur_shift.sdc"]
+
+# Power workload
+[power]
+workload = "test=workload"
+
+# Output pads drive the board's 10 pF, above the 2.6 pF that the pad's
+# Liberty states as its limit but within its delay tables
+[[timing.macro_pin]]
+name   = ["pad_out_data_*/pad", "pad_out_valid/pad"]
+reason = "the specification's 10 pF board load lies within the 30 mA pad's tables, above its stated capacitance limit"
+
+# Scan flip-flops are swapped in after the floorplan
+[[inserted]]
+hold   = { scan_en = 0 }
+stage  = "layout"
+reason = "scan flip-flops and their enables are added by the flow after synthesis"

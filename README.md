@@ -79,3 +79,4 @@ from `$PDK_ROOT`, and `build/` may be a link to a cache folder.
 | [doc/pinout.rst](doc/pinout.rst) | The pad ring |
 | [doc/testbench.rst](doc/testbench.rst) | The testbench runs |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings and their fixes |
+| [doc/integration.rst](doc/integration.rst) | Board connections, start-up, output link, test and hand-off |

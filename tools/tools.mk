@@ -25,3 +25,6 @@ PNR_RUN        ?= $(PNR) -threads $(PNR_THREADS) -no_init -no_splash -exit
 
 # Equivalence
 EQUIV          ?= eqcheck
+
+# Equivalence step of the placed netlist
+include tools/equiv.mk

@@ -35,7 +35,7 @@ step unit-fft             make unit-fft
 step unit-loop            make unit-loop
 step unit-pkt             make unit-pkt
 
-# Locked limits, design, bench and mutants under the sign-off command
+# Locked limits, design, bench, coverage and mutants under the sign-off command
 step function             make function-signoff
 
 # Flow through global placement

@@ -97,3 +97,84 @@ PICTURE_RUN       ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exi
 picture: $(FLOW_BUILD)/place/dufur_chip.def
 	LAYOUT_DEF=$< LAYOUT_PICTURE=$(PICTURE) LAYOUT_THUMBNAIL=$(PICTURE_THUMBNAIL) \
 		$(PICTURE_RUN) scripts/layout_picture.tcl $(call flow_log,$(FLOW_BUILD)/place/picture.log)
+
+# ----------------------------------------------------------------------------
+# Stages after placement
+# ----------------------------------------------------------------------------
+
+.PHONY: stitch cts route finish gds
+
+stitch: $(FLOW_BUILD)/stitch/dufur_chip.odb
+cts:    $(FLOW_BUILD)/cts/dufur_chip.odb
+route:  $(FLOW_BUILD)/route/dufur_chip.odb
+finish: $(FLOW_BUILD)/final/dufur_chip.odb
+gds:    $(FLOW_BUILD)/final/dufur_chip.gds
+
+flow_inputs_stitch = $(FLOW_BUILD)/place/dufur_chip.odb flow/stitch.tcl $(FLOW_TCL)
+flow_inputs_cts    = $(FLOW_BUILD)/stitch/dufur_chip.odb flow/cts.tcl flow/corners.tcl $(FLOW_TCL)
+flow_inputs_route  = $(FLOW_BUILD)/cts/dufur_chip.odb flow/route.tcl flow/corners.tcl $(FLOW_TCL)
+flow_inputs_finish = $(FLOW_BUILD)/route/dufur_chip.odb flow/finish.tcl flow/corners.tcl $(FLOW_TCL)
+
+$(FLOW_BUILD)/stamps/stitch: $(FLOW_BUILD)/place/dufur_chip.odb
+$(FLOW_BUILD)/stamps/cts:    $(FLOW_BUILD)/stitch/dufur_chip.odb
+$(FLOW_BUILD)/stamps/route:  $(FLOW_BUILD)/cts/dufur_chip.odb
+$(FLOW_BUILD)/stamps/finish: $(FLOW_BUILD)/route/dufur_chip.odb
+
+$(FLOW_BUILD)/stitch/dufur_chip.odb: $(FLOW_BUILD)/stamps/stitch
+	$(call flow_layout,stitch,$(FLOW_BUILD)/place/dufur_chip.odb)
+
+$(FLOW_BUILD)/cts/dufur_chip.odb: $(FLOW_BUILD)/stamps/cts
+	$(call flow_layout,cts,$(FLOW_BUILD)/stitch/dufur_chip.odb)
+
+$(FLOW_BUILD)/route/dufur_chip.odb: $(FLOW_BUILD)/stamps/route
+	$(call flow_layout,route,$(FLOW_BUILD)/cts/dufur_chip.odb)
+
+# The final stage writes into final/, where the sign-off configuration looks
+$(FLOW_BUILD)/final/dufur_chip.odb: $(FLOW_BUILD)/stamps/finish
+	mkdir -p $(FLOW_BUILD)/final && \
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_INPUT=$(FLOW_BUILD)/route/dufur_chip.odb $(PNR_RUN) flow/finish.tcl \
+		$(call flow_log,$(FLOW_BUILD)/final/finish.log)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The open layout tool merges the final DEF with the kit's cell, pad, bond
+# pad and SRAM layouts, then adds the seal ring and fill with the kit's own
+# scripts. Fill leaves out Activ and GatPoly for now, since the kit's step for
+# them runs for over half an hour on a die of this size.
+GDS_RUN      ?= klayout -zz
+GDS_KIT_RUN  ?= PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+GDS_SCRIPTS   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+GDS_PLATFORM  = $(FLOW_HOME)/platforms/ihp-sg13g2
+GDS_SRAMS     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+GDS_MACROS    = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+GDS_LEF       = $(GDS_PLATFORM)/lef/sg13g2_tech.lef $(GDS_PLATFORM)/lef/sg13g2_stdcell.lef $(GDS_PLATFORM)/lef/sg13g2_io.lef \
+                $(GDS_PLATFORM)/lef/bondpad_70x70.lef $(foreach macro,$(GDS_MACROS),$(GDS_SRAMS)/lef/$(macro).lef)
+GDS_CELLS     = $(GDS_PLATFORM)/gds/sg13g2_stdcell.gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds \
+                $(GDS_PLATFORM)/gds/bondpad_70x70.gds $(foreach macro,$(GDS_MACROS),$(GDS_SRAMS)/gds/$(macro).gds)
+gds_comma     = ,
+gds_list      = $(subst $() ,$(gds_comma),$(strip $(1)))
+
+flow_inputs_gds  = $(FLOW_BUILD)/final/dufur_chip.def flow/gds_merge.py
+flow_command_gds = $(GDS_RUN) $(GDS_KIT_RUN) $(GDS_CELLS)
+
+$(FLOW_BUILD)/stamps/gds: $(FLOW_BUILD)/final/dufur_chip.odb flow-force
+	@mkdir -p $(@D)
+	@{ echo '$(flow_command_gds)'; sha256sum $(flow_inputs_gds); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_BUILD)/final/dufur_chip.def: $(FLOW_BUILD)/final/dufur_chip.odb
+
+# The die side is read from the DEF, for the seal ring
+$(FLOW_BUILD)/final/dufur_chip.gds: $(FLOW_BUILD)/stamps/gds
+	$(GDS_RUN) -r flow/gds_merge.py -rd def_file=$(FLOW_BUILD)/final/dufur_chip.def \
+		-rd lef_files=$(call gds_list,$(GDS_LEF)) -rd gds_files=$(call gds_list,$(GDS_CELLS)) \
+		-rd map_file=$(GDS_PLATFORM)/sg13g2.map -rd top=dufur_chip -rd output=$(@D)/dufur_chip_merged.gds \
+		$(call flow_log,$(@D)/gds_merge.log)
+	side=$$(awk '/^DIEAREA/ { print $$7 / 1000; exit }' $(FLOW_BUILD)/final/dufur_chip.def) && \
+	$(GDS_KIT_RUN) -r $(GDS_SCRIPTS)/sealring.py -rd width=$$side -rd height=$$side \
+		-rd input=$(@D)/dufur_chip_merged.gds -rd output=$(@D)/dufur_chip_sealed.gds \
+		$(call flow_log,$(@D)/gds_seal.log)
+	$(GDS_KIT_RUN) -r $(GDS_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $(@D)/dufur_chip_sealed.gds \
+		$(call flow_log,$(@D)/gds_fill.log)

@@ -24,11 +24,18 @@ P2   Die sized from the netlist, no repair      Placement  -0.56  -0.56  -      
 P3   Repair after placement                     Placement  +0.81  0      -      -         -    -
 P5   T2 netlist                                 Placement  +0.58  0      -      -         -    -
 P7   T3 netlist, logic and pins kept in repair  Placement  +0.70  0      -0.67  -         -    1.55
+B1   Chains cut across all clock trees          Stitch     -7.86  -69.9  -0.61  -         -    1.59
+B2   Every chain starts on ADC flip-flops       Stitch     +0.51  0      -0.61  -         -    1.59
+B3   Clock trees, slow-corner repair only       CTS        +0.60  0      +0.01  -         -    1.64
+B4   Function and shift, slow and fast corners  CTS        +0.49  0      +0.10  -         -    1.63
+B5   Global and detailed routing                Route      +0.80  0      +0.10  0         0    1.64
+B6   Fill cells, extracted wires                Final      +0.07  0      +0.02  -         0    1.64
 ===  =========================================  =========  =====  =====  =====  ========  ===  ====
 
 Synthesis slacks are the synthesis tool's own estimate before repair. Hold
 at placement is read with ideal clocks and is repaired after the clock tree.
-No run has reached global routing, so no overflow or DRC figure exists yet.
+From B3 on, hold is the worst over the slow and fast corners. B5 is read on
+global routes and B6 on wires extracted from the detailed route.
 
 The records are:
 
@@ -36,3 +43,5 @@ The records are:
   LANES and the leaf clock gates.
 - floorplan_placement.rst: runs P1 to P7, the die sized from the netlist and
   the repair after placement.
+- backend_first_pass.rst: runs B1 to B6, scan chains, clock trees, routing,
+  the final database and the GDS.

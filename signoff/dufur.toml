@@ -6,10 +6,19 @@
 include = "signoff/dufur.limits.toml"
 design  = "design.json"
 
+# The flow's build folder, build/flow unless -D flow=... names another
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/dufur_chip.v"
-def   = "build/flow/final/dufur_chip.def"
-gds   = "build/flow/final/dufur_chip.gds"
+synth = "$flow/synth/dufur_chip.v"
+def   = "$flow/final/dufur_chip.def"
+gds   = "$flow/final/dufur_chip.gds"
+
+# Pads and their bond pads are part of the layout
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"]
 
 # Pad views per corner
 [[corner]]
@@ -35,6 +44,11 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "bondpad_70x70"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
 
 # Modes
 [[mode]]

@@ -1,0 +1,57 @@
+# ============================================================================
+# finish.tcl
+# Filler cells, final database and sign-off views
+# ============================================================================
+
+source flow/setup.tcl
+source flow/corners.tcl
+
+set reports $build/final
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Filler cells
+# ----------------------------------------------------------------------------
+
+# Fill cells alone: the kit's decap cells break rule M1.b
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Checks and results
+# ----------------------------------------------------------------------------
+
+detailed_route -check_only -output_drc $reports/drc.rpt
+set violations [llength [regexp -all -inline {violation type} [read [open $reports/drc.rpt]]]]
+puts "finish: routing violations $violations"
+set opens [check_wiring]
+puts "finish: wiring faults $opens"
+
+# Timing on extracted wires, with the platform's extraction rules
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -for_timing
+
+check_macros
+check_supplies
+check_constraints
+
+save_stage final
+write_verilog $build/final/dufur_chip.v
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+report_design_area
+report_design_area > $reports/area.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+sta::redirect_file_begin $reports/scenes.rpt
+report_scenes
+sta::redirect_file_end
+report_clock_latency -scenes func_slow > $reports/latency.rpt
+report_clock_skew -scenes func_slow > $reports/skew.rpt
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $reports/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt

@@ -152,8 +152,15 @@ module dufur_pkt_config
         tone_mask <= pending_mask;
       end
       if (placement_pending && accept && !pending_is_mask) begin
-        tone_bin[5*pending_tone +: 5] <= pending_bin;
-        in_range[pending_tone]        <= pending_in_range;
+        // A constant index per tone. The mutation flow reads a variable
+        // part-select here as a select with a negative base, and the
+        // two-state simulator then computes it wrongly.
+        for (int t = 0; t < TONES; t++) begin
+          if (3'(t) == pending_tone) begin
+            tone_bin[5*t +: 5] <= pending_bin;
+          end
+        end
+        in_range[pending_tone] <= pending_in_range;
         for (int i = 0, k = 0; i < TONES; i++) begin
           for (int j = i + 1; j < TONES; j++, k++) begin
             if (3'(i) == pending_tone) begin

@@ -45,10 +45,19 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
+# The bond pad is a metal plate on each pad's net, with no logic or timing
 [[macro]]
-name = "bondpad_70x70"
-lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
-gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+name  = "bondpad_70x70"
+lef   = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds   = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib   = "views/bondpad_70x70.lib"
+model = ["views/bondpad_70x70.v"]
+
+# Scan lockup latches, one where a chain passes between clock trees
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "sg13g2_dllrq_1 lockup latches hold each chain's last bit across a change of clock tree in shift mode"
 
 # Modes
 [[mode]]

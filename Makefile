@@ -11,6 +11,7 @@ BUILD       ?= build
 include tools/tools.mk
 include flow/flow.mk
 include tests/bench.mk
+include tests/scan/scan.mk
 include $(wildcard tests/unit/*.mk)
 
 .PHONY: all model-test units ci lock function-signoff early gated-share clean

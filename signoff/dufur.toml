@@ -78,8 +78,9 @@ workload = "test=workload"
 name   = ["pad_out_data_*/pad", "pad_out_valid/pad"]
 reason = "the specification's 10 pF board load lies within the 30 mA pad's tables, above its stated capacitance limit"
 
-# Scan flip-flops are swapped in after the floorplan
+# Scan flip-flops are swapped in after the floorplan, and the chains' ends
+# join out_data[13:0] through the test_mode muxes when they are stitched
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, test_mode = 0 }
 stage  = "layout"
-reason = "scan flip-flops and their enables are added by the flow after synthesis"
+reason = "scan flip-flops, their enables and the chain ends on out_data are added by the flow after synthesis and act only in test mode"

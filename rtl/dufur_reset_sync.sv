@@ -24,7 +24,10 @@ module dufur_reset_sync (
   end
 
   // In test mode the raw reset reaches the flip-flops, so that only rst_n
-  // resets them. test_mode changes only while rst_n is asserted.
-  assign rst_n = test_mode ? rst_n_async : stage2;
+  // resets them. test_mode changes only while rst_n is asserted. The bypass
+  // is an OR, not a mux, because stage2 is low whenever rst_n_async is, and
+  // a mux gets a consensus gate in synthesis that passes the raw reset on
+  // in functional mode too.
+  assign rst_n = stage2 | (test_mode & rst_n_async);
 
 endmodule

@@ -84,3 +84,33 @@ reason = "the specification's 10 pF board load lies within the 30 mA pad's table
 hold   = { scan_en = 0, test_mode = 0 }
 stage  = "layout"
 reason = "scan flip-flops, their enables and the chain ends on out_data are added by the flow after synthesis and act only in test mode"
+
+# Crossings of the capture FIFO, ADC and core
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_cap.write_gray", "u_core.u_cap.read_gray", "u_core.u_cap.adc_active", "u_core.u_pkt.u_config.capture_run"]
+reason = "the capture FIFO pointers are Gray coded, and the activity flag and capture_run are levels, each into two flip-flops of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_cap.fifo"]
+reason = "an entry is read on the core side only once the synchronized write pointer (u_cap.u_sync_write_pointer) covers it, and is not written again before the read pointer has passed it"
+
+# Crossings of the packet interface, host and core
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_pkt.u_packet_fifo.write_gray", "u_core.u_pkt.u_packet_fifo.read_gray", "u_core.u_pkt.u_framer.commit_gray", "u_core.u_pkt.u_link.read_gray", "u_core.u_pkt.u_receiver.overrun_toggle", "u_core.u_pkt.u_receiver.bad_toggle", "u_core.u_mbist.bist_link_stop", "u_core.u_pkt.u_link.link_stopped"]
+reason = "the packet and output FIFO pointers are Gray coded, error events are toggles, and the BIST link stop and its acknowledge are the levels of a four-phase handshake, each into two flip-flops of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_pkt.u_packet_fifo.entry"]
+reason = "a packet entry is read on the core side only once the synchronized write pointer (u_pkt.u_packet_fifo.u_sync_write_gray) covers it, and is not written again before the read pointer has passed it"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "u_core.u_crg.cap_reset", "u_core.u_crg.link_reset"]
+to     = ["u_core.u_crg.u_reset_*"]
+modes  = ["func"]
+reason = "rst_n and the registered capture and link reset requests assert asynchronously and are released by the two-stage reset synchronizer of each domain"

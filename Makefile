@@ -12,6 +12,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tests/bench.mk
 include tests/scan/scan.mk
+include flow/power.mk
 include $(wildcard tests/unit/*.mk)
 
 .PHONY: all model-test units ci lock function-signoff early gated-share clean

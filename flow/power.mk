@@ -1,0 +1,105 @@
+# ============================================================================
+# power.mk
+# Workload power of the placed netlist and budget ratios
+# ============================================================================
+
+ifndef bench_verdict
+include tests/bench.mk
+endif
+
+POWER_BUILD    ?= $(or $(BUILD),build)/power
+POWER_PLACED   ?= $(or $(FLOW_BUILD),build/flow)/place
+POWER_RUNS     := workload two_tones idle
+POWER_THREADS  ?= 3
+
+# The layout tool builds the estimated clock tree as the flow's will be
+# built. OpenROAD runs the same script (openroad -exit) with its own tree
+# builder, but gives a flip-flop twice the clock-pin power of the kit's
+# Liberty tables (2.2 uW against 1.1 uW for one that holds its value at
+# 50 MHz), so its ratios are only a cross-check.
+POWER_ANALYZE  ?= $(PNR_RUN)
+POWER_LIBERTY  ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+POWER_STRICT   ?= 0
+
+# The netlist simulation is built like the sign-off bench, with the cells
+# from their Liberty functions and a dump of every net of the chip. Its C++
+# is compiled without optimization, since the build takes longer than the
+# runs even so.
+POWER_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                         -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN \
+                         -Wno-ASSIGNIN -Wno-MULTITOP -DFUNCTIONAL -DUNIT_DELAY= \
+                         --x-initial unique --x-assign unique --trace-saif --trace-underscore \
+                         -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+POWER_TB              := tb/dufur_tb_scoreboard.sv tb/dufur_tb_host_driver.sv tb/dufur_tb_adc_driver.sv \
+                         tb/dufur_tb_link_monitor.sv tb/dufur_tb.sv scripts/dufur_power_window.sv
+
+.PHONY: power power-force
+.SECONDARY: $(POWER_RUNS:%=$(POWER_BUILD)/runs/%.window)
+
+# The trial netlist may miss the budget, so a miss fails the target only
+# with POWER_STRICT=1
+power: $(POWER_BUILD)/power.rpt
+	@cat $<
+	@if [ "$(POWER_STRICT)" = 1 ] && grep -q '^RATIO.*FAIL' $<; then echo "power budget missed"; exit 1; fi
+
+power-force:
+
+# ----------------------------------------------------------------------------
+# Placed design
+# ----------------------------------------------------------------------------
+
+# A copy, renewed only when the placement's content changes, so that a new
+# placement written during a measurement does not mix with the old one
+$(POWER_BUILD)/design/dufur_chip.%: power-force
+	@mkdir -p $(@D)
+	@test -f $(POWER_PLACED)/dufur_chip.$* || { echo "no placed design in $(POWER_PLACED)"; exit 1; }
+	@cmp -s $(POWER_PLACED)/dufur_chip.$* $@ || { cp $(POWER_PLACED)/dufur_chip.$* $@; echo "placed design from $(POWER_PLACED)"; }
+
+# ----------------------------------------------------------------------------
+# Netlist simulation
+# ----------------------------------------------------------------------------
+
+$(POWER_BUILD)/cells.v: $(POWER_LIBERTY)
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $<; write_verilog -noattr $@"
+
+# Kit pad and macro models, with the standard cells from Liberty instead
+$(POWER_BUILD)/models.f: tests/kit_models.f $(POWER_BUILD)/cells.v
+	{ echo "-v $(POWER_BUILD)/cells.v"; echo "-v scripts/power_cells.v"; grep -v 'sg13g2_stdcell/' $<; } > $@
+
+$(POWER_BUILD)/gls: $(POWER_BUILD)/design/dufur_chip.v $(POWER_BUILD)/models.f scripts/power_cells.v \
+                    scripts/power_trace.vlt $(POWER_TB)
+	rm -rf $(@D)/obj
+	verilator $(POWER_VERILATOR_FLAGS) -j $(POWER_THREADS) -Mdir $(@D)/obj -o ../gls scripts/power_trace.vlt \
+	    -f $(POWER_BUILD)/models.f $< $(POWER_TB) > $(@D)/gls_build.log 2>&1 || { grep '%Error' $(@D)/gls_build.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+# A whole run first, which must pass, gives the frame times and the window.
+# A second run dumps the activity over that window alone and stops at its end.
+$(POWER_BUILD)/runs/%.window: $(POWER_BUILD)/gls scripts/power_activity.py
+	@mkdir -p $(@D)
+	$< +verilator+seed+1 +test=$* +period_ns=7.272 +frames > $(@D)/$*.log 2>&1 || true
+	$(call bench_verdict,$(@D)/$*.log) || { echo "$* fails on the placed netlist"; grep -m1 'BENCH FAIL\|%Error' $(@D)/$*.log; exit 1; }
+	python3 scripts/power_activity.py window --log $(@D)/$*.log --cases tests/cases/$* > $@
+
+$(POWER_BUILD)/runs/%.tsv: $(POWER_BUILD)/runs/%.window
+	read start end < $<; \
+	$(POWER_BUILD)/gls +verilator+seed+1 +test=$* +period_ns=7.272 +power_saif=$(@D)/$*.saif \
+	    +power_from_ns=$$start +power_to_ns=$$end > $(@D)/$*_window.log 2>&1; \
+	grep -q 'POWER WINDOW closed' $(@D)/$*_window.log || { echo "$*: the window did not close"; exit 1; }; \
+	if grep -m1 'BENCH FAIL\|%Error' $(@D)/$*_window.log; then exit 1; fi; \
+	python3 scripts/power_activity.py convert --saif $(@D)/$*.saif --from-ns $$start --to-ns $$end --output $@
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+$(POWER_BUILD)/power.rpt: $(POWER_BUILD)/design/dufur_chip.def $(POWER_RUNS:%=$(POWER_BUILD)/runs/%.tsv) \
+                          scripts/power_ratios.tcl constraints/dufur_func.sdc
+	POWER_DEF=$< POWER_SOURCE=$(POWER_PLACED) POWER_ACTIVITY=$(POWER_BUILD)/runs POWER_REPORT=$@.new POWER_STRICT=0 \
+	    $(POWER_ANALYZE) scripts/power_ratios.tcl > $(POWER_BUILD)/power.log 2>&1 \
+	    || { tail -n 20 $(POWER_BUILD)/power.log; rm -f $@.new; exit 1; }
+	mv $@.new $@

@@ -15,7 +15,7 @@ include tests/scan/scan.mk
 include flow/power.mk
 include $(wildcard tests/unit/*.mk)
 
-.PHONY: all model-test units ci lock function-signoff early gated-share clean
+.PHONY: all model-test units ci signoff lock function-signoff early gated-share clean
 
 all: place
 
@@ -48,6 +48,9 @@ gated-share: synth
 
 ci:
 	scripts/ci.sh
+
+signoff:
+	scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/sim $(BUILD)/signoff

@@ -92,7 +92,9 @@
       "+test=resets",
       "+test=enables",
       "+test=traffic",
-      "+test=bist_refused"
+      "+test=bist_refused",
+      "+test=saturation",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -51,9 +51,9 @@ clk_scan      core_clk    50 ns      shift  Every flip-flop, through the test cl
 ---------
 
 In ``func`` mode (test_mode = 0) the chip runs and BIST is started by a
-packet. In ``shift`` mode (test_mode = 1, scan_en = 1) a clock mux at the
-root of the ADC and host trees selects core_clk, so every chain shifts on
-clk_scan. In test_mode the packet resets are forced inactive and the reset
+packet. Whenever test_mode is 1 a clock mux at the root of the ADC and host
+trees selects core_clk, and in ``shift`` mode (test_mode = 1, scan_en = 1)
+every chain shifts on clk_scan. In test_mode the packet resets are forced inactive and the reset
 synchronizers are bypassed, so that only rst_n resets flip-flops.
 
 2.3 Resets
@@ -359,8 +359,9 @@ adc_data[i] and drives scan_out on out_data[i] when test_mode is 1, for up to
 
 The memory BIST runs March C- on both ports of every macro through the
 macros' own BIST pins, with every BIST clock on the core clock. A BIST packet
-is accepted only when no tone is enabled, capture is stopped and the output
-FIFO is empty, and is otherwise refused with a status flag. The controller
+is accepted only when no tone is enabled, capture is stopped, the datapath
+has finished its last frame and the output FIFO is empty, and is otherwise
+refused with a status flag. The controller
 holds every MEN and BIST_MEN low for a cycle on each side of a BIST_EN change
 and stops the output FIFO reader through a synchronized request and
 acknowledge. BIST destroys the macros' contents, so it ends by clearing the

@@ -25,6 +25,7 @@ Module                   Function
 =======================  =======================================================
 dufur_tb                 Clocks, run selection, dut, watchdog
 dufur_tb_host_driver     Replays the host schedule on host_data, host_valid, rst_n
+                         and test_mode
 dufur_tb_adc_driver      Replays the ADC sample stream on adc_data
 dufur_tb_link_monitor    Frames out_data by out_valid
 dufur_tb_scoreboard      Compares frames with the expected ones, prints the verdict
@@ -45,8 +46,8 @@ adc_clk     25 ns       6.271 ns         adc_data, 5 ns after the edge
 host_clk    20 ns       12.337 ns        host_data, host_valid, rst_n, 5 ns after the edge
 ==========  ==========  ===============  ==================================
 
-out_data and out_valid are taken at the falling edge of host_clk. test_mode
-and scan_en are held at 0.
+out_data and out_valid are taken at the falling edge of host_clk. scan_en is
+held at 0, and so is test_mode except in the test_mode run (section 1.5).
 
 1.2 Host link driver
 --------------------
@@ -56,8 +57,20 @@ host_clk cycle at which its first nibble is driven, so that nibble is taken
 at the following edge, and then gives the nibbles, opcode first. host_valid
 is high for exactly the nibbles of the packet, and the driver fails the run
 if a packet would follow the previous one without an idle cycle. Entries with
-no nibbles are bench commands: rst_n low, rst_n high, a check that a number
-of status frames has arrived, and the end of the run.
+no nibbles are bench commands, which are listed in the following table.
+
+==========  ==================================================================
+Command     Action
+==========  ==================================================================
+1           rst_n low
+2           rst_n high
+3           End of the run and the final verdict
+4           Fails unless at least N status frames have arrived
+5           Fails unless at least N phase frames have arrived
+6           Once a frame has sent N words, rst_n low for a quarter core_clk
+            period between two rising edges (test mode)
+7           Test mode for the whole run (section 1.5)
+==========  ==================================================================
 
 rst_n is low from time zero and is released by the first command. The first
 packet after any release of rst_n is driven so that its first nibble is taken
@@ -87,10 +100,25 @@ so that periodic status frames can be counted within bounds. Fields that
 depend on timing that the bench cannot know, such as the number of the last
 frame that entered the channelizer, are masked.
 
-A reset can cut a frame that is being sent. For 3 µs after rst_n falls or
-after a reset packet for the datapath or the output link ends, a frame that
-is shorter than its header requires is reported and set aside. At any other
-time it fails the run.
+A reset can cut a frame that is being sent. For 3 µs after a reset packet
+for the datapath or the output link ends, a frame that is shorter than its
+header requires is reported and set aside. rst_n acts at once, so after it
+only a frame whose first word was taken before rst_n fell may be cut, and a
+frame that begins later must be whole (interface specification, section 6).
+At any other time a short frame fails the run.
+
+1.5 Test mode
+-------------
+
+In test mode (test_mode = 1, scan_en = 0) the test clock muxes put the ADC
+and host trees on core_clk and every reset synchronizer is bypassed (Dufur-PM
+clocks, resets and test document, sections 1 and 3), so the chip works on
+core_clk alone and rst_n acts without a clock edge. The host schedule then
+counts core_clk cycles and drives its inputs a quarter period after the edge,
+and the monitor takes the link at the falling edge of core_clk. out_data[13:0]
+carries the scan outputs in test mode, so only out_data[15:14] of each word
+is checked, and a frame of eight words whose first word shows 10 in those bits
+is a status frame.
 
 2 Case files
 ============
@@ -160,17 +188,42 @@ frame to start after its last sample.
 2.3 Ends of segments
 --------------------
 
-A segment ends at a reset, at rst_n or at the end of the run. The generator
-gives the number of phase frames that must arrive, counting only frames whose
-last sample arrives at least 5 µs before the segment ends, and the number of
-frames that may arrive. Within a segment the frame numbers must follow each
-other without a gap. The segment that contains an output link reset may miss
-up to six frames.
+A segment ends at a reset, at rst_n, when TONE_ENABLE is cleared or at the
+end of the run. The generator gives the number of phase frames that must
+arrive, counting only frames whose last sample arrives at least 5 µs before
+the segment ends, and the number of frames that may arrive. Within a segment
+the frame numbers must follow each other without a gap. The segment that
+contains an output link reset may miss up to six frames.
+
+Clearing TONE_ENABLE stops the capture at once, and every frame whose 32
+samples were taken in before the stop must still be sent (interface
+specification, section 4.2). The clear is placed half a frame from the frame
+boundaries, and the stop is taken to reach the sample stream as long after
+its packet as the start did, so the number of such frames is the same for
+every candidate and at least 150 ns from a boundary. The segment must then
+deliver exactly these frames, and a command 10 µs after the clear checks that
+they have all arrived. A segment stopped within its history fill sends no
+phase frame and is left out of the expectation file.
+
+2.4 BIST acceptance
+-------------------
+
+BIST_START is accepted only when no tone is enabled, the capture is stopped,
+the datapath has finished its last frame and the output FIFO is empty
+(interface specification, section 5). The generator takes the datapath as
+busy only while the channelizer surely runs the last frame taken in before a
+stop. It allows up to 150 ns from that frame's last sample to its start in the
+channelizer and up to 150 ns from a packet taking effect to the stop reaching
+the samples, and places a BIST_START that must be refused at least 50 ns
+inside the 96 multiply-accumulate cycles that follow. It takes the datapath as
+idle 5 µs after the stop, and a BIST_START between the two is an error of the
+run's schedule.
 
 3 Runs
 ======
 
-Every run starts with rst_n low and releases it after ten host_clk cycles.
+Every run starts with rst_n low and releases it after ten host_clk cycles
+(core_clk cycles in the test_mode run).
 Except where stated, it then asks for a status frame at the first accepted
 cycle, writes CONTROL, LOOP_GAIN and CANCEL_GAIN, loads the 96 prototype
 coefficient words into the inactive half and swaps halves while no tone is
@@ -197,13 +250,22 @@ resets        Datapath, capture and output link reset     New capture segment af
               packet while it is low; a status request    reset, the ignored packet, reconfiguration
               right after each reset
 enables       Eight TONE_ENABLE changes at offsets 0 to   Header mask against length, consecutive     Every mask written appears, in order
-              35 host cycles into a frame, a refused      frame numbers, masks in the order written,  and none skipped, for whole frames;
-              enable and a refused bin change             CONFIG_REFUSED and its clearing             CONFIG_REFUSED set and cleared
+              35 host cycles into a frame; enables and    frame numbers, masks in the order written,  and none skipped, for whole frames;
+              bin changes refused for neighbors and for   CONFIG_REFUSED and its clearing             CONFIG_REFUSED set and cleared
+              bins 16 and 31
 traffic       Eight tones; 16 register writes, 96         Every phase frame, overruns and bad         Phase frames match across the swap, no
               coefficient writes and 16 more register     packets zero                                overrun, no bad packet
               writes back to back, then a swap
-bist_refused  Two tones; BIST_START during traffic        BIST_REFUSED set then cleared, BIST_BUSY    No gap and no mismatch in the phase
-                                                          and BIST_DONE clear, phase frames go on     frames, status frames as expected
+bist_refused  Two tones; BIST_START during traffic,       BIST_REFUSED set then cleared, BIST_BUSY    No gap and no mismatch in the phase
+              right after TONE_ENABLE is cleared, and     and BIST_DONE clear, phase frames go on,    frames, all 20 frames taken in before
+              within a history fill, then once the        frames taken in before the clear sent;      the clear sent within 10 µs, status
+              datapath is idle                            BIST_DONE, BIST_PASS = 0x3F and RELOAD      frames as expected
+                                                          after the last BIST
+saturation    Three tones in bins 3, 8 and 13 through     Every phase frame, with about a fifth of    At least 24 phase frames, all matching
+              the high-gain coefficient set, 30 frames    the branch sums saturated                   one candidate
+test_mode     test_mode = 1, scan_en = 0, schedule on     Status frames in out_data[15:14], the       Two whole status frames and the cut
+              core_clk; three status requests, the        frame cut by the pulse, no word after it    frame, nothing else
+              second cut by an rst_n pulse
 ============  ==========================================  ==========================================  ==========================================
 
 In the cold_start run the eight writes that follow the running swap must
@@ -214,6 +276,29 @@ configuration (interface specification, section 6), and the resets run
 checks that the status frames after it still show the active half. The run
 loads the same words into both halves, so that the phase frames do not
 depend on the half.
+
+The bist_refused run clears TONE_ENABLE half a frame after a frame boundary
+and sends BIST_START at once, while the channelizer runs the last frame taken
+in. It then starts a capture again and clears it in the fourth frame of the
+history fill, where no phase frame is on its way and only the channelizer is
+busy, and sends BIST_START at once. Both must be refused. A third BIST_START,
+5 µs after the capture stopped, must be accepted and report every macro as
+passing, although the channelizer has run since reset. The frames taken in
+before the first clear must all be sent within 10 µs.
+
+The saturation run loads a coefficient set in which every tap lies within 16
+LSB of 0x7FFF and no two words are equal, so that a branch sums nine frames at
+a gain of about 72. Its Doppler swing is placed so that the offset crosses
+zero at the first phase frame and the nine frames add up in phase, and about
+a fifth of the branch sums then saturate at both ends of the 18-bit range
+(Dufur-PM datapath numerics document, section 2.1).
+
+The test_mode run holds test_mode at 1 and scan_en at 0 for the whole run
+(section 1.5). Its second status frame is cut by an rst_n pulse of a quarter
+core_clk period, timed between two rising edges once the frame has sent three
+words. In test mode rst_n reaches every flip-flop without a synchronizer, so
+the pulse must clear the output link as a full reset does, and nothing may be
+sent until the next status request.
 
 4 Figure
 ========
@@ -256,5 +341,13 @@ The following are not checked by this testbench:
   one passes.
 - The phase values in the enables run, where changes fall at any offset in a
   frame.
-- Scan shift, BIST fault detection (every macro passes), the clock gating and
-  the power of each run, which other scripts of the project measure.
+- Scan shift. The chains exist only in the netlist, so the RTL has none to
+  shift through, and the test_mode run checks only that the chip works on
+  core_clk in test mode. Scan shift is simulated by the project's scan
+  script on the netlist.
+- BIST fault detection. Every macro model passes March C-, so a BIST that
+  compared no read data would report the same result.
+- The clock gating and the power of each run, which other scripts of the
+  project measure. A clock request, root gate or busy flag that only keeps a
+  clock running longer, or a register that is only loaded more often than
+  needed, changes no output that the bench sees.

@@ -23,6 +23,7 @@ ADC_PERIOD = 25.0
 CORE_PERIOD = 7.272
 HOST_PHASE = 12.337
 ADC_PHASE = 6.271
+CORE_PHASE = 1.913
 DRIVE_DELAY = 5.0
 
 # Nominal latencies used to place events and to judge their margins (ns)
@@ -70,6 +71,9 @@ COMMAND_RESET_LOW = 1
 COMMAND_RESET_HIGH = 2
 COMMAND_END = 3
 COMMAND_REQUIRE_STATUS = 4
+COMMAND_REQUIRE_PHASE = 5
+COMMAND_RESET_PULSE = 6
+COMMAND_TEST_MODE = 7
 
 # Expectation file
 MAGIC = 0xD0F00001
@@ -81,8 +85,19 @@ NONE = 0xFFFFFFFF
 TRUNCATION_WINDOW = 3000.0
 LINK_RESET_GAP = 6
 
-# Time that BIST is given before traffic resumes
+# Time that BIST is given before traffic resumes, and the time by which a
+# BIST that nothing follows must have ended (it takes about 40 us)
 BIST_WINDOW = 150000.0
+BIST_END = 60000.0
+
+# After the capture stops, the datapath is busy at least while the
+# channelizer runs the last frame taken in, and idle at the latest this long
+# after the stop
+MAC_NS = 96 * CORE_PERIOD
+DRAIN_NS = 5000.0
+
+# Status words that the link shows in test mode (out_data[15:14])
+TEST_MODE_BITS = 0xC000
 
 # Signal
 DOPPLER = 0.45
@@ -164,15 +179,16 @@ def signal(tones, length, peak_sample, seed=1):
 
 class Action:
 
-    def __init__(self, time, kind, nibbles=None, **args):
+    def __init__(self, time, kind, nibbles=None, edge=host_edge, **args):
         self.time = time
         self.kind = kind
         self.nibbles = nibbles
+        self.edge = edge
         self.args = args
 
     @property
     def last_edge(self):
-        return host_edge(self.time + len(self.nibbles or ()))
+        return self.edge(self.time + len(self.nibbles or ()))
 
     @property
     def effect(self):
@@ -190,8 +206,20 @@ class Scenario:
         self.tones = []
         self.structure = False
         self.figure = False
+        self.peak_before = 0
         self.periodic = None
         self.end_cycle = None
+        self.test_mode = False
+
+    # Schedule cycles are host_clk cycles, or core_clk cycles in test mode
+    def edge(self, cycle):
+        if self.test_mode:
+            return CORE_PHASE + CORE_PERIOD * cycle
+        return host_edge(cycle)
+
+    def use_test_mode(self):
+        self.test_mode = True
+        self.actions.insert(0, Action(0, "test_mode", None, self.edge, code=COMMAND_TEST_MODE, argument=0))
 
     # Placement
     def _place(self, count, at, frame, offset):
@@ -206,14 +234,14 @@ class Scenario:
 
     def send(self, kind, nibbles, at=None, frame=None, offset=0, **args):
         time = self._place(len(nibbles), at, frame, offset)
-        action = Action(time, kind, list(nibbles), **args)
+        action = Action(time, kind, list(nibbles), self.edge, **args)
         self.actions.append(action)
         self.cursor = time + len(nibbles) + 1
         return action
 
     def command(self, kind, code, argument=0, at=None):
         time = self.cursor if at is None else at
-        self.actions.append(Action(time, kind, None, code=code, argument=argument))
+        self.actions.append(Action(time, kind, None, self.edge, code=code, argument=argument))
         return time
 
     # Packets
@@ -235,8 +263,8 @@ class Scenario:
     def bist(self, **place):
         return self.send("bist", packets.bist_start(), **place)
 
-    def status(self, **place):
-        return self.send("status", packets.status_request(), **place)
+    def status(self, cut=False, **place):
+        return self.send("status", packets.status_request(), cut=cut, **place)
 
     def bad(self, nibbles, **place):
         return self.send("bad", nibbles, **place)
@@ -280,11 +308,27 @@ class Scenario:
         self.start_cycle = action.time + len(action.nibbles)
         return action
 
+    def disable(self, **place):
+        return self.reg(TONE_ENABLE, 0, **place)
+
     def expect_overruns(self, value, mask=0xFFFF):
-        self.actions.append(Action(self.cursor, "overruns", None, value=value, mask=mask))
+        self.actions.append(Action(self.cursor, "overruns", None, self.edge, value=value, mask=mask))
 
     def require_status(self, count, at=None):
         return self.command("require", COMMAND_REQUIRE_STATUS, count, at=at)
+
+    def require_phase(self, at=None):
+        # The count is filled in by the chip model
+        time = self.command("require_phase", COMMAND_REQUIRE_PHASE, 0, at=at)
+        self.cursor = time + 1
+        return time
+
+    def reset_pulse(self, words=3, after=None):
+        # rst_n pulses low between two clock edges once a frame has sent
+        # this many words, so the driver holds every later entry until then
+        time = self.command("pulse", COMMAND_RESET_PULSE, words, at=after)
+        self.cursor = time + 1
+        return time
 
     def end(self, frames=None, at=None):
         if frames is not None:
@@ -309,6 +353,7 @@ class Segment:
         self.changes = []
         self.masks = [registers[TONE_ENABLE]]
         self.max_gap = 0
+        self.stop_edge = None
         first = first_adc_index_after(start_edge + CANDIDATE_LATENCY)
         self.candidates = list(range(first, first + (1 if structure else CANDIDATES)))
 
@@ -340,10 +385,48 @@ class Segment:
         return count
 
     def minimum(self):
+        if self.stop_edge is not None:
+            return max(0, self.taken_in() - FILL_FRAMES)
         count = 0
         while self.frame_start(count, self.candidates[-1]) + OUTPUT_LATENCY < self.stop:
             count += 1
         return max(0, count - FILL_FRAMES)
+
+    # Capture stopped by clearing TONE_ENABLE. The stop reaches the sample
+    # stream as long after its packet as the start did after the starting
+    # packet, so frame boundaries lie at the same distance from it for every
+    # candidate.
+    def stop_sample(self, candidate):
+        return self.stop_edge + adc_edge(candidate) - self.start_edge
+
+    def last_sample(self, frame, candidate):
+        return adc_edge(candidate + FRAME_SAMPLES * frame + FRAME_SAMPLES - 1)
+
+    def taken_in(self):
+        counts = set()
+        for candidate in self.candidates:
+            stop = self.stop_sample(candidate)
+            count = 0
+            while self.last_sample(count, candidate) < stop:
+                count += 1
+            after = self.last_sample(count, candidate) - stop
+            before = stop - self.last_sample(count - 1, candidate) if count > 0 else FRAME_NS
+            if min(after, before) < MARGIN:
+                raise ValueError(f"capture stop at {self.stop_edge:.1f} ns is {min(after, before):.0f} ns from the "
+                                 f"end of a frame of candidate {candidate}")
+            counts.add(count)
+        if len(counts) != 1:
+            raise ValueError(f"capture stop at {self.stop_edge:.1f} ns takes in {sorted(counts)} frames")
+        return counts.pop()
+
+    def mac_since(self, edge):
+        # Time from the last sample of the last frame taken in to a packet's
+        # last nibble, on the candidates' common scale
+        count = self.taken_in()
+        if count == 0:
+            return None
+        candidate = self.candidates[0]
+        return edge - self.stop_edge + self.stop_sample(candidate) - self.last_sample(count - 1, candidate)
 
     def contains(self, time):
         return self.start_edge <= time < (self.stop if self.stop is not None else math.inf)
@@ -369,17 +452,22 @@ class ChipModel:
         self.statuses = []
         self.cuts = []
         self.restarts = []
+        self.stopped = None
         self._power_on(0.0)
         handlers = {"reg": self._register_write, "coef": self._coefficient_write, "swap": self._swap,
                     "reset": self._reset_packet, "bist": self._bist, "status": self._status, "bad": self._bad_packet,
                     "ignored": self._nothing, "rst_low": self._reset_pin, "rst_high": self._nothing,
-                    "require": self._nothing, "end": self._nothing, "overruns": self._overruns}
+                    "require": self._nothing, "end": self._nothing, "overruns": self._overruns,
+                    "require_phase": self._nothing, "pulse": self._reset_pin, "test_mode": self._nothing}
         for action in scenario.actions:
             if self.deferred and action.nibbles is not None and action.effect >= self.bist_end:
                 self._answer_deferred()
             handlers[action.kind](action)
         self._answer_deferred()
-        self._close(host_edge(scenario.end_cycle))
+        self._close(scenario.edge(scenario.end_cycle))
+        for action in scenario.actions:
+            if action.kind == "require_phase":
+                action.args["argument"] = self._required_phase(action.edge(action.time))
         if scenario.periodic is not None:
             start, stop, period = scenario.periodic
             template = self.snapshot(stop, stop)
@@ -389,6 +477,9 @@ class ChipModel:
             self.statuses = [s for s in self.statuses if s.time < start] + [template]
         for request in self.statuses:
             self._status_timing(request)
+        if scenario.test_mode:
+            for request in self.statuses:
+                request.mask = [mask & TEST_MODE_BITS for mask in request.mask]
 
     def _power_on(self, time):
         self.registers = {TONE_ENABLE: 0, CONTROL: 1, STATUS_PERIOD: 0,
@@ -424,11 +515,25 @@ class ChipModel:
         pass
 
     def _reset_pin(self, action):
-        time = host_edge(action.time) + DRIVE_DELAY
+        time = action.edge(action.time) + DRIVE_DELAY
         self._close(time)
         self.cuts.append(time)
         self.restarts.append(time)
+        self.stopped = None
         self._power_on(time)
+
+    def _required_phase(self, time):
+        required = 0
+        for segment in self.segments:
+            if segment.start_edge > time:
+                continue
+            if segment.stop is None or segment.stop > time:
+                raise ValueError(f"{self.scenario.name}: phase frames counted at {time:.1f} ns while a capture runs")
+            if segment.stop + OUTPUT_LATENCY > time:
+                raise ValueError(f"{self.scenario.name}: phase frames counted {time - segment.stop:.0f} ns after "
+                                 f"the capture stopped")
+            required += segment.minimum()
+        return required
 
     def _register_write(self, action):
         address, data = action.args["address"], action.args["data"]
@@ -455,6 +560,8 @@ class ChipModel:
         if before == 0 and after != 0:
             self._open(action.last_edge)
         elif before != 0 and after == 0:
+            self.segment.stop_edge = action.last_edge
+            self.stopped = self.segment
             self._close(action.effect)
         elif self.segment is not None and tone_register:
             self.segment.changes.append((action.last_edge, dict(proposed)))
@@ -484,8 +591,23 @@ class ChipModel:
         elif domains & LINK and self.segment is not None:
             self.segment.max_gap = LINK_RESET_GAP
 
+    def _datapath_idle(self, action):
+        stopped = self.stopped
+        if stopped is None or action.effect >= stopped.stop + DRAIN_NS:
+            return True
+
+        # Refused only where the channelizer surely still runs the last frame
+        # taken in: it starts that frame up to 150 ns after its last sample,
+        # and the stop reaches the samples up to 150 ns after the packet
+        # takes effect.
+        since = stopped.mac_since(action.last_edge)
+        if since is None or not 300.0 + 50.0 <= since <= MAC_NS - MARGIN:
+            raise ValueError(f"{self.scenario.name}: BIST_START at {action.last_edge:.1f} ns may find the datapath "
+                             f"busy or idle")
+        return False
+
     def _bist(self, action):
-        if self.registers[TONE_ENABLE] == 0 and self.segment is None:
+        if self.registers[TONE_ENABLE] == 0 and self.segment is None and self._datapath_idle(action):
             self.bist_end = action.effect + BIST_WINDOW
             self.operations.append(("destroy", action.effect, None))
             self.reload = True
@@ -525,7 +647,8 @@ class ChipModel:
             # Answered once BIST has ended, with the state of that moment
             self.deferred.append(action)
             return
-        self.statuses.append(self.snapshot(action.last_edge, action.effect))
+        if not action.args["cut"]:
+            self.statuses.append(self.snapshot(action.last_edge, action.effect))
         self.bist_refused = False
         self.config_refused = False
 
@@ -571,7 +694,10 @@ class ChipModel:
                 elif issued <= time:
                     pending = 1
             filling = None
-            if segment is not None:
+            if segment is not None and segment.stop is not None and request.time > segment.stop - MARGIN:
+                # FILLING is not judged once the capture stops
+                filling = None
+            elif segment is not None:
                 full = segment.frame_start(FILL_FRAMES - 1, candidate)
                 if time < segment.frame_start(0, candidate) + MARGIN:
                     # FILLING follows the last frame started
@@ -714,7 +840,7 @@ def run_idle(words):
     run.reg(STATUS_PERIOD, 1)
     start = run.cursor
     run.end(at=start + 3000)
-    run.periodic = (host_edge(start) + PACKET_LATENCY, host_edge(run.end_cycle), 1024 * CORE_PERIOD)
+    run.periodic = (run.edge(start) + PACKET_LATENCY, run.edge(run.end_cycle), 1024 * CORE_PERIOD)
     run.tones = _tones(0xFF)
     return run
 
@@ -817,6 +943,14 @@ def run_enables(words):
     run.reg(TONE_BIN + 1, 2)
     run.status()
     run.status()
+
+    # Bins outside 1 to 15, far from every other tone: refused for an enabled
+    # tone, and refused again when a disabled tone that holds one is enabled
+    run.reg(TONE_BIN, 16)
+    run.status()
+    run.reg(TONE_BIN + 3, 31)
+    run.reg(TONE_ENABLE, masks[-1] | 0x08)
+    run.status()
     run.end(frames=FILL_FRAMES + 3 + 3 * len(masks) + 6)
     run.tones = _tones(0xFF, [1, 3, 5, 7, 9, 11, 13, 14])
     return run
@@ -848,7 +982,7 @@ def run_traffic(words):
 
 
 def run_bist_refused(words):
-    run = Scenario("bist_refused", "BIST requested during traffic is refused and traffic goes on")
+    run = Scenario("bist_refused", "BIST refused during traffic and while the datapath drains, accepted once idle")
     run.reset_pin()
     run.status()
     run.configure(adapt=1)
@@ -858,8 +992,63 @@ def run_bist_refused(words):
     run.bist(frame=FILL_FRAMES + 6)
     run.status()
     run.status(frame=FILL_FRAMES + 10)
-    run.end(frames=FILL_FRAMES + 20)
+
+    # Capture stopped, and BIST_START at once while the last frames drain;
+    # every frame taken in before the stop must still be sent
+    stop = run.disable(frame=FILL_FRAMES + 20).time
+    run.bist()
+    run.status()
+    run.require_phase(at=stop + int(2 * OUTPUT_LATENCY / HOST_PERIOD))
+
+    # A capture stopped within its history fill, where no frame is in the
+    # output FIFO and only the channelizer is busy
+    run.enable(0x03)
+    run.disable(frame=3)
+    run.bist()
+    run.status()
+
+    # Accepted once the datapath is idle, after the channelizer has run
+    run.cursor += int(DRAIN_NS / HOST_PERIOD)
+    start = run.bist().time
+    run.status()
+    finish = start + int(BIST_END / HOST_PERIOD)
+    run.require_status(6, at=finish)
+    run.end(at=finish + 1)
     run.tones = _tones(0x03)
+    return run
+
+
+def run_saturation(words):
+    bins = [3, 8, 13, 7, 9, 11, 13, 15]
+    run = Scenario("saturation", "three tones through a coefficient set of high gain, branch sums saturating")
+    run.reset_pin()
+    run.status()
+    run.configure(bins=bins, adapt=1)
+    run.load(words["S"])
+    run.swap()
+    run.enable(0x07)
+    run.status(frame=FILL_FRAMES + 10)
+    run.end(frames=FILL_FRAMES + 30)
+    run.tones = _tones(0x07, bins)
+
+    # Doppler crosses zero at the first phase frame, so that the nine frames
+    # of a branch sum add up in phase
+    run.peak_before = DOPPLER_PERIOD_FRAMES // 4
+    return run
+
+
+def run_test_mode(words):
+    run = Scenario("test_mode", "test_mode with scan_en low, every tree on core_clk, a reset pulse within a frame")
+    run.reset_pin()
+    run.use_test_mode()
+    run.status()
+    run.cursor = run.require_status(1, at=run.cursor + 200) + 1
+    run.status(cut=True)
+    run.reset_pulse(words=3, after=run.cursor)
+    run.cursor += 300
+    run.status()
+    run.require_status(2, at=run.cursor + 200)
+    run.end(at=run.cursor + 400)
     return run
 
 
@@ -873,7 +1062,21 @@ RUNS = {
     "enables": run_enables,
     "traffic": run_traffic,
     "bist_refused": run_bist_refused,
+    "saturation": run_saturation,
+    "test_mode": run_test_mode,
 }
+
+
+def high_gain_words():
+    # Every tap near full scale, each word its own, so that a branch sums nine
+    # frames at a gain of about 72 and saturates on in-phase input
+    words = []
+    for address in range(WORDS):
+        word = 0
+        for lane in range(LANES):
+            word |= (0x7FFF - (5 * address + 3 * lane) % 17) << (16 * lane)
+        words.append(word)
+    return words
 
 
 def coefficient_sets():
@@ -883,6 +1086,7 @@ def coefficient_sets():
         "A": base,
         "B": scaled(base, 3, 4),
         "C": scaled(base, 7, 8),
+        "S": high_gain_words(),
         "race": race,
     }
 
@@ -908,9 +1112,9 @@ def _banner(run, what):
 def build(name, processes=2):
     run = RUNS[name](coefficient_sets())
     model = ChipModel(run)
-    length = first_adc_index_after(host_edge(run.end_cycle)) + 4 * FRAME_SAMPLES
+    length = first_adc_index_after(run.edge(run.end_cycle)) + 4 * FRAME_SAMPLES
     first_segment = model.segments[0] if model.segments else None
-    peak = (first_segment.candidates[0] if first_segment else 0) + FILL_FRAMES * FRAME_SAMPLES
+    peak = (first_segment.candidates[0] if first_segment else 0) + (FILL_FRAMES - run.peak_before) * FRAME_SAMPLES
     samples = signal(run.tones, length, peak)
     _WORK[name] = (model, samples)
 
@@ -936,7 +1140,8 @@ def write_case(folder, name, processes=2):
 
     # Host schedule
     with open(os.path.join(folder, "host.hex"), "w") as out:
-        out.write("\n".join(_banner(run, "host schedule: host_clk cycle, nibble count, nibbles or command")) + "\n")
+        clock = "core_clk" if run.test_mode else "host_clk"
+        out.write("\n".join(_banner(run, f"host schedule: {clock} cycle, nibble count, nibbles or command")) + "\n")
         entries = [action for action in run.actions if action.kind != "overruns"]
         if any(b.time < a.time for a, b in zip(entries, entries[1:])):
             raise ValueError(f"{name}: the host schedule is out of order")
@@ -952,9 +1157,15 @@ def write_case(folder, name, processes=2):
     # Expected frames
     lines = _banner(run, "expected output frames")
     lines.append(f"{MAGIC:08x}")
-    lines.append(f"{len(model.segments):08x}  // segments")
+    # A capture stopped within its history fill sends no phase frame and is
+    # left out
+    shown = [index for index, segment in enumerate(model.segments)
+             if segment.structure or any(blocks[(index, candidate)] for candidate in segment.candidates)]
+    lines.append(f"{len(shown):08x}  // segments")
     figure = [NONE, NONE, NONE]
     for index, segment in enumerate(model.segments):
+        if index not in shown:
+            continue
         minimum = segment.minimum()
         if segment.structure:
             block = [[mask] for mask in segment.masks]

@@ -34,6 +34,7 @@ module dufur_tb;
   wire         out_valid;
   logic        test_mode;
   logic        scan_en;
+  logic        link_clk;
 
   dufur_chip dut (
     .adc_clk    (adc_clk),
@@ -55,10 +56,12 @@ module dufur_tb;
 
   dufur_tb_host_driver host (
     .host_clk   (host_clk),
+    .core_clk   (core_clk),
     .loaded     (loaded),
     .host_data  (host_data),
     .host_valid (host_valid),
-    .rst_n      (rst_n)
+    .rst_n      (rst_n),
+    .test_mode  (test_mode)
   );
 
   dufur_tb_adc_driver adc (
@@ -67,9 +70,13 @@ module dufur_tb;
     .adc_data (adc_data)
   );
 
+  // The host tree runs on core_clk in test mode
+  assign link_clk = test_mode ? core_clk : host_clk;
+
   dufur_tb_link_monitor monitor (
-    .host_clk  (host_clk),
+    .link_clk  (link_clk),
     .loaded    (loaded),
+    .test_mode (test_mode),
     .rst_n     (rst_n),
     .out_data  (out_data),
     .out_valid (out_valid)
@@ -77,7 +84,6 @@ module dufur_tb;
 
   // Run selection and case files
   initial begin
-    test_mode = 1'b0;
     scan_en = 1'b0;
     core_period = 7.272;
     void'($value$plusargs("period_ns=%f", core_period));

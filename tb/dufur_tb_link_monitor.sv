@@ -6,8 +6,9 @@
 `timescale 1ns/1ps
 
 module dufur_tb_link_monitor (
-  input  logic        host_clk,
+  input  logic        link_clk,
   input  logic        loaded,
+  input  logic        test_mode,
   input  logic        rst_n,
   input  logic [15:0] out_data,
   input  logic        out_valid
@@ -16,17 +17,24 @@ module dufur_tb_link_monitor (
   localparam int MAX_WORDS = 256;
 
   logic [15:0] words [0:MAX_WORDS-1];
+  logic [15:0] known;
   int          length;
   int          edges;
+  realtime     start_ns;
 
   initial begin
     length = 0;
     edges = 0;
+    start_ns = 0;
   end
 
-  // out_data and out_valid change after the rising edge, so they are taken at
-  // the falling edge.
-  always @(negedge host_clk) begin
+  // In test mode out_data[13:0] carries the scan outputs, so only bits 15:14
+  // belong to the frame.
+  assign known = test_mode ? 16'hC000 : 16'hFFFF;
+
+  // out_data and out_valid change after the rising edge of the link clock
+  // (host_clk, or core_clk in test mode), so they are taken at its falling edge.
+  always @(negedge link_clk) begin
     edges <= edges + 1;
     if (loaded && edges > 2) begin
       if ($isunknown(out_valid)) begin
@@ -36,19 +44,22 @@ module dufur_tb_link_monitor (
         dufur_tb.scoreboard.fail("out_valid is 1 while rst_n is asserted");
       end
       else if (out_valid) begin
-        if ($isunknown(out_data)) begin
+        if ($isunknown(out_data & known)) begin
           dufur_tb.scoreboard.fail($sformatf("word %0d of a frame is unknown (%h)", length, out_data));
         end
         if (length == MAX_WORDS) begin
           dufur_tb.scoreboard.fail($sformatf("a frame runs past %0d words", MAX_WORDS));
         end
         else begin
-          words[length] = out_data;
+          if (length == 0) begin
+            start_ns = $realtime;
+          end
+          words[length] = out_data & known;
           length = length + 1;
         end
       end
       else if (length > 0) begin
-        dufur_tb.scoreboard.take_frame(words, length);
+        dufur_tb.scoreboard.take_frame(words, length, start_ns);
         length = 0;
       end
     end

@@ -22,6 +22,11 @@ module dufur_tb_scoreboard #(
   localparam int          STATUS_WORDS   = 8;
   localparam real         CUT_WINDOW_NS  = 3000.0;
 
+  // Bits of the header that the link shows (bits 15:14 alone in test mode)
+  logic [15:0] header_mask;
+
+  assign header_mask = dufur_tb.test_mode ? 16'hC000 : 16'hFFFF;
+
   logic [31:0] expected [0:WORDS-1];
 
   // Phase segments, one for each capture start
@@ -63,6 +68,7 @@ module dufur_tb_scoreboard #(
   realtime figure_last_ns = 0;
 
   realtime cut_until = 0;
+  realtime cut_started = 0;
   int      cuts_taken = 0;
   int      phase_frames = 0;
   bit      verbose = 1'b0;
@@ -81,8 +87,12 @@ module dufur_tb_scoreboard #(
     end
   endtask
 
-  task automatic note_cut(input string what);
+  // A reset packet takes effect some time after it ends, so a frame that
+  // starts within the window may still be cut. rst_n acts at once, so only a
+  // frame that started before it may be cut.
+  task automatic note_cut(input string what, input bit pin);
     cut_until = $realtime + CUT_WINDOW_NS;
+    cut_started = pin ? $realtime : cut_until;
     if (verbose) begin
       $display("%s at %0.1f ns: a frame may be cut until %0.1f ns", what, $realtime, cut_until);
     end
@@ -92,6 +102,13 @@ module dufur_tb_scoreboard #(
     if (status_frames < count) begin
       fail($sformatf("%0d status frames by now, expected at least %0d (BIST or a deferred request has not ended)",
                      status_frames, count));
+    end
+  endtask
+
+  task automatic require_phase(input int count);
+    if (phase_frames < count) begin
+      fail($sformatf("%0d phase frames by now, expected at least %0d (a frame taken in before a stop is missing)",
+                     phase_frames, count));
     end
   endtask
 
@@ -197,19 +214,19 @@ module dufur_tb_scoreboard #(
     return text;
   endfunction
 
-  task automatic take_frame(input logic [15:0] words [0:255], input int length);
+  task automatic take_frame(input logic [15:0] words [0:255], input int length, input realtime start_ns);
     bit cut;
     if (failed || finished) begin
       return;
     end
-    cut = $realtime < cut_until;
+    cut = $realtime < cut_until && start_ns < cut_started;
     if (verbose) begin
       $display("frame at %0.1f ns:%s", $realtime, words_text(words, length));
     end
-    if (words[0] == STATUS_HEADER) begin
+    if (words[0] == (STATUS_HEADER & header_mask)) begin
       take_status(words, length, cut);
     end
-    else if (words[0][15:8] == PHASE_TAG) begin
+    else if (words[0][15:8] == PHASE_TAG && !dufur_tb.test_mode) begin
       take_phase(words, length, cut);
     end
     else if (cut) begin

@@ -38,7 +38,7 @@ lock:
 	signoff lock
 
 function-signoff:
-	signoff run signoff/dufur.toml -j 6 --only lock,design,bench,coverage --out $(BUILD)/signoff/function
+	signoff run signoff/dufur.toml -j 12 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 early: place
 	signoff run signoff/dufur.toml -j 4 --early $(FLOW_BUILD)/place/dufur_chip.def --out $(BUILD)/signoff/early

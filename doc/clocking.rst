@@ -54,7 +54,10 @@ OR of the unit requests. A request that is high in core cycle N is taken by
 the enable register at edge N + 1, and the gated clock gives edge N + 2. A
 request of L cycles therefore gives exactly L gated edges, two cycles after it.
 A unit can not request its own start from inside its gated domain, so starts
-come from upstream.
+come from upstream. The FFT's bin slots are the exception: its tail counter
+runs on the trunk and restarts the branch after the wait of the direct-bin
+path. The edges that each request asks for are given in section 6.1 of the
+Dufur-PM chip specification.
 
 The gates and their requests are given in the following table.
 
@@ -63,7 +66,7 @@ Clock      Enable        Requests (ORed)
 =========  ============  ==============================================================
 clk_cap    cap_enable    capture_run, cap_busy
 clk_chn    chn_enable    capture_run, coef_pending, chn_busy, mbist_busy
-clk_fft    fft_enable    branch_soon, fft_busy
+clk_fft    fft_enable    branch_request, fft_request
 clk_cnl    cnl_enable    bin_soon, cnl_busy, tlp_busy, mbist_busy
 clk_tlp    tlp_enable    bin_soon, cnl_busy, tlp_busy, mbist_busy
 clk_mbist  mbist_enable  bist_request, mbist_busy

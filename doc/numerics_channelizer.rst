@@ -155,6 +155,7 @@ Lane accumulator updated                  c + 5
 Lane partial sums added                   3b + 8
 branch_valid for branch b                 3b + 9
 branch_soon                               7 to 102
+branch_request                            3b + 8, and 3b + 9 for b of 16 or more
 ========================================  =====================
 
 With the write queue empty and no frame running, the edge that starts the

@@ -230,7 +230,8 @@ is the same on both paths.
 ==================================================  =========
 Event                                               Cycle
 ==================================================  =========
-bin_soon asserted                                   29 to 48
+bin_soon asserted                                   30 to 32, and c - 2 to c
+                                                    for a bin written in cycle c
 bin_first (slot 0)                                  32
 Last bin (slot 16)                                  48
 fft_busy released                                   49

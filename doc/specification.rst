@@ -316,6 +316,31 @@ The ADC tree has a root gate that closes when no tone is enabled. Synthesis
 infers leaf gates for register banks, and at least 90% of the flip-flops are
 behind a gate.
 
+The requests of the FFT, canceller and tone loop gates are listed in the
+following table. Each asks for the edges in which its unit computes
+something, so these branches stop between branch arrivals, between
+operations and between the bins of enabled tones.
+
+================  ==============  ===========================================================
+Gates             Request         Edges requested
+================  ==============  ===========================================================
+clk_fft           branch_request  The edge that takes each branch, and the next one for
+                                  branches 16 to 31, which start an operation
+clk_fft           fft_request     Operations in flight, every tail step on the FFT path, and
+                                  the slots of bin_first and of each written bin with the
+                                  slot after
+clk_cnl, clk_tlp  bin_soon        bin_first and each written bin, from two cycles before
+clk_cnl, clk_tlp  cnl_busy        Tones whose bin is written and which wait for issue, and the
+                                  canceller pipeline
+clk_cnl, clk_tlp  tlp_busy        The tone loop pipeline
+================  ==============  ===========================================================
+
+On the direct-bin path the FFT waits about 26 cycles between its last direct
+step and its first bin slot. Its tail counter runs on the ungated trunk, so
+that the unit's branch stops during that wait and the counter raises the
+request again for the bin slots. fft_busy is high from branch 0 to the last
+bin slot and holds off BIST, but requests no clock.
+
 6.2 Power budget
 ----------------
 
@@ -347,6 +372,12 @@ canceller and tone loop that run only in the issue slots of enabled tones,
 split-stage work only for bins that enabled tones use, trivial twiddles
 skipped, operands held while a unit is idle, an output frame that carries only
 enabled tones, and capture and lane branches stopped in the free cycles.
+
+The placed trial netlist gives 74.9% at two tones and 14.1% idle (run W3),
+so the two-tone limit is not met. The channelizer, capture, packet interface,
+trunk and memory wrappers alone take half of the full-load power at two
+tones. The measured figures by unit are in the run record on workload power
+and datapath clock requests.
 
 7 Test
 ======

@@ -91,6 +91,7 @@ module dufur_canceller
 
   logic [7:0] bin_write;
   logic       active;
+  logic       waiting;
   logic       issue_valid;
   logic [2:0] issue_tone;
   logic [7:0] issue_select;
@@ -108,6 +109,7 @@ module dufur_canceller
     .tone_bin     (frame_ctx.bin),
     .bin_write    (bin_write),
     .active       (active),
+    .waiting      (waiting),
     .issue_valid  (issue_valid),
     .issue_tone   (issue_tone),
     .issue_select (issue_select),
@@ -612,7 +614,9 @@ module dufur_canceller
     end
   end
 
-  assign cnl_busy = active | issue_valid | stages_busy | operand_valid | product_valid |
+  // A tone whose bin is still to come needs no clock, since bin_soon brings
+  // it back for the write. A written tone that waits for issue keeps it.
+  assign cnl_busy = waiting | issue_valid | stages_busy | operand_valid | product_valid |
                     norm_valid | weights_busy | |read_request | tone_read_enable;
 
   // ==========================================================================

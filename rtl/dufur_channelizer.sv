@@ -41,6 +41,7 @@ module dufur_channelizer
   output frame_ctx_t                  branch_ctx,
   output logic                        branch_fill,
   output logic                        branch_soon,
+  output logic                        branch_request,
   output logic                        chn_busy,
 
   // Status
@@ -223,6 +224,10 @@ module dufur_channelizer
     .branch_ctx    (branch_ctx),
     .branch_fill   (branch_fill)
   );
+
+  // FFT clock request: the edge that takes each branch, and for branches 16
+  // to 31 the next one too, since they start an operation there
+  assign branch_request = output_load | (branch_valid & branch_index[4]);
 
   // Clock request, held while any frame, write or swap is in flight
   logic forward_busy;

@@ -15,6 +15,7 @@ module dufur_cnl_issue (
 
   output logic [7:0]      bin_write,
   output logic            active,
+  output logic            waiting,
 
   output logic            issue_valid,
   output logic [2:0]      issue_tone,
@@ -167,5 +168,6 @@ module dufur_cnl_issue (
   end
 
   assign active = |(mask & ~issued);
+  assign waiting = |(mask & written & ~issued);
 
 endmodule

@@ -51,7 +51,9 @@ module dufur_core
   logic cap_busy;
   logic chn_busy;
   logic branch_soon;
+  logic branch_request;
   logic fft_busy;
+  logic fft_request;
   logic bin_soon;
   logic cnl_busy;
   logic tlp_busy;
@@ -263,8 +265,8 @@ module dufur_core
     .cap_busy           (cap_busy),
     .coef_pending       (coef_pending),
     .chn_busy           (chn_busy),
-    .branch_soon        (branch_soon),
-    .fft_busy           (fft_busy),
+    .branch_soon        (branch_request),
+    .fft_busy           (fft_request),
     .bin_soon           (bin_soon),
     .cnl_busy           (cnl_busy),
     .tlp_busy           (tlp_busy),
@@ -341,6 +343,7 @@ module dufur_core
     .branch_ctx          (branch_ctx),
     .branch_fill         (branch_fill),
     .branch_soon         (branch_soon),
+    .branch_request      (branch_request),
     .chn_busy            (chn_busy),
     .frame_number_latest (frame_number_latest),
     .filling             (filling),
@@ -456,6 +459,7 @@ module dufur_core
 
   dufur_fft u_fft (
     .clk          (clk_fft),
+    .clk_core     (clk_core),
     .rst_n        (rst_dp_n),
     .branch_valid (branch_valid),
     .branch_index (branch_index),
@@ -470,7 +474,8 @@ module dufur_core
     .bin_ctx      (bin_ctx),
     .bin_restart  (bin_restart),
     .bin_soon     (bin_soon),
-    .fft_busy     (fft_busy)
+    .fft_busy     (fft_busy),
+    .fft_request  (fft_request)
   );
 
   // ==========================================================================

@@ -7,6 +7,7 @@ module dufur_fft
   import dufur_pkg::*;
 (
   input  logic        clk,
+  input  logic        clk_core,
   input  logic        rst_n,
   input  logic        branch_valid,
   input  logic [4:0]  branch_index,
@@ -21,7 +22,8 @@ module dufur_fft
   output frame_ctx_t  bin_ctx,
   output logic        bin_restart,
   output logic        bin_soon,
-  output logic        fft_busy
+  output logic        fft_busy,
+  output logic        fft_request
 );
 
   // Control
@@ -41,6 +43,7 @@ module dufur_fft
   logic [2:0]  bank_read_index_1;
   logic        conjugate;
   logic        minus_j;
+  logic        halves_used;
   logic [1:0]  bank_write;
   logic [2:0]  bank_write_index_0;
   logic [2:0]  bank_write_index_1;
@@ -97,6 +100,7 @@ module dufur_fft
 
   dufur_fft_control u_control (
     .clk                    (clk),
+    .clk_core               (clk_core),
     .rst_n                  (rst_n),
     .branch_valid           (branch_valid),
     .branch_index           (branch_index),
@@ -118,6 +122,7 @@ module dufur_fft
     .bank_read_index_1      (bank_read_index_1),
     .conjugate              (conjugate),
     .minus_j                (minus_j),
+    .halves_used            (halves_used),
     .bank_write             (bank_write),
     .bank_write_index_0     (bank_write_index_0),
     .bank_write_index_1     (bank_write_index_1),
@@ -150,7 +155,8 @@ module dufur_fft
     .bin_ctx                (bin_ctx),
     .bin_restart            (bin_restart),
     .bin_soon               (bin_soon),
-    .fft_busy               (fft_busy)
+    .fft_busy               (fft_busy),
+    .fft_request            (fft_request)
   );
 
   dufur_fft_input u_input (
@@ -219,6 +225,7 @@ module dufur_fft
     .branch_data    (branch_data),
     .conjugate      (conjugate),
     .minus_j        (minus_j),
+    .halves_used    (halves_used),
     .sum_re         (sum_re),
     .sum_im         (sum_im),
     .difference_re  (difference_re),

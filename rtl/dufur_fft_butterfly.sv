@@ -21,6 +21,7 @@ module dufur_fft_butterfly (
   input  logic signed [17:0] branch_data,
   input  logic               conjugate,
   input  logic               minus_j,
+  input  logic               halves_used,
   output logic signed [22:0] sum_re,
   output logic signed [22:0] sum_im,
   output logic signed [22:0] difference_re,
@@ -121,8 +122,21 @@ module dufur_fft_butterfly (
     half = total[22:1];
   endfunction
 
-  assign upper = {half(a_re, b_re, 1'b0), half(a_im, b_im, 1'b0)};
-  assign lower = minus_j ? {half(a_im, b_im, 1'b1), half(b_re, a_re, 1'b1)}
-                         : {half(a_re, b_re, 1'b1), half(a_im, b_im, 1'b1)};
+  // The halves feed only the bank writes of a butterfly, so their inputs
+  // are held at zero otherwise and direct steps leave them and the bank
+  // data pins still
+  logic signed [21:0] held_a_re;
+  logic signed [21:0] held_a_im;
+  logic signed [21:0] held_b_re;
+  logic signed [21:0] held_b_im;
+
+  assign held_a_re = halves_used ? a_re : '0;
+  assign held_a_im = halves_used ? a_im : '0;
+  assign held_b_re = halves_used ? b_re : '0;
+  assign held_b_im = halves_used ? b_im : '0;
+
+  assign upper = {half(held_a_re, held_b_re, 1'b0), half(held_a_im, held_b_im, 1'b0)};
+  assign lower = minus_j ? {half(held_a_im, held_b_im, 1'b1), half(held_b_re, held_a_re, 1'b1)}
+                         : {half(held_a_re, held_b_re, 1'b1), half(held_a_im, held_b_im, 1'b1)};
 
 endmodule

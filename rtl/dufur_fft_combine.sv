@@ -35,6 +35,7 @@ module dufur_fft_combine (
   localparam logic signed [41:0] ROTATE_HALF = 42'sd65536;
   localparam logic signed [41:0] BIN_HALF = 42'sd262144;
 
+  logic               product_used;
   logic               second_phase;
   logic signed [22:0] held_sum_re;
   logic signed [22:0] held_sum_im;
@@ -62,10 +63,13 @@ module dufur_fft_combine (
   logic signed [39:0] direct_im;
 
   // Real part: x1 C + x2 S. Imaginary part, with the operands swapped:
-  // x1 C - x2 S. Bin 8 of the split takes no product.
+  // x1 C - x2 S. Bin 8 of the split takes no product. The sum is held at
+  // zero outside rotations and splits, so that direct steps leave the
+  // rotation and split adders still.
+  assign product_used = rotate_first | rotate_second | split_first | split_second;
   assign second_phase = rotate_second | split_second;
   always_comb begin
-    if (pair_eight) begin
+    if (pair_eight || !product_used) begin
       product_sum = '0;
     end else if (second_phase) begin
       product_sum = 42'(first_product) - 42'(second_product);

@@ -7,6 +7,7 @@ module dufur_fft_control
   import dufur_pkg::*;
 (
   input  logic       clk,
+  input  logic       clk_core,
   input  logic       rst_n,
   input  logic       branch_valid,
   input  logic [4:0] branch_index,
@@ -28,6 +29,7 @@ module dufur_fft_control
   output logic [2:0] bank_read_index_1,
   output logic       conjugate,
   output logic       minus_j,
+  output logic       halves_used,
   output logic [1:0] bank_write,
   output logic [2:0] bank_write_index_0,
   output logic [2:0] bank_write_index_1,
@@ -60,7 +62,8 @@ module dufur_fft_control
   output frame_ctx_t bin_ctx,
   output logic       bin_restart,
   output logic       bin_soon,
-  output logic       fft_busy
+  output logic       fft_busy,
+  output logic       fft_request
 );
 
   localparam logic [1:0] SOURCE_BANKS = 2'd0;
@@ -87,7 +90,6 @@ module dufur_fft_control
   // Tail steps, counted from 1 in the cycle after branch 31
   localparam logic [5:0] FIRST_SLOT_STEP = 6'd31;
   localparam logic [5:0] LAST_STEP = 6'd48;
-  localparam logic [5:0] SOON_STEP = 6'd28;
 
   // Working word e lives in bank parity(e) at index e[2:0], so that the two
   // words of every butterfly lie in different banks
@@ -192,7 +194,9 @@ module dufur_fft_control
 
   assign tail_end = tail_active && tail_step == LAST_STEP;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The tail counter runs on the trunk, because the unit's own clock stops
+  // while a direct-bin frame waits for its bin slots
+  always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       tail_active <= 1'b0;
       tail_step <= '0;
@@ -269,8 +273,14 @@ module dufur_fft_control
   assign stage_one_n = branch_index[3:1];
   assign direct_n = 5'd0 - branch_index;
 
+  // The program stays at its idle word on the direct path, so that the
+  // bank read ports and operand multiplexers hold still
+  logic [5:0] program_step;
+
+  assign program_step = (tail_active && tail_fft) ? tail_step : 6'd0;
+
   dufur_fft_program u_program (
-    .step      (tail_step),
+    .step      (program_step),
     .valid     (program_valid),
     .kind      (program_kind),
     .address_a (program_a),
@@ -477,6 +487,7 @@ module dufur_fft_control
 
   // Step 1: add and subtract, trivial writes, multiplier operands
   assign minus_j = c1_twiddle == MINUS_J;
+  assign halves_used = c1_butterfly;
   assign multiplier_load = c1_rotate || (c1_split && !c1_pair_eight) || c1_direct;
   assign multiplier_direct = c1_direct;
   assign split_load = c1_split;
@@ -597,15 +608,54 @@ module dufur_fft_control
                          : (tail_start ? 1'b0 : frame_open);
   assign tail_active_next = tail_start || (tail_active && !tail_end);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // bin_soon asks for the canceller and tone loop clocks in the two cycles
+  // before bin_first and each written bin and in its own cycle. A bin is
+  // seen one step after its slot is issued.
+  function automatic logic slot_event(input logic [5:0] step, input logic [16:0] need);
+    logic [5:0] position;
+    logic [4:0] bin;
+    position = step - (FIRST_SLOT_STEP + 6'd1);
+    bin = position[0] ? 5'd16 - 5'(position[4:1]) : 5'(position[4:1]);
+    slot_event = position == 6'd0 || (position <= 6'd16 && need[bin]);
+  endfunction
+
+  logic [2:0] bin_ahead;
+
+  always_comb begin
+    for (int ahead = 0; ahead < 3; ahead++) begin
+      bin_ahead[ahead] = tail_active && slot_event(tail_step + 6'(ahead + 1), tail_need);
+    end
+  end
+
+  // Tail edges, requested two steps ahead: every step of the program on the
+  // FFT path, and on both paths the slot of bin_first and of each written bin
+  // and the slot after it, which clears the strobes. The edges of branch
+  // arrivals come from the channelizer's request and those of the operation
+  // pipeline from its stage flags.
+  logic tail_request;
+  logic tail_request_next;
+  logic stages_busy;
+
+  assign tail_request_next = (tail_start && frame_fft)
+                          || (tail_active && tail_fft && tail_step <= LAST_STEP - 6'd2)
+                          || bin_ahead[1] || bin_ahead[2];
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       fft_busy <= 1'b0;
       bin_soon <= 1'b0;
+      tail_request <= 1'b0;
     end else begin
       fft_busy <= frame_open_next || tail_active_next;
-      bin_soon <= tail_active && tail_step >= SOON_STEP && tail_step < LAST_STEP;
+      bin_soon <= |bin_ahead;
+      tail_request <= tail_request_next;
     end
   end
+
+  assign stages_busy = c1_butterfly || c1_split || c1_direct_init || c1_direct
+                    || c2_rotate || c2_split || c2_direct
+                    || c3_rotate || c3_split || c3_direct;
+  assign fft_request = tail_request || stages_busy;
 
   // ==========================================================================
   // Checks

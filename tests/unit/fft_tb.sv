@@ -61,6 +61,7 @@ module fft_tb;
 
   dufur_fft dut (
     .clk          (clk_fft),
+    .clk_core     (clk),
     .rst_n        (rst_n),
     .branch_valid (branch_valid),
     .branch_index (branch_index),
@@ -74,7 +75,8 @@ module fft_tb;
     .bin_im       (bin_im),
     .bin_ctx      (bin_ctx),
     .bin_soon     (bin_soon),
-    .fft_busy     (fft_busy)
+    .fft_busy     (fft_busy),
+    .fft_request  ()
   );
 
   // ==========================================================================

@@ -21,7 +21,7 @@ library (bondpad_70x70) {
     dont_use  : true;
     dont_touch : true;
     pin (pad) {
-      direction   : inout;
+      direction   : input;
       is_pad      : true;
       capacitance : 0.0;
     }

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module bondpad_70x70 (
-  inout wire pad
+  input wire pad
 );
 
 endmodule

@@ -106,3 +106,8 @@ from   = ["rst_n", "u_core.u_crg.cap_reset", "u_core.u_crg.link_reset"]
 to     = ["u_core.u_crg.u_reset_*"]
 modes  = ["func"]
 reason = "rst_n and the registered capture and link reset requests assert asynchronously and are released by the two-stage reset synchronizer of each domain"
+
+# Registers that synthesis merges or re-encodes
+[[retimed]]
+registers = ["u_core.u_tlp.*", "u_core.u_cnl.*", "u_core.u_chn.*", "u_core.u_fft.*", "u_core.u_crg.*", "u_core.u_pkt.u_decoder.*", "u_core.u_pkt.u_link.*"]
+reason    = "synthesis merges equal registers and re-encodes pipeline bits here, which the register-by-register comparison cannot pair; eqcheck proves the placed and the routed netlists equal to the RTL"

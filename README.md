@@ -11,50 +11,61 @@ SRAMs and sits in a 63-pad ring.
 
 ![Placed chip, run P7](runs/placed.png)
 
-The chip is **not signed off**. The RTL, testbench, model and the flow
-through placement are in place; clock trees, routing, the GDS and the full
-sign-off run are open (section Status).
+The chip is **not signed off**. It is routed and filled, and a GDS with
+seal ring exists, but a whole sign-off run has not passed: the two-tone
+power target, the whole mutant draw and the layout decks are open (section
+Status and [signoff/pending](signoff/pending)).
 
 ## Targets and results
 
 Each figure names the run that made it; the runs are recorded in
-[runs/](runs/README.rst).
+[runs/](runs/README.rst). S1 is the one whole run of the sign-off command so
+far, on the routed layout of run B6.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock | 137.5 MHz (7.272 ns), slow corner | placed WNS +0.70 ns, TNS 0, ideal clocks | P7 |
+| Core clock, all modes and corners | 7.272 ns | setup +0.741 ns, hold +0.014 ns (sign-off slack check, 42 items) | S1 |
+| Placed timing, slow corner | within 5% of the period | WNS +0.92 ns, TNS 0, ideal clocks | W3 |
 | Size | about 32,000 cells | 53,577 cells at LANES = 3 (missed) | T4 |
 | Size ceiling | 64,000 cells | 53,577 | T4 |
 | Start utilization | 53% | 52.97%, die 2419 um | P7 |
 | Full-load throughput | 8 tone updates per frame | 8.000 | bench workload |
 | Loop latency | 26 cycles | 23 worst (tones in bins 5, 7, 9, 11) | unit-loop |
-| Flip-flops behind a clock gate | 90% | 93.2% of 8,642 (synthesized netlist) | T4 |
-| Idle power | 15% of full load | not yet measured | |
-| Two-tone power | 70% of full load | not yet measured | |
-| Only u_ofifo selected when idle | every cycle | not yet measured | |
-| Core clock insertion | 3.5 ns | no clock tree yet | |
-| Static IR drop | 1.6% at full load | not run | |
-| Setup and hold, all modes and corners | met | not run | |
-| DRC and LVS | clean | not run | |
+| Flip-flops behind a clock gate | 90% | 93.2% of 8,642 | T4 |
+| Idle power | 15% of full load | 14.1% | W3 |
+| Two-tone power | 70% of full load | 74.9% (missed after three attempts) | W3 |
+| Only u_ofifo selected when idle | every cycle | 0 cycles of other macros in the idle window | idle-memories |
+| Core clock insertion | 3.5 ns | 1.983 ns from the pad | clock-insertion on B7 |
+| Static IR drop | 1.6% at full load | 0.53% on VDD and on VSS | S1 |
+| Scan chains | every chain shifts | 14 of 14 chains, five patterns | scan-shift on B6 |
+| Coverage | 90% of lines and branches | 99.1% and 98.1% | S1 |
+| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (missed), 16 of 20 | mutants run |
+| DRC and LVS | clean | LVS fails on the GDS merge, DRC not finished | S1 |
 
 ## Status
 
-Done: specification and interface specification, design review record,
-bit-accurate model with its tests, the full RTL at LANES = 3, the unit
-benches, the top-level testbench (nine runs, each matching the model bit for
-bit), the sign-off command's lock, design and bench checks, synthesis with
-leaf clock gates, the floorplan sized from the netlist, the power grid, the
-scan flip-flop swap and placement with repair.
+Done: specification, interface specification, integration notes and design
+review record; the bit-accurate model and its tests; the full RTL at
+LANES = 3 with its unit benches; the top-level testbench (eleven runs, each
+matching the model bit for bit); synthesis with leaf clock gates; the
+floorplan sized from the netlist, the power grid, the scan swap and
+placement with repair; scan stitching, clock trees, routing, fill cells and
+the GDS merge; one whole sign-off run (S1) and the fixes it called for; the
+own checks of scan shift, netlist unknowns, gated flip-flops, clock
+insertion, idle memory selection and the power ratios.
 
-Open: scan chain stitching, clock trees, routing, GDS with seal ring and
-fill, the full sign-off run in both modes, the power ratios, coverage, and
-the size target. The misses stand in [signoff/pending](signoff/pending).
+Open: the two-tone power ratio (74.9% against 70%), the size target, the
+whole mutant draw (25 of 30), LVS and DRC of the GDS, a second whole
+sign-off run after the fixes, the power of the routed netlist with
+extracted parasitics, the full-load IR map, and the hand-off views. The RTL
+is not frozen yet, because the power target may still need RTL changes.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The integration checks: models, unit benches, the sign-off command's lock, design and bench checks, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan targets |
+| `make ci` | The integration checks: models, unit benches, the sign-off command's lock, design, bench, coverage and mutants checks, the flow through placement, the gated flip-flop share, equivalence of the placed netlist, the early sign-off and the floorplan targets |
+| `make signoff` | The layout from a clean folder to GDS, every check of the sign-off command, and the own checks |
 | `make bench-verilator` | The top-level testbench runs |
 | `make place` | Synthesis, floorplan, scan swap, power grid and placement into build/flow |
 | `make picture` | The layout picture of the placed design |
@@ -80,3 +91,5 @@ from `$PDK_ROOT`, and `build/` may be a link to a cache folder.
 | [doc/testbench.rst](doc/testbench.rst) | The testbench runs |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings and their fixes |
 | [doc/integration.rst](doc/integration.rst) | Board connections, start-up, output link, test and hand-off |
+| [doc/scan.rst](doc/scan.rst) | Scan chains and the gate-level checks |
+| [doc/own_checks.rst](doc/own_checks.rst) | The checks that the sign-off command does not make |

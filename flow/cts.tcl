@@ -82,6 +82,150 @@ clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -no_gate_clones
 report_cts -out_file $build/cts/cts.rpt
 
 # ----------------------------------------------------------------------------
+# Reset trees
+# ----------------------------------------------------------------------------
+
+# Placement buffers the reset nets as chains, over 30 buffers deep on the
+# datapath reset (6,621 clear pins). In shift mode rst_n passes the
+# synchronizers' OR bypass, and its bound of one core period then runs down
+# that chain to every clear pin. Each reset net is therefore stripped of its
+# buffers and given a balanced tree of at most 8 loads a buffer.
+proc is_buffer {inst} {
+    string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+proc pin_location {iterm} {
+    set box [[$iterm getInst] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc pin_name {iterm} {
+    string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Drivers that reach clear pins through buffers alone, kept by cell and pin
+# because removing the buffers may leave either net's name
+proc reset_roots {} {
+    set roots {}
+    foreach inst [$::block getInsts] {
+        set iterm [$inst findITerm RESET_B]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        while 1 {
+            set driver [driver_inst $net]
+            if {$driver eq "NULL" || ![is_buffer $driver]} break
+            set net [[$driver findITerm A] getNet]
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict incr roots [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $roots
+}
+
+proc root_net {root} {
+    [[$::block findInst [lindex $root 0]] findITerm [lindex $root 1]] getNet
+}
+
+proc tree_buffers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_buffer $inst]} {
+            lappend found [$inst getName]
+            lappend found {*}[tree_buffers [[$inst findITerm X] getNet]]
+        }
+    }
+    return $found
+}
+
+# Groups of 8 at most, halved along the longer side on a multiple of 8
+proc cluster {loads} {
+    if {[llength $loads] <= 8} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set half   [expr {(([llength $sorted] + 15) / 16) * 8}]
+    concat [cluster [lrange $sorted 0 [expr {$half - 1}]]] [cluster [lrange $sorted $half end]]
+}
+
+proc add_tree_buffer {cell pins x y} {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
+        -location [list [microns $x] [microns $y]] -buffer_name reset_tree -net_name reset_tree]
+    set inst [$::block findInst [get_full_name $buffer]]
+    lappend ::reset_nets [[$inst findITerm X] getNet]
+    return $inst
+}
+
+# Levels from the clear pins up, each buffer at the centre of its loads
+proc build_reset_tree {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [list [pin_name $iterm] {*}[pin_location $iterm]]
+        } elseif {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    set level 0
+    set added 0
+    while {[llength $loads] > 8} {
+        set cell [lindex {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} [expr {min($level, 2)}]]
+        set next {}
+        foreach group [cluster $loads] {
+            set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group]}]
+            set inst [add_tree_buffer $cell [lmap load $group { lindex $load 0 }] $x $y]
+            lappend next [list [pin_name [$inst findITerm A]] $x $y]
+            incr added
+        }
+        set loads $next
+        incr level
+    }
+
+    # The root buffer stands at the driver, often a small gate
+    if {$level > 0} {
+        lassign [pin_location $driver] x y
+        add_tree_buffer sg13g2_buf_16 [lmap load $loads { lindex $load 0 }] $x $y
+        lappend ::reset_nets $net
+        incr added
+        incr level
+    }
+    return [list $level $added]
+}
+
+set reset_roots   [reset_roots]
+set reset_buffers {}
+set reset_nets    {}
+dict for {root pins} $reset_roots {
+    lappend reset_buffers {*}[tree_buffers [root_net $root]]
+}
+puts "cts: [llength $reset_buffers] buffers removed from [dict size $reset_roots] reset nets"
+if {[llength $reset_buffers] > 0} {
+    remove_buffers {*}$reset_buffers
+}
+dict for {root pins} $reset_roots {
+    lassign [build_reset_tree [root_net $root]] levels added
+    if {$added > 0} {
+        puts [format "cts: reset tree from %-28s %5d clear pins, %d levels, %4d buffers" [join $root /] $pins $levels $added]
+    }
+}
+
+# Repairs would chain the trees again, for slew on their long wires and
+# against crosstalk into the clear pins. Their nets are kept as built until
+# global routing has been repaired, and flow/route.tcl frees them then.
+foreach net $reset_nets {
+    $net setDoNotTouch 1
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Repair on the built trees
 # ----------------------------------------------------------------------------
 

@@ -52,6 +52,9 @@ report_scenes
 sta::redirect_file_end
 report_clock_latency -scenes func_slow > $reports/latency.rpt
 report_clock_skew -scenes func_slow > $reports/skew.rpt
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} > $reports/setup.rpt
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $reports/hold.rpt
+
+# Paths of every scene, since the worst recovery path (rst_n through the
+# synchronizers' bypass) is timed in shift mode alone
+report_checks -path_delay max -scenes $scenes -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} > $reports/setup.rpt
+report_checks -path_delay min -scenes $scenes -group_path_count 3 -format full_clock_expanded > $reports/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt

@@ -44,6 +44,18 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# The reset trees of flow/cts.tcl are freed again, so that antenna repair
+# can reach their nets
+foreach net [$block getNets] {
+    if {![$net isDoNotTouch]} continue
+    foreach iterm [$net getITerms] {
+        if {[string match reset_tree* [[$iterm getInst] getName]]} {
+            $net setDoNotTouch 0
+            break
+        }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------

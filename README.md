@@ -35,7 +35,7 @@ far, on the routed layout of run B6.
 | Idle power | 15% of full load | 14.1% | W3 |
 | Two-tone power | 70% of full load | 74.9% (missed after three attempts) | W3 |
 | Only u_ofifo selected when idle | every cycle | 0 cycles of other macros in the idle window | idle-memories |
-| Core clock insertion | 3.5 ns | 1.983 ns from the pad | clock-insertion on B7 |
+| Core clock insertion | 3.5 ns | 1.983 ns from the pad | clock-insertion on R1 |
 | Static IR drop | 1.6% at full load | 0.53% on VDD and on VSS | S1 |
 | Scan chains | every chain shifts | 14 of 14 chains, five patterns | scan-shift on B6 |
 | Coverage | 90% of lines and branches | 99.1% and 98.1% | S1 |

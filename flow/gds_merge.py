@@ -35,7 +35,7 @@ for path in gds_list:
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = lef_list
-config.map_files = [map_file]  # noqa: F821
+config.map_file = map_file  # noqa: F821
 config.read_lef_with_def = False
 config.macro_layouts = layouts
 config.macro_resolution_mode = 2
@@ -49,6 +49,27 @@ config.produce_lef_pins = False
 design = db.Layout()
 design.dbu = 0.001
 design.read(def_file, options)  # noqa: F821
+
+# Without a map the reader numbers each LEF layer by its place in the
+# technology LEF (Metal1 on 7, a device layer of the kit), and says nothing.
+# Every layer that the DEF made must carry a number from the map.
+mapped = {}
+with open(map_file) as map_text:  # noqa: F821
+    for line in map_text:
+        fields = line.split()
+        if len(fields) != 4 or line.startswith("#"):
+            continue
+        name = {"NAME": fields[1].split("/")[0], "DIEAREA": "OUTLINE"}.get(fields[0], fields[0])
+        mapped.setdefault(name, set()).add((int(fields[2]), int(fields[3])))
+wrong = []
+for index in design.layer_indexes():
+    info = design.get_info(index)
+    name = info.name.split(".")[0]
+    if info.name and (info.layer, info.datatype) not in mapped.get(name, set()):
+        wrong.append(f"{info.name} on {info.layer}/{info.datatype}")
+if wrong:
+    sys.stderr.write(f"gds_merge: layers off the map: {', '.join(sorted(wrong))}\n")
+    sys.exit(1)
 
 # Every instance must have a drawn layout: a cell left empty is an abstract
 # that no GDS file supplied. The SRAMs' bit kits hold some cells that are

@@ -71,7 +71,7 @@ index per tone, and the mutants check runs (runs table and Testbench).
 
 The rtl check pairs registers one by one. Synthesis merges equal registers
 and re-encodes pipeline bits in the CORDIC, canceller, channelizer and FFT,
-so 3,022 points stay unpaired or differ. eqcheck proves the placed and the
+so 3,022 points stay unpaired or differ. the equivalence checker proves the placed and the
 routed netlists of build/flow equal to the RTL (41 s each), so those units
 are listed under ``[[retimed]]``. The rtl check then passes on that layout
 (7 items, 336 of 27,757 compare points resting on 20,000 random cycles).

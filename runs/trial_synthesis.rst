@@ -66,9 +66,9 @@ loop is open work.
 ==================
 
 T1 and T2 inferred no leaf clock gate. Synthesis took every enable behind the
-padded rst_n and the test bypass of the reset synchronizers as untimed
-(SEQ-011, "no enable can be taken"). Timing rst_n and test_mode to clk_core
-for synthesis alone (run T3) brought 1,487 leaf gates for 7,066 bits, and
+padded rst_n and the test bypass of the reset synchronizers as untimed, and
+said that no enable could be taken (the message is quoted in the tool notes).
+Timing rst_n and test_mode to clk_core for synthesis alone (run T3) brought 1,487 leaf gates for 7,066 bits, and
 the enable multiplexers that the gates replace took the netlist from 67,645
 to 53,825 cells. Gating the packet FIFO storage with an instantiated gate
 (run T4) gives the counts in the following table, from scripts/cell_count.py

@@ -110,4 +110,4 @@ reason = "rst_n and the registered capture and link reset requests assert asynch
 # Registers that synthesis merges or re-encodes
 [[retimed]]
 registers = ["u_core.u_tlp.*", "u_core.u_cnl.*", "u_core.u_chn.*", "u_core.u_fft.*", "u_core.u_crg.*", "u_core.u_pkt.u_decoder.*", "u_core.u_pkt.u_link.*"]
-reason    = "synthesis merges equal registers and re-encodes pipeline bits here, which the register-by-register comparison cannot pair; eqcheck proves the placed and the routed netlists equal to the RTL"
+reason    = "synthesis merges equal registers and re-encodes pipeline bits here, which the register-by-register comparison cannot pair; the equivalence checker proves the placed and the routed netlists equal to the RTL"

@@ -30,9 +30,12 @@ B3   Clock trees, slow-corner repair only       CTS        +0.60  0      +0.01  
 B4   Function and shift, slow and fast corners  CTS        +0.49  0      +0.10  -         -    1.63
 B5   Global and detailed routing                Route      +0.80  0      +0.10  0         0    1.64
 B6   Fill cells, extracted wires                Final      +0.07  0      +0.02  -         0    1.64
+G1   GDS on the layer map, Activ/GatPoly fill   GDS        -      -      -      -         -    1.64
 W1   FFT clock requested for its own work       Placement  +0.92  0      -0.67  -         -    1.57
 W2   Canceller and tone clocks per bin          Placement  +0.75  0      -0.68  -         -    1.57
 W3   FFT slots per bin, butterfly halves held   Placement  +0.92  0      -0.67  -         -    1.58
+R1   OR reset bypass, reset nets as placed      Final      -0.77  -73.0  +0.02  -         0    1.64
+R2   Balanced reset trees after the clock tree  Final      +0.04  0      -0.02  -         0    1.64
 ===  =========================================  =========  =====  =====  =====  ========  ===  ====
 
 Synthesis slacks are the synthesis tool's own estimate before repair. Hold
@@ -48,5 +51,9 @@ The records are:
   the repair after placement.
 - backend_first_pass.rst: runs B1 to B6, scan chains, clock trees, routing,
   the final database and the GDS.
+- gds_lvs.rst: run G1, the GDS layer map, Activ and GatPoly fill and the
+  layout checks of the sign-off command.
 - power.rst: runs W1 to W3, the clock requests of the FFT, canceller and
   tone loop, and the workload power ratios of each placement.
+- reset_recovery.rst: runs R1 and R2, the recovery misses of the reset
+  bypass in shift mode and the balanced reset trees.

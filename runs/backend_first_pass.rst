@@ -189,9 +189,9 @@ in the flow's own extraction lie outside the tree.
 
 The following items were not run or are left open:
 
-- Activ and GatPoly fill is left out, because the kit's step takes over half
-  an hour on a die of this size. Activ density will fall short until a fill
-  of its own in tiles is added.
+- Activ and GatPoly fill was left out of B6, because the kit's step takes
+  over half an hour on a die of this size. A tiled fill of the flow's own
+  was added later (run G1).
 - The SRAMs' abstracts have no antenna values. The antenna cells beside
   their inputs and beside the gates that they drive are not placed yet.
 - KLayout's DRC and LVS, the antenna deck and the full sign-off run have

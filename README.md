@@ -13,7 +13,8 @@ SRAMs and sits in a 63-pad ring.
 
 The chip is **not signed off**. It is routed and filled, and a GDS with
 seal ring exists, but a whole sign-off run has not passed: the two-tone
-power target, the whole mutant draw and the layout decks are open (section
+power target, the whole mutant draw and the metal density of the GDS are
+open (section
 Status and [signoff/pending](signoff/pending)).
 
 ## Targets and results
@@ -40,7 +41,7 @@ far, on the routed layout of run B6.
 | Scan chains | every chain shifts | 14 of 14 chains, five patterns | scan-shift on B6 |
 | Coverage | 90% of lines and branches | 99.1% and 98.1% | S1 |
 | Mutants | 26 of 30, 14 of 20 control | 25 of 30 (missed), 16 of 20 | mutants run |
-| DRC and LVS | clean | LVS fails on the GDS merge, DRC not finished | S1 |
+| DRC and LVS | clean | LVS clean (25 items); DRC density short on Metal2 to Metal5, other DRC parts without a verdict yet | G1 |
 
 ## Status
 
@@ -55,7 +56,8 @@ own checks of scan shift, netlist unknowns, gated flip-flops, clock
 insertion, idle memory selection and the power ratios.
 
 Open: the two-tone power ratio (74.9% against 70%), the size target, the
-whole mutant draw (25 of 30), LVS and DRC of the GDS, a second whole
+whole mutant draw (25 of 30), the metal density and the rest of the DRC of
+the GDS, a second whole
 sign-off run after the fixes, the power of the routed netlist with
 extracted parasitics, the full-load IR map, and the hand-off views. The RTL
 is not frozen yet, because the power target may still need RTL changes.

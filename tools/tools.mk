@@ -27,6 +27,9 @@ PNR            ?= laypnr
 PNR_THREADS    ?= 4
 PNR_RUN        ?= $(PNR) -threads $(PNR_THREADS) -no_init -no_splash -exit
 
+# Steps of the layout tool's own, behind neutral names for the flow scripts
+export PNR_HOOKS ?= tools/pnr_hooks.tcl
+
 # Equivalence
 EQUIV          ?= eqcheck
 

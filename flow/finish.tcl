@@ -5,6 +5,7 @@
 
 source flow/setup.tcl
 source flow/corners.tcl
+source $::env(PNR_HOOKS)
 
 set reports $build/final
 file mkdir $reports
@@ -25,7 +26,7 @@ check_placement
 detailed_route -check_only -output_drc $reports/drc.rpt
 set violations [llength [regexp -all -inline {violation type} [read [open $reports/drc.rpt]]]]
 puts "finish: routing violations $violations"
-set opens [check_wiring]
+set opens [wiring_faults]
 puts "finish: wiring faults $opens"
 
 # Timing on extracted wires, with the platform's extraction rules

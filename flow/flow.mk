@@ -102,23 +102,26 @@ picture: $(FLOW_BUILD)/place/dufur_chip.def
 # Stages after placement
 # ----------------------------------------------------------------------------
 
-.PHONY: stitch cts route finish gds
+.PHONY: stitch cts route eco finish gds
 
 stitch: $(FLOW_BUILD)/stitch/dufur_chip.odb
 cts:    $(FLOW_BUILD)/cts/dufur_chip.odb
 route:  $(FLOW_BUILD)/route/dufur_chip.odb
+eco:    $(FLOW_BUILD)/eco/dufur_chip.odb
 finish: $(FLOW_BUILD)/final/dufur_chip.odb
 gds:    $(FLOW_BUILD)/final/dufur_chip.gds
 
 flow_inputs_stitch = $(FLOW_BUILD)/place/dufur_chip.odb flow/stitch.tcl $(FLOW_TCL)
 flow_inputs_cts    = $(FLOW_BUILD)/stitch/dufur_chip.odb flow/cts.tcl flow/corners.tcl $(FLOW_TCL)
-flow_inputs_route  = $(FLOW_BUILD)/cts/dufur_chip.odb flow/route.tcl flow/corners.tcl $(FLOW_TCL)
-flow_inputs_finish = $(FLOW_BUILD)/route/dufur_chip.odb flow/finish.tcl flow/corners.tcl $(FLOW_TCL)
+flow_inputs_route  = $(FLOW_BUILD)/cts/dufur_chip.odb flow/route.tcl flow/corners.tcl $(PNR_HOOKS) $(FLOW_TCL)
+flow_inputs_eco    = $(FLOW_BUILD)/route/dufur_chip.odb flow/eco.tcl flow/corners.tcl $(PNR_HOOKS) $(FLOW_TCL)
+flow_inputs_finish = $(FLOW_BUILD)/eco/dufur_chip.odb flow/finish.tcl flow/corners.tcl $(PNR_HOOKS) $(FLOW_TCL)
 
 $(FLOW_BUILD)/stamps/stitch: $(FLOW_BUILD)/place/dufur_chip.odb
 $(FLOW_BUILD)/stamps/cts:    $(FLOW_BUILD)/stitch/dufur_chip.odb
 $(FLOW_BUILD)/stamps/route:  $(FLOW_BUILD)/cts/dufur_chip.odb
-$(FLOW_BUILD)/stamps/finish: $(FLOW_BUILD)/route/dufur_chip.odb
+$(FLOW_BUILD)/stamps/eco:    $(FLOW_BUILD)/route/dufur_chip.odb
+$(FLOW_BUILD)/stamps/finish: $(FLOW_BUILD)/eco/dufur_chip.odb
 
 $(FLOW_BUILD)/stitch/dufur_chip.odb: $(FLOW_BUILD)/stamps/stitch
 	$(call flow_layout,stitch,$(FLOW_BUILD)/place/dufur_chip.odb)
@@ -129,10 +132,14 @@ $(FLOW_BUILD)/cts/dufur_chip.odb: $(FLOW_BUILD)/stamps/cts
 $(FLOW_BUILD)/route/dufur_chip.odb: $(FLOW_BUILD)/stamps/route
 	$(call flow_layout,route,$(FLOW_BUILD)/cts/dufur_chip.odb)
 
+# Last timing repair on extracted wires, on the routed database
+$(FLOW_BUILD)/eco/dufur_chip.odb: $(FLOW_BUILD)/stamps/eco
+	$(call flow_layout,eco,$(FLOW_BUILD)/route/dufur_chip.odb)
+
 # The final stage writes into final/, where the sign-off configuration looks
 $(FLOW_BUILD)/final/dufur_chip.odb: $(FLOW_BUILD)/stamps/finish
 	mkdir -p $(FLOW_BUILD)/final && \
-	FLOW_BUILD=$(FLOW_BUILD) FLOW_INPUT=$(FLOW_BUILD)/route/dufur_chip.odb $(PNR_RUN) flow/finish.tcl \
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_INPUT=$(FLOW_BUILD)/eco/dufur_chip.odb $(PNR_RUN) flow/finish.tcl \
 		$(call flow_log,$(FLOW_BUILD)/final/finish.log)
 
 # ----------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 
 source flow/setup.tcl
 source flow/corners.tcl
+source $::env(PNR_HOOKS)
 set block [ord::get_db_block]
 
 set reports $build/route
@@ -74,7 +75,7 @@ detailed_route -output_drc $reports/drc.rpt -droute_time_limit 5400 -verbose 1
 
 # A ring of wire is no violation to the router but is one to the wiring
 # check, so rings are opened
-finish_route
+route_clean_up
 
 detailed_route -check_only -output_drc $reports/drc_check.rpt
 set violations [llength [regexp -all -inline {violation type} [read [open $reports/drc_check.rpt]]]]

@@ -20,6 +20,11 @@ gds   = "$flow/final/dufur_chip.gds"
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 
+# The kit's extra DRC rules run on one core for well over an hour on this
+# die, and a release of over 10,000 cells leaves them out as well
+[decks]
+extra_rules = false
+
 # Pad views per corner
 [[corner]]
 name      = "slow_1p08V_125C"

@@ -1,22 +1,40 @@
 # ============================================================================
 # power.mk
-# Workload power of the placed netlist and budget ratios
+# Workload power, budget ratios and IR drop map
 # ============================================================================
 
 ifndef bench_verdict
 include tests/bench.mk
 endif
 
-POWER_BUILD    ?= $(or $(BUILD),build)/power
+# The placed design is measured by default. POWER_STAGE=final measures the
+# routed one, with its built clock tree and extracted wires, in a build
+# folder of its own.
+POWER_STAGE    ?= place
 POWER_PLACED   ?= $(or $(FLOW_BUILD),build/flow)/place
+POWER_FINAL    ?= $(or $(FLOW_BUILD),build/flow)/final
+POWER_BUILD    ?= $(or $(BUILD),build)/power$(if $(filter final,$(POWER_STAGE)),_final)
 POWER_RUNS     := workload two_tones idle
 POWER_THREADS  ?= 3
 
-# The layout tool builds the estimated clock tree as the flow's will be
-# built. OpenROAD runs the same script (openroad -exit) with its own tree
-# builder, but gives a flip-flop twice the clock-pin power of the kit's
-# Liberty tables (2.2 uW against 1.1 uW for one that holds its value at
-# 50 MHz), so its ratios are only a cross-check.
+ifeq ($(POWER_STAGE),place)
+POWER_SOURCE   := $(POWER_PLACED)
+POWER_LAYOUT   := def
+POWER_LABEL    := placed
+else ifeq ($(POWER_STAGE),final)
+POWER_SOURCE   := $(POWER_FINAL)
+POWER_LAYOUT   := odb
+POWER_LABEL    := routed
+else
+$(error POWER_STAGE is place or final, not $(POWER_STAGE))
+endif
+
+# On the placed design the layout tool builds the estimated clock tree as
+# the flow's will be built. OpenROAD runs the same script (openroad -exit)
+# there with its own tree builder, but gives a flip-flop twice the
+# clock-pin power of the kit's Liberty tables (2.2 uW against 1.1 uW for
+# one that holds its value at 50 MHz), so its ratios are only a
+# cross-check. It cannot read the routed database.
 POWER_ANALYZE  ?= $(PNR_RUN)
 POWER_LIBERTY  ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_STRICT   ?= 0
@@ -33,7 +51,7 @@ POWER_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-l
 POWER_TB              := tb/dufur_tb_scoreboard.sv tb/dufur_tb_host_driver.sv tb/dufur_tb_adc_driver.sv \
                          tb/dufur_tb_link_monitor.sv tb/dufur_tb.sv scripts/dufur_power_window.sv
 
-.PHONY: power power-force
+.PHONY: power power-force ir-map
 .SECONDARY: $(POWER_RUNS:%=$(POWER_BUILD)/runs/%.window)
 
 # The trial netlist may miss the budget, so a miss fails the target only
@@ -45,15 +63,16 @@ power: $(POWER_BUILD)/power.rpt
 power-force:
 
 # ----------------------------------------------------------------------------
-# Placed design
+# Design
 # ----------------------------------------------------------------------------
 
-# A copy, renewed only when the placement's content changes, so that a new
-# placement written during a measurement does not mix with the old one
+# A copy, renewed only when the layout's content changes, so that a new
+# layout written during a measurement does not mix with the old one. The
+# routed design is read from its database, which holds the wires.
 $(POWER_BUILD)/design/dufur_chip.%: power-force
 	@mkdir -p $(@D)
-	@test -f $(POWER_PLACED)/dufur_chip.$* || { echo "no placed design in $(POWER_PLACED)"; exit 1; }
-	@cmp -s $(POWER_PLACED)/dufur_chip.$* $@ || { cp $(POWER_PLACED)/dufur_chip.$* $@; echo "placed design from $(POWER_PLACED)"; }
+	@test -f $(POWER_SOURCE)/dufur_chip.$* || { echo "no $(POWER_LABEL) design in $(POWER_SOURCE)"; exit 1; }
+	@cmp -s $(POWER_SOURCE)/dufur_chip.$* $@ || { cp $(POWER_SOURCE)/dufur_chip.$* $@; echo "$(POWER_LABEL) design from $(POWER_SOURCE)"; }
 
 # ----------------------------------------------------------------------------
 # Netlist simulation
@@ -82,7 +101,7 @@ $(POWER_BUILD)/gls: $(POWER_BUILD)/design/dufur_chip.v $(POWER_BUILD)/models.f s
 $(POWER_BUILD)/runs/%.window: $(POWER_BUILD)/gls scripts/power_activity.py
 	@mkdir -p $(@D)
 	$< +verilator+seed+1 +test=$* +period_ns=7.272 +frames > $(@D)/$*.log 2>&1 || true
-	$(call bench_verdict,$(@D)/$*.log) || { echo "$* fails on the placed netlist"; grep -m1 'BENCH FAIL\|%Error' $(@D)/$*.log; exit 1; }
+	$(call bench_verdict,$(@D)/$*.log) || { echo "$* fails on the $(POWER_LABEL) netlist"; grep -m1 'BENCH FAIL\|%Error' $(@D)/$*.log; exit 1; }
 	python3 scripts/power_activity.py window --log $(@D)/$*.log --cases tests/cases/$* > $@
 
 $(POWER_BUILD)/runs/%.tsv: $(POWER_BUILD)/runs/%.window
@@ -97,9 +116,41 @@ $(POWER_BUILD)/runs/%.tsv: $(POWER_BUILD)/runs/%.window
 # Power
 # ----------------------------------------------------------------------------
 
-$(POWER_BUILD)/power.rpt: $(POWER_BUILD)/design/dufur_chip.def $(POWER_RUNS:%=$(POWER_BUILD)/runs/%.tsv) \
+# Each instance's power at full load is kept for the IR drop map
+$(POWER_BUILD)/power.rpt: $(POWER_BUILD)/design/dufur_chip.$(POWER_LAYOUT) $(POWER_RUNS:%=$(POWER_BUILD)/runs/%.tsv) \
                           scripts/power_ratios.tcl constraints/dufur_func.sdc
-	POWER_DEF=$< POWER_SOURCE=$(POWER_PLACED) POWER_ACTIVITY=$(POWER_BUILD)/runs POWER_REPORT=$@.new POWER_STRICT=0 \
+	POWER_DESIGN=$< POWER_STAGE=$(POWER_STAGE) POWER_SOURCE=$(POWER_SOURCE) POWER_ACTIVITY=$(POWER_BUILD)/runs \
+	    POWER_REPORT=$@.new POWER_INSTANCES=$(POWER_BUILD)/instances.tsv POWER_STRICT=0 \
 	    $(POWER_ANALYZE) scripts/power_ratios.tcl > $(POWER_BUILD)/power.log 2>&1 \
 	    || { tail -n 20 $(POWER_BUILD)/power.log; rm -f $@.new; exit 1; }
 	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# IR drop map
+# ----------------------------------------------------------------------------
+
+# Static drop on the core supplies of the routed design at the full load's
+# instance powers, fed at the bond pads of the five VDD and five VSS pads
+# alone. Pads draw nothing here.
+IR_MAP        ?= runs/ir_map.png
+IR_BUILD      := $(POWER_BUILD)/ir
+IR_PICTURE    ?= klayout -zz
+
+ifeq ($(POWER_STAGE),final)
+ir-map: $(IR_MAP)
+	@cat $(IR_BUILD)/ir.rpt
+else
+ir-map:
+	@$(MAKE) --no-print-directory ir-map POWER_STAGE=final
+endif
+
+$(IR_BUILD)/ir.rpt: $(POWER_BUILD)/design/dufur_chip.odb $(POWER_BUILD)/power.rpt scripts/ir_drop.tcl
+	@mkdir -p $(@D)
+	IR_DESIGN=$< IR_SOURCE=$(POWER_SOURCE) IR_INSTANCES=$(POWER_BUILD)/instances.tsv IR_FOLDER=$(@D) IR_REPORT=$@.new \
+	    $(PNR_RUN) scripts/ir_drop.tcl > $(@D)/ir_drop.log 2>&1 || { tail -n 20 $(@D)/ir_drop.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+$(IR_MAP): $(IR_BUILD)/ir.rpt scripts/ir_map.py
+	@mkdir -p $(@D)
+	$(IR_PICTURE) -r scripts/ir_map.py -rd folder=$(IR_BUILD) -rd output=$@ > $(IR_BUILD)/ir_map.log 2>&1 \
+	    || { tail -n 20 $(IR_BUILD)/ir_map.log; exit 1; }

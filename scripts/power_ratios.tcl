@@ -1,12 +1,17 @@
 # ============================================================================
 # power_ratios.tcl
-# Workload power of the placed netlist against the budget
+# Workload power of a placed or routed netlist against the budget
 # ============================================================================
 
-set def      $::env(POWER_DEF)
+set design   $::env(POWER_DESIGN)
+set stage    [expr {[info exists ::env(POWER_STAGE)] ? $::env(POWER_STAGE) : "place"}]
 set activity $::env(POWER_ACTIVITY)
 set report   $::env(POWER_REPORT)
 set strict   [expr {[info exists ::env(POWER_STRICT)] && $::env(POWER_STRICT) eq "1"}]
+set routed   [expr {$stage eq "final"}]
+if {$stage ni {place final}} {
+    error "POWER_STAGE is place or final, not $stage"
+}
 
 set workloads {workload two_tones idle}
 set limits    {two_tones 70.0 idle 15.0}
@@ -21,12 +26,15 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macros   {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
 
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/sg13g2_io.lef
-read_lef $platform/lef/bondpad_70x70.lef
-foreach macro $macros {
-    read_lef $kit/sg13g2_sram/lef/$macro.lef
+# The routed database holds its own technology and cells
+if {!$routed} {
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    read_lef $platform/lef/sg13g2_io.lef
+    read_lef $platform/lef/bondpad_70x70.lef
+    foreach macro $macros {
+        read_lef $kit/sg13g2_sram/lef/$macro.lef
+    }
 }
 
 read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -39,7 +47,11 @@ foreach macro $macros {
 # Design
 # ----------------------------------------------------------------------------
 
-read_def $def
+if {$routed} {
+    read_db $design
+} else {
+    read_def $design
+}
 read_sdc constraints/dufur_func.sdc
 source $platform/setRC.tcl
 
@@ -54,6 +66,48 @@ foreach cell [get_cells *] {
 }
 
 # ----------------------------------------------------------------------------
+# Routed design: built tree and extracted wires
+# ----------------------------------------------------------------------------
+
+# A database without routed wires would be priced at pin loads alone, so it
+# stops the run
+if {$routed} {
+    set_propagated_clock [all_clocks]
+    set wired 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] ne "NULL"} {
+            incr wired
+        }
+    }
+    if {$wired == 0} {
+        error "$design holds no routed wires"
+    }
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -for_timing
+    set annotation [sta::redirect_string_begin; report_parasitic_annotation; sta::redirect_string_end]
+    if {![regexp {Found 0 unannotated drivers} $annotation]} {
+        error "extraction leaves drivers without parasitics: [string trim $annotation]"
+    }
+    puts "extracted wires of $wired nets, every driver annotated"
+
+    # Tree cells are the buffers and inverters that drive a clock net. They
+    # leave the placed set, so that each is counted with its root below.
+    set clock_nets [dict create]
+    foreach net [sta::find_all_clk_nets] {
+        dict set clock_nets [$net getName] 1
+    }
+    foreach cell [get_cells *] {
+        set library [$cell liberty_cell]
+        if {$library eq "NULL" || !([$library is_buffer] || [$library is_inverter])} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+        if {$net ne "" && [dict exists $clock_nets [get_full_name $net]]} {
+            dict unset placed [get_full_name $cell]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree estimate
 # ----------------------------------------------------------------------------
 
@@ -62,11 +116,13 @@ foreach cell [get_cells *] {
 # buffers and wires are counted. Each tree buffer switches with the net at
 # the root of its tree, and a clock gate that the tree builder clones
 # switches with its original.
-clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
-    -sink_clustering_enable -sink_clustering_size 8
-detailed_placement
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {!$routed} {
+    clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
+        -sink_clustering_enable -sink_clustering_size 8
+    detailed_placement
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
 
 proc original {name} {
     global placed
@@ -120,7 +176,7 @@ foreach cell [get_cells *] {
     }
     dict set tree_outputs $name [output_pin $cell]
 }
-puts "clock tree estimate: [dict size $tree_roots] cells, [dict size $clones] of them cloned clock gates"
+puts "clock tree: [dict size $tree_roots] cells, [dict size $clones] of them cloned clock gates"
 
 # ----------------------------------------------------------------------------
 # Groups
@@ -202,10 +258,11 @@ set tree_units [concat $units memory_wrappers trunk]
 # Table rows: net, toggles per second, duty. The libraries count time in
 # nanoseconds, so densities are given per nanosecond.
 proc annotate {file} {
-    global drivers tree_roots tree_outputs sources
+    global drivers tree_roots tree_outputs sources routed
     set root_activity [dict create]
     set annotated 0
     set missing {}
+    set seen [dict create]
     set handle [open $file]
     while {[gets $handle line] >= 0} {
         if {[string match "#*" $line]} {
@@ -222,24 +279,48 @@ proc annotate {file} {
             set_power_activity -pins $pin -density $density -duty $duty
             dict set root_activity [get_full_name $pin] [list $density $duty]
         }
+        dict set seen $name 1
         incr annotated
     }
     close $handle
 
+    # Estimated tree buffers take the activity of their root. Built ones
+    # were simulated with the rest.
     set unrooted 0
-    dict for {buffer root} $tree_roots {
-        set key [get_full_name $root]
-        if {![dict exists $root_activity $key]} {
-            incr unrooted
-            continue
+    if {!$routed} {
+        dict for {buffer root} $tree_roots {
+            set key [get_full_name $root]
+            if {![dict exists $root_activity $key]} {
+                incr unrooted
+                continue
+            }
+            lassign [dict get $root_activity $key] density duty
+            set_power_activity -pins [dict get $tree_outputs $buffer] -density $density -duty $duty
         }
-        lassign [dict get $root_activity $key] density duty
-        set_power_activity -pins [dict get $tree_outputs $buffer] -density $density -duty $duty
     }
-    puts "$file: $annotated nets annotated, [llength $missing] not in the netlist, $unrooted tree buffers without a root activity"
+
+    # Driven nets of the netlist that the dump does not name
+    set unseen {}
+    dict for {name pins} $drivers {
+        if {[llength $pins] > 0 && ![dict exists $seen $name]} {
+            lappend unseen $name
+        }
+    }
+    puts "$file: $annotated nets annotated, [llength $missing] not in the netlist, [llength $unseen] driven nets\
+          without activity, $unrooted tree buffers without a root activity"
     if {[llength $missing] > 0} {
-        puts "  such as [lrange $missing 0 4]"
+        puts "  not in the netlist, such as [lrange $missing 0 4]"
     }
+    if {[llength $unseen] > 0} {
+        puts "  without activity, such as [lrange $unseen 0 4]"
+    }
+
+    # Every net of the routed netlist is simulated, so a gap means that the
+    # dump and the netlist disagree
+    if {$routed && [llength $unseen] > 0} {
+        error "$file misses [llength $unseen] driven nets of the routed netlist"
+    }
+    return [list $annotated [llength $unseen]]
 }
 
 # Inputs left open, the scan inputs of the chains that are not stitched yet
@@ -262,8 +343,10 @@ set scene [sta::cmd_scene]
 set sources {}
 set results [dict create]
 set block_count [dict create]
+set coverage [dict create]
 foreach workload $workloads {
-    annotate $activity/$workload.tsv
+    dict set coverage $workload [annotate $activity/$workload.tsv]
+    set instances {}
     foreach group [concat $groups $apart] {
         dict set results $workload $group {0.0 0.0 0.0 0.0}
     }
@@ -274,6 +357,7 @@ foreach workload $workloads {
         set name  [get_full_name $cell]
         set group [dict get $group_of $name]
         set power [sta::instance_power $cell $scene]
+        lappend instances $name [lindex $power 3]
         set sum   [lmap old [dict get $results $workload $group] new $power {expr {$old + $new}}]
         dict set results $workload $group $sum
         if {$group eq "clock_tree"} {
@@ -291,6 +375,16 @@ foreach workload $workloads {
     }
     puts "\n$workload, whole design by the timer's groups"
     report_power
+
+    # Every instance at full load, pads and macros too, in watts
+    if {$workload eq "workload" && [info exists ::env(POWER_INSTANCES)]} {
+        set handle [open $::env(POWER_INSTANCES) w]
+        puts $handle "# $design, $activity/$workload.tsv: instance, total power (W)"
+        foreach {name power} $instances {
+            puts $handle "$name $power"
+        }
+        close $handle
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -308,10 +402,20 @@ proc total {workload {leave {}}} {
     return $sum
 }
 
+set origin [expr {[info exists ::env(POWER_SOURCE)] ? "$::env(POWER_SOURCE), copied to $design" : $design}]
 set out [open $report w]
-puts $out "Standard-cell power with the estimated clock tree, typical corner (1.2 V, 25 C)"
-puts $out "Placed design: [expr {[info exists ::env(POWER_SOURCE)] ? "$::env(POWER_SOURCE), copied to $def" : $def}]"
+if {$routed} {
+    puts $out "Standard-cell power with the built clock tree and extracted wires, typical corner (1.2 V, 25 C)"
+    puts $out "Routed design: $origin"
+} else {
+    puts $out "Standard-cell power with the estimated clock tree, typical corner (1.2 V, 25 C)"
+    puts $out "Placed design: $origin"
+}
 puts $out "Activity: [join $sources "\n          "]"
+puts $out "Nets with activity: [join [lmap workload $workloads {
+    lassign [dict get $coverage $workload] annotated unseen
+    format "%s %d (%d driven nets without)" $workload $annotated $unseen
+}] ", "]"
 puts $out ""
 set full [total workload]
 foreach workload $workloads {

@@ -40,7 +40,8 @@ step floorplan-targets make check-floorplan FLOW_BUILD="$FLOW_BUILD"
 step gated-share       python3 scripts/gated_share.py "$FLOW_BUILD/final/dufur_chip.v"
 step scan-shift        make scan-shift GL_NETLIST="$FLOW_BUILD/final/dufur_chip.v" GL_CHAINS="$FLOW_BUILD/stitch/scan_chains.txt"
 step netlist-xcheck    make netlist-xcheck GL_NETLIST="$FLOW_BUILD/final/dufur_chip.v"
-step power-ratios      make power POWER_PLACED="$FLOW_BUILD/place" POWER_STRICT=1
+step power-ratios      make power POWER_STAGE=final FLOW_BUILD="$FLOW_BUILD" POWER_STRICT=1 POWER_THREADS=4
+step ir-map            make ir-map FLOW_BUILD="$FLOW_BUILD" POWER_THREADS=4
 step clock-insertion   make clock-insertion FLOW_BUILD="$FLOW_BUILD"
 step idle-memories     make idle-memories
 

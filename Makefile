@@ -13,6 +13,7 @@ include flow/flow.mk
 include tests/bench.mk
 include tests/scan/scan.mk
 include flow/power.mk
+include flow/views.mk
 include tests/own/own.mk
 include $(wildcard tests/unit/*.mk)
 

@@ -71,8 +71,42 @@ macros in the status frame.
 5 Hand-off
 ==========
 
-The hand-off views (GDS with seal ring and fill, LEF, Liberty, netlist, SPEF
-and the SDC of each mode) are built by the flow once routing is complete.
-At this revision the flow ends at placement, so no routed view exists yet.
-The constraints of the two modes are constraints/dufur_func.sdc and
+``make views`` writes the hand-off views of the final layout into
+``build/flow/views``, from the final database of the flow. The views are
+listed in the following table.
+
+=============================================  ==============================================
+File                                           Contents
+=============================================  ==============================================
+dufur_chip.gds                                 Layout with bond pads, seal ring and fill
+dufur_chip.lef                                 Abstract: die, pad pins on their bond pads,
+                                               every used layer blocked over the die
+dufur_chip.v                                   Final netlist with fill and tap cells
+dufur_chip.spef                                Extracted wires, nominal rules
+dufur_chip_func.sdc, dufur_chip_shift.sdc      Constraints of each mode with the built trees
+dufur_chip_MODE_CORNER.lib                     Timing model of each mode at the slow
+                                               (1.08 V, 125 C), typical and fast corners
+=============================================  ==============================================
+
+Each corner's timing model is written in a session of its own, with only
+that corner's libraries loaded, so that the fast view cannot take the slow
+corner's clock-to-output. The following limits apply to the views:
+
+* The kit's extraction rules have one nominal model, so one SPEF is
+  written. The sign-off timing takes the slow corner at 1.12 times and the
+  fast corner at 0.88 times its capacitance.
+* The timing models leave out the extracted capacitance of the output pad
+  nets, which makes their clock-to-output about 0.17 ns short of flat timing
+  on the same SPEF at the slow corner (6.00 against 6.18 ns into 6 pF). They
+  do not carry the 5% derates of the constraints, which a user must apply.
+* Every pad pin carries 1.62 pF in the SPEF, of which 0.93 pF lies on the pad
+  cell's pin, so a model's input capacitance (1.86 pF) may count the pad cell
+  twice against its Liberty (0.24 pF).
+* The fast SRAM views are characterized at -55 C, since the kit has none at
+  -40 C.
+* In function mode the outputs are clocked by host_clk, so the core_clk to
+  out_data arcs stand in the shift views alone. scan_en and test_mode have no
+  arcs, as both are held by case analysis.
+
+The source constraints of the two modes are constraints/dufur_func.sdc and
 constraints/dufur_shift.sdc.

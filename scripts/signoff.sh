@@ -45,6 +45,9 @@ step ir-map            make ir-map FLOW_BUILD="$FLOW_BUILD" POWER_THREADS=4
 step clock-insertion   make clock-insertion FLOW_BUILD="$FLOW_BUILD"
 step idle-memories     make idle-memories
 
+# Hand-off views of the final layout
+step views             make views FLOW_BUILD="$FLOW_BUILD" PNR_THREADS=4
+
 echo
 if ((failed > 0)); then
     echo "failed: ${failures[*]}"

@@ -71,6 +71,10 @@ is not frozen yet, because the power target may still need RTL changes.
 | `make bench-verilator` | The top-level testbench runs |
 | `make place` | Synthesis, floorplan, scan swap, power grid and placement into build/flow |
 | `make picture` | The layout picture of the placed design |
+| `make gds` | The layout through the clock trees, routing, the repair on extracted wires and the GDS |
+| `make views` | The hand-off views of the final layout: GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC |
+| `make power POWER_STAGE=final` | Workload power and the two budget ratios on the routed chip |
+| `make ir-map` | The full-load static IR drop map, runs/ir_map.png |
 | `make cases` | Regenerates the testbench cases from the model |
 
 The test command is `make ci`. The project needs the sign-off command

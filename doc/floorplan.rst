@@ -80,6 +80,28 @@ tie cells and buffers that drive nothing once the test enables of the
 inferred clock gates are joined to scan_en, which is why its figure lies
 slightly below the floorplan's.
 
+2.3 Outline at RTL freeze
+-------------------------
+
+The outline is fixed with the RTL freeze. The frozen netlist of run E1 (the
+Dufur-PM sign-off run record) was sized by the same arithmetic, with the
+figures in the following table, and gives the die and core of run P7.
+
+=======================================  ======================================
+Quantity                                 Run E1
+=======================================  ======================================
+Standard cells, scan twins counted       885,600 + 125,455 = 1,011,055 µm²
+Macros                                   535,768 µm²
+Core area at 53%                         2,918,532 µm², side 1708.37 µm
+Core on the placement grid               1708.80 × 1708.56 µm, 3560 sites by
+                                         452 rows
+Start utilization at the floorplan       52.98%
+After the scan swap                      52.93%
+After placement and repair               54.11%
+Die                                      2419 × 2419 µm (5.852 mm²)
+Core                                     (355.20, 355.32) to (2064.00, 2063.88)
+=======================================  ======================================
+
 3 Pad ring
 ==========
 

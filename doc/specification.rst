@@ -407,6 +407,13 @@ The die is square. The core is sized from the netlist at the floorplan at
 and the die is the core plus 2 x (35 um core ring + 180 um pad + 140 um bond
 pad and seal ring), or the 2320 um that the 21 east pads need, whichever is
 larger. With the trial netlist the core sets the die at 2419 um (run P7).
+
+The RTL is frozen at LANES = 3. The frozen netlist (run E1, 53,938 cells
+with 8,643 flip-flops) gives a start utilization of 52.98% on the same core,
+so the outline is a die of 2419 um by 2419 um (5.852 mm2) with the core from
+(355.20, 355.32) to (2064.00, 2063.88) um. From the freeze on, an RTL change
+needs a reason from a report, a review finding or a failing test, and the
+outline stays as it is unless such a change overfills the core.
 The macros are placed R0 or MX, never rotated, with their pins facing the
 logic that reads them, and the data flows from west to east. The derivation,
 the macro plan and the power grid are given in the Dufur-PM floorplan and

@@ -351,3 +351,33 @@ The following are not checked by this testbench:
   project measure. A clock request, root gate or busy flag that only keeps a
   clock running longer, or a register that is only loaded more often than
   needed, changes no output that the bench sees.
+
+6.1 Mutant survivors
+--------------------
+
+The sign-off command's mutant draw of run S2 (the Dufur-PM sign-off run
+record) leaves five survivors in the draw over all modules, one more than its
+bar allows (25 of 30 caught against 26). Each was followed back to the ports
+by reasoning, and none changes a port in any cycle after reset, so no port
+test can catch it. The survivors are listed in the following table.
+
+==========================================  =====================================================
+Mutant                                      Why no port shows it
+==========================================  =====================================================
+u_tone0 a_read_pending never reset          A stray first read only loads the read register,
+                                            which is overwritten before any tone reads it
+u_fft u_combine pair_high loaded on every   The register is read only in the cycle after the
+split cycle                                 load that the split stage requests
+u_chn u_sum bit 20 left out of the          The three lane sums reach at most 3 x 3 x 2^13 x 2^15
+saturation test                             over 2^12, below 2^19.2, so bit 20 always equals
+                                            the sign and the changed test gives the same result
+u_crg adc_run_hold never reset              The ADC clock may run for two more edges after reset,
+                                            while the capture's run level is still low
+BIST root gate test enable held at 1        The BIST clock runs while BIST is idle, which costs
+                                            power only
+==========================================  =====================================================
+
+In the draw of control logic (16 of 20 against a bar of 14) the survivors
+are the BIST's read command held low, which no macro model exposes since
+every model passes March C- without reads, two valid flags that are never
+reset, and an FFT tail flag that only keeps a pipeline stage running longer.

@@ -11,7 +11,7 @@ FLOW_RTL   ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; prin
 
 FLOW_TCL   := flow/setup.tcl $(FLOW_SDC)
 
-.PHONY: synth floorplan scan pdn place picture check-floorplan flow-force
+.PHONY: synth floorplan scan pdn place picture picture-routed check-floorplan flow-force
 
 synth:     $(FLOW_BUILD)/synth/dufur_chip.v
 floorplan: $(FLOW_BUILD)/floorplan/dufur_chip.odb
@@ -97,6 +97,13 @@ PICTURE_RUN       ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exi
 picture: $(FLOW_BUILD)/place/dufur_chip.def
 	LAYOUT_DEF=$< LAYOUT_PICTURE=$(PICTURE) LAYOUT_THUMBNAIL=$(PICTURE_THUMBNAIL) \
 		$(PICTURE_RUN) scripts/layout_picture.tcl $(call flow_log,$(FLOW_BUILD)/place/picture.log)
+
+# The routed chip, for the README
+PICTURE_ROUTED ?= runs/routed.png
+
+picture-routed: $(FLOW_BUILD)/final/dufur_chip.def
+	LAYOUT_DEF=$< LAYOUT_ROUTED=$(PICTURE_ROUTED) \
+		$(PICTURE_RUN) scripts/layout_picture.tcl $(call flow_log,$(FLOW_BUILD)/final/picture.log)
 
 # ----------------------------------------------------------------------------
 # Stages after placement

@@ -36,6 +36,7 @@ W2   Canceller and tone clocks per bin          Placement  +0.75  0      -0.68  
 W3   FFT slots per bin, butterfly halves held   Placement  +0.92  0      -0.67  -         -    1.58
 R1   OR reset bypass, reset nets as placed      Final      -0.77  -73.0  +0.02  -         0    1.64
 R2   Balanced reset trees after the clock tree  Final      +0.04  0      -0.02  -         0    1.64
+E1   Clean rebuild, repair on extracted wires   Final      +0.04  0      +0.06  -         0    1.64
 ===  =========================================  =========  =====  =====  =====  ========  ===  ====
 
 Synthesis slacks are the synthesis tool's own estimate before repair. Hold
@@ -57,3 +58,11 @@ The records are:
   tone loop, and the workload power ratios of each placement.
 - reset_recovery.rst: runs R1 and R2, the recovery misses of the reset
   bypass in shift mode and the balanced reset trees.
+- signoff_first.rst: run S1, the first whole run of the sign-off command,
+  on the layout of B6.
+- signoff_second.rst: run E1, the repair on extracted wires, and run S2, the
+  second whole run of the sign-off command, on the layout of E1.
+
+The sign-off runs judge a layout and are not rows of the table. S2 gave
+setup +0.367 ns and hold +0.035 ns in its slack check, where the flow's own
+report on E1 reads +0.04 and +0.06 ns.

@@ -1,6 +1,6 @@
 # ============================================================================
 # layout_picture.tcl
-# Pictures of a placed layout from its DEF
+# Pictures of a placed or routed layout from its DEF
 # ============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -41,4 +41,10 @@ if {[info exists ::env(LAYOUT_PICTURE)]} {
 if {[info exists ::env(LAYOUT_THUMBNAIL)]} {
     file mkdir [file dirname $::env(LAYOUT_THUMBNAIL)]
     save_image -width 500 {*}$options -display_option [list "Heat Maps/Placement Density" true] $::env(LAYOUT_THUMBNAIL)
+}
+
+# The routed layout shows its signal wires at the size of the small picture
+if {[info exists ::env(LAYOUT_ROUTED)]} {
+    file mkdir [file dirname $::env(LAYOUT_ROUTED)]
+    save_image -width 500 {*}$options $::env(LAYOUT_ROUTED)
 }

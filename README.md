@@ -9,58 +9,68 @@ clock, and returns a 48-bit phase per tone per frame on a 16-bit output link.
 Configuration arrives as packets on a 4-bit input link. The core has six
 SRAMs and sits in a 63-pad ring.
 
-![Placed chip, run P7](runs/placed.png)
+![Routed chip, run E1](runs/routed.png)
 
-The chip is **not signed off**. It is routed and filled, and a GDS with
-seal ring exists, but a whole sign-off run has not passed: the two-tone
-power target, the whole mutant draw and the metal density of the GDS are
-open (section
-Status and [signoff/pending](signoff/pending)).
+The chip is **not signed off**. It is routed, repaired on extracted wires
+and filled, and a GDS with bond pads and seal ring exists. The second whole
+sign-off run (S2) passed 27 checks; it left the metal density of the GDS and
+the whole mutant draw open, and the two-tone power target is missed after
+three attempts (section Status and [signoff/pending](signoff/pending)).
 
 ## Targets and results
 
 Each figure names the run that made it; the runs are recorded in
-[runs/](runs/README.rst). S1 is the one whole run of the sign-off command so
-far, on the routed layout of run B6.
+[runs/](runs/README.rst). S2 is the latest whole run of the sign-off command,
+on the final layout of run E1, both modes at all three corners.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, all modes and corners | 7.272 ns | setup +0.741 ns, hold +0.014 ns (sign-off slack check, 42 items) | S1 |
+| Core clock, all modes and corners | 7.272 ns | setup +0.367 ns, hold +0.035 ns (sign-off slack check, 42 items) | S2 |
 | Placed timing, slow corner | within 5% of the period | WNS +0.92 ns, TNS 0, ideal clocks | W3 |
-| Size | about 32,000 cells | 53,577 cells at LANES = 3 (missed) | T4 |
-| Size ceiling | 64,000 cells | 53,577 | T4 |
-| Start utilization | 53% | 52.97%, die 2419 um | P7 |
-| Full-load throughput | 8 tone updates per frame | 8.000 | bench workload |
+| Size | about 32,000 cells | 53,938 cells at LANES = 3 (missed) | E1 |
+| Size ceiling | 64,000 cells | 53,980 at synthesis | S2 |
+| Start utilization | 53% | 52.98%, die 2419 um | E1 |
+| Full-load throughput | 8 tone updates per frame | 8.000 | S2 |
 | Loop latency | 26 cycles | 23 worst (tones in bins 5, 7, 9, 11) | unit-loop |
-| Flip-flops behind a clock gate | 90% | 93.2% of 8,642 | T4 |
-| Idle power | 15% of full load | 14.1% | W3 |
-| Two-tone power | 70% of full load | 74.9% (missed after three attempts) | W3 |
-| Only u_ofifo selected when idle | every cycle | 0 cycles of other macros in the idle window | idle-memories |
-| Core clock insertion | 3.5 ns | 1.983 ns from the pad | clock-insertion on R1 |
-| Static IR drop | 1.6% at full load | 0.53% on VDD and on VSS | S1 |
-| Scan chains | every chain shifts | 14 of 14 chains, five patterns | scan-shift on B6 |
-| Coverage | 90% of lines and branches | 99.1% and 98.1% | S1 |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (missed), 16 of 20 | mutants run |
-| DRC and LVS | clean | LVS clean (25 items); DRC density short on Metal2 to Metal5, other DRC parts without a verdict yet | G1 |
+| Flip-flops behind a clock gate | 90% | 93.2% of 8,643 on the final netlist | E1 |
+| Idle power | 15% of full load | 14.3% on the routed netlist | E1 |
+| Two-tone power | 70% of full load | 74.9% on the routed netlist (missed after three attempts) | E1 |
+| Only u_ofifo selected when idle | every cycle | 0 cycles of other macros in the idle window | idle-memories on E1 |
+| Core clock insertion | 3.5 ns | 2.033 ns from the pad, slow corner | clock-insertion on E1 |
+| Static IR drop | 1.6% at full load | 0.51% on VDD, 0.54% on VSS (sign-off); 0.95% and 0.77% with ten pad feeds (own map) | S2, ir-map on E1 |
+| Scan chains | every chain shifts | 14 of 14 chains, five patterns | scan-shift on E1 |
+| Control outputs known after reset | every cycle | 0 unknown in 500 host cycles | netlist-xcheck on E1 |
+| BIST on the final netlist | passes | the bist run passes on the synthesized and final netlists | S2 gatesim |
+| Coverage | 90% of lines and branches | 99.2% and 98.6% | S2 |
+| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (missed), 16 of 20 | S2 |
+| DRC and LVS | clean | LVS clean (25 items); DRC fails the Metal2 to Metal5 density rules only, extra rules not run | S2 |
 
 ## Status
+
+The RTL is frozen. The outline that the frozen netlist gives is a die of
+2419 um by 2419 um (5.852 mm2), with the core from (355.20, 355.32) to
+(2064.00, 2063.88) um at a start utilization of 52.98% (run E1, Dufur-PM
+floorplan and power grid, section 2.3). From here on an RTL change needs a
+reason from a report, a review finding or a failing test.
 
 Done: specification, interface specification, integration notes and design
 review record; the bit-accurate model and its tests; the full RTL at
 LANES = 3 with its unit benches; the top-level testbench (eleven runs, each
 matching the model bit for bit); synthesis with leaf clock gates; the
 floorplan sized from the netlist, the power grid, the scan swap and
-placement with repair; scan stitching, clock trees, routing, fill cells and
-the GDS merge; one whole sign-off run (S1) and the fixes it called for; the
-own checks of scan shift, netlist unknowns, gated flip-flops, clock
-insertion, idle memory selection and the power ratios.
+placement with repair; scan stitching, clock trees, routing, the repair on
+extracted wires, fill cells and the GDS with bond pads and seal ring; two
+whole sign-off runs (S1, S2) and the fixes they called for; the own checks
+of scan shift, netlist unknowns, gated flip-flops, clock insertion, idle
+memory selection, the power ratios on the routed netlist and the full-load
+IR map; the hand-off views.
 
-Open: the two-tone power ratio (74.9% against 70%), the size target, the
-whole mutant draw (25 of 30), the metal density and the rest of the DRC of
-the GDS, a second whole
-sign-off run after the fixes, the power of the routed netlist with
-extracted parasitics, the full-load IR map, and the hand-off views. The RTL
-is not frozen yet, because the power target may still need RTL changes.
+Open: the metal density of the GDS, the two-tone power ratio (74.9% against
+70%), the size target (53,938 cells against about 32,000), and the whole
+mutant draw (25 of 30, the survivors analysed in the Dufur-PM testbench,
+section 6.1). The kit's extra DRC rules are left out of the sign-off
+configuration, as a release of over 10,000 cells leaves them out, and have
+not been run on this GDS.
 
 ## Using the repository
 

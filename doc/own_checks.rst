@@ -1,17 +1,19 @@
 .. ============================================================================
 .. own_checks.rst
-.. Clock insertion and idle memory selection checks
+.. Checks of the targets that sign-off does not measure
 .. ============================================================================
 
 ==========
 Own checks
 ==========
 
-Two targets of the Dufur-PM chip specification are not measured by the
-sign-off command: the core clock insertion delay from the pad (section 8) and
-the selection of memories in the idle workload (section 4). Each has a check
-of its own, which prints its figures and exits non-zero on a miss. Both are
-run by make from tests/own/own.mk.
+Four targets of the Dufur-PM chip specification are not measured by the
+sign-off command: the core clock insertion delay from the pad (section 8),
+the selection of memories in the idle workload (section 4), the idle and
+two-tone power against full load, and the static IR drop at full load as a
+map (section 6). Each has a check of its own, which prints its figures and
+exits non-zero on a miss. The first two are run by make from
+tests/own/own.mk, the power and IR checks from flow/power.mk.
 
 1 Core clock insertion
 ======================
@@ -143,7 +145,59 @@ each selected in all 7,310 cycles of the window. With the port B enable of
 u_tone0 also taken from the output FIFO's write enable, u_tone0 was selected
 in 56 cycles of the window.
 
-3 Running
+3 Workload power ratios
+=======================
+
+3.1 Measurement
+---------------
+
+The testbench runs workload (eight tones, full load), two_tones and idle
+are simulated on the gate-level netlist with the cells' Liberty functions,
+and every net's activity is dumped over the steady-state window of each run.
+The window opens only with test_mode and scan_en at 0 and stops the run if
+either changes. The power of the standard cells with the clock tree is then
+computed at the typical corner for each run, and the two ratios against full
+load are compared with 15% and 70%.
+
+``make power`` measures the placed design with an estimated clock tree.
+``make power POWER_STAGE=final`` measures the routed design: its netlist
+with the built tree, and wires extracted from the routing with the
+platform's rules. The clock tree cells keep their simulated activity. The
+check stops when the database holds no routed wires, when a driver has no
+parasitics, or when a driven net has no activity. Macros and pads are
+reported apart and are not part of the ratios.
+
+3.2 Result
+----------
+
+The results of run E1 are given in the following table.
+
+=====================  ===================  ==========================
+Workload               Routed (E1)          Ratio to full load
+=====================  ===================  ==========================
+Full load              27.97 mW             -
+Two tones              20.95 mW             74.9% (limit 70%, missed)
+Idle                   3.99 mW              14.3% (limit 15%)
+=====================  ===================  ==========================
+
+The clock tree takes 8.15 mW at full load. Without it, two tones would be
+69.8% and idle 8.8%. Every one of the 65,531 nets of the routed netlist got
+simulated activity. With ``POWER_STRICT=1`` a missed ratio fails the target,
+which it does on the two-tone ratio.
+
+4 Full-load IR map
+==================
+
+``make ir-map`` runs the static drop analysis of the routed design on VDD
+and VSS at each instance's full-load power, taken from the power check, with
+the five VDD and five VSS pads' bond pads as the only sources. Pads draw
+nothing in it, and the package and bond wires are not modelled. It draws
+runs/ir_map.png and writes the worst drop of each rail. Run E1 gave 11.45 mV
+(0.95%) on VDD and 9.18 mV (0.77%) on VSS at 47.0 mW (cells 27.97 mW, SRAMs
+19.05 mW), against the 1.6% limit at full load. The sign-off command's own
+drop check of run S2 reads 0.51% and 0.54% on the same layout.
+
+5 Running
 =========
 
 The targets and their main variables are listed in the following table.
@@ -157,7 +211,12 @@ clock-insertion    FLOW_BUILD                   Flow folder whose final/dufur_ch
                    CLOCK_INSERTION_SIGNOFF      Sign-off run folders searched for a matching SPEF
                    CLOCK_INSERTION_SPEF         A SPEF to read instead
 idle-memories      IDLE_MEMORIES_RTL            RTL files, the design's by default
+power              POWER_STAGE                  place (default) or final
+                   POWER_STRICT                 1 fails the target on a missed ratio
+                   POWER_THREADS                Threads of the netlist simulation
+ir-map             FLOW_BUILD                   Flow folder whose final database is analysed
 =================  ===========================  ==================================================
 
-Each target writes its log and reports under build/own. The clock check
+The clock and memory targets write their logs and reports under build/own,
+the power targets under build/power and build/power_final. The clock check
 lists every sink with its delays in clock_insertion_sinks.tsv.

@@ -154,9 +154,12 @@ $(FLOW_BUILD)/final/dufur_chip.odb: $(FLOW_BUILD)/stamps/finish
 # ----------------------------------------------------------------------------
 
 # The open layout tool merges the final DEF with the kit's cell, pad, bond
-# pad and SRAM layouts, then adds the seal ring and metal fill with the kit's
-# own scripts. Activ and GatPoly fill comes from flow/fill_activ.py, since the
-# kit's step for them runs for over half an hour on a die of this size.
+# pad and SRAM layouts, then adds the seal ring with the kit's script. Metal
+# fill comes from flow/fill_metal.py, which aims every layer at a density
+# between the kit's limits, since the kit's metal fill left the core windows
+# of Metal2 to Metal5 short. Activ and GatPoly fill comes from
+# flow/fill_activ.py, since the kit's step for them runs for over half an
+# hour on a die of this size.
 GDS_RUN      ?= klayout -zz
 GDS_KIT_RUN  ?= PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 GDS_SCRIPTS   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
@@ -170,7 +173,7 @@ GDS_CELLS     = $(GDS_PLATFORM)/gds/sg13g2_stdcell.gds $(PDK_ROOT)/ihp-sg13g2/li
 gds_comma     = ,
 gds_list      = $(subst $() ,$(gds_comma),$(strip $(1)))
 
-flow_inputs_gds  = $(FLOW_BUILD)/final/dufur_chip.def $(GDS_PLATFORM)/sg13g2.map flow/gds_merge.py flow/fill_activ.py
+flow_inputs_gds  = $(FLOW_BUILD)/final/dufur_chip.def $(GDS_PLATFORM)/sg13g2.map flow/gds_merge.py flow/fill_metal.py flow/fill_activ.py
 flow_command_gds = $(GDS_RUN) $(GDS_KIT_RUN) $(GDS_CELLS)
 
 $(FLOW_BUILD)/stamps/gds: $(FLOW_BUILD)/final/dufur_chip.odb flow-force
@@ -190,7 +193,7 @@ $(FLOW_BUILD)/final/dufur_chip.gds: $(FLOW_BUILD)/stamps/gds
 	$(GDS_KIT_RUN) -r $(GDS_SCRIPTS)/sealring.py -rd width=$$side -rd height=$$side \
 		-rd input=$(@D)/dufur_chip_merged.gds -rd output=$(@D)/dufur_chip_sealed.gds \
 		$(call flow_log,$(@D)/gds_seal.log)
-	$(GDS_KIT_RUN) -r $(GDS_SCRIPTS)/filler.py -rd output_file=$(@D)/dufur_chip_metal.gds -rd no_activ $(@D)/dufur_chip_sealed.gds \
-		$(call flow_log,$(@D)/gds_fill.log)
+	$(GDS_RUN) -r flow/fill_metal.py -rd input=$(@D)/dufur_chip_sealed.gds -rd output=$(@D)/dufur_chip_metal.gds -rd top=dufur_chip \
+		$(call flow_log,$(@D)/gds_fill_metal.log)
 	$(GDS_RUN) -r flow/fill_activ.py -rd input=$(@D)/dufur_chip_metal.gds -rd output=$@ -rd top=dufur_chip \
 		$(call flow_log,$(@D)/gds_fill_activ.log)

@@ -243,7 +243,35 @@ netlist's structure for the equivalence check. scan_en and the clock nets are
 left unbuffered for the stages that follow: the scan enable tree is built
 once the chains are stitched, and the clock trees by clock tree synthesis.
 
-7 Scan
+7 Fill
+======
+
+The GDS carries fill on every metal from Metal1 to TopMetal2 and on Activ
+and GatPoly, inside the seal ring and outside the macros, pads and bond
+pads. The metal fill is made of squares of 3.84, 2.42 and 1.0 µm at 0.42 µm
+spacing on Metal1 to Metal5, and of 5 µm at 3 µm spacing on the two top
+metals. The die is balanced in tiles of about 60 µm toward 45% on each
+layer, with no tile above 70%, so that every 800 µm window lies between 25%
+and 75% and each layer between its global limits. Metal2 has the least room,
+because the cell pins and the routing leave few gaps for a 1 µm square. The
+results of run S3 are given in the following table.
+
+=========  ===========  ===================  =================
+Layer      Global       800 µm windows       Limits (global)
+=========  ===========  ===================  =================
+Metal1     45.00%       37.3 to 50.9%        35 to 60%
+Metal2     37.09%       32.7 to 40.5%        35 to 60%
+Metal3     45.00%       30.6 to 50.4%        35 to 60%
+Metal4     45.00%       31.8 to 50.2%        35 to 60%
+Metal5     45.00%       31.9 to 50.5%        35 to 60%
+TopMetal1  43.66%       -                    25 to 70%
+TopMetal2  38.19%       -                    25 to 70%
+=========  ===========  ===================  =================
+
+The fill is not part of the layout database, so the timing of the sign-off
+command does not see its coupling capacitance.
+
+8 Scan
 ======
 
 After the floorplan every flip-flop is replaced by the scan flip-flop of the
@@ -254,7 +282,7 @@ open in shift like the units' root gates. The scan inputs stay open until the
 chains are stitched by location after placement, with up to 14 chains from
 adc_data to out_data.
 
-8 Checks
+9 Checks
 ========
 
 The flow stops at any of the faults in the following table, so that no

@@ -62,7 +62,13 @@ The records are:
   on the layout of B6.
 - signoff_second.rst: run E1, the repair on extracted wires, and run S2, the
   second whole run of the sign-off command, on the layout of E1.
+- signoff_third.rst: the own metal fill and runs S3 and S4, whole runs of
+  the sign-off command on the layout of E1 with the new GDS. S4 ended
+  SIGNOFF OPEN with the whole mutant draw open.
 
-The sign-off runs judge a layout and are not rows of the table. S2 gave
-setup +0.367 ns and hold +0.035 ns in its slack check, where the flow's own
-report on E1 reads +0.04 and +0.06 ns.
+runs/signoff.csv holds the main figures of run S3 as the sign-off command
+wrote them with ``--record``; its record check compares later runs with it.
+
+The sign-off runs judge a layout and are not rows of the table. S2 to S4
+gave setup +0.367 ns and hold +0.035 ns in their slack check, where the
+flow's own report on E1 reads +0.04 and +0.06 ns.

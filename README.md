@@ -12,38 +12,40 @@ SRAMs and sits in a 63-pad ring.
 ![Routed chip, run E1](runs/routed.png)
 
 The chip is **not signed off**. It is routed, repaired on extracted wires
-and filled, and a GDS with bond pads and seal ring exists. The second whole
-sign-off run (S2) passed 27 checks; it left the metal density of the GDS and
-the whole mutant draw open, and the two-tone power target is missed after
-three attempts (section Status and [signoff/pending](signoff/pending)).
+and filled, and its GDS carries bond pads, seal ring and fill. The latest
+whole sign-off run (S4) ended SIGNOFF OPEN with 29 checks passed, DRC and
+LVS clean; the whole mutant draw is open, and the two-tone power target is
+missed after three attempts (section Status and
+[signoff/pending](signoff/pending)).
 
 ## Targets and results
 
 Each figure names the run that made it; the runs are recorded in
-[runs/](runs/README.rst). S2 is the latest whole run of the sign-off command,
-on the final layout of run E1, both modes at all three corners.
+[runs/](runs/README.rst). S4 is the latest whole run of the sign-off command,
+on the final layout of run E1 with the GDS of run S3, both modes at all
+three corners.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, all modes and corners | 7.272 ns | setup +0.367 ns, hold +0.035 ns (sign-off slack check, 42 items) | S2 |
+| Core clock, all modes and corners | 7.272 ns | setup +0.367 ns, hold +0.035 ns (sign-off slack check, 42 items) | S4 |
 | Placed timing, slow corner | within 5% of the period | WNS +0.92 ns, TNS 0, ideal clocks | W3 |
 | Size | about 32,000 cells | 53,938 cells at LANES = 3 (missed) | E1 |
-| Size ceiling | 64,000 cells | 53,980 at synthesis | S2 |
+| Size ceiling | 64,000 cells | 53,980 at synthesis | S4 |
 | Start utilization | 53% | 52.98%, die 2419 um | E1 |
-| Full-load throughput | 8 tone updates per frame | 8.000 | S2 |
+| Full-load throughput | 8 tone updates per frame | 8.000 | S4 |
 | Loop latency | 26 cycles | 23 worst (tones in bins 5, 7, 9, 11) | unit-loop |
 | Flip-flops behind a clock gate | 90% | 93.2% of 8,643 on the final netlist | E1 |
 | Idle power | 15% of full load | 14.3% on the routed netlist | E1 |
 | Two-tone power | 70% of full load | 74.9% on the routed netlist (missed after three attempts) | E1 |
 | Only u_ofifo selected when idle | every cycle | 0 cycles of other macros in the idle window | idle-memories on E1 |
 | Core clock insertion | 3.5 ns | 2.033 ns from the pad, slow corner | clock-insertion on E1 |
-| Static IR drop | 1.6% at full load | 0.51% on VDD, 0.54% on VSS (sign-off); 0.95% and 0.77% with ten pad feeds (own map) | S2, ir-map on E1 |
+| Static IR drop | 1.6% at full load | 0.51% on VDD, 0.54% on VSS (sign-off); 0.95% and 0.77% with ten pad feeds (own map) | S4, ir-map on E1 |
 | Scan chains | every chain shifts | 14 of 14 chains, five patterns | scan-shift on E1 |
 | Control outputs known after reset | every cycle | 0 unknown in 500 host cycles | netlist-xcheck on E1 |
-| BIST on the final netlist | passes | the bist run passes on the synthesized and final netlists | S2 gatesim |
-| Coverage | 90% of lines and branches | 99.2% and 98.6% | S2 |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (missed), 16 of 20 | S2 |
-| DRC and LVS | clean | LVS clean (25 items); DRC fails the Metal2 to Metal5 density rules only, extra rules not run | S2 |
+| BIST on the final netlist | passes | the bist run passes on the synthesized and final netlists | S4 gatesim |
+| Coverage | 90% of lines and branches | 99.2% and 98.6% | S4 |
+| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (missed), 16 of 20 | S4 |
+| DRC and LVS | clean | DRC clean (main and density rules, extra rules not run), LVS clean (25 items) | S4 |
 
 ## Status
 
@@ -59,18 +61,18 @@ LANES = 3 with its unit benches; the top-level testbench (eleven runs, each
 matching the model bit for bit); synthesis with leaf clock gates; the
 floorplan sized from the netlist, the power grid, the scan swap and
 placement with repair; scan stitching, clock trees, routing, the repair on
-extracted wires, fill cells and the GDS with bond pads and seal ring; two
-whole sign-off runs (S1, S2) and the fixes they called for; the own checks
+extracted wires, fill cells and the GDS with bond pads, seal ring and an own
+metal fill; four whole sign-off runs (S1 to S4) and the fixes they called
+for; the own checks
 of scan shift, netlist unknowns, gated flip-flops, clock insertion, idle
 memory selection, the power ratios on the routed netlist and the full-load
 IR map; the hand-off views.
 
-Open: the metal density of the GDS, the two-tone power ratio (74.9% against
-70%), the size target (53,938 cells against about 32,000), and the whole
-mutant draw (25 of 30, the survivors analysed in the Dufur-PM testbench,
-section 6.1). The kit's extra DRC rules are left out of the sign-off
-configuration, as a release of over 10,000 cells leaves them out, and have
-not been run on this GDS.
+Open: the two-tone power ratio (74.9% against 70%), the size target (53,938
+cells against about 32,000), and the whole mutant draw (25 of 30, the
+survivors analysed in the Dufur-PM testbench, section 6.1). The kit's extra
+DRC rules are left out of the sign-off configuration, as a release of over
+10,000 cells leaves them out.
 
 ## Using the repository
 

@@ -75,7 +75,36 @@ Slack is setup and then hold, worst over both modes and three corners. The
 layout's database is the same in all three runs, so every timing, power and
 IR figure repeats.
 
-3 Not run
+3 Run M1, make signoff
+======================
+
+Run M1 is ``make signoff`` from an emptied flow folder, with the committed
+files of run S4. It rebuilt the layout to the GDS, ran the sign-off command
+in full and then the own checks, in 55 minutes. Its sign-off verdict equals
+S4's, ``SIGNOFF OPEN dufur (not signed off): 29 passed; open: mutants``,
+with the same figures, so the flow repeats from a clean folder. The steps
+are given in the following table.
+
+=================  =======  ==============================================
+Step               Result   Figure
+=================  =======  ==============================================
+layout             pass     825 s to the GDS
+signoff            pass     SIGNOFF OPEN, 1,890 s
+floorplan-targets  pass
+gated-share        pass     93.2% of the flip-flops behind a clock gate
+scan-shift         pass     14 of 14 chains
+netlist-xcheck     pass     no control output unknown after reset
+power-ratios       fail     two tones 74.9% (limit 70%), idle 14.3%
+ir-map             pass     the picture came out unchanged
+clock-insertion    pass     2.033 ns from the pad
+idle-memories      pass     0 cycles of other macros than u_ofifo
+views              pass     the hand-off views
+=================  =======  ==============================================
+
+The power-ratios step fails on the two-tone target, which stands in
+signoff/pending as power_two_tones.
+
+4 Not run
 =========
 
 The kit's extra DRC rules are left out of S3 and S4, as a release of over

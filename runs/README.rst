@@ -65,7 +65,8 @@ The records are:
 - signoff_third.rst: the own metal fill and runs S3 and S4, whole runs of
   the sign-off command on the layout of E1 with the new GDS. S4 ended
   SIGNOFF OPEN with the whole mutant draw open. It also records run M1,
-  ``make signoff`` from an emptied flow folder, which repeated S4.
+  ``make signoff`` from an emptied flow folder, which repeated S4, and run
+  X1, the kit's extra DRC rules on the same GDS, which found nothing.
 
 runs/signoff.csv holds the main figures of run S3 as the sign-off command
 wrote them with ``--record``; its record check compares later runs with it.

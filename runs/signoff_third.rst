@@ -104,10 +104,25 @@ views              pass     the hand-off views
 The power-ratios step fails on the two-tone target, which stands in
 signoff/pending as power_two_tones.
 
-4 Not run
+4 Run X1, DRC with the extra rules
+==================================
+
+The kit's extra DRC rules are left out of S3, S4 and M1, as a release of over
+10,000 cells leaves them out. Run X1 judged them once, with ``--only drc`` on
+the GDS of S3 and a copy of the configuration outside the repository that
+sets ``extra_rules = true`` and a patience of 4. It ran 863 rules of the
+kit's decks with the density rules, against 591 in S4, and found no
+marker::
+
+    Number of DRC errors for maximum rule set: 0
+    ... KLayout DRC run for maximum ruleSet completed in 8193.48 seconds
+
+The check reported only the pending row dufur:drc, which X1 read before it
+was removed. The run took 2 hours 21 minutes, most of it on one core.
+
+5 Not run
 =========
 
-The kit's extra DRC rules are left out of S3 and S4, as a release of over
-10,000 cells leaves them out. The fill lies only in the GDS, so the timing
-of the sign-off command, which reads the database, does not see its
-coupling capacitance.
+The fill lies only in the GDS, so the timing of the sign-off command, which
+reads the database, does not see its coupling capacitance. The extra DRC
+rules are not part of make signoff.

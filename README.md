@@ -45,7 +45,7 @@ three corners.
 | BIST on the final netlist | passes | the bist run passes on the synthesized and final netlists | S4 gatesim |
 | Coverage | 90% of lines and branches | 99.2% and 98.6% | S4 |
 | Mutants | 26 of 30, 14 of 20 control | 25 of 30 (missed), 16 of 20 | S4 |
-| DRC and LVS | clean | DRC clean (main and density rules, extra rules not run), LVS clean (25 items) | S4 |
+| DRC and LVS | clean | DRC clean (main and density rules in S4, the extra rules as well in X1), LVS clean (25 items) | S4, X1 |
 
 ## Status
 
@@ -72,7 +72,8 @@ Open: the two-tone power ratio (74.9% against 70%), the size target (53,938
 cells against about 32,000), and the whole mutant draw (25 of 30, the
 survivors analysed in the Dufur-PM testbench, section 6.1). The kit's extra
 DRC rules are left out of the sign-off configuration, as a release of over
-10,000 cells leaves them out.
+10,000 cells leaves them out; run X1 judged them once on the same GDS and
+found nothing.
 
 ## Using the repository
 

@@ -54,8 +54,8 @@ to 32 x 2^15. Every polyphase branch (the taps p(32j + b) of one b) then sums
 to 2^15 within 3 LSB. The set is made by the design script
 model/coefficients.py, which also writes the test file of the set at
 LANES = 4 for the unit bench. The chip is built at LANES = 3 (288 taps), the
-lane count whose synthesized size comes nearest the planned 32,000 cells
-(runs table, trial synthesis).
+lane count whose synthesized size comes nearest the first estimate of
+32,000 cells (runs table, trial synthesis).
 
 The response of the quantized set at LANES = 3, as printed by
 model/coefficients.py --lanes 3, is given in the following table. Offsets are from the bin centre in bins of 1.25 MHz, and levels are

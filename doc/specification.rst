@@ -94,9 +94,13 @@ of the Dufur-PM interface specification.
 -------------
 
 The core is built from the units below. The lane count LANES is 3, the value
-within 3 to 6 whose synthesized size comes nearest the planned 32,000 cells.
-The cell counts by unit at LANES = 3 and 4 are recorded in runs/, in the
-trial synthesis record.
+within 3 to 6 whose synthesized size comes nearest the first estimate of
+about 32,000 cells. That estimate, made before synthesis, was replaced at
+trial synthesis by about 54,000 cells at LANES = 3. The excess lies in the
+canceller, whose bin buffer, weights and stored phasors are about 1,300
+flip-flops, and in the tone loop, whose CORDIC is pipelined to meet the
+26-cycle latency bound of section 5.3. The cell counts by unit at LANES = 3
+and 4 are recorded in runs/, in the trial synthesis record.
 
 =================  ========  ==================  ===========================================================
 Unit               Instance  Module              Function

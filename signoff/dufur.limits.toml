@@ -3,7 +3,8 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# planned 32,000 cells; a ceiling at twice the estimate
+# Planned 32,000 cells before synthesis, about 54,000 at LANES = 3 after the
+# trial synthesis; the setting stays at twice the first estimate
 cells = 64000
 
 [[corner]]
@@ -95,3 +96,8 @@ load_ff = 10000.0
 [[goal]]
 figure = "bench_tone_updates_per_frame"
 min    = 8.0
+
+# Outline fixed at RTL freeze: a 2419 um square die from 53% start utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 5852000

@@ -102,6 +102,13 @@ Die                                      2419 × 2419 µm (5.852 mm²)
 Core                                     (355.20, 355.32) to (2064.00, 2063.88)
 =======================================  ======================================
 
+From the freeze on, the floorplan stage takes this die and core as given and
+no longer sizes them from the netlist. It still reports the die that the
+netlist would need and the start utilization of the netlist on the frozen
+core, and stops only if the pads no longer fit the frozen die. The floorplan
+check holds the placed design to the frozen die and core, and reports the
+start utilization of a changed netlist against the 53% of the freeze.
+
 3 Pad ring
 ==========
 

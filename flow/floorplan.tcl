@@ -101,14 +101,22 @@ foreach side {west east south} {
 }
 set side_pads [expr {max($side_pads, [llength $pads(north_supply)] + [llength $pads(north_host)])}]
 set die_pads  [expr {$side_pads * $pad_width + 2 * ($pad_depth + $pad_offset)}]
-set die_size  [expr {max($die_pads, $die_core)}]
+
+# The outline was frozen with the RTL, from the frozen netlist at the start
+# utilization. A changed netlist is measured against it and no longer sizes
+# the die.
+set die_frozen 2419
+set die_size   $die_frozen
+if {$die_pads > $die_size} {
+    error "the pads need a die of $die_pads um, more than the frozen $die_size um"
+}
 
 puts [format "floorplan: cells %.0f um2 + scan twins of %d flip-flops %.0f um2 + macros %.0f um2 = %.0f um2" \
     $cell_area $flops $scan_area $macro_area $start_area]
 puts [format "floorplan: core %.0f um2 / %.2f = %.0f um2, side %.2f um, on the grid %d sites x %.2f = %.2f um by %d rows x %.2f = %.2f um" \
     $start_area $utilization [expr {$start_area / $utilization}] $core_side \
     $core_sites $site_width [expr {$core_sites * $site_width}] $core_rows $site_height [expr {$core_rows * $site_height}]]
-puts [format "floorplan: die for the core %.0f um (core margin %g + %g + %g = %g um), for the pads %d x %g + 2 x (%g + %g) = %.0f um, die %.0f um" \
+puts [format "floorplan: die for the core %.0f um (core margin %g + %g + %g = %g um), for the pads %d x %g + 2 x (%g + %g) = %.0f um, frozen die %.0f um" \
     $die_core $pad_offset $pad_depth $ring_band $core_margin $side_pads $pad_width $pad_depth $pad_offset $die_pads $die_size]
 
 initialize_floorplan -site CoreSite \
@@ -135,7 +143,7 @@ puts [format "floorplan: core (%.2f, %.2f) to (%.2f, %.2f), %.2f x %.2f um, star
     $core_x0 $core_y0 $core_x1 $core_y1 [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] \
     $start_area $core_size [expr {100.0 * $start_area / $core_size}]]
 if {$start_area > $utilization * $core_size} {
-    error "the core is short of the start utilization"
+    puts [format "floorplan: the changed netlist fills the frozen core above %.0f%% at the start" [expr {100 * $utilization}]]
 }
 
 # ----------------------------------------------------------------------------

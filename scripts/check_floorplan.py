@@ -25,8 +25,11 @@ HALO                  = 40.0
 SIGNAL_LAYERS         = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CHAINS_MAX            = 14
 SNAP                  = 4.0
-DIE_TOLERANCE         = 2.0
 SITE                  = "CoreSite"
+
+# Outline frozen with the RTL (specification, section 8)
+FROZEN_DIE            = 2419.0
+FROZEN_CORE           = (355.20, 355.32, 2064.00, 2063.88)
 
 # Planned orientation of each macro
 MACROS = {
@@ -170,8 +173,9 @@ def ceil_to(value, step):
 
 
 def check_die(start, placed, pinout, site, results):
-    """The die from the netlist at the start: the larger of the die that the
-    core at the start utilization needs and the die that the pads need."""
+    """The frozen outline, beside the die that the netlist at the start would
+    need: the larger of the die for the core at the start utilization and the
+    die that the pads need."""
     cells, macros = cell_and_macro_area(start)
     site_width, site_height = site
     needed = (cells + macros) / (START_UTILIZATION_MAX / 100.0)
@@ -188,12 +192,15 @@ def check_die(start, placed, pinout, site, results):
     print(f"      core margin {BOND_AND_SEAL:g} + {PAD_DEPTH:g} + {RING_BAND:g} = {CORE_MARGIN:g} um, "
           f"die for the core {die_core:g} um")
     print(f"      die for the pads {side_pads} x {PAD_WIDTH:g} + 2 x ({PAD_DEPTH:g} + {BOND_AND_SEAL:g}) = {die_pads:g} um, "
-          f"die max({die_core:g}, {die_pads:g}) = {die:g} um")
+          f"die max({die_core:g}, {die_pads:g}) = {die:g} um, against the frozen {FROZEN_DIE:g} um")
 
+    results.check(die_pads <= FROZEN_DIE, f"the pads fit the frozen die ({die_pads:g} um of {FROZEN_DIE:g} um)")
     width, height = placed.die[2] - placed.die[0], placed.die[3] - placed.die[1]
-    results.check(abs(width - die) <= DIE_TOLERANCE and abs(height - die) <= DIE_TOLERANCE,
-                  f"die {width:.2f} x {height:.2f} um, square at {die:g} um within {DIE_TOLERANCE:g}")
+    results.check(abs(width - FROZEN_DIE) <= 1e-3 and abs(height - FROZEN_DIE) <= 1e-3,
+                  f"die {width:.2f} x {height:.2f} um, the frozen {FROZEN_DIE:g} um square")
     core = placed.core()
+    results.check(all(abs(a - b) <= 1e-3 for a, b in zip(core, FROZEN_CORE)),
+                  f"core ({core[0]:.2f}, {core[1]:.2f}) to ({core[2]:.2f}, {core[3]:.2f}) um, the frozen core")
     inner = (placed.die[0] + CORE_MARGIN, placed.die[1] + CORE_MARGIN, placed.die[2] - CORE_MARGIN, placed.die[3] - CORE_MARGIN)
     results.check(all(abs(a - b) < SNAP for a, b in zip(core, inner)),
                   f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um at ({core[0]:.2f}, {core[1]:.2f}), "
@@ -389,7 +396,9 @@ def main():
     print("Die and core")
     core = check_die(start, placed, pinout, site, results)
     print("Utilization")
-    check_utilization(start, start.core(), results, "start", START_UTILIZATION_MAX)
+    # The frozen core fixed the start utilization at 53% for the frozen
+    # netlist. A later netlist is reported against it, not held to it.
+    check_utilization(start, start.core(), results, "start", None)
     check_utilization(placed, core, results, "placed", None)
     print("Macros")
     check_macros(placed, core, results)

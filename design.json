@@ -17,12 +17,16 @@
     "rtl/dufur_cnl_issue.sv",
     "rtl/dufur_cnl_weights.sv",
     "rtl/dufur_core.sv",
+    "rtl/dufur_direct_accumulator.sv",
+    "rtl/dufur_direct_bins.sv",
+    "rtl/dufur_direct_control.sv",
+    "rtl/dufur_direct_slots.sv",
+    "rtl/dufur_direct_store.sv",
     "rtl/dufur_fft.sv",
     "rtl/dufur_fft_bank.sv",
     "rtl/dufur_fft_butterfly.sv",
     "rtl/dufur_fft_combine.sv",
     "rtl/dufur_fft_control.sv",
-    "rtl/dufur_fft_input.sv",
     "rtl/dufur_fft_multiplier.sv",
     "rtl/dufur_fft_output.sv",
     "rtl/dufur_fft_program.sv",

@@ -13,7 +13,7 @@ Clocks, resets and test
 The core clock enters at core_clk and drives an ungated trunk, clk_core. The
 trunk feeds the root clock gates, their enable registers, the core-side reset
 synchronizers, the core side of the packet interface and port A of the output
-FIFO. Every other core-domain register sits behind one of six root gates,
+FIFO. Every other core-domain register sits behind one of seven root gates,
 which are placed beside the trunk's root buffer so that an idle unit stops its
 whole branch. The ADC and host clocks each pass a test clock mux that selects
 core_clk when test_mode is 1, and the ADC clock then passes its own root gate.
@@ -25,9 +25,11 @@ The clock nets of the core and their sinks are listed in the following table.
 Net         Source                               Sinks
 ==========  ===================================  ===============================================
 clk_core    core_clk                             u_pkt core side, u_ofifo port A, enable registers,
-                                                 core reset synchronizers
+                                                 core reset synchronizers, bin slot sequencer of
+                                                 u_direct
 clk_cap     u_crg.u_gate_cap                     u_cap read side
 clk_chn     u_crg.u_gate_chn                     u_chn, u_coef, u_hist0, u_hist1
+clk_direct  u_crg.u_gate_direct                  u_direct datapath, branch store, multipliers
 clk_fft     u_crg.u_gate_fft                     u_fft
 clk_cnl     u_crg.u_gate_cnl                     u_cnl, u_tone0 and u_tone1 port A
 clk_tlp     u_crg.u_gate_tlp                     u_tlp, u_tone0 and u_tone1 port B
@@ -54,24 +56,25 @@ OR of the unit requests. A request that is high in core cycle N is taken by
 the enable register at edge N + 1, and the gated clock gives edge N + 2. A
 request of L cycles therefore gives exactly L gated edges, two cycles after it.
 A unit can not request its own start from inside its gated domain, so starts
-come from upstream. The FFT's bin slots are the exception: its tail counter
-runs on the trunk and restarts the branch after the wait of the direct-bin
-path. The edges that each request asks for are given in section 6.1 of the
+come from upstream. The bin slots are the exception: the bin slot sequencer
+of the direct-bin unit runs on the trunk, writes bin_first and the bin
+outputs there, and requests the bin branches for their tail steps. The edges that each request asks for are given in section 6.1 of the
 Dufur-PM chip specification.
 
 The gates and their requests are given in the following table.
 
-=========  ============  ==============================================================
-Clock      Enable        Requests (ORed)
-=========  ============  ==============================================================
-clk_cap    cap_enable    capture_run, cap_busy
-clk_chn    chn_enable    capture_run, coef_pending, chn_busy, mbist_busy
-clk_fft    fft_enable    branch_request, fft_request
-clk_cnl    cnl_enable    bin_soon, cnl_busy, tlp_busy, mbist_busy
-clk_tlp    tlp_enable    bin_soon, cnl_busy, tlp_busy, mbist_busy
-clk_mbist  mbist_enable  bist_request, mbist_busy
-clk_adc    adc_enable    capture_run, synchronized on clk_adc_root, held for three edges
-=========  ============  ==============================================================
+==========  =============  ========================================================================
+Clock       Enable         Requests (ORed)
+==========  =============  ========================================================================
+clk_cap     cap_enable     capture_run, cap_busy
+clk_chn     chn_enable     capture_run, coef_pending, chn_busy, mbist_busy
+clk_direct  direct_enable  direct_request (direct_branch_request, direct steps, multiplier_request)
+clk_fft     fft_enable     fft_branch_request, fft_request
+clk_cnl     cnl_enable     cnl_request (bin_soon, cnl_busy, phasor_soon), mbist_busy
+clk_tlp     tlp_enable     tlp_request (first_soon, cancel_soon, tlp_busy), mbist_busy
+clk_mbist   mbist_enable   bist_request, mbist_busy
+clk_adc     adc_enable     capture_run, synchronized on clk_adc_root, held for three edges
+==========  =============  ========================================================================
 
 The channelizer and tone clocks also open during BIST, because the read data
 registers of their macros sit on those clocks and return the BIST reads.

@@ -210,8 +210,9 @@ Reset              State after it                                         First 
 =================  =====================================================  =====================================================
 rst_n              Every register at its reset value, both FIFOs empty,   A packet whose first nibble is sampled at the third
                    coefficient contents unknown, capture stopped          host_clk edge after rst_n rises or later is received
-Datapath (bit 0)   Channelizer, FFT, canceller, tone loop, capture and    The capture restarts with a new frame 0 and a history
-                   output link cleared; configuration kept                fill; the next phase frame is the first after the fill
+Datapath (bit 0)   Channelizer, direct-bin unit, FFT, canceller, tone     The capture restarts with a new frame 0 and a history
+                   loop, capture and output link cleared; configuration   fill; the next phase frame is the first after the fill
+                   kept
 Capture (bit 1)    Capture FIFO empty, partial frame discarded            The capture restarts with a new frame 0 and a history
                                                                           fill; tones start again from their initial state
 Output link        Output FIFO empty, frame being written dropped,        The first frame sent is the next one written whole

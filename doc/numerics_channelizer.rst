@@ -144,9 +144,9 @@ lane partial sums of branch b are added, rounded and saturated once every
 three cycles. The timing relative to the edge that starts the frame is given
 in the following table.
 
-========================================  =====================
+========================================  ========================================================
 Event                                     Cycle of the frame
-========================================  =====================
+========================================  ========================================================
 Read address of step c at the macros      c
 Read data in the wrapper registers        c + 2
 Lane operands registered                  c + 3
@@ -155,16 +155,20 @@ Lane accumulator updated                  c + 5
 Lane partial sums added                   3b + 8
 branch_valid for branch b                 3b + 9
 branch_soon                               7 to 102
-branch_request                            3b + 8, and 3b + 9 for b of 16 or more
-========================================  =====================
+fft_branch_request, FFT path              3b + 8 for b of 16 or more, and 3b + 9 for odd b from 17
+direct_branch_request, any path           3b + 8 for b of 15 or less
+direct_branch_request, direct-bin path    3b + 8 for b of 16 or more, and 3b + 9 for b from 17
+========================================  ========================================================
 
 With the write queue empty and no frame running, the edge that starts the
 frame is the third after the edge that takes sample 31, so branch 0 is
 presented after the twelfth edge from sample 31 and branch 31 after the
 105th. branch_soon is
 high from two cycles before branch 0 until branch 31 is presented, and stays
-high across frames that follow each other without a gap. branch_ctx and
-branch_fill are valid from branch 0 until branch 0 of the next frame.
+high across frames that follow each other without a gap. branch_ctx,
+branch_fill, the path bit branch_fft and the restart bit branch_restart are
+valid from branch 0 until branch 0 of the next frame. Fill frames and frames
+with no enabled tone request neither bin path.
 
 The next frame can start in cycle 96 at the earliest. At 40 MS/s the frames
 start 110 cycles apart on average, so the coefficient port is free in 14

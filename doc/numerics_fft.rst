@@ -20,16 +20,16 @@ a bin is written as B[k], close to X[k] / 8, with 20-bit two's complement
 real and imaginary parts. Only bins 1 to 15 are ever written, since tones lie
 in those bins.
 
-The frame context selects one of two paths. With three or more tones enabled
-the unit computes the 32-point real transform as a 16-point complex FFT of
+The channelizer selects one of two paths for each frame from the tone count
+of its context. With three or more tones enabled the FFT unit computes the 32-point real transform as a 16-point complex FFT of
 
 .. math::
 
    z[n] = v(2n) + j \, v(2n+1), \qquad n = 0 \ldots 15
 
 followed by a split stage that forms the pairs X[k] and X[16-k]. With one or
-two tones enabled the 16-point FFT is stopped, and each enabled bin is
-computed on its own from folded branch sums (section 3.6). The two paths are
+two tones enabled the 16-point FFT is stopped, and the direct-bin unit
+computes each enabled bin on its own from folded branch sums (section 3.6). The two paths are
 not equal bit for bit, but both keep the accuracy of section 3.7. A frame
 with no tone enabled computes nothing.
 
@@ -205,8 +205,8 @@ Direct bins    2.5 LSB           2.08 LSB            0.36 LSB
 3.8 Bin write schedule
 ----------------------
 
-The unit writes a frame's bins in 18 slots of one cycle each, counted from
-bin_first. Pair p takes slots 2p and 2p + 1, and bin 8 slot 16, as the
+The bin slot sequencer of the direct-bin unit writes a frame's bins in 18
+slots of one cycle each, counted from bin_first, on both paths. Pair p takes slots 2p and 2p + 1, and bin 8 slot 16, as the
 following table shows. Bins 0 and 16 are never written, and slot 17 is
 empty.
 
@@ -238,23 +238,33 @@ fft_busy released                                   49
 ==================================================  =========
 
 fft_busy is asserted from the cycle after branch 0 of a frame that is not a
-fill frame. Frames must be at least 110 cycles apart and their branches
-exactly three cycles apart. The work that follows branch 31 then ends before
-the next frame's branch 16, so a frame is accepted while the previous one
-writes its bins.
+fill frame. Frames are 110 cycles apart on average and never less than 96,
+the multiply-accumulate cycles of the channelizer, which starts a waiting
+frame right after the previous one. Their branches are exactly three cycles
+apart. At the shortest spacing the last slot of frame m (cycle 48 after its
+branch 31) still comes before branch 16 of frame m + 1 (cycle 51), and the
+FFT's last product (cycle 46) before the next stage-1 or direct product
+(cycle 54), so a frame is accepted while the previous one writes its bins.
+RTL assertions check that no branch 31 and no branch 16 arrives during a
+tail.
 
 3.9 Datapath
 ------------
 
-Two 23 x 18 multipliers, each with its own pipeline stage between operand
-and product registers, serve every product of both paths. A rotation or a
-split pair takes both multipliers for two cycles, the real part first, and a
-direct step takes both for one cycle per tone, t(n) C(nk) in one and
-u(n) S(nk) in the other. The 16 working words sit in two banks of eight,
-word n in bank n[3] xor n[2] xor n[1] xor n[0], so that the two words of any
-butterfly are read and written in different banks. A fixed program of 24
-butterflies and 8 split pairs runs after branch 31. Stage 1 and the direct
-steps run while the branches arrive: a stage-1 butterfly with each odd branch
-from 17, and a direct step with each branch from 16. The branches 0 to 15
-are held in a buffer for them. Operands, products and accumulators are loaded
-only when used, so nothing toggles in an idle unit or a stopped FFT.
+Two 23 x 18 multipliers in the direct-bin unit, each with its own pipeline
+stage between operand and product registers, serve every product of both
+paths. A rotation or a split pair takes both multipliers for two cycles, the
+real part first, and a direct step takes both for one cycle per tone,
+t(n) C(nk) in one and u(n) S(nk) in the other. The 16 working words sit in
+two banks of eight in the FFT unit, word n in bank
+n[3] xor n[2] xor n[1] xor n[0], so that the two words of any butterfly are
+read and written in different banks. A fixed program of 24 butterflies and 8
+split pairs runs after branch 31. Stage 1 and the direct steps run while the
+branches arrive: a stage-1 butterfly with each odd branch from 17, and a
+direct step with each branch from 16. The branches 0 to 15 are held for them
+in the branch store of the direct-bin unit. A direct step forms t(n) and u(n)
+from the stored branch and the arriving one in two adders and loads them
+straight into the multiplier operands, with the twiddle of the first tone,
+and the second tone's twiddle follows one cycle later. Operands, products and
+accumulators are loaded only when used, so nothing toggles in an idle unit or
+a stopped FFT.

@@ -63,17 +63,17 @@ rst_n asserts asynchronously in every domain, and each domain releases it
 through its own two-stage synchronizer. A packet can also reset one domain
 alone. The reset nets of the core are listed in the following table.
 
-================  ========  =============================================  ===========================================
+================  ========  =============================================  =======================================================
 Reset             Clock     Asserted by                                    Clears
-================  ========  =============================================  ===========================================
+================  ========  =============================================  =======================================================
 rst_core_n        clk_core  rst_n                                          Packet decoder, configuration, status, BIST
-rst_dp_n          clk_core  rst_n, datapath reset packet                   Channelizer, FFT, canceller, tone loop
+rst_dp_n          clk_core  rst_n, datapath reset packet                   Channelizer, direct-bin unit, FFT, canceller, tone loop
 rst_cap_adc_n     clk_adc   rst_n, capture reset packet, datapath reset    ADC input register, capture FIFO write side
 rst_cap_core_n    clk_core  rst_n, capture reset packet, datapath reset    Capture FIFO read side
 rst_host_n        clk_host  rst_n                                          Packet receiver, packet FIFO write side
 rst_link_n        clk_host  rst_n, link reset packet, datapath reset       Output FIFO read side, link output
 rst_frame_n       clk_core  rst_n, link reset packet, datapath reset       Frame builder, output FIFO write side
-================  ========  =============================================  ===========================================
+================  ========  =============================================  =======================================================
 
 Each dual-clock FIFO is reset as one unit. A reset of either side is passed
 to the other side through a reset synchronizer, so both pointers clear
@@ -94,26 +94,30 @@ of the Dufur-PM interface specification.
 -------------
 
 The core is built from the units below. The lane count LANES is 3, the value
-within 3 to 6 whose synthesized size comes nearest the first estimate of
-about 32,000 cells. That estimate, made before synthesis, was replaced at
-trial synthesis by about 54,000 cells at LANES = 3. The excess lies in the
-canceller, whose bin buffer, weights and stored phasors are about 1,300
-flip-flops, and in the tone loop, whose CORDIC is pipelined to meet the
-26-cycle latency bound of section 5.3. The cell counts by unit at LANES = 3
-and 4 are recorded in runs/, in the trial synthesis record.
+within 3 to 6 whose synthesized size comes nearest the planned 32,000 cells.
+The cell counts by unit at LANES = 3 and 4 are recorded in runs/, in the
+trial synthesis record.
 
 =================  ========  ==================  ===========================================================
 Unit               Instance  Module              Function
 =================  ========  ==================  ===========================================================
 Capture            u_cap     dufur_capture       ADC input register, 16-entry Gray-pointer FIFO in flip-flops
 Channelizer        u_chn     dufur_channelizer   History writes, LANES MAC lanes, lane sum, coefficient halves
-FFT                u_fft     dufur_fft           16-point complex FFT, split stage, direct bins
+Direct bins        u_direct  dufur_direct_bins   Branch store, shared multipliers, direct bins, bin slots
+FFT                u_fft     dufur_fft           16-point complex FFT, split stage
 Canceller          u_cnl     dufur_canceller     Bin buffer, tone issue, state read, cancellation, weights
 Tone loop          u_tlp     dufur_tone_loop     CORDIC arctangent, PI filter, NCO, fringe count, state write
 Packet interface   u_pkt     dufur_packet        Receiver, packet FIFO, configuration, frame builder, link
 Memory BIST        u_mbist   dufur_mbist         March C- through the macros' BIST ports
 Clock and reset    u_crg     dufur_clock_reset   Root clock gates, test clock muxes, reset synchronizers
 =================  ========  ==================  ===========================================================
+
+The direct-bin unit holds everything that both bin paths use, so that the
+FFT's branch stays stopped in frames with two or fewer tones. Its branch
+store takes branches 0 to 15 of every frame with an enabled tone, its two
+multipliers serve the FFT's rotations and split pairs as well as the direct
+bins, and its bin slot sequencer and output registers, on the trunk, write
+the bins of both paths.
 
 The six SRAMs are instantiated in dufur_core beside the units (section 4).
 Clock gates, clock muxes, synchronizers and SRAMs are used only through the
@@ -152,44 +156,102 @@ sample_restart       1      cap to chn  First frame after a capture start or res
 sample_lost          1      cap to chn  Samples were lost to a full FIFO before this one
 ===================  =====  ==========  ==================================================
 
-3.4 Channelizer to FFT
-----------------------
+3.4 Channelizer to the bin paths
+--------------------------------
 
 The channelizer sends 32 branch sums per frame, one every three cycles, in
-branch order 0 to 31. The context is valid with branch 0.
+branch order 0 to 31, to the direct-bin unit and the FFT. It chooses the
+path of a frame once, from the tone count of the frame's context, and sends
+the choice with branch 0. With three or more tones the frame takes the FFT
+path, with one or two the direct-bin path, and with none neither path
+computes. A fill frame takes neither path and requests no edge of either
+branch. The channelizer also keeps the fill record, so that the first frame
+with bins after a history fill is marked with branch 0. The fields sent with
+branch 0 hold until branch 0 of the next frame.
 
-==============  =====  ==========  =======================================================
-Signal          Bits   Direction   Meaning
-==============  =====  ==========  =======================================================
-branch_valid    1      chn to fft  A branch sum is presented in this cycle
-branch_index    5      chn to fft  Branch number b
-branch_data     18     chn to fft  Two's complement branch sum v(b)
-branch_ctx      64     chn to fft  Frame context, valid with branch 0
-branch_fill     1      chn to fft  The frame has incomplete history and produces no bins
-==============  =====  ==========  =======================================================
+================  =====  ===========  ============================================================
+Signal            Bits   Direction    Meaning
+================  =====  ===========  ============================================================
+branch_valid      1      chn to bins  A branch sum is presented in this cycle
+branch_index      5      chn to bins  Branch number b
+branch_data       18     chn to bins  Two's complement branch sum v(b)
+branch_ctx        64     chn to bins  Frame context, valid from branch 0
+branch_fill       1      chn to bins  The frame has incomplete history and produces no bins
+branch_fft        1      chn to bins  The frame takes the FFT path (three or more tones, no fill)
+branch_restart    1      chn to bins  First frame with bins after a history fill
+================  =====  ===========  ============================================================
 
-3.5 FFT to canceller
---------------------
+The channelizer also raises the clock requests for the branch edges of each
+path, two cycles ahead as section 6.1 requires. fft_branch_request asks for
+the edges of branches 16 to 31 of a frame on the FFT path and the edge after
+each odd one. direct_branch_request asks for the edges of branches 0 to 15
+of a frame with an enabled tone, and on the direct-bin path for the edges of
+branches 16 to 31 and the edge after each of branches 17 to 31.
 
-The split stage writes bins in pairs (k, 16 - k) for k = 0 to 8, one bin per
-cycle and one pair every two cycles, always in the same slots relative to the
-first pair. Bins that no enabled tone uses are not computed, and their write
-strobe stays low in their slot. bin_first marks the slot of pair 0 whether or
-not it is written. The context is valid with bin_first.
+3.5 Direct-bin unit and FFT
+---------------------------
+
+The FFT reads the branch store and uses the two multipliers of the
+direct-bin unit, and takes its frame and tail timing from the unit's bin slot
+sequencer. The sequencer's registers run on the trunk, so these signals are
+valid whether or not either branch runs. The two paths never use a
+multiplier in the same cycle, because a frame's multiplier work ends before
+branch 16 of the next frame.
+
+====================  =====  ============  ========================================================
+Signal                Bits   Direction     Meaning
+====================  =====  ============  ========================================================
+frame_open            1      dir to fft    Branch 0 of a frame that is not a fill frame was taken
+tail_active           1      dir to fft    The tail of a frame runs, from branch 31 to the last slot
+tail_step             6      dir to fft    Tail step, 1 in the cycle after branch 31
+tail_fft              1      dir to fft    The running tail is on the FFT path
+bin_ctx               64     dir to fft    Context of the running tail, for the bins in use
+store_even            18     dir to fft    Branch v(2n) for the stage-1 butterfly
+store_odd             18     dir to fft    Branch v(2n + 1) for the stage-1 butterfly
+multiplier_load       1      fft to dir    Load the multiplier operands
+multiplier_swap       1      fft to dir    Swap the operands for the imaginary part
+multiplier_first      23     fft to dir    First operand, real part of the difference
+multiplier_second     23     fft to dir    Second operand, imaginary part of the difference
+twiddle_load          1      fft to dir    Load the twiddle registers
+twiddle_angle         5      fft to dir    Twiddle angle m
+multiply              1      fft to dir    Load the product registers
+multiplier_request    1      fft to dir    Requests the multiplier edges, two cycles ahead
+first_product         41     dir to fft    Product of the first operand and C(m)
+second_product        41     dir to fft    Product of the second operand and S(m)
+pair_low              40     fft to dir    Bin k of the split pair, re and im
+pair_high             40     fft to dir    Bin 16 - k of the split pair, re and im
+pair_eight            40     fft to dir    Bin 8, re and im
+====================  =====  ============  ========================================================
+
+3.6 Bins to the canceller
+-------------------------
+
+The bin slot sequencer writes bins in pairs (k, 16 - k) for k = 0 to 8, one
+bin per cycle and one pair every two cycles, always in the same slots
+relative to the first pair. Bins that no enabled tone uses are not computed,
+and their write strobe stays low in their slot. bin_first marks the slot of
+pair 0 of every frame that is not a fill frame, whether or not a bin is
+written and on either path, and exactly once per frame. The output registers
+take the FFT's split outputs or the direct accumulators through one
+multiplexer, selected by the path of the frame. The context is valid with
+bin_first.
 
 ============  =====  ==========  ==================================================
 Signal        Bits   Direction   Meaning
 ============  =====  ==========  ==================================================
-bin_first     1      fft to cnl  Slot of pair 0 of a frame
-bin_valid     1      fft to cnl  A bin is written in this cycle
-bin_index     5      fft to cnl  Bin number k
-bin_re        20     fft to cnl  Real part, two's complement
-bin_im        20     fft to cnl  Imaginary part, two's complement
-bin_ctx       64     fft to cnl  Frame context, valid with bin_first
-bin_soon      1      fft to crg  Requests the canceller and tone loop clocks
+bin_first     1      dir to cnl  Slot of pair 0 of a frame
+bin_valid     1      dir to cnl  A bin is written in this cycle
+bin_index     5      dir to cnl  Bin number k
+bin_re        20     dir to cnl  Real part, two's complement
+bin_im        20     dir to cnl  Imaginary part, two's complement
+bin_ctx       64     dir to cnl  Frame context, valid with bin_first
+bin_restart   1      dir to cnl  First frame with bins after a history fill
+bin_soon      1      dir to crg  Requests the canceller clock for bin_first and each bin
+first_soon    1      dir to crg  Requests the tone loop clock for bin_first
+fft_busy      1      dir to pkt  A frame is between branch 0 and its last bin slot
 ============  =====  ==========  ==================================================
 
-3.6 Tone loop to packet interface
+3.7 Tone loop to packet interface
 ---------------------------------
 
 The tone loop hands each tone's phase to the frame builder as its state is
@@ -205,7 +267,7 @@ phase_done       1      tlp to pkt  Every enabled tone of the frame has been pre
 phase_ctx        64     tlp to pkt  Frame context, valid with phase_done
 ===============  =====  ==========  ==================================================
 
-3.7 Configuration to the datapath
+3.8 Configuration to the datapath
 ---------------------------------
 
 The packet interface drives the configuration registers of section 5 of the
@@ -251,11 +313,21 @@ port A and written on port B in the tone's two-cycle issue slot.
 
 The channelizer starts frame m once its 32 samples are stored, and runs 96
 multiply-accumulate cycles. The 14 free cycles of each frame take coefficient
-writes. The FFT computes its first stage while the branch sums arrive,
-writes its first bin pair 32 cycles after branch 31 and its last 16 cycles
-later, and so finishes its share of the frame within 110 cycles. The split stage then writes the bin pairs, and the
-canceller issues each tone as soon as its own bin and its neighbors' bins are
-written.
+writes. The channelizer chooses the frame's path with branch 0. The
+direct-bin unit stores branches 0 to 15 of every frame with an enabled tone.
+On the FFT path the FFT computes its first stage while branches 16 to 31
+arrive and runs its program after branch 31. On the direct-bin path the
+direct-bin unit takes a direct step with each of branches 16 to 31. On both
+paths the bin slot sequencer writes the first bin pair 32 cycles after
+branch 31 and the last 16 cycles later, so each path finishes its share of
+the frame within 110 cycles. The canceller issues each tone as soon as its
+own bin and its neighbors' bins are written.
+
+A frame's path holds in every unit until its last bin slot, even when the
+next frame takes the other path. The FFT's tail of frame m runs while the
+branch store takes branches 0 to 15 of frame m + 1, and the direct
+accumulators of frame m hold until its last slot while frame m + 1 starts
+its first stage.
 
 5.2 Neighbors and issue order
 -----------------------------
@@ -320,30 +392,56 @@ The ADC tree has a root gate that closes when no tone is enabled. Synthesis
 infers leaf gates for register banks, and at least 90% of the flip-flops are
 behind a gate.
 
-The requests of the FFT, canceller and tone loop gates are listed in the
-following table. Each asks for the edges in which its unit computes
-something, so these branches stop between branch arrivals, between
-operations and between the bins of enabled tones.
+The requests of the datapath gates are listed in the following table. Each
+asks for the edges in which its unit computes something, so these branches
+stop between branch arrivals, between operations and between the bins of
+enabled tones. The FFT's branch stays stopped in every cycle in which no
+frame on the FFT path is in flight, and in particular in every cycle of a
+frame with two or fewer tones that does not overlap the tail of an FFT-path
+frame. With no tone enabled neither the FFT nor the direct-bin branch runs.
 
-================  ==============  ===========================================================
-Gates             Request         Edges requested
-================  ==============  ===========================================================
-clk_fft           branch_request  The edge that takes each branch, and the next one for
-                                  branches 16 to 31, which start an operation
-clk_fft           fft_request     Operations in flight, every tail step on the FFT path, and
-                                  the slots of bin_first and of each written bin with the
-                                  slot after
-clk_cnl, clk_tlp  bin_soon        bin_first and each written bin, from two cycles before
-clk_cnl, clk_tlp  cnl_busy        Tones whose bin is written and which wait for issue, and the
-                                  canceller pipeline
-clk_cnl, clk_tlp  tlp_busy        The tone loop pipeline
-================  ==============  ===========================================================
+==========  =====================  ============================================================
+Gate        Request                Edges requested
+==========  =====================  ============================================================
+clk_direct  direct_branch_request  Branches 0 to 15 of a frame with an enabled tone, and on the
+                                   direct-bin path branches 16 to 31 and the edge after each of
+                                   branches 17 to 31
+clk_direct  direct_request         The direct steps in flight, and the multiplier edges that
+                                   the FFT requests by multiplier_request
+clk_fft     fft_branch_request     Branches 16 to 31 on the FFT path, and the edge after each
+                                   odd one, which starts a stage-1 butterfly
+clk_fft     fft_request            Operations in flight and every tail step on the FFT path
+clk_cnl     cnl_request            bin_soon, tones whose bin is written and which wait for
+                                   issue, the canceller pipeline with its weight updates, the
+                                   tone state reads (the address edges and both read data
+                                   edges, raised from the state read pipeline), and the tone
+                                   loop's phasor writes
+clk_tlp     tlp_request            first_soon, each cancelled bin from the canceller and the
+                                   edge after it, and the tone loop pipeline
+==========  =====================  ============================================================
 
-On the direct-bin path the FFT waits about 26 cycles between its last direct
-step and its first bin slot. Its tail counter runs on the ungated trunk, so
-that the unit's branch stops during that wait and the counter raises the
-request again for the bin slots. fft_busy is high from branch 0 to the last
-bin slot and holds off BIST, but requests no clock.
+The bin slot sequencer of the direct-bin unit runs on the ungated trunk. It
+holds the frame record, the tail counter, the path of the running tail, the
+bin context and the bin output registers, so that bin_first and bin_ctx are
+written in every frame that is not a fill frame, on either path and with no
+tone enabled, while both bin branches are stopped. It raises bin_soon in the
+two cycles before bin_first and each written bin and in its cycle, and
+first_soon for bin_first alone. fft_busy is high from branch 0 to the last
+bin slot of whichever path ran, including frames with no tone, and requests
+no clock.
+
+A BIST packet is held off by the datapath busy term, the OR of cap_busy,
+chn_busy, fft_busy, cnl_busy and tlp_busy, and by the frame builder's FIFO
+empty flag, which stays low from phase_done until the frame has left the
+output FIFO. chn_busy covers every channelizer frame, fill frames included,
+from the stored samples to the last branch. cnl_busy covers each written
+tone until its state is read, and tlp_busy each cancelled bin until
+phase_done. The terms overlap, so the datapath shows no idle cycle between
+a frame's first sample and the end of its phase frame.
+The canceller and the tone loop have separate gates. The canceller takes the
+bins and the predicted phasors, and the tone loop takes bin_first, for its
+gains, and each cancelled bin. The tone state's read port stays on the
+canceller's clock, and the tone loop takes the read data from its register.
 
 6.2 Power budget
 ----------------
@@ -368,20 +466,32 @@ Frame builder and output FIFO                 6          3          1
 Total                                         100        66         11
 ============================================  =========  =========  =====
 
-The two-tone figure rests on the direct-bin mode of the FFT unit. With two or
-fewer tones enabled the 16-point FFT is stopped and each enabled bin is
-computed directly from the folded branch sums, about 30 multiplies per bin,
-against about 136 multiply equivalents for the FFT. The other levers are a
-canceller and tone loop that run only in the issue slots of enabled tones,
-split-stage work only for bins that enabled tones use, trivial twiddles
-skipped, operands held while a unit is idle, an output frame that carries only
-enabled tones, and capture and lane branches stopped in the free cycles.
+The two-tone figure rests on the direct-bin path. With two or fewer tones
+enabled in every frame the 16-point FFT's branch is stopped in every cycle,
+and after a change from three tones it stops when the last FFT-path tail
+ends (section 6.1). Each enabled bin is computed in the direct-bin unit from the folded branch sums, about 30
+multiplies per bin, against about 136 multiply equivalents for the FFT. The
+direct-bin unit's branch runs only for the branch store writes, the direct
+steps and the multiplier edges of the FFT, and the canceller and tone loop
+branches run only for their own edges. The other levers are split-stage work
+only for bins that enabled tones use, trivial twiddles skipped, operands held
+while a unit is idle, an output frame that carries only enabled tones, and
+capture and lane branches stopped in the free cycles.
 
-The placed trial netlist gives 74.9% at two tones and 14.1% idle (run W3),
-so the two-tone limit is not met. The channelizer, capture, packet interface,
-trunk and memory wrappers alone take half of the full-load power at two
-tones. The measured figures by unit are in the run record on workload power
-and datapath clock requests.
+The routed netlist of run E1 gives 74.9% at two tones (27.97 mW full load,
+20.95 mW at two tones) and 14.3% idle (3.99 mW), so the two-tone limit is
+not met with the direct-bin path inside the FFT unit. The FFT's branch was
+open in 63% of the cycles at two tones and took about 3.46 mW (2.49 mW in
+cells and 0.98 mW in its clock branch). About 1.8 mW of it is recoverable by
+stopping the branch, net of the direct-bin work, which remains in the
+direct-bin unit. With the full load re-measured this is estimated to leave
+the two-tone ratio near 71%, so the plan also relies on the separate
+canceller and tone loop gates for the last points. These are estimates, and
+the ratios of the placed netlist, with the full load measured on the same
+netlist, decide. The channelizer, capture, packet interface, trunk and memory
+wrappers alone take half of the full-load power at two tones. The measured
+figures by unit are in the run record on workload power and datapath clock
+requests.
 
 7 Test
 ======
@@ -413,11 +523,53 @@ pad and seal ring), or the 2320 um that the 21 east pads need, whichever is
 larger. With the trial netlist the core sets the die at 2419 um (run P7).
 
 The RTL is frozen at LANES = 3. The frozen netlist (run E1, 53,938 cells
-with 8,643 flip-flops) gives a start utilization of 52.98% on the same core,
-so the outline is a die of 2419 um by 2419 um (5.852 mm2) with the core from
-(355.20, 355.32) to (2064.00, 2063.88) um. From the freeze on, an RTL change
-needs a reason from a report, a review finding or a failing test, and the
-outline stays as it is unless such a change overfills the core.
+with 8,643 flip-flops) gives a start utilization of 52.98% on the same core.
+The outline is frozen with it, as a die of 2419 um by 2419 um (5.852 mm2)
+with the core from (355.20, 355.32) to (2064.00, 2063.88) um, and the
+floorplan now takes this die and core as they stand instead of sizing them
+from the netlist. From the freeze on, an RTL change needs a reason from a
+report, a review finding or a failing test, and must keep the start
+utilization of the frozen core (2,919,587 um2) below 53%, which leaves about
+580 um2 of start area above the E1 netlist.
+
+The direct-bin unit was added after the freeze, for the two-tone power
+limit, and removes more cells than it adds. The estimate made before the RTL
+is itemized in the following table, in cell area before the scan swap. The
+FFT of E1 held two copies of the frame context, one taken with branch 0 and
+one with branch 31. The channelizer now holds branch_ctx until the next frame's
+branch 0, so the copy taken with branch 0 goes, and the copy taken with
+branch 31 moves to the sequencer as bin_ctx. The multiplexer in front of the
+multiplier operands and the clk_tlp gate existed in E1 and only move.
+
+==========================================================  ============
+Item                                                        um2
+==========================================================  ============
+FFT frame context taken with branch 0, 64 flip-flops        -3,100
+FFT need, bin, path and fill registers, 56 flip-flops       -2,700
+FFT direct-step flags and indices, 15 flip-flops            -700
+Butterfly operand path of the direct steps                  -400
+Two 19-bit adders for the folded sums                       +1,700
+clk_direct gate and its enable register                     +80
+Path, restart, step and first_soon registers, 6 flip-flops  +300
+Request logic and the decode of bin_ctx                     +600
+Total                                                       about -4,200
+==========================================================  ============
+
+The floorplan measures the start utilization of the scan netlist on the
+frozen core, with each flip-flop counted as its scan twin. The figures of
+E1 and of this netlist, both from the flow's synthesis and floorplan, are
+given in the following table, with the cell count after synthesis.
+
+======================  ==========  ============  ===============  ===========
+Netlist                 Cells       Flip-flops    Start area, um2  Utilization
+======================  ==========  ============  ===============  ===========
+E1 (frozen)             54,007      8,643         1,546,822        52.98%
+Direct-bin unit         54,123      8,515         1,539,771        52.74%
+======================  ==========  ============  ===============  ===========
+
+The change is 7,051 um2 smaller in start area, 5,198 um2 in cells and
+1,858 um2 in scan twins, so the frozen core keeps its margin.
+
 The macros are placed R0 or MX, never rotated, with their pins facing the
 logic that reads them, and the data flows from west to east. The derivation,
 the macro plan and the power grid are given in the Dufur-PM floorplan and

@@ -47,7 +47,8 @@ module dufur_canceller
   input  logic signed [21:0] phasor_re,
   input  logic signed [21:0] phasor_im,
 
-  output logic               cnl_busy
+  output logic               cnl_busy,
+  output logic               cancel_soon
 );
 
   // ==========================================================================
@@ -618,6 +619,11 @@ module dufur_canceller
   // it back for the write. A written tone that waits for issue keeps it.
   assign cnl_busy = waiting | issue_valid | stages_busy | operand_valid | product_valid |
                     norm_valid | weights_busy | |read_request | tone_read_enable;
+
+  // The tone loop's own request, for the edge that takes a cancelled bin and
+  // the next one, which passes it on before the tone loop's busy flag holds
+  // its clock
+  assign cancel_soon = tag_valid[3] | tag_valid[4];
 
   // ==========================================================================
   // Assertions

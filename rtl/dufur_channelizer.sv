@@ -40,8 +40,11 @@ module dufur_channelizer
   output logic [17:0]                 branch_data,
   output frame_ctx_t                  branch_ctx,
   output logic                        branch_fill,
+  output logic                        branch_fft,
+  output logic                        branch_restart,
   output logic                        branch_soon,
-  output logic                        branch_request,
+  output logic                        fft_branch_request,
+  output logic                        direct_branch_request,
   output logic                        chn_busy,
 
   // Status
@@ -210,24 +213,24 @@ module dufur_channelizer
   dufur_chn_branch_sum #(
     .LANES (LANES)
   ) u_sum (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .partials      (partials),
-    .sum_load      (sum_load),
-    .output_load   (output_load),
-    .output_branch (output_branch),
-    .frame_ctx     (frame_ctx),
-    .frame_filling (frame_filling),
-    .branch_valid  (branch_valid),
-    .branch_index  (branch_index),
-    .branch_data   (branch_data),
-    .branch_ctx    (branch_ctx),
-    .branch_fill   (branch_fill)
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .partials              (partials),
+    .sum_load              (sum_load),
+    .output_load           (output_load),
+    .output_branch         (output_branch),
+    .frame_ctx             (frame_ctx),
+    .frame_filling         (frame_filling),
+    .branch_valid          (branch_valid),
+    .branch_index          (branch_index),
+    .branch_data           (branch_data),
+    .branch_ctx            (branch_ctx),
+    .branch_fill           (branch_fill),
+    .branch_fft            (branch_fft),
+    .branch_restart        (branch_restart),
+    .fft_branch_request    (fft_branch_request),
+    .direct_branch_request (direct_branch_request)
   );
-
-  // FFT clock request: the edge that takes each branch, and for branches 16
-  // to 31 the next one too, since they start an operation there
-  assign branch_request = output_load | (branch_valid & branch_index[4]);
 
   // Clock request, held while any frame, write or swap is in flight
   logic forward_busy;

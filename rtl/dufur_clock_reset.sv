@@ -17,9 +17,9 @@ module dufur_clock_reset (
   input  logic chn_busy,
   input  logic branch_soon,
   input  logic fft_busy,
-  input  logic bin_soon,
-  input  logic cnl_busy,
-  input  logic tlp_busy,
+  input  logic direct_request,
+  input  logic cnl_request,
+  input  logic tlp_request,
   input  logic bist_request,
   input  logic mbist_busy,
 
@@ -30,6 +30,7 @@ module dufur_clock_reset (
   output logic clk_core,
   output logic clk_cap,
   output logic clk_chn,
+  output logic clk_direct,
   output logic clk_fft,
   output logic clk_cnl,
   output logic clk_tlp,
@@ -54,6 +55,7 @@ module dufur_clock_reset (
 
   logic cap_enable;
   logic chn_enable;
+  logic direct_enable;
   logic fft_enable;
   logic cnl_enable;
   logic tlp_enable;
@@ -63,19 +65,21 @@ module dufur_clock_reset (
   // registers of their macros return the BIST reads
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      cap_enable   <= 1'b0;
-      chn_enable   <= 1'b0;
-      fft_enable   <= 1'b0;
-      cnl_enable   <= 1'b0;
-      tlp_enable   <= 1'b0;
-      mbist_enable <= 1'b0;
+      cap_enable    <= 1'b0;
+      chn_enable    <= 1'b0;
+      direct_enable <= 1'b0;
+      fft_enable    <= 1'b0;
+      cnl_enable    <= 1'b0;
+      tlp_enable    <= 1'b0;
+      mbist_enable  <= 1'b0;
     end else begin
-      cap_enable   <= capture_run | cap_busy;
-      chn_enable   <= capture_run | coef_pending | chn_busy | mbist_busy;
-      fft_enable   <= branch_soon | fft_busy;
-      cnl_enable   <= bin_soon | cnl_busy | tlp_busy | mbist_busy;
-      tlp_enable   <= bin_soon | cnl_busy | tlp_busy | mbist_busy;
-      mbist_enable <= bist_request | mbist_busy;
+      cap_enable    <= capture_run | cap_busy;
+      chn_enable    <= capture_run | coef_pending | chn_busy | mbist_busy;
+      direct_enable <= direct_request;
+      fft_enable    <= branch_soon | fft_busy;
+      cnl_enable    <= cnl_request | mbist_busy;
+      tlp_enable    <= tlp_request | mbist_busy;
+      mbist_enable  <= bist_request | mbist_busy;
     end
   end
 
@@ -91,6 +95,13 @@ module dufur_clock_reset (
     .enable      (chn_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_chn)
+  );
+
+  dufur_clock_gate u_gate_direct (
+    .clk         (clk_core),
+    .enable      (direct_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_direct)
   );
 
   dufur_clock_gate u_gate_fft (

@@ -32,6 +32,7 @@ module dufur_core
   logic clk_core;
   logic clk_cap;
   logic clk_chn;
+  logic clk_direct;
   logic clk_fft;
   logic clk_cnl;
   logic clk_tlp;
@@ -51,12 +52,20 @@ module dufur_core
   logic cap_busy;
   logic chn_busy;
   logic branch_soon;
-  logic branch_request;
+  logic fft_branch_request;
+  logic direct_branch_request;
+  logic direct_request;
+  logic multiplier_request;
   logic fft_busy;
   logic fft_request;
   logic bin_soon;
+  logic first_soon;
   logic cnl_busy;
+  logic cancel_soon;
+  logic cnl_request;
   logic tlp_busy;
+  logic phasor_soon;
+  logic tlp_request;
   logic mbist_busy;
 
   // Capture to channelizer
@@ -89,14 +98,36 @@ module dufur_core
   logic        datapath_busy;
   logic        filling;
 
-  // Channelizer to FFT
+  // Channelizer to the bin paths
   logic        branch_valid;
   logic [4:0]  branch_index;
   logic [17:0] branch_data;
   frame_ctx_t  branch_ctx;
   logic        branch_fill;
+  logic        branch_fft;
+  logic        branch_restart;
 
-  // FFT to canceller
+  // Direct-bin unit and FFT
+  logic               frame_open;
+  logic               tail_active;
+  logic [5:0]         tail_step;
+  logic               tail_fft;
+  logic signed [17:0] store_even;
+  logic signed [17:0] store_odd;
+  logic               multiplier_load;
+  logic               multiplier_swap;
+  logic signed [22:0] multiplier_first;
+  logic signed [22:0] multiplier_second;
+  logic               twiddle_load;
+  logic [4:0]         twiddle_angle;
+  logic               multiply;
+  logic signed [40:0] first_product;
+  logic signed [40:0] second_product;
+  logic [39:0]        pair_low;
+  logic [39:0]        pair_eight;
+  logic [39:0]        pair_high;
+
+  // Bins to the canceller
   logic        bin_first;
   logic        bin_valid;
   logic [4:0]  bin_index;
@@ -265,11 +296,11 @@ module dufur_core
     .cap_busy           (cap_busy),
     .coef_pending       (coef_pending),
     .chn_busy           (chn_busy),
-    .branch_soon        (branch_request),
+    .branch_soon        (fft_branch_request),
     .fft_busy           (fft_request),
-    .bin_soon           (bin_soon),
-    .cnl_busy           (cnl_busy),
-    .tlp_busy           (tlp_busy),
+    .direct_request     (direct_request),
+    .cnl_request        (cnl_request),
+    .tlp_request        (tlp_request),
     .bist_request       (bist_request),
     .mbist_busy         (mbist_busy),
     .reset_dp_request   (reset_dp_request),
@@ -278,6 +309,7 @@ module dufur_core
     .clk_core           (clk_core),
     .clk_cap            (clk_cap),
     .clk_chn            (clk_chn),
+    .clk_direct         (clk_direct),
     .clk_fft            (clk_fft),
     .clk_cnl            (clk_cnl),
     .clk_tlp            (clk_tlp),
@@ -317,48 +349,51 @@ module dufur_core
   // ==========================================================================
 
   dufur_channelizer #(
-    .LANES               (LANES)
+    .LANES                 (LANES)
   ) u_chn (
-    .clk                 (clk_chn),
-    .rst_n               (rst_dp_n),
-    .rst_cfg_n           (rst_core_n),
-    .sample_valid        (sample_valid),
-    .sample_data         (sample_data),
-    .sample_first        (sample_first),
-    .sample_restart      (sample_restart),
-    .sample_lost         (sample_lost),
-    .cfg_tone_mask       (cfg_tone_mask),
-    .cfg_tone_bin        (cfg_tone_bin),
-    .capture_run         (capture_run),
-    .coef_valid          (coef_valid),
-    .coef_address        (coef_address),
-    .coef_data           (coef_data),
-    .coef_ready          (coef_ready),
-    .coef_swap           (coef_swap),
-    .coef_swap_pending   (coef_swap_pending),
-    .coef_active         (coef_active),
-    .branch_valid        (branch_valid),
-    .branch_index        (branch_index),
-    .branch_data         (branch_data),
-    .branch_ctx          (branch_ctx),
-    .branch_fill         (branch_fill),
-    .branch_soon         (branch_soon),
-    .branch_request      (branch_request),
-    .chn_busy            (chn_busy),
-    .frame_number_latest (frame_number_latest),
-    .filling             (filling),
-    .coef_enable         (coef_enable),
-    .coef_write          (coef_write),
-    .coef_mem_address    (coef_mem_address),
-    .coef_mem_data       (coef_mem_data),
-    .coef_mem_read_data  (coef_mem_read_data),
-    .hist_read_enable    (hist_read_enable),
-    .hist_read_address   (hist_read_address),
-    .hist_read_data      (hist_read_data),
-    .hist_write_enable   (hist_write_enable),
-    .hist_write_address  (hist_write_address),
-    .hist_write_data     (hist_write_data),
-    .hist_write_mask     (hist_write_mask)
+    .clk                   (clk_chn),
+    .rst_n                 (rst_dp_n),
+    .rst_cfg_n             (rst_core_n),
+    .sample_valid          (sample_valid),
+    .sample_data           (sample_data),
+    .sample_first          (sample_first),
+    .sample_restart        (sample_restart),
+    .sample_lost           (sample_lost),
+    .cfg_tone_mask         (cfg_tone_mask),
+    .cfg_tone_bin          (cfg_tone_bin),
+    .capture_run           (capture_run),
+    .coef_valid            (coef_valid),
+    .coef_address          (coef_address),
+    .coef_data             (coef_data),
+    .coef_ready            (coef_ready),
+    .coef_swap             (coef_swap),
+    .coef_swap_pending     (coef_swap_pending),
+    .coef_active           (coef_active),
+    .branch_valid          (branch_valid),
+    .branch_index          (branch_index),
+    .branch_data           (branch_data),
+    .branch_ctx            (branch_ctx),
+    .branch_fill           (branch_fill),
+    .branch_fft            (branch_fft),
+    .branch_restart        (branch_restart),
+    .branch_soon           (branch_soon),
+    .fft_branch_request    (fft_branch_request),
+    .direct_branch_request (direct_branch_request),
+    .chn_busy              (chn_busy),
+    .frame_number_latest   (frame_number_latest),
+    .filling               (filling),
+    .coef_enable           (coef_enable),
+    .coef_write            (coef_write),
+    .coef_mem_address      (coef_mem_address),
+    .coef_mem_data         (coef_mem_data),
+    .coef_mem_read_data    (coef_mem_read_data),
+    .hist_read_enable      (hist_read_enable),
+    .hist_read_address     (hist_read_address),
+    .hist_read_data        (hist_read_data),
+    .hist_write_enable     (hist_write_enable),
+    .hist_write_address    (hist_write_address),
+    .hist_write_data       (hist_write_data),
+    .hist_write_mask       (hist_write_mask)
   );
 
   assign coef_mem_read_data = read_data_coef;
@@ -454,29 +489,94 @@ module dufur_core
   );
 
   // ==========================================================================
-  // FFT
+  // Direct-bin unit and FFT
   // ==========================================================================
 
-  dufur_fft u_fft (
-    .clk          (clk_fft),
-    .clk_core     (clk_core),
-    .rst_n        (rst_dp_n),
-    .branch_valid (branch_valid),
-    .branch_index (branch_index),
-    .branch_data  (branch_data),
-    .branch_ctx   (branch_ctx),
-    .branch_fill  (branch_fill),
-    .bin_first    (bin_first),
-    .bin_valid    (bin_valid),
-    .bin_index    (bin_index),
-    .bin_re       (bin_re),
-    .bin_im       (bin_im),
-    .bin_ctx      (bin_ctx),
-    .bin_restart  (bin_restart),
-    .bin_soon     (bin_soon),
-    .fft_busy     (fft_busy),
-    .fft_request  (fft_request)
+  dufur_direct_bins u_direct (
+    .clk                (clk_direct),
+    .clk_core           (clk_core),
+    .rst_n              (rst_dp_n),
+    .branch_valid       (branch_valid),
+    .branch_index       (branch_index),
+    .branch_data        (branch_data),
+    .branch_ctx         (branch_ctx),
+    .branch_fill        (branch_fill),
+    .branch_fft         (branch_fft),
+    .branch_restart     (branch_restart),
+    .branch_request     (direct_branch_request),
+    .frame_open         (frame_open),
+    .tail_active        (tail_active),
+    .tail_step          (tail_step),
+    .tail_fft           (tail_fft),
+    .store_even         (store_even),
+    .store_odd          (store_odd),
+    .multiplier_load    (multiplier_load),
+    .multiplier_swap    (multiplier_swap),
+    .multiplier_first   (multiplier_first),
+    .multiplier_second  (multiplier_second),
+    .twiddle_load       (twiddle_load),
+    .twiddle_angle      (twiddle_angle),
+    .multiply           (multiply),
+    .multiplier_request (multiplier_request),
+    .first_product      (first_product),
+    .second_product     (second_product),
+    .pair_low           (pair_low),
+    .pair_eight         (pair_eight),
+    .pair_high          (pair_high),
+    .bin_first          (bin_first),
+    .bin_valid          (bin_valid),
+    .bin_index          (bin_index),
+    .bin_re             (bin_re),
+    .bin_im             (bin_im),
+    .bin_ctx            (bin_ctx),
+    .bin_restart        (bin_restart),
+    .bin_soon           (bin_soon),
+    .first_soon         (first_soon),
+    .fft_busy           (fft_busy),
+    .direct_request     (direct_request)
   );
+
+  dufur_fft u_fft (
+    .clk                (clk_fft),
+    .clk_core           (clk_core),
+    .rst_n              (rst_dp_n),
+    .branch_valid       (branch_valid),
+    .branch_index       (branch_index),
+    .branch_data        (branch_data),
+    .branch_fft         (branch_fft),
+    .frame_open         (frame_open),
+    .tail_active        (tail_active),
+    .tail_step          (tail_step),
+    .tail_fft           (tail_fft),
+    .bin_ctx            (bin_ctx),
+    .store_even         (store_even),
+    .store_odd          (store_odd),
+    .multiplier_load    (multiplier_load),
+    .multiplier_swap    (multiplier_swap),
+    .multiplier_first   (multiplier_first),
+    .multiplier_second  (multiplier_second),
+    .twiddle_load       (twiddle_load),
+    .twiddle_angle      (twiddle_angle),
+    .multiply           (multiply),
+    .multiplier_request (multiplier_request),
+    .first_product      (first_product),
+    .second_product     (second_product),
+    .pair_low           (pair_low),
+    .pair_eight         (pair_eight),
+    .pair_high          (pair_high),
+    .fft_request        (fft_request)
+  );
+
+  // FFT gate closed while no frame on the FFT path is in flight, as seen at
+  // the enable register that the gate latches. A frame is in flight from
+  // branch 0 to the end of its tail.
+  logic fft_frame;
+
+  assign fft_frame = (frame_open && branch_fft) || (tail_active && tail_fft);
+
+  fft_gate_closed: assert property (@(posedge clk_core) disable iff (!rst_dp_n || test_mode)
+      !fft_frame |-> !u_crg.fft_enable)
+    else $error("FFT clock gate open with no frame on the FFT path");
 
   // ==========================================================================
   // Canceller, tone loop and tone state
@@ -531,7 +631,8 @@ module dufur_core
     .phasor_tone       (phasor_tone),
     .phasor_re         (phasor_re),
     .phasor_im         (phasor_im),
-    .cnl_busy          (cnl_busy)
+    .cnl_busy          (cnl_busy),
+    .cancel_soon       (cancel_soon)
   );
 
   dufur_tone_loop u_tlp (
@@ -562,7 +663,32 @@ module dufur_core
     .phasor_tone        (phasor_tone),
     .phasor_re          (phasor_re),
     .phasor_im          (phasor_im),
-    .tlp_busy           (tlp_busy)
+    .tlp_busy           (tlp_busy),
+    .phasor_soon        (phasor_soon)
+  );
+
+  // Separate requests of the canceller and the tone loop
+  assign cnl_request = bin_soon | cnl_busy | phasor_soon;
+  assign tlp_request = first_soon | cancel_soon | tlp_busy;
+
+  // Loop latency counted on the trunk. The tone loop's own check counts only
+  // the edges of its gated clock.
+  logic [7:0] state_word_written;
+
+  always_comb begin
+    for (int tone = 0; tone < 8; tone++) begin
+      state_word_written[tone] = tone_write_enable && tone_write_address == 8'(2 * tone + 1);
+    end
+  end
+
+  dufur_tlp_latency_check #(
+    .TONES (8),
+    .LIMIT (26)
+  ) u_latency_check (
+    .clk           (clk_core),
+    .rst_n         (rst_dp_n),
+    .bin_written   (loop_bin_written),
+    .state_written (state_word_written)
   );
 
   // Tone state: u_tone0 holds bits 31:0 and u_tone1 bits 63:32 of each word,

@@ -9,15 +9,14 @@ module dufur_fft_butterfly (
   input  logic               load_a,
   input  logic               load_b,
   input  logic               load_imaginary,
-  input  logic [1:0]         source,
+  input  logic               stage_one,
   input  logic               bank_a,
   input  logic               bank_b,
   input  logic [43:0]        bank_data_0,
   input  logic [43:0]        bank_data_1,
   input  logic signed [17:0] buffer_even,
   input  logic signed [17:0] buffer_odd,
-  input  logic               direct_odd,
-  input  logic signed [17:0] even_data,
+  input  logic               even_write,
   input  logic signed [17:0] branch_data,
   input  logic               conjugate,
   input  logic               minus_j,
@@ -30,9 +29,6 @@ module dufur_fft_butterfly (
   output logic [43:0]        lower
 );
 
-  localparam logic [1:0] SOURCE_BANKS = 2'd0;
-  localparam logic [1:0] SOURCE_STAGE_ONE = 2'd1;
-
   logic signed [21:0] next_a_re;
   logic signed [21:0] next_a_im;
   logic signed [21:0] next_b_re;
@@ -43,33 +39,34 @@ module dufur_fft_butterfly (
   logic signed [21:0] b_im;
   logic [43:0]        register_a;
   logic [43:0]        register_b;
+  logic signed [17:0] even_data;
 
-  // Operand sources: working words from either bank, z[n] and z[n+8] with
-  // three fraction bits, or one folded pair of branch sums
+  // Even branch from 16, held for the odd branch of its butterfly
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      even_data <= '0;
+    end else if (even_write) begin
+      even_data <= branch_data;
+    end
+  end
+
+  // Operand sources: working words from either bank, or z[n] and z[n+8]
+  // with three fraction bits
   assign register_a = bank_a ? bank_data_1 : bank_data_0;
   assign register_b = bank_b ? bank_data_1 : bank_data_0;
 
   always_comb begin
-    case (source)
-      SOURCE_BANKS: begin
-        next_a_re = register_a[43:22];
-        next_a_im = register_a[21:0];
-        next_b_re = register_b[43:22];
-        next_b_im = conjugate ? -register_b[21:0] : register_b[21:0];
-      end
-      SOURCE_STAGE_ONE: begin
-        next_a_re = {buffer_even[17], buffer_even, 3'b000};
-        next_a_im = {buffer_odd[17], buffer_odd, 3'b000};
-        next_b_re = {even_data[17], even_data, 3'b000};
-        next_b_im = {branch_data[17], branch_data, 3'b000};
-      end
-      default: begin
-        next_a_re = direct_odd ? 22'(buffer_odd) : 22'(buffer_even);
-        next_a_im = '0;
-        next_b_re = 22'(branch_data);
-        next_b_im = '0;
-      end
-    endcase
+    if (stage_one) begin
+      next_a_re = {buffer_even[17], buffer_even, 3'b000};
+      next_a_im = {buffer_odd[17], buffer_odd, 3'b000};
+      next_b_re = {even_data[17], even_data, 3'b000};
+      next_b_im = {branch_data[17], branch_data, 3'b000};
+    end else begin
+      next_a_re = register_a[43:22];
+      next_a_im = register_a[21:0];
+      next_b_re = register_b[43:22];
+      next_b_im = conjugate ? -register_b[21:0] : register_b[21:0];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -123,7 +120,7 @@ module dufur_fft_butterfly (
   endfunction
 
   // The halves feed only the bank writes of a butterfly, so their inputs
-  // are held at zero otherwise and direct steps leave them and the bank
+  // are held at zero otherwise and split pairs leave them and the bank
   // data pins still
   logic signed [21:0] held_a_re;
   logic signed [21:0] held_a_im;

@@ -1,6 +1,6 @@
 // ============================================================================
 // dufur_fft_combine.sv
-// Product sums, rotations, split outputs and direct accumulators
+// Product sums, rotations and split outputs
 // ============================================================================
 
 module dufur_fft_combine (
@@ -10,7 +10,6 @@ module dufur_fft_combine (
   input  logic signed [40:0] second_product,
   input  logic signed [22:0] sum_re,
   input  logic signed [22:0] sum_im,
-  input  logic signed [22:0] difference_re,
   input  logic               split_load,
   input  logic               split_advance,
   input  logic               rotate_first,
@@ -18,17 +17,10 @@ module dufur_fft_combine (
   input  logic               split_first,
   input  logic               split_second,
   input  logic               pair_eight,
-  input  logic               direct_init,
-  input  logic               direct_even_a,
-  input  logic               direct_even_b,
-  input  logic               direct_first,
-  input  logic               direct_second,
-  input  logic               direct_select_b,
   output logic [43:0]        rotate_word,
   output logic [39:0]        pair_low,
   output logic [39:0]        pair_eight_word,
-  output logic [39:0]        pair_high,
-  output logic [39:0]        direct_word
+  output logic [39:0]        pair_high
 );
 
   // Rounding constants: a rotation keeps bits 38:17, a bin bits 38:19
@@ -49,23 +41,11 @@ module dufur_fft_combine (
   logic [21:0]        rotate_re;
   logic [19:0]        low_re;
   logic [19:0]        high_re;
-  logic signed [39:0] accumulator_a_re;
-  logic signed [39:0] accumulator_a_im;
-  logic signed [39:0] accumulator_b_re;
-  logic signed [39:0] accumulator_b_im;
-  logic signed [39:0] accumulator_re;
-  logic signed [39:0] accumulator_im;
-  logic signed [39:0] next_re;
-  logic signed [39:0] next_im;
-  logic signed [39:0] init_a;
-  logic signed [39:0] init_b;
-  logic signed [39:0] direct_re;
-  logic signed [39:0] direct_im;
 
   // Real part: x1 C + x2 S. Imaginary part, with the operands swapped:
   // x1 C - x2 S. Bin 8 of the split takes no product. The sum is held at
-  // zero outside rotations and splits, so that direct steps leave the
-  // rotation and split adders still.
+  // zero outside rotations and splits, so that direct steps in the shared
+  // multipliers leave the rotation and split adders still.
   assign product_used = rotate_first | rotate_second | split_first | split_second;
   assign second_phase = rotate_second | split_second;
   always_comb begin
@@ -137,45 +117,6 @@ module dufur_fft_combine (
   assign rotate_word = {rotate_re, rotate_total[38:17]};
   assign pair_low = {low_re, low_total[38:19]};
   assign pair_eight_word = {high_re, high_total[38:19]};
-
-  // Direct accumulators start from (v[0] +- v[16]) 2^16 and carry the
-  // rounding half of bit 19, so that a bin is bits 38:19 as they stand
-  assign init_a = (40'(direct_even_a ? sum_re : difference_re) <<< 16) + 40'sd262144;
-  assign init_b = (40'(direct_even_b ? sum_re : difference_re) <<< 16) + 40'sd262144;
-  assign accumulator_re = direct_second ? accumulator_b_re : accumulator_a_re;
-  assign accumulator_im = direct_second ? accumulator_b_im : accumulator_a_im;
-  assign next_re = accumulator_re + 40'(first_product);
-  assign next_im = accumulator_im - 40'(second_product);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      accumulator_a_re <= '0;
-      accumulator_a_im <= '0;
-    end else if (direct_init) begin
-      accumulator_a_re <= init_a;
-      accumulator_a_im <= 40'sd262144;
-    end else if (direct_first) begin
-      accumulator_a_re <= next_re;
-      accumulator_a_im <= next_im;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      accumulator_b_re <= '0;
-      accumulator_b_im <= '0;
-    end else if (direct_init) begin
-      accumulator_b_re <= init_b;
-      accumulator_b_im <= 40'sd262144;
-    end else if (direct_second) begin
-      accumulator_b_re <= next_re;
-      accumulator_b_im <= next_im;
-    end
-  end
-
-  assign direct_re = direct_select_b ? accumulator_b_re : accumulator_a_re;
-  assign direct_im = direct_select_b ? accumulator_b_im : accumulator_a_im;
-  assign direct_word = {direct_re[38:19], direct_im[38:19]};
 
   // Results stay inside their formats
   always_ff @(posedge clk) begin

@@ -42,7 +42,8 @@ module dufur_tone_loop
   output logic               phase_done,
   output frame_ctx_t         phase_ctx,
 
-  output logic               tlp_busy
+  output logic               tlp_busy,
+  output logic               phasor_soon
 );
 
   localparam logic [15:0] AMPLITUDE_SCALE = 16'd24167;
@@ -501,6 +502,9 @@ module dufur_tone_loop
   assign tlp_busy = start_valid | cordic_busy | cordic_valid | phasor_valid | filter_valid |
                     nco_stage_valid | record_valid | skid_valid | done_pending |
                     tone_write_enable | phase_valid | phase_done;
+
+  // The canceller's own request for the edge that stores a phasor
+  assign phasor_soon = cordic_valid & cordic_rotate;
 
   // ==========================================================================
   // Assertions

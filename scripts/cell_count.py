@@ -8,7 +8,7 @@ import re
 import sys
 from collections import defaultdict
 
-UNITS = ["u_cap", "u_chn", "u_fft", "u_cnl", "u_tlp", "u_pkt", "u_mbist", "u_crg"]
+UNITS = ["u_cap", "u_chn", "u_direct", "u_fft", "u_cnl", "u_tlp", "u_pkt", "u_mbist", "u_crg"]
 BUFFERS = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 INSTANCE = re.compile(r"^\s*(\\?\S+)\s+(\\?\S+)\s*\(")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}

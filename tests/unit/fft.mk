@@ -1,19 +1,23 @@
 # ============================================================================
 # fft.mk
-# FFT unit bench against the reference model
+# FFT and direct-bin unit bench against the reference model
 # ============================================================================
 
 FFT_RTL := \
 	rtl/dufur_pkg.sv \
 	rtl/dufur_fft_twiddle.sv \
+	rtl/dufur_fft_multiplier.sv \
+	rtl/dufur_fft_output.sv \
+	rtl/dufur_direct_store.sv \
+	rtl/dufur_direct_control.sv \
+	rtl/dufur_direct_accumulator.sv \
+	rtl/dufur_direct_slots.sv \
+	rtl/dufur_direct_bins.sv \
 	rtl/dufur_fft_program.sv \
 	rtl/dufur_fft_control.sv \
-	rtl/dufur_fft_input.sv \
 	rtl/dufur_fft_bank.sv \
 	rtl/dufur_fft_butterfly.sv \
-	rtl/dufur_fft_multiplier.sv \
 	rtl/dufur_fft_combine.sv \
-	rtl/dufur_fft_output.sv \
 	rtl/dufur_fft.sv
 
 FFT_CASES := tests/cases/unit_fft
@@ -22,7 +26,7 @@ FFT_BUILD := $(BUILD)/unit_fft
 .PHONY: unit-fft unit-fft-vectors
 
 # Frames of 1, 2, 3 and 8 tones, fill frames and a reset, back to back at the
-# full rate, each bin compared with the model
+# full rate, each bin compared with the model, both units behind gate models
 unit-fft:
 	mkdir -p $(FFT_BUILD)
 	$(SIM_RUN) $(call sim_options,fft_tb,,,1ns/1ps) \

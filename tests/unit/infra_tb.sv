@@ -51,9 +51,9 @@ module infra_tb;
   logic chn_busy           = 1'b0;
   logic branch_soon        = 1'b0;
   logic fft_busy           = 1'b0;
-  logic bin_soon           = 1'b0;
-  logic cnl_busy           = 1'b0;
-  logic tlp_busy           = 1'b0;
+  logic direct_request     = 1'b0;
+  logic cnl_request        = 1'b0;
+  logic tlp_request        = 1'b0;
   logic reset_dp_request   = 1'b0;
   logic reset_cap_request  = 1'b0;
   logic reset_link_request = 1'b0;
@@ -67,6 +67,7 @@ module infra_tb;
   logic clk_core;
   logic clk_cap;
   logic clk_chn;
+  logic clk_direct;
   logic clk_fft;
   logic clk_cnl;
   logic clk_tlp;
@@ -198,9 +199,9 @@ module infra_tb;
     .chn_busy           (chn_busy),
     .branch_soon        (branch_soon),
     .fft_busy           (fft_busy),
-    .bin_soon           (bin_soon),
-    .cnl_busy           (cnl_busy),
-    .tlp_busy           (tlp_busy),
+    .direct_request     (direct_request),
+    .cnl_request        (cnl_request),
+    .tlp_request        (tlp_request),
     .bist_request       (bist_request),
     .mbist_busy         (mbist_busy),
     .reset_dp_request   (reset_dp_request),
@@ -209,6 +210,7 @@ module infra_tb;
     .clk_core           (clk_core),
     .clk_cap            (clk_cap),
     .clk_chn            (clk_chn),
+    .clk_direct         (clk_direct),
     .clk_fft            (clk_fft),
     .clk_cnl            (clk_cnl),
     .clk_tlp            (clk_tlp),
@@ -560,6 +562,7 @@ module infra_tb;
   // Gated clock edges
   int cap_edges   = 0;
   int chn_edges   = 0;
+  int direct_edges = 0;
   int fft_edges   = 0;
   int cnl_edges   = 0;
   int tlp_edges   = 0;
@@ -574,6 +577,10 @@ module infra_tb;
 
   always @(posedge clk_chn) begin
     chn_edges++;
+  end
+
+  always @(posedge clk_direct) begin
+    direct_edges++;
   end
 
   always @(posedge clk_fft) begin
@@ -606,6 +613,7 @@ module infra_tb;
   task automatic clear_edges();
     cap_edges      = 0;
     chn_edges      = 0;
+    direct_edges   = 0;
     fft_edges      = 0;
     cnl_edges      = 0;
     tlp_edges      = 0;
@@ -917,6 +925,7 @@ module infra_tb;
     core_cycles(50);
     settle();
     check(cap_edges == 0 && chn_edges == 0 && fft_edges == 0 && cnl_edges == 0, "a root gate runs without request");
+    check(direct_edges == 0, "a root gate runs without request");
     check(tlp_edges == 0 && mbist_edges == 0 && adc_edges == 0, "a root gate runs without request");
 
     // A request of five cycles gives five edges, the first two cycles later
@@ -954,21 +963,22 @@ module infra_tb;
     core_cycles(3);
     fft_busy = 1'b0;
     core_cycles(1);
-    bin_soon = 1'b1;
+    direct_request = 1'b1;
     core_cycles(3);
-    bin_soon = 1'b0;
+    direct_request = 1'b0;
     core_cycles(1);
-    cnl_busy = 1'b1;
+    cnl_request = 1'b1;
     core_cycles(3);
-    cnl_busy = 1'b0;
+    cnl_request = 1'b0;
     core_cycles(1);
-    tlp_busy = 1'b1;
+    tlp_request = 1'b1;
     core_cycles(3);
-    tlp_busy = 1'b0;
+    tlp_request = 1'b0;
     core_cycles(10);
     check(chn_edges == 6, $sformatf("channelizer clock gave %0d edges", chn_edges));
     check(fft_edges == 3, $sformatf("FFT clock gave %0d edges", fft_edges));
-    check(cnl_edges == 9 && tlp_edges == 9, $sformatf("tone clocks gave %0d and %0d edges", cnl_edges, tlp_edges));
+    check(direct_edges == 3, $sformatf("direct-bin clock gave %0d edges", direct_edges));
+    check(cnl_edges == 3 && tlp_edges == 3, $sformatf("tone clocks gave %0d and %0d edges", cnl_edges, tlp_edges));
     check(cap_edges == 0 && mbist_edges == 0, "an unrequested gate opened");
 
     // ADC gate follows capture_run, and closes a few ADC edges after it
@@ -994,6 +1004,7 @@ module infra_tb;
     core_cycles(20);
     settle();
     check(cap_edges == 20 && chn_edges == 20 && fft_edges == 20 && cnl_edges == 20, "scan_en leaves a gate closed");
+    check(direct_edges == 20, "scan_en leaves a gate closed");
     check(tlp_edges == 20 && mbist_edges == 20 && adc_edges >= 5, "scan_en leaves a gate closed");
     scan_en = 1'b0;
 

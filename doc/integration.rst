@@ -7,106 +7,379 @@
 Dufur-PM integration notes
 ================================
 
+Dufur-PM is a 2419 µm square die in IHP SG13G2 with a ring of 63 pads. It
+takes samples from an external 14-bit ADC on the west side, configuration
+packets from a host on the north side, and returns phase and status frames
+on a 16-bit output link on the east side. The core clock, the reset and the
+test pins enter on the south side. The pad order is given in the Dufur-PM
+pinout, and the ports, packets, registers and frames in the Dufur-PM
+interface specification.
+
+Each figure in this document names the run that made it. Run E1 is the
+current layout, S4 the whole sign-off run on it, and M1 its repetition from
+an emptied flow folder. Figures marked E1 views come from ``make
+views-check`` on the views of that layout (section 6.3). The RTL has changed
+since E1, so every figure will be measured again on the final layout.
+
 1 Board connections
 ===================
 
-Dufur-PM needs three clocks from the board. core_clk (137.5 MHz) comes from a
-low-jitter source on the south side. adc_clk is the clock forwarded by the
-ADC with its data, and host_clk is the host link's 50 MHz clock. The three
-may be mutually asynchronous. The ADC must present two's complement samples
-no later than 11 ns after its clock edge at the pins, and the host must hold
-host_data and host_valid from 2 ns to 9 ns after host_clk. out_data and
-out_valid change after host_clk and leave 8 ns of the 20 ns period to the
-board and receiver, with 10 pF of load on each pin.
+1.1 Supplies
+------------
 
 The core supply enters only through the five VDD and five VSS pads, and the
-pad drivers through the IOVDD and IOVSS pads. The 30 mA output drivers on the
-east side switch together once per host_clk cycle, so the east IOVDD and
-IOVSS pads need short, low-inductance returns.
+pad drivers are supplied through five IOVDD and six IOVSS pads. Every supply
+pad must be bonded, since the core grid is fed from the ten core pads alone.
+The 17 outputs on the east side (sg13g2_IOPadOut30mA) switch together once
+per host_clk cycle, so the east IOVDD and IOVSS pads need short,
+low-inductance returns. The chip is timed at the corners in the following
+table.
 
-test_mode and scan_en are tied low in operation. Both are static, and
-test_mode may change only while rst_n is low.
+===========  =======  =====  ===========
+Corner       VDD      IOVDD  Temperature
+===========  =======  =====  ===========
+Slow         1.08 V   3.0 V  125 °C
+Typical      1.20 V   3.3 V  25 °C
+Fast         1.32 V   3.6 V  -40 °C
+===========  =======  =====  ===========
 
-2 Start-up sequence
-===================
+The supply figures are given in the following table.
 
-After power-up rst_n is held low for at least two cycles of each clock that
-runs. The host then configures the chip as follows:
+=============================================  ==================  ===========
+Figure                                         Value               Run
+=============================================  ==================  ===========
+Power of the sign-off workload                 58.6 mW             S4
+Of which macros                                15.2 mW             S4
+Of which pads                                  13.7 mW             S4
+Static IR drop, VDD and VSS                    0.51% and 0.54%     S4
+Static IR drop at full load, ten pad feeds     0.95% and 0.77%     ir-map on E1
+=============================================  ==================  ===========
+
+1.2 Clocks and signals
+----------------------
+
+The three clocks may be mutually asynchronous. The board connections are
+listed in the following table, with the budget that the constraints give
+each port at its pin. Inputs are timed as driven by a cell of the strength
+of sg13g2_buf_4, and each input pad presents 0.24 pF at most.
+
+===============  =========  ======================================================  ======
+Port             Clock      Requirement at the pin                                  Load
+===============  =========  ======================================================  ======
+core_clk         own        137.5 MHz (7.272 ns), low-jitter source                 -
+adc_clk          own        40 MHz (25 ns), forwarded by the ADC with its data      -
+adc_data[13:0]   adc_clk    Two's complement, valid from 0 to 11 ns after the edge  -
+host_clk         own        50 MHz (20 ns)                                          -
+host_data[3:0]   host_clk   Valid from 2 to 9 ns after the edge                     -
+host_valid       host_clk   Valid from 2 to 9 ns after the edge                     -
+out_data[15:0]   host_clk   Changes after the edge, 8 ns to board and receiver      10 pF
+out_valid        host_clk   As out_data                                             10 pF
+rst_n            none       Asynchronous, low active                                -
+test_mode        static     Tied low in operation                                   -
+scan_en          static     Tied low in operation                                   -
+===============  =========  ======================================================  ======
+
+test_mode and scan_en are static, and test_mode may change only while rst_n
+is low.
+
+1.3 Margins at the pins
+-----------------------
+
+The margins of the ports against these budgets, and the output timing that
+follows from them, are given in the following table in ns. The clock-to-output
+times run from the host_clk pin to the output pin into 10 pF, with the 5%
+derates of the constraints.
+
+=================================  ======  =======  ======  ============
+Figure                             Slow    Typical  Fast    Run
+=================================  ======  =======  ======  ============
+adc_data setup margin              10.99   12.06    12.66   E1 views
+adc_data hold margin               0.96    0.58     0.39    E1 views
+host_data and host_valid setup     8.03    9.10     9.68    E1 views
+host_data and host_valid hold      2.58    2.35     2.24    E1 views
+out_data and out_valid setup       4.28    7.16     8.62    E1 views
+Clock-to-output, latest            7.52    4.64     3.18    E1 views
+Clock-to-output, earliest          5.97    3.50     2.31    E1 views
+=================================  ======  =======  ======  ============
+
+2 Power-up and reset
+====================
+
+The chip has no power-on reset. rst_n must be held low while the supplies
+ramp, and for at least two cycles of each running clock once they are
+within range. rst_n asserts every reset at once without a clock, and each
+domain leaves reset through a two-stage synchronizer of its own clock, so a
+domain whose clock starts after the release leaves reset two of its edges
+after it starts. test_mode and scan_en are low throughout.
+
+After rst_n rises, every register holds its reset value, both FIFOs are
+empty, the capture is stopped and out_valid is low. The coefficient table
+holds unknown values in both halves, and half 0 is active. The first packet
+whose first nibble is sampled at the third host_clk edge after rst_n rises,
+or later, is received.
+
+3 Configuration from cold start
+===============================
+
+The host configures the chip as follows, with the packets and registers of
+the Dufur-PM interface specification. The values of LOOP_GAIN and
+CANCEL_GAIN are defined in the Dufur-PM datapath numerics document.
 
 1. Wait three host_clk cycles after rst_n rises.
-2. Write CONTROL, STATUS_PERIOD, LOOP_GAIN, CANCEL_GAIN and the TONE_BIN of
-   each tone with REG_WRITE packets.
-3. Write the 96 coefficient words with COEF_WRITE packets. While no tone is
-   enabled they go to the inactive half at once.
-4. Send COEF_SWAP, which takes effect at once while no tone is enabled.
-5. Enable tones with TONE_ENABLE. The capture starts, the first 3 x LANES
-   frames fill the history (9 frames, 7.2 us), and phase frames follow from
-   the next frame on.
+2. Optionally run the memory BIST (section 5.2) now, since BIST destroys the
+   macros' contents. A STATUS_REQUEST sent right after BIST_START is
+   answered once BIST has ended, and the host waits for that frame.
+3. Write CONTROL, STATUS_PERIOD, LOOP_GAIN, CANCEL_GAIN and the TONE_BIN of
+   each tone to be used with REG_WRITE packets.
+4. Write the 96 coefficient words with COEF_WRITE packets. While no tone is
+   enabled they go to the inactive half (half 1 after reset) at once.
+5. Send COEF_SWAP, which takes effect at once while no tone is enabled and
+   clears RELOAD.
+6. Write TONE_ENABLE. The write is refused unless every enabled tone lies in
+   bins 1 to 15, at least two bins from the next. The capture then starts,
+   the first 3 x LANES frames fill the history (9 frames, 7.2 µs), and phase
+   frames follow from the next frame on.
+7. Send STATUS_REQUEST and check that CONFIG_REFUSED is 0, ACTIVE_HALF is 1
+   and CAPTURE_RUN is 1.
 
-A STATUS_REQUEST at any point returns a status frame whose flags show the
-active half, a pending swap and any refused write. The packet formats,
-registers and frames are given in the Dufur-PM interface specification.
+A packet takes one host_clk cycle for each nibble, and host_valid must be low
+for at least one cycle after it. The time of the sequence with all eight
+tones is given in the following table.
 
-3 Output link
+===================  =======  =======  ============  ========
+Packet               Count    Nibbles  Cycles each   Time
+===================  =======  =======  ============  ========
+REG_WRITE            13       7        8             2.08 µs
+COEF_WRITE           96       15       16            30.72 µs
+COEF_SWAP            1        1        2             0.04 µs
+STATUS_REQUEST       1        1        2             0.04 µs
+Total                111                             32.88 µs
+===================  =======  =======  ============  ========
+
+The sequence can be sent at the minimum packet spacing. The 8-entry packet
+FIFO overruns only while coefficient writes are held back by a pending swap
+or a running BIST, which the order above avoids. A refused write leaves
+every register unchanged and sets CONFIG_REFUSED until a status frame
+reports it.
+
+4 Output link
 =============
 
-A receiver takes each run of words with out_valid high as one frame and the
-first word as its header (0x50 for a phase frame, 0xA0 for a status frame in
-bits 15:8). out_valid is low for at least one cycle between frames, so a
-receiver that loses step finds the next frame at the next rise of out_valid.
-A full-load phase frame is 26 words long and the link carries one every
-800 ns, which uses 27 of the 40 host_clk cycles of a frame period.
+out_data and out_valid change after the rising edge of host_clk, and out_valid
+is high for every word of a frame, one word per cycle. It is low for at least
+one cycle between frames. The first word of a frame is its header, with the
+kind in bits 15:8, and the kind sets the frame's length, as the following
+table gives.
 
-4 Test
+==============  ============  ========================  =====================================
+Frame           Header 15:8   Header 7:0                Length in words
+==============  ============  ========================  =====================================
+Phase frame     0x50          Tone mask                 2 + 3N for N enabled tones (26 for 8)
+Status frame    0xA0          0x08                      8
+==============  ============  ========================  =====================================
+
+A full-load phase frame is sent every 800 ns and uses 27 of the 40 host_clk
+cycles of that time. Word 1 of a phase frame is the frame number, so a gap in
+the numbers shows frames that the chip dropped, which status word 7 also
+counts.
+
+A receiver takes each run of words with out_valid high as one frame. It
+checks the header and the run's length against the header, and discards a
+run that does not match. Words with out_valid low are ignored. After any
+reset, and whenever it loses step, the receiver waits for the next rise of
+out_valid and takes that word as a header. The link sends nothing in reset,
+and the first frame after an output link reset is the next one written
+whole after the release, so no partial frame follows a reset. A datapath or
+capture reset restarts the frame numbers at 0, and the next phase frame
+comes after a new history fill.
+
+5 Test
 ======
 
-In test_mode the ADC and host clock trees are switched to core_clk, so every
-scan chain shifts on core_clk at up to 20 MHz. Chain i shifts in on
-adc_data[i] and out on out_data[i], for up to 14 chains. Packet resets are
-forced inactive and the reset synchronizers are bypassed, so only rst_n
-clears flip-flops. The memory BIST is started in operation by a BIST_START
-packet while no tone is enabled, and reports a pass bit for each of the six
-macros in the status frame.
+5.1 Scan chains
+---------------
 
-5 Hand-off
-==========
+Every flip-flop is a scan flip-flop. With test_mode and scan_en at 1, the ADC
+and host clock trees are switched to core_clk, every clock gate is open, the
+reset synchronizers are bypassed and the packet resets are forced inactive,
+so only rst_n clears flip-flops. The chains shift on core_clk at up to
+20 MHz. The chains are given in the following table.
+
+=============================  ===========================================  ============
+Figure                         Value                                        Run
+=============================  ===========================================  ============
+Chains                         14, chain i in on adc_data[i], out on        E1
+                               out_data[i]
+Flip-flops per chain           617 or 618 (8,642 in all)                    E1
+Lockup latches                 25, where a chain changes clock tree         E1
+Shift cycles for one load      618, 30.9 µs at 20 MHz                       E1
+Shift check                    14 of 14 chains, five patterns               scan-shift on E1
+=============================  ===========================================  ============
+
+Each chain's scan output passes a mux selected by test_mode ahead of its
+out_data pad, so out_data[13:0] carry the chains while test_mode is 1. The
+chain list in shift order is written by the flow's stitch step, and the
+chains are described in the Dufur-PM scan and gate-level checks document.
+
+5.2 Memory BIST
+---------------
+
+The BIST runs March C- on both ports of each of the six macros. It is started
+in operation by a BIST_START packet, which is accepted only while no tone is
+enabled, the capture is stopped, the datapath is idle and the output FIFO is
+empty. It stops the output link, takes 5,143 core cycles (37.4 µs) from
+the request, and ends by clearing the output FIFO and setting RELOAD,
+BIST_DONE and one BIST_PASS bit for each macro in the status flags. A good
+chip returns 0x3F in BIST_PASS, and the coefficients must then be loaded
+again (section 3). The read path of the output FIFO's port B is exercised by
+the output link and not by the BIST. The BIST passes on the synthesized and
+final netlists in the gate-level runs of S4.
+
+6 Hand-off views
+================
+
+6.1 Views
+---------
 
 ``make views`` writes the hand-off views of the final layout into
-``build/flow/views``, from the final database of the flow. The views are
-listed in the following table.
+``build/flow/views``. VIEWS_LAYOUT names another finished layout folder,
+which is then read as it stands, and VIEWS_BUILD and VIEWS_WORK move the
+views and the work files. The views are listed in the following table.
 
-=============================================  ==============================================
-File                                           Contents
-=============================================  ==============================================
-dufur_chip.gds                                 Layout with bond pads, seal ring and fill
-dufur_chip.lef                                 Abstract: die, pad pins on their bond pads,
-                                               every used layer blocked over the die
-dufur_chip.v                                   Final netlist with fill and tap cells
-dufur_chip.spef                                Extracted wires, nominal rules
-dufur_chip_func.sdc, dufur_chip_shift.sdc      Constraints of each mode with the built trees
-dufur_chip_MODE_CORNER.lib                     Timing model of each mode at the slow
-                                               (1.08 V, 125 C), typical and fast corners
-=============================================  ==============================================
+=================================  ===========  ==============================================================
+File                               Target       Contents and use
+=================================  ===========  ==============================================================
+dufur_chip.gds                     views        Layout with bond pads, seal ring and metal, Activ and GatPoly
+                                                fill, as judged by DRC and LVS in M1, for the tape-out
+dufur_chip.lef                     views        Abstract with the die, each port's pin on its bond pad and
+                                                every used layer blocked, for a package or system layout
+dufur_chip.v                       views        Final netlist with fill and tap cells, for gate-level
+                                                simulation and timing. It has no supply ports, and the
+                                                supply bond pads are tied to constants.
+dufur_chip_CORNER.spef             views        Extracted wires of each corner, for timing with the netlist
+dufur_chip_func.sdc,               views        Constraints of each mode with the built clock trees, for
+dufur_chip_shift.sdc                            timing with the netlist or the timing models
+dufur_chip_MODE_CORNER.lib         views        Timing model of the chip in each mode at each corner, for
+                                                timing the chip as one cell on a board or in a system
+=================================  ===========  ==============================================================
 
-Each corner's timing model is written in a session of its own, with only
-that corner's libraries loaded, so that the fast view cannot take the slow
-corner's clock-to-output. The following limits apply to the views:
+CORNER is slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C, and MODE is
+func or shift. The corner libraries of the cells, pads, bond pads and
+macros that go with the views are those of the sign-off configuration.
 
-* The kit's extraction rules have one nominal model, so one SPEF is
-  written. The sign-off timing takes the slow corner at 1.12 times and the
-  fast corner at 0.88 times its capacitance.
-* The timing models leave out the extracted capacitance of the output pad
-  nets, which makes their clock-to-output about 0.17 ns short of flat timing
-  on the same SPEF at the slow corner (6.00 against 6.18 ns into 6 pF). They
-  do not carry the 5% derates of the constraints, which a user must apply.
-* Every pad pin carries 1.62 pF in the SPEF, of which 0.93 pF lies on the pad
-  cell's pin, so a model's input capacitance (1.86 pF) may count the pad cell
-  twice against its Liberty (0.24 pF).
-* The fast SRAM views are characterized at -55 C, since the kit has none at
-  -40 C.
-* In function mode the outputs are clocked by host_clk, so the core_clk to
-  out_data arcs stand in the shift views alone. scan_en and test_mode have no
-  arcs, as both are held by case analysis.
+6.2 How the views are made
+--------------------------
 
-The source constraints of the two modes are constraints/dufur_func.sdc and
-constraints/dufur_shift.sdc.
+The layout tool writes the GDS copy, LEF, netlist, SDC and SPEF in one
+session, and the timing models of each corner in a session of their own,
+with only that corner's libraries loaded, so that a fast model cannot take
+the slow corner's clock-to-output. The models are timed from the
+constraints without the board's driving cell, which the board's own
+timing adds, and their clock-to-output tables are indexed by the board's
+load alone.
+
+The wires are extracted once with the kit's rules, which hold one model,
+and with the technology LEF's via resistance. Each corner's SPEF holds these
+values under a capacitance unit of its own, 1.12 pF at the slow corner,
+1 pF at the typical and 0.88 pF at the fast corner, as the sign-off's timing
+scales them. A pad's net joins the pad cell, its bond pad and the port by
+abutment and has no wire, so it is left out of the SPEF, as the sign-off's
+extraction leaves it out. The pad's own capacitance is in its Liberty.
+
+6.3 Agreement with the sign-off
+-------------------------------
+
+``make views-check`` times the views afresh in OpenSTA, one session for each
+mode and corner. The netlist, its SPEF and SDC and the Liberty of the cells,
+pads and macros must give the worst setup slack of the sign-off run of the
+same layout within 0.145 ns (2% of the core period) and its worst hold slack
+within 0.020 ns, at each mode and corner. Each timing model, placed alone on
+a board with the mode's SDC, must then give every port's setup and hold
+slack within 2% of the period of the port's clock of the netlist's figure.
+The target fails when a session cannot run, when the sign-off report of the
+layout is missing, or when a figure lies outside its tolerance. The worst
+slacks of each mode are given in the following table in ns.
+
+=====  =====  ========  ========  ==========  ==============
+Mode   Check  Views     Sign-off  Difference  Run
+=====  =====  ========  ========  ==========  ==============
+func   setup  +0.276    +0.367    -0.091      E1 views, S4
+func   hold   +0.039    +0.035    +0.004      E1 views, S4
+shift  setup  +3.686    +3.708    -0.022      E1 views, S4
+shift  hold   +0.039    +0.035    +0.004      E1 views, S4
+=====  =====  ========  ========  ==========  ==============
+
+Every clocked port arc of the timing models lies within 0.014 ns of the
+netlist's timing at every corner (E1 views), 3% of its limit. rst_n is the
+exception given in section 7.
+
+``make pinout-check`` compares the Dufur-PM pinout with the final DEF pad by
+pad, and fails on any difference in side, order, centre, cell, signal or
+direction, in the pad counts or in the ring's dimensions.
+
+6.4 Figures of a new layout
+---------------------------
+
+The figures of this document are made again on a new layout by the commands
+in the following table. ``make views-check`` prints the margins and output
+times of each port group, the slacks against the sign-off and the arc
+closest to its limit.
+
+=========================================  ====================================  ==============
+Figures                                    Command                               Sections
+=========================================  ====================================  ==============
+Margins and clock-to-output times          ``make views views-check``            1.3
+Views against the sign-off, model arcs     ``make views views-check``            6.3, 7
+Output transition into 10 pF               ``make views-check`` (limits files)   7
+Slack, power and IR drop of the sign-off   Whole run of the sign-off command     1.1, 6.3
+Slack with the metal fill                  ``make fill-timing``                  7
+Pad order and ring dimensions              ``make pinout-check``                 Pinout
+=========================================  ====================================  ==============
+
+7 Known limitations
+===================
+
+The limitations that a user of the chip or its views must allow for are
+described below, and their figures at each corner are given in the
+following table.
+
+==========================================  =========  =========  =========  ============
+Figure                                      Slow       Typical    Fast       Run
+==========================================  =========  =========  =========  ============
+Output pads' max_capacitance (load 10 pF)   2.63 pF    4.53 pF    9.69 pF    Liberty
+Output transition into 10 pF (limit 1.2)    2.54 ns    1.67 ns    1.22 ns    E1 views
+Model rst_n setup slack above the netlist   +1.72 ns   +1.08 ns   +0.70 ns   E1 views
+Views' worst func setup against S4          -0.091 ns  +0.008 ns  +0.005 ns  E1 views, S4
+==========================================  =========  =========  =========  ============
+
+The output pads drive the board's 10 pF, which lies within the pads' delay
+tables (up to 30 pF) but above their stated capacitance and transition
+limits. The sign-off accepts the board load at these pins, and the output
+timing of section 1.3 includes it.
+
+The metal fill exists only in the GDS, so neither the sign-off's timing nor
+the views' SPEF sees its capacitance. The slack with fill is to be entered
+here from the fill-timing record.
+
+The views' SPEF comes from the layout tool's extraction, whose wire
+capacitance is 3.8% above the sign-off's on the same layout (6% on the
+median net). The sign-off's figures bind, and the difference is within the
+tolerance of section 6.3.
+
+rst_n is bounded to one core period without clock latency, as an
+asynchronous input. A Liberty check arc is referenced to the clock pin and
+counts the clock's insertion delay, so the models' rst_n arcs are that much
+too optimistic (func mode above, shift mode alike), and rst_n should be
+timed against the netlist's figure. The timing models carry no derates, so a
+board must apply the 5% early and late derates of the views' SDC to them.
+Without them the models' clock-to-output is 0.35 ns short at the slow corner
+(E1 views).
+
+The kit has no SRAM view at -40 °C, so the fast corner's macros are
+characterized at -55 °C.
+
+The chip is not signed off. S4 ended with the whole mutant draw open (25 of
+30 against 26), and the two-tone power is 74.9% of full load against 70%
+(E1). The open items are listed with the sign-off configuration, and the
+RTL has changed after run E1, so the layout, the views and every figure here
+will be made again.

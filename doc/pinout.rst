@@ -10,18 +10,32 @@ Dufur-PM pinout
 1 Pad ring
 ==========
 
-The die is 2419 µm square in run P7 and carries a ring of 63 pads: 42 signal pads,
-five VDD and five VSS core supply pads, and eleven pad supply pads. Inputs
-use sg13g2_IOPadIn and outputs sg13g2_IOPadOut30mA. The VDD and VSS pads
-(sg13g2_IOPadVdd, sg13g2_IOPadVss) are the only feeds of the core power grid,
-and the IOVDD and IOVSS pads (sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss) supply the
-pad drivers. The supply pads of each side sit among its signal pads.
+The die is 2419 µm square in the final layout of run E1 and carries a ring
+of 63 pads: 42 signal pads, five VDD and five VSS core supply pads, and
+eleven pad supply pads. Inputs use sg13g2_IOPadIn and outputs
+sg13g2_IOPadOut30mA. The VDD and VSS pads (sg13g2_IOPadVdd, sg13g2_IOPadVss)
+are the only feeds of the core power grid, and the IOVDD and IOVSS pads
+(sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss) supply the pad drivers. The supply
+pads of each side sit among its signal pads.
 
-Each pad cell is 80 µm wide and 180 µm deep. Its 70 µm bond pad lies outside
-the cell, and the seal ring needs another 70 µm, so the pad row starts
-140 µm inside the die edge. The corners hold sg13g2_Corner cells, and the
-kit's I/O fillers close every gap between pads, so that the pad supply rails
-run unbroken round the die.
+Each pad cell has a bond pad of its own (bondpad_70x70, named ``IO_BOND_`` and
+the pad's instance name), placed outside the cell between the pad row and
+the seal ring, on the same net. The corners hold sg13g2_Corner cells, and
+the kit's I/O fillers close every gap between pads, so that the pad supply
+rails run unbroken round the die. The dimensions of the ring are given in
+the following table.
+
+=================================  =====  ====
+Quantity                           Value  Unit
+=================================  =====  ====
+Die side                           2419   µm
+Pad row from the die edge          140    µm
+Bond pad centre from the die edge  105    µm
+Bond pad side                      70     µm
+Pad cell along the side            80     µm
+Pad cell depth                     180    µm
+Corner cell                        180    µm
+=================================  =====  ====
 
 The pads of each side are counted in the following table.
 
@@ -35,8 +49,9 @@ South  Core clock, reset and test  4       1    1    1      2      9
 =====  ==========================  ======  ===  ===  =====  =====  =====
 
 The core, sized from the netlist, sets the die, which is derived in the
-Dufur-PM floorplan and power grid document. The 21 east pads would need
-2320 µm. The centres below are those of run P7 and move with the die.
+Dufur-PM floorplan and power grid document. A die set by the 21 east pads
+alone would be 2320 µm wide. The centres below are those of run E1 and move
+with the die.
 
 2 Pad order
 ===========
@@ -44,9 +59,9 @@ Dufur-PM floorplan and power grid document. The 21 east pads would need
 Pads are numbered along each side from west to east on the north and south
 sides, and from south to north on the west and east sides. The centre is the
 middle of the pad cell along its side, in µm from the die's lower left
-corner. Pad instances carry the names below in the netlist. In test mode
-chain i shifts in on adc_data[i] and out on out_data[i], as the test use
-column shows.
+corner, and its bond pad is centred on the same line. Pad instances carry
+the names below in the netlist. In test mode chain i shifts in on
+adc_data[i] and out on out_data[i], as the test use column shows.
 
 2.1 West side
 -------------
@@ -109,8 +124,8 @@ No.  Instance          Cell               Signal        Dir     Test use  Centre
 2.3 East side
 -------------
 
-The east side carries the output link. Its pads abut, and an IOVDD and an
-IOVSS pad sit among the outputs for their switching current.
+The east side carries the output link at a pitch of about 85 µm. An IOVDD
+and an IOVSS pad sit among the outputs for their switching current.
 
 ===  ===============  ===================  ============  ======  ===========  ======
 No.  Instance         Cell                 Signal        Dir     Test use     Centre

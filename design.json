@@ -98,7 +98,8 @@
       "+test=traffic",
       "+test=bist_refused",
       "+test=saturation",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=direct_bin"
     ]
   },
   "spec": "doc/specification.rst",

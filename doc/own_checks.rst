@@ -15,6 +15,12 @@ map (section 6). Each has a check of its own, which prints its figures and
 exits non-zero on a miss. The first two are run by make from
 tests/own/own.mk, the power and IR checks from flow/power.mk.
 
+The same make file runs the testbench with assertions on the RTL's internal
+signals, from random power-up states, and with faults in the SRAMs for BIST
+to find, on the RTL and on the final netlist (sections 5 to 7). The sign-off
+bench may not reach inside the design, so these assertions are bound in
+here.
+
 1 Core clock insertion
 ======================
 
@@ -197,7 +203,108 @@ runs/ir_map.png and writes the worst drop of each rail. Run E1 gave 11.45 mV
 19.05 mW), against the 1.6% limit at full load. The sign-off command's own
 drop check of run S2 reads 0.51% and 0.54% on the same layout.
 
-5 Running
+5 Testbench assertions
+======================
+
+5.1 Measurement
+---------------
+
+``make bench-checks`` builds the testbench on the RTL in Verilator with the
+assertions of tests/own/dufur_own_checks.sv bound into dufur_clock_reset,
+dufur_core and the three SRAM wrappers, and runs every run of the bench
+followed by bist_faults. The assertions are listed in the following table.
+Each instance prints a line beginning with OWN when it starts and its counts
+at the end, and a run whose assertions did not start fails.
+
+===============  ==============================================================================
+Assertion        Rule
+===============  ==============================================================================
+BIST gate        A clk_mbist edge at core edge M needs bist_request or mbist_busy in cycle
+                 M - 2, and the enable register in cycle M needs one of them in cycle M - 1
+ADC gate         No clk_adc edge from a reset of the ADC domain until capture_run is seen on
+                 clk_adc_root, and none more than 5 root edges after capture_run was last seen
+                 (two synchronizer stages and three held)
+FFT gate         No clk_fft edge and fft_enable low in every core cycle with no frame on the
+                 FFT path in flight, counted from its branch 0 (branch_fft set) to 19 cycles
+                 after its bin_first (the last pair 16 cycles on, its second bin and two edges
+                 past the request)
+bin_first        Every frame that enters with branch 0 and no branch_fill leaves with exactly
+                 one bin_first, in order and with the number and mask that it entered with
+Idle selection   In the idle run, from 2 µs after the last packet to the end, no MEN or
+                 BIST_MEN of any macro but u_ofifo is high at a falling core clock edge
+===============  ==============================================================================
+
+The signals are those of the Dufur-PM chip specification (sections 3 and 6)
+and of the clocks, resets and test document (section 2), so the assertions
+hold across changes inside the units. The FFT assertion follows the rule of
+section 6.1 that the FFT's branch stays stopped while no frame on the FFT
+path is in flight, which covers every cycle of a frame with two or fewer
+tones that does not overlap an FFT tail.
+
+5.2 Result
+----------
+
+On the RTL of commit e1bc175 all thirteen runs pass. The counts of the
+workload, two_tones, direct_bin and idle runs are given in the following
+table.
+
+==========  ==============  ==================  ===================  ===================
+Run         clk_mbist and   Frames with one     Frames on the FFT    Cycles with the FFT
+            clk_adc edges   bin_first           path                 gate held closed
+==========  ==============  ==================  ===================  ===================
+workload    0, 9,922        299                 299                  5,472
+two_tones   0, 5,122        149                 0                    21,998
+direct_bin  10,291, 3,018   46                  17                   38,224
+idle        0, 0            0                   0                    12,716
+==========  ==============  ==================  ===================  ===================
+
+In the idle run each of u_coef, u_hist0, u_hist1, u_tone0 and u_tone1 was
+watched for 8,116 core cycles and never selected. Each assertion was seen to
+fail on an altered copy of the RTL, as the Dufur-PM testbench records in its
+section 7.
+
+6 Reset states from power-up
+============================
+
+``make reset-states`` runs every run of the bench but test_mode with
+``+power_up=50``, so that rst_n stays high for 1 µs from the simulator's
+starting state before the schedule begins with its reset. The starts are
+all ones and four random seeds of Verilator (``+verilator+rand+reset+2``).
+Each run then compares, from the first status frame on, what the interface
+specification (section 6) gives as the state after rst_n: the registers'
+reset values, shown in status and in every phase frame of runs that keep
+them (cold_start, direct_bin), both FIFOs empty, the capture stopped and
+out_valid low. The assertions of section 5 are bound in as well, and all
+assertions rest until rst_n falls.
+
+A start from reset alone cannot show a register that lost its reset but
+starts at zero, and in Verilator an asynchronous reset behind a stopped
+clock gate acts only on an edge of its reset net. The power-up gives every
+reset net that edge, since each synchronizer has released before rst_n
+falls. All 55 runs pass on the RTL of commit e1bc175. The check was seen to
+fail on a copy whose TONE_ENABLE keeps its value in reset, which passes from
+the zero start.
+
+7 BIST fault detection
+======================
+
+``make bist-faults`` runs bist_faults with ``+bist_faults`` on the RTL
+(Dufur-PM testbench, sections 1.6 and 3). BIST runs seven times, and the
+testbench's SRAM models hold a stuck cell in u_coef, u_hist0, u_hist1,
+u_tone0, u_tone1 and u_ofifo in turn during the first six. Each status frame
+must show BIST_DONE with exactly the failing macro's bit of BIST_PASS clear,
+and the seventh 0x3F. The target prints ``BIST did not name the macro with
+the stuck cell`` when it fails.
+
+``make bist-netlist`` runs the bist run and then bist_faults on the final
+netlist (build/flow/final/dufur_chip.v, or BIST_NETLIST) in the four-state
+simulator, with the kit's cell and pad models and the testbench's SRAM
+models, from unknown flip-flops. It fails when the netlist is missing. On the
+netlist of run E1 the bist run passed with its 23 phase frames and 3 status
+frames, and bist_faults with its seven status frames, in 5 s together, so
+BIST both passes and finds a stuck cell in every macro on the final netlist.
+
+8 Running
 =========
 
 The targets and their main variables are listed in the following table.
@@ -211,12 +318,18 @@ clock-insertion    FLOW_BUILD                   Flow folder whose final/dufur_ch
                    CLOCK_INSERTION_SIGNOFF      Sign-off run folders searched for a matching SPEF
                    CLOCK_INSERTION_SPEF         A SPEF to read instead
 idle-memories      IDLE_MEMORIES_RTL            RTL files, the design's by default
+bench-checks       BENCH_CHECKS_RTL             RTL files, the design's by default
+reset-states       BENCH_CHECKS_RTL             As for bench-checks
+                   RESET_STATE_STARTS           ones and Verilator seeds, ones 1 2 3 4 by default
+bist-faults        BENCH_CHECKS_RTL             As for bench-checks
+bist-netlist       BIST_NETLIST                 Netlist, FLOW_BUILD/final/dufur_chip.v by default
 power              POWER_STAGE                  place (default) or final
                    POWER_STRICT                 1 fails the target on a missed ratio
                    POWER_THREADS                Threads of the netlist simulation
 ir-map             FLOW_BUILD                   Flow folder whose final database is analysed
 =================  ===========================  ==================================================
 
-The clock and memory targets write their logs and reports under build/own,
+The clock, memory, bench and BIST targets write their logs and reports
+under build/own (bench_checks and bist_netlist for the last four),
 the power targets under build/power and build/power_final. The clock check
 lists every sink with its delays in clock_insertion_sinks.tsv.

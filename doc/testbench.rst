@@ -16,7 +16,9 @@ specification and the Dufur-PM interface specification. Every stimulus and
 every expected output comes from case files that the reference model writes,
 so the bench itself holds no arithmetic of the datapath. The bench runs in
 Verilator (``--binary --timing``) and in the four-state simulator, reads its
-case files with ``$readmemh`` and writes no files.
+case files with ``$readmemh`` and writes no files. Its own models of the three
+SRAM macros check the macro pins and can hold a stuck cell for BIST
+(section 1.6).
 
 The bench is built from the modules in the following table.
 
@@ -29,6 +31,8 @@ dufur_tb_host_driver     Replays the host schedule on host_data, host_valid, rst
 dufur_tb_adc_driver      Replays the ADC sample stream on adc_data
 dufur_tb_link_monitor    Frames out_data by out_valid
 dufur_tb_scoreboard      Compares frames with the expected ones, prints the verdict
+dufur_tb_sram            Models of the SRAM macros, with pin checks and a stuck
+                         cell for BIST
 =======================  =======================================================
 
 1.1 Clocks and drive timing
@@ -72,10 +76,19 @@ Command     Action
 7           Test mode for the whole run (section 1.5)
 ==========  ==================================================================
 
-rst_n is low from time zero and is released by the first command. The first
-packet after any release of rst_n is driven so that its first nibble is taken
-at the third host_clk edge after rst_n rises, the earliest that the interface
+rst_n falls 0.5 ns after time zero, before any clock edge, and is released
+by the first command. The fall gives every asynchronous reset an edge,
+whatever level the simulator starts rst_n at. The first packet after any
+release of rst_n is driven so that its first nibble is taken at the third
+host_clk edge after rst_n rises, the earliest that the interface
 specification (section 6) guarantees.
+
+With ``+power_up=N`` rst_n stays high for the first N host_clk cycles, and the
+whole schedule and the ADC stream move by that time. The chip then runs from
+the simulator's starting state until rst_n falls, and nothing is judged
+before that. The link monitor ignores the link, and the assertions of the RTL
+and of the bench are switched off with ``$assertoff`` until rst_n falls. N must
+be a multiple of 5, so that the ADC stream moves by whole samples.
 
 1.3 ADC driver
 --------------
@@ -120,6 +133,38 @@ carries the scan outputs in test mode, so only out_data[15:14] of each word
 is checked, and a frame of eight words whose first word shows 10 in those bits
 is a status frame.
 
+1.6 SRAM models
+---------------
+
+The bench replaces the kit's wrappers of the three macros with its own
+modules of the same names and pins, which instantiate the kit's behavioural
+core unchanged. Each wrapper adds the checks and the fault listed in the
+following table. The checks watch the macro pins at the rising edges of the
+BIST clock, so they act in RTL and netlist runs alike.
+
+==========================  ===========================================================
+Item                        Rule or action
+==========================  ===========================================================
+Enables at BIST_EN changes  MEN and BIST_MEN of both ports low at the macro edges on both
+                            sides of a BIST_EN change (Dufur-PM chip specification,
+                            section 7)
+BIST clock at rest          At most 64 BIST clock edges in a row with BIST_EN low. The
+                            link stop before a BIST run and the FIFO clear and link
+                            release after it give 12, two runs in a row 22, and a BIST
+                            root gate left open gives one every core cycle
+Stuck cell                  With ``+bist_faults``, BIST run k (k = 0 to 5) finds bit
+                            (7k + 3) mod W of address 37k + 11 stuck at k mod 2 in macro k,
+                            in the order of BIST_PASS, for a word of W bits. Later runs
+                            find no fault
+==========================  ===========================================================
+
+The macro's index comes from its instance name, which holds u_coef, u_hist0,
+u_hist1, u_tone0, u_tone1 or u_ofifo in the RTL and in the netlists. A stuck
+cell replaces the bit in every write to its address, on both ports and from
+both the functional and the BIST pins. A BIST_EN level taken at the first
+BIST clock edge, or a high level shorter than 16 edges, is the state before
+reset and is not judged.
+
 2 Case files
 ============
 
@@ -141,6 +186,15 @@ over it (configuration registers, coefficient halves, swaps, BIST, resets
 and status flags), and then runs the unit models (channelizer, FFT,
 canceller and tone loop) over the sample stream for every candidate capture
 start.
+
+The runs direct_bin and bist_faults are written by the bench's own script
+(tb/dufur_tb_runs.py, run by ``make cases`` after the model), which adds them
+to the model's list of runs and writes them with the same model. It changes
+two rules of the chip model for them. An accepted BIST is taken to end 43 µs
+after its packet instead of 150 µs, so that traffic or another BIST can
+follow, and a BIST_START marked as undecided is taken as refused, with the
+retry after it accepted (section 3). In bist_faults each BIST reports the
+macro that holds the stuck cell as failing.
 
 2.1 Stimulus
 ------------
@@ -222,8 +276,8 @@ run's schedule.
 3 Runs
 ======
 
-Every run starts with rst_n low and releases it after ten host_clk cycles
-(core_clk cycles in the test_mode run).
+Every run starts with rst_n low from 0.5 ns and releases it after ten
+host_clk cycles (core_clk cycles in the test_mode run).
 Except where stated, it then asks for a status frame at the first accepted
 cycle, writes CONTROL, LOOP_GAIN and CANCEL_GAIN, loads the 96 prototype
 coefficient words into the inactive half and swaps halves while no tone is
@@ -266,6 +320,12 @@ saturation    Three tones in bins 3, 8 and 13 through     Every phase frame, wit
 test_mode     test_mode = 1, scan_en = 0, schedule on     Status frames in out_data[15:14], the       Two whole status frames and the cut
               core_clk; three status requests, the        frame cut by the pulse, no word after it    frame, nothing else
               second cut by an rst_n pulse
+direct_bin    Registers from reset; tone count crossing   Every phase frame on both paths and         Five segments match, every frame taken
+              two in the history fills of two capture     across each change, tones restarting after  in before each clear sent, both BISTs
+              resets; 3, 2, 3, 2 and 0 tones a frame      a fill and after a frame away, BIST         accepted and passing, status frames as
+              each; BIST; a datapath reset at branch 17   accepted after each clear, BIST_PASS =      expected
+              of a two-tone frame; BIST_START a frame     0x3F, the refused or accepted first
+              after the clear, and again                  BIST_START
 ============  ==========================================  ==========================================  ==========================================
 
 In the cold_start run the eight writes that follow the running swap must
@@ -293,6 +353,43 @@ zero at the first phase frame and the nine frames add up in phase, and about
 a fifth of the branch sums then saturate at both ends of the 18-bit range
 (Dufur-PM datapath numerics document, section 2.1).
 
+The direct_bin run checks the choice between the direct-bin path (two or
+fewer tones) and the FFT path, which the channelizer makes once for each
+frame. It leaves every register but TONE_ENABLE at its reset value and
+enables tones 0 to 2 (bins 1, 3 and 5). Two capture resets follow, each 12
+frames after the previous start, and in the fourth frame of each history
+fill the mask changes to tones 0 and 2, then to tones 0, 2 and 3. After that
+fill the mask changes at every frame, from three tones to tones 0 and 3, back
+to three, to tones 2 and 3 and then to none, so that each of the last four
+masks holds for a single frame at the ADC's frame spacing and tone 2 returns
+after one frame away. Every phase frame is compared word for word, so a tone
+that does not restart from its initial state after a fill or after a frame
+away, a frame computed on the wrong path and a frame whose context belongs to
+its neighbor all fail. A BIST_START 5 µs after the clear must be accepted and
+report every macro as passing.
+
+The run then loads both halves again and enables tones 0 and 1 (bins 1 and
+3) on the direct-bin path. Twelve frames after the history fill a datapath
+reset lands at branch 17 of the channelizer's frame, and the phase frames
+must start again with the first frame after a new history fill. Four frames
+after that fill the mask is cleared, and BIST_START follows one frame (110
+core cycles) after the clear, while the last frame may still be on its way. The
+interface specification allows it to be refused or accepted, and a second
+BIST_START 5 µs after the clear does the other, so the status frame that
+follows is the same either way (BIST_DONE, BIST_PASS = 0x3F, RELOAD and
+BIST_REFUSED). The last phase frame must arrive whole, and the RTL of this
+writing refuses the first BIST_START and accepts the second.
+
+The bist_faults run is not in the sign-off list of runs, which is full. It
+asks for BIST seven times, 43 µs apart, with a status request after each.
+With ``+bist_faults`` the SRAM models (section 1.6) hold a stuck cell in
+u_coef, u_hist0, u_hist1, u_tone0, u_tone1 and u_ofifo in turn, and each
+status frame must show BIST_DONE and BIST_PASS with exactly the bit of that
+macro clear. The seventh BIST finds no fault and must report 0x3F. Without
+``+bist_faults`` the run fails at its first status frame, so it shows that
+BIST detects a fault and names the macro. The own checks run it on the RTL
+and on the final netlist (Dufur-PM own checks, section 7).
+
 The test_mode run holds test_mode at 1 and scan_en at 0 for the whole run
 (section 1.5). Its second status frame is cut by an rst_n pulse of a quarter
 core_clk period, timed between two rising edges once the frame has sent three
@@ -319,12 +416,29 @@ for use as the power window.
 sign-off command, runs every case and then runs every case in the four-state
 simulator. A run passes when its last line is BENCH PASS and no error or
 failed assertion was printed. ``make cases`` writes tests/cases again from
-the model. The kit's cell, pad and SRAM models are read through
-tests/kit_models.f.
+the model, and then the runs of tb/dufur_tb_runs.py. The kit's cell and pad
+models are read through tests/kit_models.f, and the SRAM macros are the
+bench's own models (tb/dufur_tb_sram.sv) around the kit's behavioural cores.
+The sign-off command uses the same models only where the configuration names
+tb/dufur_tb_sram.sv as the model of each [[macro]].
 
-A run is selected by ``+test=NAME``. ``+cases=DIR`` reads the case files
-from another folder than tests/cases, and ``+frames`` prints every frame
-received with its time.
+The plusargs of the bench are listed in the following table.
+
+==================  ============================================================
+Plusarg             Meaning
+==================  ============================================================
++test=NAME          The run, from the case folder NAME
++cases=DIR          Case folders in DIR instead of tests/cases
++period_ns=P        Core clock period
++frames             Prints every frame received with its time
++power_up=N         rst_n high for N host_clk cycles before the schedule (section 1.2)
++bist_faults        BIST run k finds a stuck cell in macro k (section 1.6)
+==================  ============================================================
+
+The assertions that need the RTL's internal signals are bound in by the own
+checks (Dufur-PM own checks, section 5), which also run every case from
+random power-up states and run bist_faults on the RTL and the final
+netlist.
 
 6 Not checked
 =============
@@ -345,39 +459,104 @@ The following are not checked by this testbench:
   shift through, and the test_mode run checks only that the chip works on
   core_clk in test mode. Scan shift is simulated by the project's scan
   script on the netlist.
-- BIST fault detection. Every macro model passes March C-, so a BIST that
-  compared no read data would report the same result.
-- The clock gating and the power of each run, which other scripts of the
-  project measure. A clock request, root gate or busy flag that only keeps a
-  clock running longer, or a register that is only loaded more often than
-  needed, changes no output that the bench sees.
+- BIST fault detection, in the sign-off list of runs. The bist_faults run
+  shows it, and the own checks run it (section 3).
+- The clock gating and the power of each run at the ports. A clock request,
+  root gate or busy flag that only keeps a clock running longer, or a
+  register that is only loaded more often than needed, changes no output. The
+  SRAM models check the BIST clock at the macro pins (section 1.6), and the
+  own checks assert the BIST, ADC and FFT root gates inside the RTL.
+- Test mode with tones enabled. The ADC tree then runs on core_clk, one
+  sample every core cycle against 32 samples in 110 cycles, and the
+  channelizer's sample queue overflows about 30 cycles after the capture
+  starts (RTL assertion queue_overflow), so no run enables a tone in test
+  mode.
 
 6.1 Mutant survivors
 --------------------
 
-The sign-off command's mutant draw of run S2 (the Dufur-PM sign-off run
-record) leaves five survivors in the draw over all modules, one more than its
-bar allows (25 of 30 caught against 26). Each was followed back to the ports
-by reasoning, and none changes a port in any cycle after reset, so no port
-test can catch it. The survivors are listed in the following table.
+The direct-bin unit moved the sign-off command's mutant draw, whose choice
+follows the text of each expression. Run signoff-fn (lock, design, bench,
+coverage and mutants on the RTL of commit e1bc175 with the packet interface
+edits of the working tree, its folder build/bench/signoff-fn) caught 25 of 30
+over all modules, one fewer than the bar of 26, and 17 of 20 in control
+logic, against a bar of 14. Three mutants of each draw were proved
+equivalent and replaced. Each survivor was followed back to the ports by
+reasoning, and none changes a port in any cycle after reset, so no port test
+can catch it. The survivors of the draw over all modules are listed in the
+following table.
 
-==========================================  =====================================================
-Mutant                                      Why no port shows it
-==========================================  =====================================================
-u_tone0 a_read_pending never reset          A stray first read only loads the read register,
-                                            which is overwritten before any tone reads it
-u_fft u_combine pair_high loaded on every   The register is read only in the cycle after the
-split cycle                                 load that the split stage requests
-u_chn u_sum bit 20 left out of the          The three lane sums reach at most 3 x 3 x 2^13 x 2^15
-saturation test                             over 2^12, below 2^19.2, so bit 20 always equals
-                                            the sign and the changed test gives the same result
-u_crg adc_run_hold never reset              The ADC clock may run for two more edges after reset,
-                                            while the capture's run level is still low
-BIST root gate test enable held at 1        The BIST clock runs while BIST is idle, which costs
-                                            power only
-==========================================  =====================================================
+==============================================  =====================================================
+Mutant                                          Why no port shows it
+==============================================  =====================================================
+5: u_tone0 a_read_pending never reset           A stray first read only loads the read register,
+                                                which is overwritten before any tone reads it,
+                                                since a tone's first frame does not read its state
+16: u_fft u_combine pair_high loaded on every   The bin slot after the split edge takes the register
+clock edge                                      before any later FFT edge can change it
+19: u_direct step_one never reset               A stray first step only loads the product registers
+                                                and the accumulators, which branch 16 of every
+                                                direct-path frame loads again before they are read
+30: u_crg adc_run_hold never reset              Both ADC edges that release the ADC domain's reset
+                                                shift zeros through the hold. Only test mode, which
+                                                bypasses that release, could show it, and the
+                                                capture cannot run in test mode (section 6)
+31: u_direct accumulator_a_re bit 6 inverted    The error is a few times 64 LSB, far below the bin's
+on every edge but the start                     rounding point at bit 19, so it changes a bin only
+                                                when the sum lies that close to a rounding step,
+                                                about one bin in a few thousand. About 220 bins
+                                                of all runs pass through accumulator a
+==============================================  =====================================================
 
-In the draw of control logic (16 of 20 against a bar of 14) the survivors
-are the BIST's read command held low, which no macro model exposes since
-every model passes March C- without reads, two valid flags that are never
-reset, and an FFT tail flag that only keeps a pipeline stage running longer.
+In the draw of control logic the survivors are the BIST's read command held
+low (99), which no sign-off run exposes, and two valid flags that are never
+reset (103, u_tlp nco_stage_valid, and 109, u_chn pipe_last). The
+bist_faults run fails on mutant 99, as a repeat of the draw's mutant runs
+with the bench's SRAM models showed, but it is not in the sign-off list of
+runs. With the SRAM models and that run in the sign-off configuration the
+control draw would reach 18 of 20, and the draw over all modules would stay
+at 25, since none of its five survivors touches a macro pin.
+
+7 Checks seen to fail
+=====================
+
+Each check added with the direct-bin unit was run once on an altered copy of
+the RTL, made in a build folder and never in rtl/, and failed as listed in
+the following table. The copies were of commit e1bc175, and the patches
+under tests/own/faults make three of the changes again.
+
+======================================  ==============================================  ==============================================
+Check                                   Altered input                                   First failure
+======================================  ==============================================  ==============================================
+SRAM model, enables at BIST_EN          u_mbist lowers BIST_EN at the edge that issues  bist at 37.66 µs, u_ofifo: memory enable high
+changes                                 the last March command                          next to a BIST_EN change (1 to 0)
+SRAM model, BIST clock at rest          Test enable of u_gate_mbist tied to 1           Every run at 0.467 µs: BIST clock runs for
+                                        (bist_gate_open.patch)                          more than 64 edges with BIST_EN low
+bist_faults run                         BIST read command held at 0                     bist_faults at 38.1 µs: BIST_PASS 0x3F where
+                                        (bist_no_read.patch)                            0x3E was expected; bist still passes
+Own BIST gate assertion                 Test enable of u_gate_mbist tied to 1           Every run at 0.231 µs: clk_mbist runs with no
+                                                                                        BIST request or run two cycles before
+Own ADC gate assertion, after reset     ADC enable register loaded with 1               idle at 0.306 µs: clk_adc runs after a reset
+                                                                                        before capture_run is seen
+Own ADC gate assertion, after a stop    ADC enable register also holds itself           bist_refused at 55.5 µs: clk_adc runs 6 edges
+                                                                                        after capture_run, 5 allowed
+Own FFT gate assertion, enable          fft_enable also takes direct_request            two_tones at 40.3 µs: FFT gate enable is 1
+                                        (fft_gate_direct.patch)                         with no frame on the FFT path (frame 9)
+Own FFT gate assertion, clock           Test enable of u_gate_fft tied to 1             two_tones at 0.231 µs: clk_fft runs with no
+                                                                                        frame on the FFT path
+Own bin_first assertion                 bin_ctx taken only for frames on the FFT path   direct_bin at 57.7 µs: bin_first carries
+                                                                                        frame 20, expected frame 9; workload passes
+Own idle selection assertion            A_MEN of the 256x32 macros ORed with the        idle at 33.7 µs, u_hist0: macro selected in
+                                        wrapper's reset                                 the idle window
+Reset states from power-up              TONE_ENABLE keeps its value in reset            cold_start passes from the zero start, fails
+                                                                                        from random start 1 (TONE_ENABLE 0x71 after
+                                                                                        reset)
+direct_bin run, frame context           bin_ctx taken only for frames on the FFT path   direct_bin at 58.4 µs: phase frame number 20
+                                        (sign-off bench, without own assertions)        does not follow 20
+direct_bin run, tone restart            Canceller ignores bin_restart                   direct_bin at 58.3 µs: phase frame 9 of
+                                                                                        segment 1 matches no capture start
+======================================  ==============================================  ==============================================
+
+Every check passes on the RTL of commit e1bc175, and the bench's twelve runs
+also on the RTL with the packet interface edits of the working tree at the
+time of run signoff-fn.

@@ -18,6 +18,8 @@ module dufur_tb;
   localparam real WATCHDOG_NS = 200000.0;
 
   real   core_period;
+  int    power_up;
+  real   power_up_ns;
   string test;
   string cases;
   string folder;
@@ -90,6 +92,16 @@ module dufur_tb;
     if (!$value$plusargs("cases=%s", cases)) begin
       cases = "tests/cases";
     end
+
+    // Power-up: host cycles with rst_n high from the simulator's starting
+    // state, ahead of the whole schedule. A multiple of 5 cycles moves the
+    // ADC stream by whole samples.
+    power_up = 0;
+    void'($value$plusargs("power_up=%d", power_up));
+    power_up_ns = HOST_PERIOD * power_up;
+    if (power_up < 0 || power_up % 5 != 0) begin
+      scoreboard.fail($sformatf("+power_up=%0d is not a multiple of 5 host cycles", power_up));
+    end
     if (!$value$plusargs("test=%s", test)) begin
       scoreboard.fail("no run given (+test=NAME)");
     end
@@ -100,6 +112,16 @@ module dufur_tb;
       adc.load({folder, "/adc.hex"});
       scoreboard.load({folder, "/expect.hex"});
       loaded = 1'b1;
+    end
+  end
+
+  // Assertions rest during a power-up and act from the first fall of rst_n
+  initial begin
+    wait (loaded);
+    if (power_up > 0) begin
+      $assertoff;
+      @(negedge rst_n);
+      $asserton;
     end
   end
 

@@ -24,18 +24,20 @@ module dufur_tb_adc_driver #(
     $readmemh(path, samples);
   endtask
 
-  // Sample m is stable at adc_clk edge m, counted from zero
+  // Sample m is stable at adc_clk edge m, counted from zero, or from the end
+  // of the power-up when there is one
   initial begin
     int edge_number;
+    int sample;
     adc_data = '0;
     wait (loaded);
-    adc_data = samples[0];
     edge_number = 0;
     forever begin
+      sample = edge_number - dufur_tb.power_up * 4 / 5;
+      adc_data = sample >= 0 && sample < SAMPLES ? samples[sample] : '0;
       @(posedge adc_clk);
       #(DRIVE_DELAY);
       edge_number++;
-      adc_data = edge_number < SAMPLES ? samples[edge_number] : '0;
     end
   end
 

@@ -22,6 +22,10 @@ module dufur_tb_host_driver #(
   localparam real CORE_PHASE  = 1.913;
   localparam real DRIVE_DELAY = 5.0;
 
+  // rst_n falls this long after time zero, so that every asynchronous reset
+  // sees an edge whatever level the simulator starts it at
+  localparam real RESET_FALL_NS = 0.5;
+
   // Bench commands (nibble count 0)
   localparam int RESET_LOW      = 1;
   localparam int RESET_HIGH     = 2;
@@ -39,6 +43,8 @@ module dufur_tb_host_driver #(
 
   logic [127:0] schedule [0:3*ENTRIES];
   int           entries;
+  int           packets_left;
+  realtime      last_packet_ns;
   real          end_ns;
   real          drive_delay;
   int           last_edge;
@@ -57,6 +63,8 @@ module dufur_tb_host_driver #(
     $readmemh(path, schedule);
     entries = int'(schedule[0]);
     end_ns = 0.0;
+    packets_left = 0;
+    last_packet_ns = 0;
     if (entries <= 0 || entries > ENTRIES) begin
       dufur_tb.scoreboard.fail($sformatf("%s holds %0d schedule entries (1 to %0d allowed)", path, entries, ENTRIES));
     end
@@ -67,14 +75,21 @@ module dufur_tb_host_driver #(
       end
     end
     drive_delay = test_mode ? dufur_tb.core_period / 4.0 : DRIVE_DELAY;
+    if (test_mode && dufur_tb.power_up != 0) begin
+      dufur_tb.scoreboard.fail("a power-up before the schedule needs the host clock, not test mode");
+    end
     for (int i = 0; i < entries; i++) begin
       time_of = int'(schedule[1 + 3 * i]);
       count = int'(schedule[2 + 3 * i]);
       if (count > MAX_NIBBLES) begin
         dufur_tb.scoreboard.fail($sformatf("schedule entry %0d has %0d nibbles", i, count));
       end
+      if (count != 0) begin
+        packets_left++;
+      end
       if (count == 0 && schedule[3 + 3 * i][31:16] == END_RUN) begin
-        end_ns = test_mode ? CORE_PHASE + dufur_tb.core_period * time_of : HOST_PHASE + HOST_PERIOD * time_of;
+        end_ns = test_mode ? CORE_PHASE + dufur_tb.core_period * time_of
+                           : HOST_PHASE + HOST_PERIOD * (time_of + dufur_tb.power_up);
       end
     end
     if (end_ns == 0.0) begin
@@ -120,13 +135,21 @@ module dufur_tb_host_driver #(
 
     host_data = 4'h0;
     host_valid = 1'b0;
-    rst_n = 1'b0;
+    rst_n = 1'b1;
     last_edge = -1;
     free = 0;
+    fork
+      begin
+        #(RESET_FALL_NS);
+        wait (loaded);
+        #(dufur_tb.power_up_ns);
+        rst_n = 1'b0;
+      end
+    join_none
     wait (loaded);
 
     for (int i = 0; i < entries; i++) begin
-      time_of = int'(schedule[1 + 3 * i]);
+      time_of = int'(schedule[1 + 3 * i]) + dufur_tb.power_up;
       count = int'(schedule[2 + 3 * i]);
       value = schedule[3 + 3 * i];
 
@@ -182,6 +205,8 @@ module dufur_tb_host_driver #(
         host_valid = 1'b0;
         host_data = 4'h0;
         free = time_of + count + 1;
+        packets_left--;
+        last_packet_ns = $realtime;
 
         if (value[4 * (count - 1) +: 4] == OPCODE_RESET && count == 2 && value[0] | value[2]) begin
           dufur_tb.scoreboard.note_cut("datapath or link reset packet", 1'b0);

@@ -34,9 +34,10 @@ module dufur_tb_link_monitor (
 
   // out_data and out_valid change after the rising edge of the link clock
   // (host_clk, or core_clk in test mode), so they are taken at its falling edge.
+  // Nothing is judged during a power-up, before rst_n first falls
   always @(negedge link_clk) begin
     edges <= edges + 1;
-    if (loaded && edges > 2) begin
+    if (loaded && edges > 2 && $realtime > dufur_tb.power_up_ns) begin
       if ($isunknown(out_valid)) begin
         dufur_tb.scoreboard.fail("out_valid is unknown");
       end

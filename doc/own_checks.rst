@@ -195,13 +195,14 @@ which it does on the two-tone ratio.
 ==================
 
 ``make ir-map`` runs the static drop analysis of the routed design on VDD
-and VSS at each instance's full-load power, taken from the power check, with
-the five VDD and five VSS pads' bond pads as the only sources. Pads draw
-nothing in it, and the package and bond wires are not modelled. It draws
-runs/ir_map.png and writes the worst drop of each rail. Run E1 gave 11.45 mV
-(0.95%) on VDD and 9.18 mV (0.77%) on VSS at 47.0 mW (cells 27.97 mW, SRAMs
-19.05 mW), against the 1.6% limit at full load. The sign-off command's own
-drop check of run S2 reads 0.51% and 0.54% on the same layout.
+and VSS at 1.25 times each instance's full-load power, taken from the power
+check, with the five VDD and five VSS pads' bond pads as the only sources.
+The specification's limit is 2% of the supply on each core rail at that
+load. The analysis is static and leaves out the package, the bond wires and
+the pads' own current, and it treats each bond pad as an ideal source. It
+draws runs/ir_map.png, writes the worst drop of each rail and where it lies,
+and fails when a rail exceeds the limit. The figures of the final layout are
+given in the README's table of targets.
 
 5 Testbench assertions
 ======================

@@ -16,6 +16,7 @@ POWER_FINAL    ?= $(or $(FLOW_BUILD),build/flow)/final
 POWER_BUILD    ?= $(or $(BUILD),build)/power$(if $(filter final,$(POWER_STAGE)),_final)
 POWER_RUNS     := workload two_tones idle
 POWER_THREADS  ?= 3
+POWER_RUN      ?=
 
 ifeq ($(POWER_STAGE),place)
 POWER_SOURCE   := $(POWER_PLACED)
@@ -116,38 +117,52 @@ $(POWER_BUILD)/runs/%.tsv: $(POWER_BUILD)/runs/%.window
 # Power
 # ----------------------------------------------------------------------------
 
-# Each instance's power at full load is kept for the IR drop map
+# Each instance's power at full load is kept for the IR drop map. The
+# breakdown by unit, branch and class is written beside the report.
 $(POWER_BUILD)/power.rpt: $(POWER_BUILD)/design/dufur_chip.$(POWER_LAYOUT) $(POWER_RUNS:%=$(POWER_BUILD)/runs/%.tsv) \
-                          scripts/power_ratios.tcl constraints/dufur_func.sdc
+                          scripts/power_ratios.tcl scripts/power_breakdown.tcl constraints/dufur_func.sdc
 	POWER_DESIGN=$< POWER_STAGE=$(POWER_STAGE) POWER_SOURCE=$(POWER_SOURCE) POWER_ACTIVITY=$(POWER_BUILD)/runs \
-	    POWER_REPORT=$@.new POWER_INSTANCES=$(POWER_BUILD)/instances.tsv POWER_STRICT=0 \
+	    POWER_REPORT=$@.new POWER_BREAKDOWN=$(POWER_BUILD)/power_breakdown.rpt.new POWER_RUN="$(POWER_RUN)" \
+	    POWER_INSTANCES=$(POWER_BUILD)/instances.tsv POWER_STRICT=0 \
 	    $(POWER_ANALYZE) scripts/power_ratios.tcl > $(POWER_BUILD)/power.log 2>&1 \
-	    || { tail -n 20 $(POWER_BUILD)/power.log; rm -f $@.new; exit 1; }
+	    || { tail -n 20 $(POWER_BUILD)/power.log; rm -f $@.new $(POWER_BUILD)/power_breakdown.rpt.new; exit 1; }
+	mv $(POWER_BUILD)/power_breakdown.rpt.new $(POWER_BUILD)/power_breakdown.rpt
 	mv $@.new $@
 
 # ----------------------------------------------------------------------------
 # IR drop map
 # ----------------------------------------------------------------------------
 
-# Static drop on the core supplies of the routed design at the full load's
-# instance powers, fed at the bond pads of the five VDD and five VSS pads
-# alone. Pads draw nothing here.
+# Static drop on the core supplies of the routed design, fed at the bond
+# pads of the five VDD and five VSS pads alone. The limit is 2% of the
+# supply on each rail at 1.25 times the full load's instance powers. Pads
+# draw nothing here.
 IR_MAP        ?= runs/ir_map.png
 IR_BUILD      := $(POWER_BUILD)/ir
 IR_PICTURE    ?= klayout -zz
+IR_SCALE      ?= 1.25
+IR_LIMIT      ?= 2.0
 
+# The picture is drawn on a miss too, and the target fails after it
 ifeq ($(POWER_STAGE),final)
 ir-map: $(IR_MAP)
 	@cat $(IR_BUILD)/ir.rpt
+	@test $$(grep -c '^RAIL .* PASS$$' $(IR_BUILD)/ir.rpt) = 2 || { echo "static drop above the limit"; exit 1; }
 else
 ir-map:
 	@$(MAKE) --no-print-directory ir-map POWER_STAGE=final
 endif
 
-$(IR_BUILD)/ir.rpt: $(POWER_BUILD)/design/dufur_chip.odb $(POWER_BUILD)/power.rpt scripts/ir_drop.tcl
+# The scale and limit, renewed only when they change
+$(IR_BUILD)/settings: power-force
+	@mkdir -p $(@D)
+	@echo "$(IR_SCALE) $(IR_LIMIT)" | cmp -s - $@ || echo "$(IR_SCALE) $(IR_LIMIT)" > $@
+
+$(IR_BUILD)/ir.rpt: $(POWER_BUILD)/design/dufur_chip.odb $(POWER_BUILD)/power.rpt $(IR_BUILD)/settings scripts/ir_drop.tcl
 	@mkdir -p $(@D)
 	IR_DESIGN=$< IR_SOURCE=$(POWER_SOURCE) IR_INSTANCES=$(POWER_BUILD)/instances.tsv IR_FOLDER=$(@D) IR_REPORT=$@.new \
-	    $(PNR_RUN) scripts/ir_drop.tcl > $(@D)/ir_drop.log 2>&1 || { tail -n 20 $(@D)/ir_drop.log; rm -f $@.new; exit 1; }
+	    IR_SCALE=$(IR_SCALE) IR_LIMIT=$(IR_LIMIT) $(PNR_RUN) scripts/ir_drop.tcl > $(@D)/ir_drop.log 2>&1 \
+	    || { tail -n 20 $(@D)/ir_drop.log; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
 $(IR_MAP): $(IR_BUILD)/ir.rpt scripts/ir_map.py

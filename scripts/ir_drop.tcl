@@ -1,12 +1,17 @@
 # ============================================================================
 # ir_drop.tcl
-# Static IR drop of the core supplies at full load
+# Static IR drop of the core supplies against the limit
 # ============================================================================
 
 set design    $::env(IR_DESIGN)
 set folder    $::env(IR_FOLDER)
 set report    $::env(IR_REPORT)
 set instances $::env(IR_INSTANCES)
+set scale     $::env(IR_SCALE)
+set limit     $::env(IR_LIMIT)
+if {![string is double -strict $scale] || $scale <= 0 || ![string is double -strict $limit] || $limit <= 0} {
+    error "IR_SCALE ($scale) and IR_LIMIT ($limit) must be positive numbers"
+}
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -40,9 +45,9 @@ proc box_microns {box} {
 # Instance powers
 # ----------------------------------------------------------------------------
 
-# Every instance draws what the power measurement gave it at full load. Pad
-# cells and bond pads draw nothing, since the sign-off check leaves the
-# pads' own current out too.
+# Every instance draws what the power measurement gave it at full load,
+# times the scale of the limit. Pad cells and bond pads draw nothing, since
+# the sign-off check leaves the pads' own current out too.
 set measured [dict create]
 set handle [open $instances]
 while {[gets $handle line] >= 0} {
@@ -51,9 +56,12 @@ while {[gets $handle line] >= 0} {
         continue
     }
     lassign $line name watts
-    dict set measured $name $watts
+    dict set measured $name [expr {$watts * $scale}]
 }
 close $handle
+if {[dict size $measured] == 0} {
+    error "$instances holds no instance powers"
+}
 
 set drawn    [dict create cells 0.0 macros 0.0]
 set left_out 0.0
@@ -112,6 +120,7 @@ proc bond_pad_at {x y} {
 
 set outline [open $folder/outline.tsv w]
 puts $outline "supply VDD $supply"
+puts $outline "limit percent $limit $scale"
 puts $outline [format "power drawn %.3f %.3f" [expr {[dict get $drawn cells] * 1e3}] [expr {[dict get $drawn macros] * 1e3}]]
 puts $outline "die die [box_microns [$block getDieArea]]"
 puts $outline "core core [box_microns [$block getCoreArea]]"
@@ -156,7 +165,6 @@ foreach {net_name volts} [list VDD $supply VSS 0.0] {
     }
     dict set feeds $net_name [lsort $pads]
 }
-close $outline
 
 # ----------------------------------------------------------------------------
 # Analysis
@@ -188,27 +196,37 @@ foreach net_name {VDD VSS} {
         error "$net_name has no pins in its voltage file"
     }
     dict set results $net_name [list $worst [expr {$sum / $count}] $count {*}$place]
+    puts $outline "worst $net_name [lindex $place 1] [lindex $place 2]"
 }
+close $outline
 
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
 set out [open $report w]
-puts $out "Static IR drop at full load, typical corner ($supply V, 25 C)"
+puts $out "Static IR drop at $scale times the full-load power, typical corner ($supply V, 25 C)"
 puts $out "Routed design: [expr {[info exists ::env(IR_SOURCE)] ? "$::env(IR_SOURCE), copied to $design" : $design}]"
 puts $out "Instance powers: $measurement"
-puts $out [format "Drawn: standard cells %.3f mW, macros %.3f mW; pads (%.3f mW) left out" \
+puts $out [format "Drawn: standard cells %.3f mW, SRAMs %.3f mW; pads (%.3f mW) left out" \
     [expr {[dict get $drawn cells] * 1e3}] [expr {[dict get $drawn macros] * 1e3}] [expr {$left_out * 1e3}]]
 foreach net_name {VDD VSS} {
     puts $out "Sources $net_name: bond pads of [join [dict get $feeds $net_name] {, }]"
 }
+puts $out "Left out: the package, the bond wires and the pads' own current. Each bond pad is an ideal"
+puts $out "source, and the drop is static, without switching current or decoupling."
 puts $out ""
-puts $out [format "%-5s %10s %8s %10s %7s  %s" net "worst mV" "% supply" "mean mV" pins "worst at (um)"]
+puts $out [format "%-5s %10s %8s %10s %7s  %s" net "worst mV" "% supply" "mean mV" pins "worst at x, y (um)"]
 dict for {net_name values} $results {
     lassign $values worst mean count inst x y
-    puts $out [format "%-5s %10.2f %8.2f %10.2f %7d  %.1f %.1f %s" $net_name [expr {$worst * 1e3}] \
+    puts $out [format "%-5s %10.2f %8.2f %10.2f %7d  %.1f, %.1f  %s" $net_name [expr {$worst * 1e3}] \
         [expr {100.0 * $worst / $supply}] [expr {$mean * 1e3}] $count $x $y $inst]
+}
+puts $out ""
+dict for {net_name values} $results {
+    set share [expr {100.0 * [lindex $values 0] / $supply}]
+    puts $out [format "RAIL %-4s %5.2f%% of %.2f V, limit %.1f%%  %s" $net_name $share $supply $limit \
+        [expr {$share <= $limit ? "PASS" : "FAIL"}]]
 }
 close $out
 

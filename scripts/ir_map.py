@@ -51,6 +51,8 @@ shapes = read_outline(os.path.join(folder, "outline.tsv"))
 die = next(box for kind, _, box in shapes if kind == "die")
 core = next(box for kind, _, box in shapes if kind == "core")
 supply = next(box for kind, _, box in shapes if kind == "supply")[0]
+limit, load_scale = next(box for kind, _, box in shapes if kind == "limit")
+worst_at = {name: box for kind, name, box in shapes if kind == "worst"}
 drops = {net: read_drops(os.path.join(folder, f"{net}.csv"), net, supply) for net in ("VDD", "VSS")}
 top = max(points[:, 2].max() for points in drops.values())
 
@@ -136,8 +138,14 @@ for index, net in enumerate(("VDD", "VSS")):
             cell.shapes(pad_layer).insert(box(values, offset))
         elif kind == "source" and name == net:
             cell.shapes(source_layer).insert(box(values, offset))
-    text(f"{net}: worst drop {worst * 1e3:.1f} mV ({100 * worst / supply:.2f} % of {supply:.2f} V)",
+    text(f"{net}: worst {worst * 1e3:.1f} mV, {100 * worst / supply:.2f} % (limit {limit:g} %)",
          die[0] + offset, die[3] + 60.0)
+
+    # Worst pin, as a cross with its place
+    x, y = worst_at[net]
+    cell.shapes(source_layer).insert(pya.DBox(x + offset - 40.0, y - 4.0, x + offset + 40.0, y + 4.0))
+    cell.shapes(source_layer).insert(pya.DBox(x + offset - 4.0, y - 40.0, x + offset + 4.0, y + 40.0))
+    text(f"{x:.0f}, {y:.0f}", x + offset + 50.0, y + 20.0, 50.0)
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -178,9 +186,9 @@ for share in (0.0, 0.5, 1.0):
 
 cells_mw, macros_mw = next(box for kind, _, box in shapes if kind == "power")
 caption = die[0] + die_width + PANEL_GAP_UM
-text(f"Static drop at full load, {cells_mw + macros_mw:.1f} mW", caption, die[1] - 140.0, 60.0)
+text(f"Static drop at {load_scale:g} x full load, {cells_mw + macros_mw:.1f} mW", caption, die[1] - 140.0, 60.0)
 text(f"cells {cells_mw:.1f} mW, SRAMs {macros_mw:.1f} mW, no pads", caption, die[1] - 230.0, 60.0)
-text("fed at 5 VDD and 5 VSS bond pads (black)", caption, die[1] - 320.0, 60.0)
+text("fed at the supply bond pads (black)", caption, die[1] - 320.0, 60.0)
 
 total = pya.DBox(die[0] - 50.0, die[1] - 400.0, die[2] + die_width + PANEL_GAP_UM + 120.0, die[3] + 180.0)
 view.zoom_box(total)

@@ -15,7 +15,7 @@ if {$stage ni {place final}} {
 
 set workloads {workload two_tones idle}
 set limits    {two_tones 70.0 idle 15.0}
-set units     {u_chn u_fft u_cnl u_tlp u_pkt u_cap u_mbist u_crg}
+set units     {u_chn u_direct u_fft u_cnl u_tlp u_pkt u_cap u_mbist u_crg}
 set memories  {u_hist0 u_hist1 u_coef u_tone0 u_tone1 u_ofifo}
 
 # ----------------------------------------------------------------------------
@@ -251,6 +251,8 @@ set groups     [concat $units memory_wrappers glue clock_tree]
 set apart      {macros pads}
 set tree_units [concat $units memory_wrappers trunk]
 
+source [file join [file dirname [info script]] power_breakdown.tcl]
+
 # ----------------------------------------------------------------------------
 # Activity
 # ----------------------------------------------------------------------------
@@ -358,11 +360,16 @@ foreach workload $workloads {
         set group [dict get $group_of $name]
         set power [sta::instance_power $cell $scene]
         lappend instances $name [lindex $power 3]
+        breakdown_add $workload $name $power
         set sum   [lmap old [dict get $results $workload $group] new $power {expr {$old + $new}}]
         dict set results $workload $group $sum
         if {$group eq "clock_tree"} {
             set unit tree:[root_unit [dict get $tree_roots $name]]
             dict set results $workload $unit [expr {[dict get $results $workload $unit] + [lindex $power 3]}]
+        } elseif {$group in $apart} {
+            set key [expr {$group eq "macros" ? "sram:$name" : "pad:[get_property $cell ref_name]"}]
+            set old [expr {[dict exists $results $workload $key] ? [dict get $results $workload $key] : 0.0}]
+            dict set results $workload $key [expr {$old + [lindex $power 3]}]
         } elseif {$group in $units} {
             if {![regexp {^u_core/([^/]+/[^/]+)/} $name -> block]} {
                 set block $group/(own)
@@ -385,6 +392,8 @@ foreach workload $workloads {
         }
         close $handle
     }
+    breakdown_gates $workload
+    breakdown_clock_pins $workload
 }
 
 # ----------------------------------------------------------------------------
@@ -402,16 +411,46 @@ proc total {workload {leave {}}} {
     return $sum
 }
 
+# Corners of each SRAM and pad master in the kit. A master with a typical
+# view alone is marked as an estimate.
+proc kit_views {master} {
+    global kit
+    set views {}
+    foreach file [glob -nocomplain $kit/sg13g2_sram/lib/*.lib $kit/sg13g2_io/lib/*.lib] {
+        if {[string match RM_* $master]} {
+            set found [string match $master* [file tail $file]]
+        } else {
+            set handle [open $file]
+            set found [regexp "cell\\s*\\(\\s*\"?$master\"?\\s*\\)" [read $handle]]
+            close $handle
+        }
+        if {$found && [regexp {_(typ|slow|fast)_} [file tail $file] -> corner]} {
+            lappend views $corner
+        }
+    }
+    set views [lmap corner {typ slow fast} {expr {$corner in $views ? $corner : [continue]}}]
+    if {$views eq ""} {
+        return "no Liberty view, not counted"
+    }
+    if {$views eq "typ"} {
+        return "typical view only, estimate"
+    }
+    return "views [join $views {, }]"
+}
+
 set origin [expr {[info exists ::env(POWER_SOURCE)] ? "$::env(POWER_SOURCE), copied to $design" : $design}]
 set out [open $report w]
 if {$routed} {
-    puts $out "Standard-cell power with the built clock tree and extracted wires, typical corner (1.2 V, 25 C)"
+    puts $out "Workload power with the built clock tree and extracted wires, typical corner (1.2 V, 25 C)"
     puts $out "Routed design: $origin"
 } else {
-    puts $out "Standard-cell power with the estimated clock tree, typical corner (1.2 V, 25 C)"
+    puts $out "Workload power with the estimated clock tree, typical corner (1.2 V, 25 C)"
     puts $out "Placed design: $origin"
 }
-puts $out "Activity: [join $sources "\n          "]"
+if {[info exists ::env(POWER_RUN)] && $::env(POWER_RUN) ne ""} {
+    puts $out "Run: $::env(POWER_RUN)"
+}
+puts $out "Activity windows: [join $sources "\n                  "]"
 puts $out "Nets with activity: [join [lmap workload $workloads {
     lassign [dict get $coverage $workload] annotated unseen
     format "%s %d (%d driven nets without)" $workload $annotated $unseen
@@ -452,6 +491,29 @@ foreach {workload limit} $limits {
     puts $out [format "without the clock tree: %-10s %6.1f%%" $workload $ratio]
 }
 
+# SRAMs and pads, apart from the ratios
+puts $out ""
+puts $out [format "%-40s %10s %10s %10s  %s" "SRAMs and pads" {*}$workloads Liberty]
+foreach key [lsort [dict keys [dict get $results workload] sram:*]] {
+    set name   [string range $key 5 end]
+    set master [get_property [get_cells $name] ref_name]
+    set values [lmap workload $workloads {expr {[dict get $results $workload $key] * 1e3}}]
+    regsub {^u_core/} [file dirname $name] {} wrapper
+    puts $out [format "%-40s %10.3f %10.3f %10.3f  %s" "$wrapper $master" {*}$values [kit_views $master]]
+}
+foreach key [lsort [dict keys [dict get $results workload] pad:*]] {
+    set master [string range $key 4 end]
+    set count  [llength [get_cells -quiet -filter "ref_name==$master" *]]
+    set values [lmap workload $workloads {expr {[dict get $results $workload $key] * 1e3}}]
+    if {[tcl::mathfunc::max {*}$values] >= 0.0005} {
+        puts $out [format "%-40s %10.3f %10.3f %10.3f  %s" "$count x $master" {*}$values [kit_views $master]]
+    }
+}
+puts $out [format "%-40s %10.3f %10.3f %10.3f" "chip: standard cells, SRAMs and pads" {*}[lmap workload $workloads {
+    expr {([total $workload] + [lindex [dict get $results $workload macros] 3] + [lindex [dict get $results $workload pads] 3]) * 1e3}
+}]]
+puts $out "(mW; pads include their 3.3 V side and the board load of the constraints)"
+
 # Blocks inside the units, clock tree apart
 puts $out ""
 puts $out [format "%-34s %10s %10s %10s" block {*}$workloads]
@@ -464,10 +526,14 @@ foreach block [lsort [dict keys $block_count]] {
 puts $out "(mW; blocks under 0.05 mW at full load are left out)"
 close $out
 
+write_breakdown
+
 puts ""
-set handle [open $report]
-puts [read $handle]
-close $handle
+foreach file [list $report $breakdown_file] {
+    set handle [open $file]
+    puts [read $handle]
+    close $handle
+}
 
 if {$missed && $strict} {
     puts "power budget missed"

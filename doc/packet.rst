@@ -18,10 +18,10 @@ the ports is given in the Dufur-PM interface specification. This section
 describes how it is built.
 
 The receiver, the write side of the packet FIFO, the read side of the output
-FIFO and the link output run on clk_host. Everything else runs on the
-ungated core trunk, so the status timer and the packet decoder work while
-every unit clock is stopped. The sub-modules are listed in the following
-table.
+FIFO and the link output run on clk_host. Everything else runs on clk_core
+from the ungated core trunk, so the status timer and the packet decoder work
+while every unit clock is stopped. The sub-modules are listed in the
+following table.
 
 ======================  ========  =================================================================
 Module                  Clock     Function
@@ -40,6 +40,51 @@ Every flip-flop has an asynchronous reset. The host side is reset by
 rst_host_n (receiver, packet FIFO write side) and rst_link_n (reader), the
 core side by rst_core_n (decoder, registers, status, packet FIFO read side)
 and rst_frame_n (frame builder, output FIFO write side).
+
+Within the unit, each group of registers is clocked through a clock gate of
+its own (dufur_clock_gate), which opens only in the cycles in which a
+register of the group can change. The gates are listed in the following
+table.
+
+===============  ========  =====  ==========================================  ==================================================
+Gate             Module    Clock  Registers                                   Open while
+===============  ========  =====  ==========================================  ==================================================
+u_gate_deframe   receiver  host   Deframer, payload, error toggles            valid_q or in_packet is high
+u_gate_entry     fifo      host   Packet FIFO entries, write pointer          write_enable is high
+u_gate_read      fifo      core   Packet FIFO read pointer                    A packet waits
+u_gate_state     decoder   core   Reset requests and count, BIST request      A packet waits, a reset request is held, or
+                                  and refusal                                 bist_request or bist_refused is high
+u_gate_register  config    core   All but capture_run                         A packet waits, or placement_pending, refused or
+                                                                              period_written is high
+u_gate_staging   coef      core   Staging FIFO, swap state, request history   A packet waits, coef_pending is high or the
+                                                                              request history is not 0
+u_gate_count     status    core   Counters, previous error toggles            sample_lost, an error event or a frame drop
+u_gate_timer     status    core   Periodic timer                              STATUS_PERIOD is not 0 or period_written is high
+u_gate_record    framer    core   Phase record buffer                         phase_valid is high
+u_gate_frame     framer    core   Frame builder, waiting frame, drop flags    A record, phase_done or ofifo_clear arrives, a
+                                                                              frame waits, is due or is being built, or
+                                                                              status_commit or a drop flag is high
+u_gate_read      link      host   Reader, read pipeline, link outputs         A frame is started or read, a word is in the read
+                                                                              pipeline or on the link, or the synchronized
+                                                                              stop request differs from link_stopped
+===============  ========  =====  ==========================================  ==================================================
+
+A packet waits while the core side of the packet FIFO shows an entry
+(read_valid, the packet_valid input of u_config and u_coef). It stands in for
+the decoded packet, which is read from the host-side entry registers through
+a timing exception and so cannot time a gate. STATUS_PERIOD changes only
+together with period_written, which clears the timer, so the timer stands at
+0 while its gate is closed. Every gate is also open while its reset is
+asserted, so that a two-state simulation that starts in reset, with no edge
+of the reset, still clears the registers behind it. Synthesis adds leaf gates
+behind these for registers with enables of their own, such as each tone's
+record.
+
+The synchronizers, capture_run, the status flags (sticky flags, RELOAD and
+the pending status requests), the used word count of the frame builder and
+the receiver's input registers stay on the ungated clocks. At rest, with
+STATUS_PERIOD at 0, 50 flip-flops of the unit see clk_core and 33 see
+clk_host.
 
 2 Receiver
 ==========
@@ -362,6 +407,7 @@ listed in the following table.
 Test                           What is checked
 =============================  ================================================================
 Reset values                   Every register, idle ports, first packet at the third host edge
+Clock gates at rest            No edge behind any clock gate of the unit in 500 idle core cycles
 Register writes                Each register, unlisted addresses ignored, status word 2
 Refused placements             Adjacent, equal, bin 0, bin 16, bin 31, eight tones, legal moves
 Coefficients and swap          Word and half of every write, immediate and delayed swap
@@ -384,12 +430,13 @@ every frame that crossed the link with the frame parser of the Python model
 (``model/packets.py``). The model case is written by the same model with
 ``make unit-pkt-case``.
 ``make unit-pkt-verilator`` runs it in Verilator. Both pass with seed 1
-(2,077 and 2,076 checks). Verilator also passes with seeds 2, 3, 4, 5, 7, 11
+(2,089 and 2,088 checks). Verilator also passes with seeds 2, 3, 4, 5, 7, 11
 and 13, and the four-state simulator with seeds 2 and 3. Mutated copies of
 the unit were run once to see the checks fail: a placement check that misses
 adjacent bins, a reader without the gap between frames, coefficient words
 offered before the channelizer clock runs, coefficient writes not held
-behind a swap, and a reset request of three cycles were each caught. A fit
+behind a swap, a reset request of three cycles and a timer clock gate
+left open at rest were each caught. A fit
 test loosened by one to four words was not, because the reader drains about
 nine words while a frame is written.
 Trial synthesis of the unit alone at the slow corner gives 6,146 cells, of

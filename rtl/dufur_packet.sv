@@ -198,6 +198,7 @@ module dufur_packet
   dufur_pkt_config u_config (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
+    .packet_valid   (fifo_valid),
     .write          (reg_write),
     .address        (reg_address),
     .data           (reg_data),
@@ -217,6 +218,7 @@ module dufur_packet
   dufur_pkt_coef #(.LANES(LANES), .DEPTH(2)) u_coef (
     .clk               (clk_core),
     .rst_n             (rst_core_n),
+    .packet_valid      (fifo_valid),
     .push              (coef_push),
     .push_address      (coef_push_address),
     .push_data         (coef_push_data),

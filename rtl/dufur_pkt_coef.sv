@@ -11,6 +11,7 @@ module dufur_pkt_coef #(
   input  logic                  rst_n,
 
   // From the decoder
+  input  logic                  packet_valid,
   input  logic                  push,
   input  logic [6:0]            push_address,
   input  logic [16*LANES-1:0]   push_data,
@@ -47,13 +48,28 @@ module dufur_pkt_coef #(
   logic [1:0]            pending_history;
   logic                  clock_running;
   swap_state_t           swap_state;
+  logic                  staging_enable;
+  logic                  staging_clk;
+
+  // Staging clock, open in reset, while a packet waits, while a word or a
+  // swap is pending and until the request history has emptied. A waiting
+  // packet stands in for push, which is decoded from host-side registers
+  // behind a timing exception and so cannot time a gate.
+  assign staging_enable = !rst_n || packet_valid || coef_pending || (pending_history != 2'd0);
+
+  dufur_clock_gate u_gate_staging (
+    .clk         (clk),
+    .enable      (staging_enable),
+    .test_enable (1'b0),
+    .gated_clk   (staging_clk)
+  );
 
   // Staging storage
   assign empty = (write_pointer == read_pointer);
   assign full  = (write_pointer == {~read_pointer[POINTER], read_pointer[POINTER-1:0]});
   assign pop   = coef_valid && coef_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge staging_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       for (int i = 0; i < DEPTH; i++) begin
@@ -67,7 +83,7 @@ module dufur_pkt_coef #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge staging_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= '0;
     end else if (pop) begin
@@ -83,7 +99,7 @@ module dufur_pkt_coef #(
   assign coef_pending  = !empty || swap_busy;
   assign clock_running = &pending_history;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge staging_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_history <= '0;
     end else begin
@@ -94,7 +110,7 @@ module dufur_pkt_coef #(
   assign coef_valid = !empty && clock_running;
 
   // Swap request, one pulse, then wait for the channelizer to finish it
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge staging_clk or negedge rst_n) begin
     if (!rst_n) begin
       swap_state <= SWAP_IDLE;
       coef_swap  <= 1'b0;

@@ -8,6 +8,7 @@ module dufur_pkt_config
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        packet_valid,
   input  logic        write,
   input  logic [7:0]  address,
   input  logic [15:0] data,
@@ -48,6 +49,8 @@ module dufur_pkt_config
   logic        legal_mask;
   logic        legal_bin;
   logic        accept;
+  logic        register_enable;
+  logic        register_clk;
 
   assign write_mask = write && (address == ADDR_TONE_ENABLE);
   assign write_bin  = write && (address[7:3] == 5'b00001);
@@ -63,9 +66,22 @@ module dufur_pkt_config
     end
   end
 
+  // Register clock, open in reset, while a packet waits, for the placement
+  // check and in the cycle that ends a pulse. A waiting packet stands in for
+  // the write, which is decoded from host-side registers behind a timing
+  // exception and so cannot time a gate.
+  assign register_enable = !rst_n || packet_valid || placement_pending || refused || period_written;
+
+  dufur_clock_gate u_gate_register (
+    .clk         (clk),
+    .enable      (register_enable),
+    .test_enable (1'b0),
+    .gated_clk   (register_clk)
+  );
+
   // A placement write is checked in the cycle after it arrives, so the
   // decoder holds the next register write and BIST_START for that cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       placement_pending <= 1'b0;
       pending_is_mask   <= 1'b0;
@@ -113,7 +129,7 @@ module dufur_pkt_config
   assign accept = !pending_blocked && (pending_is_mask ? legal_mask : legal_bin);
 
   // Registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       adapt          <= 1'b1;
       status_period  <= '0;
@@ -137,7 +153,7 @@ module dufur_pkt_config
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       tone_mask <= '0;
       for (int t = 0; t < TONES; t++) begin
@@ -174,7 +190,8 @@ module dufur_pkt_config
     end
   end
 
-  // Capture runs while any tone is enabled
+  // Capture runs while any tone is enabled. It also follows BIST, so it
+  // stays on the ungated clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_run <= 1'b0;

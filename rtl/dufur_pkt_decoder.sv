@@ -57,6 +57,8 @@ module dufur_pkt_decoder #(
   logic [2:0] reset_hold;
   logic       bist_accept;
   logic [7:0] coef_word;
+  logic       state_enable;
+  logic       state_clk;
 
   // Readiness of the packet at the head of the FIFO
   always_comb begin
@@ -87,8 +89,19 @@ module dufur_pkt_decoder #(
   assign swap_request   = fifo_pop && (fifo_opcode == OP_COEF_SWAP);
   assign status_request = fifo_pop && (fifo_opcode == OP_STATUS_REQUEST);
 
+  // State clock, open in reset, while a packet waits and until a reset or
+  // BIST request has ended
+  assign state_enable = !rst_n || fifo_valid || (reset_hold != 3'd0) || bist_request || bist_refused;
+
+  dufur_clock_gate u_gate_state (
+    .clk         (clk),
+    .enable      (state_enable),
+    .test_enable (1'b0),
+    .gated_clk   (state_clk)
+  );
+
   // Reset levels, four core cycles
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_hold         <= '0;
       reset_dp_request   <= 1'b0;
@@ -113,7 +126,7 @@ module dufur_pkt_decoder #(
   // capture_run follows the mask one cycle later, so the mask stands for it
   assign bist_accept = !tones_enabled && !datapath_busy && ofifo_empty && !bist_active;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_request <= 1'b0;
       bist_refused <= 1'b0;

@@ -31,10 +31,26 @@ module dufur_pkt_fifo #(
   logic [3:0]       read_gray_synced;
   logic [3:0]       write_gray_synced;
 
-  // Write pointer and storage
+  // Write pointer and storage, clocked in reset and on writes. Every gate of
+  // the unit is open in reset, so that a two-state simulation that starts in
+  // reset, with no edge of it, still clears the registers behind the gate.
+  // The test enables are tied low and join scan_en with the inferred gates
+  // at scan insertion.
+  logic entry_enable;
+  logic entry_clk;
+
+  assign entry_enable = !write_rst_n || write_enable;
+
+  dufur_clock_gate u_gate_entry (
+    .clk         (write_clk),
+    .enable      (entry_enable),
+    .test_enable (1'b0),
+    .gated_clk   (entry_clk)
+  );
+
   assign write_binary_next = write_binary + 4'd1;
 
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
+  always_ff @(posedge entry_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_binary <= '0;
       write_gray   <= '0;
@@ -43,17 +59,6 @@ module dufur_pkt_fifo #(
       write_gray   <= write_binary_next ^ (write_binary_next >> 1);
     end
   end
-
-  // Storage clock, open only on writes. The test enable is tied low here
-  // and joins scan_en with the inferred gates at scan insertion.
-  logic entry_clk;
-
-  dufur_clock_gate u_gate_entry (
-    .clk         (write_clk),
-    .enable      (write_enable),
-    .test_enable (1'b0),
-    .gated_clk   (entry_clk)
-  );
 
   always_ff @(posedge entry_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
@@ -74,10 +79,22 @@ module dufur_pkt_fifo #(
 
   assign full = (write_gray == {~read_gray_synced[3:2], read_gray_synced[1:0]});
 
-  // Read pointer
+  // Read pointer, clocked in reset and while a packet waits
+  logic read_pointer_enable;
+  logic read_pointer_clk;
+
+  assign read_pointer_enable = !read_rst_n || read_valid;
+
+  dufur_clock_gate u_gate_read (
+    .clk         (read_clk),
+    .enable      (read_pointer_enable),
+    .test_enable (1'b0),
+    .gated_clk   (read_pointer_clk)
+  );
+
   assign read_binary_next = read_binary + 4'd1;
 
-  always_ff @(posedge read_clk or negedge read_rst_n) begin
+  always_ff @(posedge read_pointer_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_binary <= '0;
       read_gray   <= '0;

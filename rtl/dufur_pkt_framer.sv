@@ -82,8 +82,23 @@ module dufur_pkt_framer
   logic [8:0]   read_binary;
   logic [8:0]   used;
 
+  logic         record_enable;
+  logic         record_clk;
+  logic         frame_enable;
+  logic         frame_clk;
+
+  // Record clock, open in reset and for each record
+  assign record_enable = !rst_n || phase_valid;
+
+  dufur_clock_gate u_gate_record (
+    .clk         (clk),
+    .enable      (record_enable),
+    .test_enable (1'b0),
+    .gated_clk   (record_clk)
+  );
+
   // Phase records by tone
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int t = 0; t < TONES; t++) begin
         record[t] <= '0;
@@ -92,6 +107,26 @@ module dufur_pkt_framer
       record[phase_tone] <= phase_value;
     end
   end
+
+  // Frame clock, open in reset and while records, a frame or a drop are
+  // under way. An idle builder has its pulses low, but for status_commit in
+  // the cycle after a commit.
+  assign frame_enable = !rst_n
+                     || phase_valid
+                     || phase_done
+                     || ofifo_clear
+                     || pending_phase
+                     || status_due
+                     || status_commit
+                     || (state != FRAME_IDLE)
+                     || (frame_dropped != 2'd0);
+
+  dufur_clock_gate u_gate_frame (
+    .clk         (clk),
+    .enable      (frame_enable),
+    .test_enable (1'b0),
+    .gated_clk   (frame_clk)
+  );
 
   // A frame whose records did not all arrive since the last phase_done
   // straddled a reset of this side and is not sent
@@ -109,7 +144,7 @@ module dufur_pkt_framer
   assign pending_clear  = !status_kind && (((state == FRAME_FIT) && !fits) || (state == FRAME_COMMIT));
   assign phase_accept   = phase_complete && !bist_active;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       present        <= '0;
       pending_phase  <= 1'b0;
@@ -133,7 +168,7 @@ module dufur_pkt_framer
   end
 
   // A frame is dropped when it does not fit, and when it arrives during BIST
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_dropped <= '0;
     end else begin
@@ -213,7 +248,7 @@ module dufur_pkt_framer
   assign flags_sampled = (state == FRAME_WRITE) && status_kind && (word_index == 3'd1);
 
   // Frame sequencing
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       state               <= FRAME_IDLE;
       status_kind         <= 1'b0;

@@ -39,6 +39,8 @@ module dufur_pkt_link (
   logic       header_ready;
   logic [3:0] header_tones;
   logic [4:0] header_rest;
+  logic       read_enable;
+  logic       read_clk;
 
   dufur_sync #(.WIDTH(9)) u_sync_commit_gray (
     .clk   (clk),
@@ -75,7 +77,28 @@ module dufur_pkt_link (
   // before the header is back from the macro
   assign taken = !sending && !ofifo_read_enable && !stop_synced && (commit_binary != read_pointer);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Reader clock, open in reset, from the start of a frame until its last
+  // word has left, and when the stop request changes
+  assign read_enable = !rst_n
+                    || taken
+                    || sending
+                    || ofifo_read_enable
+                    || data_coming
+                    || data_ready
+                    || header_issued
+                    || header_coming
+                    || header_ready
+                    || link_valid
+                    || (stop_synced != link_stopped);
+
+  dufur_clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (1'b0),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       sending            <= 1'b0;
       words_left         <= '0;
@@ -111,7 +134,7 @@ module dufur_pkt_link (
 
   // Read pipeline: address taken by the macro one edge after it is set,
   // data in the macro's register one edge later
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       data_coming   <= 1'b0;
       data_ready    <= 1'b0;

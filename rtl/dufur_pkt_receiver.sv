@@ -29,6 +29,8 @@ module dufur_pkt_receiver #(
   logic [4:0]               length_expected;
   logic                     length_ok;
   logic                     packet_end;
+  logic                     deframe_enable;
+  logic                     deframe_clk;
 
   // Input registers at the pads
   always_ff @(posedge clk or negedge rst_n) begin
@@ -57,8 +59,19 @@ module dufur_pkt_receiver #(
   assign length_ok  = (count == length_expected);
   assign packet_end = in_packet && !valid_q;
 
+  // Deframer clock, open in reset and from the first nibble of a packet to
+  // its close
+  assign deframe_enable = !rst_n || valid_q || in_packet;
+
+  dufur_clock_gate u_gate_deframe (
+    .clk         (clk),
+    .enable      (deframe_enable),
+    .test_enable (1'b0),
+    .gated_clk   (deframe_clk)
+  );
+
   // Deframing
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge deframe_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_packet      <= 1'b0;
       opcode         <= '0;
@@ -84,7 +97,7 @@ module dufur_pkt_receiver #(
   assign packet_write  = packet_end && length_ok && !fifo_full;
 
   // Error events, passed to the core as toggles
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge deframe_clk or negedge rst_n) begin
     if (!rst_n) begin
       overrun_toggle <= 1'b0;
       bad_toggle     <= 1'b0;

@@ -49,6 +49,10 @@ module dufur_pkt_status (
   logic [9:0]  prescale;
   logic [15:0] period_count;
   logic        period_elapsed;
+  logic        count_enable;
+  logic        count_clk;
+  logic        timer_enable;
+  logic        timer_clk;
 
   // Host-domain events
   dufur_sync #(.WIDTH(2)) u_sync_events (
@@ -58,7 +62,20 @@ module dufur_pkt_status (
     .q     (toggle_synced)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign overrun_event = toggle_synced[0] ^ toggle_previous[0];
+  assign bad_event     = toggle_synced[1] ^ toggle_previous[1];
+
+  // Counter clock, open in reset and in the cycles that bring an event
+  assign count_enable = !rst_n || sample_lost || overrun_event || bad_event || (frame_dropped != 2'd0);
+
+  dufur_clock_gate u_gate_count (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (1'b0),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       toggle_previous <= '0;
     end else begin
@@ -66,13 +83,10 @@ module dufur_pkt_status (
     end
   end
 
-  assign overrun_event = toggle_synced[0] ^ toggle_previous[0];
-  assign bad_event     = toggle_synced[1] ^ toggle_previous[1];
-
   assign dropped_increment = {15'd0, frame_dropped[0]} + {15'd0, frame_dropped[1]};
 
   // Saturating counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_count    <= '0;
       overrun_count <= '0;
@@ -137,8 +151,20 @@ module dufur_pkt_status (
     end
   end
 
+  // Timer clock, open in reset and while STATUS_PERIOD is not 0. A new
+  // STATUS_PERIOD always comes with period_written, which clears the timer,
+  // so the timer stands at 0 while the gate is closed.
+  assign timer_enable = !rst_n || (status_period != 16'd0) || period_written;
+
+  dufur_clock_gate u_gate_timer (
+    .clk         (clk),
+    .enable      (timer_enable),
+    .test_enable (1'b0),
+    .gated_clk   (timer_clk)
+  );
+
   // Periodic timer in units of 1024 core cycles
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge timer_clk or negedge rst_n) begin
     if (!rst_n) begin
       prescale     <= '0;
       period_count <= '0;

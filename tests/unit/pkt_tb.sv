@@ -656,6 +656,40 @@ module pkt_tb;
   end
 
   // ==========================================================================
+  // Clock gates of the unit
+  // ==========================================================================
+
+  localparam int GATES = 11;
+
+  string gate_name [GATES] = '{
+    "packet FIFO entry",
+    "packet FIFO read pointer",
+    "decoder state",
+    "configuration register",
+    "coefficient staging",
+    "status counter",
+    "status timer",
+    "phase record",
+    "frame builder",
+    "receiver deframer",
+    "link reader"
+  };
+  int gate_edges [GATES];
+  bit gate_watch = 1'b0;
+
+  always @(posedge u_dut.u_packet_fifo.entry_clk)        if (gate_watch) gate_edges[0]++;
+  always @(posedge u_dut.u_packet_fifo.read_pointer_clk) if (gate_watch) gate_edges[1]++;
+  always @(posedge u_dut.u_decoder.state_clk)            if (gate_watch) gate_edges[2]++;
+  always @(posedge u_dut.u_config.register_clk)          if (gate_watch) gate_edges[3]++;
+  always @(posedge u_dut.u_coef.staging_clk)             if (gate_watch) gate_edges[4]++;
+  always @(posedge u_dut.u_status.count_clk)             if (gate_watch) gate_edges[5]++;
+  always @(posedge u_dut.u_status.timer_clk)             if (gate_watch) gate_edges[6]++;
+  always @(posedge u_dut.u_framer.record_clk)            if (gate_watch) gate_edges[7]++;
+  always @(posedge u_dut.u_framer.frame_clk)             if (gate_watch) gate_edges[8]++;
+  always @(posedge u_dut.u_receiver.deframe_clk)         if (gate_watch) gate_edges[9]++;
+  always @(posedge u_dut.u_link.read_clk)                if (gate_watch) gate_edges[10]++;
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
 
@@ -693,6 +727,23 @@ module pkt_tb;
     check(cfg_adapt == 1'b0, "packet at the third host edge after rst_n is received");
     send_reg_write(8'h01, 16'h0001);
     wait_host_idle();
+  endtask
+
+  // With no packet, record, frame or event under way, and STATUS_PERIOD at 0,
+  // every clock gate of the unit stays closed
+  task automatic test_gates_at_rest();
+    $display("test: clock gates closed at rest");
+    wait_host_idle();
+    core_cycles(20);
+    foreach (gate_edges[i]) begin
+      gate_edges[i] = 0;
+    end
+    gate_watch = 1'b1;
+    core_cycles(500);
+    gate_watch = 1'b0;
+    foreach (gate_edges[i]) begin
+      check(gate_edges[i] == 0, $sformatf("%s clock gate open at rest, %0d edges", gate_name[i], gate_edges[i]));
+    end
   endtask
 
   task automatic test_register_writes();
@@ -1328,6 +1379,7 @@ module pkt_tb;
     #100000;
     test_reset_defaults();
     release_reset_with_packet();
+    test_gates_at_rest();
     test_register_writes();
     test_refused_placements();
     test_coefficients();

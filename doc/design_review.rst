@@ -82,7 +82,62 @@ R2.5   Moderate  The output link has no frame delimiter, so after a link   The r
                                                                            frames and in reset.
 =====  ========  ========================================================  ==========================================================  ==========================================================
 
-3 Open covers
+3 Direct-bin revision
+=====================
+
+The two-tone power miss of the first full pass led to a revision of the
+architecture, in which the direct-bin path leaves the FFT unit for a unit of
+its own on its own clock branch. A reading of the plan found R3.1 to R3.4
+before the specification was written. The specification was then read by a
+reviewer who had no part in it and got only the requirements and the
+specification, and who found R3.5 to R3.10. The findings are listed in the
+following table.
+
+=====  ========  ========================================================  ==========================================================  ==========================================================
+No.    Severity  Failing case                                              Fix or reason for none                                      Covered by
+=====  ========  ========================================================  ==========================================================  ==========================================================
+R3.1   Serious   Frame m with three tones, m+1 with two, at the minimum    The channelizer chooses the path once per frame and sends   Assertions one_first_per_frame and first_before_last_slot,
+                 spacing: the FFT opens m+1 while m's tail runs, buffers   branch_fft with branch 0. Each unit gates its frame start,  and the FFT gate assertion; bench run direct_bin (3, 2, 3,
+                 branches 0 to 10 and loses the rest, then writes stale    store writes and tail with it, and one bin slot sequencer   2 and 0 tones a frame each, then BIST); make bench-checks.
+                 bins over the direct path's and holds fft_busy, so BIST   on the trunk writes bin_first and the bins of either path.
+                 is refused until a datapath reset. The mirror case hits
+                 the direct-bin unit.
+R3.2   Serious   Only about 1.8 mW of the FFT's two-tone power can be      The canceller and tone loop take separate requests in the   Placement runs W4 and W5 and the routed power of the final
+                 recovered, since the direct-bin work stays; the split     same step, and the breakdown by unit and class (power       layout (power record).
+                 alone lands near 71%.                                     record, section 6) names the next lever, the packet
+                                                                           interface's ungated core-side registers, which are now
+                                                                           gated.
+R3.3   Serious   A second branch store (288 flip-flops, about 18,300 um2)  One branch store in the direct-bin unit serves both paths,  Floorplan check on the frozen outline: start utilization
+                 and a multiplier raise the start utilization of the       with the multiplier pair. The floorplan takes the frozen    52.74% against 52.98% (W4).
+                 frozen core to about 54%, and a die sized from the        outline, and the net area is counted in the specification,
+                 netlist to about 2430 um.                                 section 8.
+R3.4   Moderate  The fill record kept on one unit's clock goes stale:      The channelizer keeps the fill record and sends             Bench run direct_bin, capture resets with the count
+                 after a capture reset with the tone count crossing two    branch_restart with branch 0.                               crossing two during the fill in both directions.
+                 during the fill, running tones restart in mid-
+                 measurement, or a real restart is lost.
+R3.5   Moderate  fft_busy alone falls before the last phase frame is       None needed in the RTL. BIST is held off by the OR of       Bench run direct_bin, BIST requested one frame after the
+                 complete, so a BIST packet one frame after the last       every unit's busy term and the frame builder's FIFO-empty   tones are cleared, with a retry.
+                 tones are cleared could be accepted and erase that        flag, which overlap from a frame's first sample to the end
+                 frame.                                                    of its phase frame. The specification, section 6.1, now
+                                                                           states the term.
+R3.6   Moderate  The new unit was in no reset table, so a datapath reset   u_direct is reset by rst_dp_n, and both reset tables list   Bench run direct_bin, datapath reset at branch 17 of a
+                 in mid-frame could leave a frame open in it and hold      it.                                                         two-tone frame, then BIST.
+                 fft_busy.
+R3.7   Moderate  The net-area ledger left out a bin context copy, a root   Ledger itemized in the specification, section 8, and        Floorplan check, 52.74% (W4).
+                 gate and the operand multiplexers, and could not be       decided by the floorplan's start utilization of the
+                 judged against the 580 um2 left below 53%.                changed netlist on the frozen core.
+R3.8   Minor     The canceller's request did not name the tone-state read  The request table names them; the RTL already requested     Every bench run compares each phase with the model; loop-
+                 edges, which a narrow reading would leave without a       them.                                                       latency assertions.
+                 clock.
+R3.9   Minor     A spacing rule of 110 cycles between frames cannot hold   The FFT numerics state at least 96 cycles, with the         Assertions on the tail overlap in every run; unit-fft at
+                 with asynchronous clocks, and the channelizer may start   margins of the tail and the next direct step.               the shortest spacing.
+                 a waiting frame at cycle 96.
+R3.10  Minor     The documents disagreed on when the FFT branch stops,     Wording aligned; the channelizer numerics list both branch  Document change; unit-fft counts the gated edges of both
+                 the two-tone power gap, the channelizer's branch          requests, and fill frames request neither bin path.         branches.
+                 requests and fill frames.
+=====  ========  ========================================================  ==========================================================  ==========================================================
+
+4 Open covers
 =============
 
 Covers that have not been run at the time of writing are listed in the

@@ -14,6 +14,7 @@ include tests/bench.mk
 include tests/scan/scan.mk
 include flow/power.mk
 include flow/views.mk
+include flow/fill_timing.mk
 include tests/own/own.mk
 include $(wildcard tests/unit/*.mk)
 

@@ -37,11 +37,16 @@ W3   FFT slots per bin, butterfly halves held   Placement  +0.92  0      -0.67  
 R1   OR reset bypass, reset nets as placed      Final      -0.77  -73.0  +0.02  -         0    1.64
 R2   Balanced reset trees after the clock tree  Final      +0.04  0      -0.02  -         0    1.64
 E1   Clean rebuild, repair on extracted wires   Final      +0.04  0      +0.06  -         0    1.64
+F1   E1 timed with its metal fill, floating     Final      -0.03  -0.03  +0.07  -         -    1.64
+F5   ECO setup aimed 70 ps beyond zero          Final      +0.05  0      +0.06  -         -    1.64
+W4   Direct-bin unit, own cnl and tlp gates     Final      +0.18  0      +0.06  0         0    1.63
+W5   W4 with the packet register gates          Placement  +0.70  0      -0.68  -         -    1.57
 ===  =========================================  =========  =====  =====  =====  ========  ===  ====
 
 Synthesis slacks are the synthesis tool's own estimate before repair. Hold
 at placement is read with ideal clocks and is repaired after the clock tree.
-From B3 on, hold is the worst over the slow and fast corners. B5 is read on
+From B3 on, hold is the worst over the slow and fast corners. F1 and F5
+are read on wires extracted with the GDS's metal fill as floating metal. B5 is read on
 global routes and B6 on wires extracted from the detailed route.
 
 The records are:
@@ -62,6 +67,11 @@ The records are:
   on the layout of B6.
 - signoff_second.rst: run E1, the repair on extracted wires, and run S2, the
   second whole run of the sign-off command, on the layout of E1.
+- fill_timing.rst: runs F1 to F5, the layout of E1 timed with the metal
+  fill of its GDS as floating and as grounded metal, and the ECO's setup
+  margin that covers it (F5, with its fill).
+- power.rst also holds runs W4 and W5, the direct-bin unit, the separate
+  canceller and tone loop gates and the packet interface's register gates.
 - signoff_third.rst: the own metal fill and runs S3 and S4, whole runs of
   the sign-off command on the layout of E1 with the new GDS. S4 ended
   SIGNOFF OPEN with the whole mutant draw open. It also records run M1,

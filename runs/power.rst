@@ -25,6 +25,8 @@ W0   RTL as it stood                         28.99      23.22      3.80   80.1% 
 W1   FFT clock only for its own work         29.17      22.89      4.28   78.5%      14.7%
 W2   Canceller and tone clocks per bin       29.05      22.16      4.06   76.3%      14.0%
 W3   FFT bin slots per bin, halves held      29.31      21.97      4.13   74.9%      14.1%
+W4   Direct-bin unit, own cnl and tlp gates  28.15      20.21      4.46   71.8%      15.9%
+W5   W4 with the packet register gates       25.64      17.53      1.88   68.4%      7.3%
 ===  ======================================  =========  =========  =====  =========  ====
 
 The two-tone limit of 70% is missed by every run, and the idle limit of 15%
@@ -421,4 +423,41 @@ is not a number, and with an instance table cut to its first 1,000 lines.
 The power target failed without the breakdown report's path, and a copy of
 the breakdown without the host clock's pad stopped on the two clock cells
 that then lie on no known branch.
+
+7 Fourth attempt, runs W4 and W5
+================================
+
+The breakdown of section 5 put the two-tone-only levers first. Run W4 is
+commit e1bc175, in which the direct-bin path leaves the FFT unit for a unit
+of its own (u_direct) on its own root gate, the FFT branch stays closed in
+every cycle of a frame with two or fewer tones, and the canceller and tone
+loop gates take separate requests. Run W5 is commit 6777778, which adds the
+packet interface's register gates (lever d of section 5.5) to W4. Both were
+measured like W0 to W3, at placement with the estimated clock tree, each
+with its own full-load figure. W4 was also routed through the ECO stage of
+the flow and measured with ``make power POWER_STAGE=final`` on its extracted
+wires.
+
+The figures in mW are given in the following table.
+
+==========================  =========  =========  =====  =========  =====
+Run                         Full load  Two tones  Idle   Two tones  Idle
+==========================  =========  =========  =====  =========  =====
+W3, placed                  29.31      21.97      4.13   74.9%      14.1%
+W4, placed                  28.15      20.21      4.46   71.8%      15.9%
+W4, routed                  26.87      19.21      4.01   71.5%      14.9%
+W5, placed                  25.64      17.53      1.88   68.4%      7.3%
+==========================  =========  =========  =====  =========  =====
+
+The direct-bin unit takes 1.99 mW at two tones in W4, with its branch tree
+0.71 mW, where the FFT's 3.88 mW of W3 stood. Of it the multiplier pair
+takes 0.94 mW and the accumulators 0.45 mW, the work of the direct bins that
+stays. The FFT takes 0.05 mW at two tones and its branch tree none. The bin
+slot sequencer runs on the trunk, and the trunk tree of the W4 placement
+read 2.45 mW against 2.16 mW in W3, which raised idle above its limit. In
+W5 the packet interface falls from 1.82, 1.67 and 1.55 mW to 0.54, 0.32 and
+0.27 mW in the three workloads, and the trunk tree from 2.45 to 1.14 mW,
+since about 460 of its sinks now sit behind gates. Both limits are met at
+placement in W5, with 1.6 points of margin at two tones. The routed figures
+of the final layout are given in the README's table of targets.
 

@@ -38,6 +38,11 @@ step unit-pkt             make unit-pkt
 # Locked limits, design, bench, coverage and mutants under the sign-off command
 step function             make function-signoff
 
+# Bench assertions on internal signals, BIST fault detection, random power-up
+step bench-checks         make bench-checks
+step bist-faults          make bist-faults
+step reset-states         make reset-states
+
 # Flow through global placement
 step place                make place
 step gated-share          make gated-share

@@ -45,8 +45,15 @@ step ir-map            make ir-map FLOW_BUILD="$FLOW_BUILD" POWER_THREADS=4
 step clock-insertion   make clock-insertion FLOW_BUILD="$FLOW_BUILD"
 step idle-memories     make idle-memories
 
-# Hand-off views of the final layout
+step fill-timing       make fill-timing FLOW_BUILD="$FLOW_BUILD" FILL_TIMING_STRICT=1 PNR_THREADS=4
+step bist-netlist      make bist-netlist FLOW_BUILD="$FLOW_BUILD"
+step bench-checks      make bench-checks
+step reset-states      make reset-states
+
+# Hand-off views of the final layout, checked against the sign-off run
 step views             make views FLOW_BUILD="$FLOW_BUILD" PNR_THREADS=4
+step views-check       make views-check FLOW_BUILD="$FLOW_BUILD" PNR_THREADS=4
+step pinout-check      make pinout-check FLOW_BUILD="$FLOW_BUILD"
 
 echo
 if ((failed > 0)); then

@@ -194,7 +194,8 @@ two rules of the chip model for them. An accepted BIST is taken to end 43 µs
 after its packet instead of 150 µs, so that traffic or another BIST can
 follow, and a BIST_START marked as undecided is taken as refused, with the
 retry after it accepted (section 3). In bist_faults each BIST reports the
-macro that holds the stuck cell as failing.
+macro that holds the stuck cell as failing. The script also writes the ADC
+stream of the last segment of direct_bin, whose noise it chooses (section 3).
 
 2.1 Stimulus
 ------------
@@ -320,12 +321,14 @@ saturation    Three tones in bins 3, 8 and 13 through     Every phase frame, wit
 test_mode     test_mode = 1, scan_en = 0, schedule on     Status frames in out_data[15:14], the       Two whole status frames and the cut
               core_clk; three status requests, the        frame cut by the pulse, no word after it    frame, nothing else
               second cut by an rst_n pulse
-direct_bin    Registers from reset; tone count crossing   Every phase frame on both paths and         Five segments match, every frame taken
+direct_bin    Registers from reset; tone count crossing   Every phase frame on both paths and         Six segments match, every frame taken
               two in the history fills of two capture     across each change, tones restarting after  in before each clear sent, both BISTs
               resets; 3, 2, 3, 2 and 0 tones a frame      a fill and after a frame away, BIST         accepted and passing, status frames as
               each; BIST; a datapath reset at branch 17   accepted after each clear, BIST_PASS =      expected
               of a two-tone frame; BIST_START a frame     0x3F, the refused or accepted first
-              after the clear, and again                  BIST_START
+              after the clear, and again; then a weak     BIST_START, bin 1 rounded at its rounding
+              tone 0 and tone 1 with bin 1 at a           step
+              rounding step, 65 phase frames
 ============  ==========================================  ==========================================  ==========================================
 
 In the cold_start run the eight writes that follow the running swap must
@@ -379,6 +382,21 @@ BIST_START 5 µs after the clear does the other, so the status frame that
 follows is the same either way (BIST_DONE, BIST_PASS = 0x3F, RELOAD and
 BIST_REFUSED). The last phase frame must arrive whole, and the RTL of this
 writing refuses the first BIST_START and accepts the second.
+
+The last segment of the run checks the rounding of the direct bins. It loads
+both halves again and enables tones 0 and 1 for 64 frames after the history
+fill. From its first candidate start the ADC stream carries its own signal:
+tone 1 at an amplitude of 3000 and tone 0 at 40, both at top-rated Doppler,
+and deterministic noise within 24 LSB. Tone 0 is weak so that a bin that is
+off by one LSB turns its phase by several LSB of the phase frame. The script
+chooses the noise of one frame at a time, for each of the 16 candidate starts
+in turn, so that the real sum of bin 1 lies a few times 64 LSB from its
+rounding step at bit 19. A frame is taken when a sum whose bit 6 is inverted
+at every clk_direct edge after the start rounds the other way, and the tone
+loop model then gives another phase. Every candidate start has one or two such
+frames. Each frame taken ends after the one before it, so choosing its noise
+leaves the sums of the frames already taken unchanged, and the script fails
+if a candidate start has none.
 
 The bist_faults run is not in the sign-off list of runs, which is full. It
 asks for BIST seven times, 43 µs apart, with a status request after each.
@@ -483,8 +501,15 @@ over all modules, one fewer than the bar of 26, and 17 of 20 in control
 logic, against a bar of 14. Three mutants of each draw were proved
 equivalent and replaced. Each survivor was followed back to the ports by
 reasoning, and none changes a port in any cycle after reset, so no port test
-can catch it. The survivors of the draw over all modules are listed in the
-following table.
+can catch it, except mutant 31, which needs a sum at a rounding step. The
+last segment of the direct_bin run places one there for every candidate
+start (section 3). With it, run signoff-fn of the rounding-step stimulus
+(the same stages on the RTL of commit 76c76ce, its folder
+/var/cache/dufur-build/mut31/signoff-fn) caught 26 of 30 over all modules
+and 17 of 20 in control logic. Mutant 31 was caught by direct_bin, and the
+other four survivors of the following table and the three of the control
+draw survived again. The survivors of the first draw over all modules are
+listed in the following table.
 
 ==============================================  =====================================================
 Mutant                                          Why no port shows it
@@ -505,7 +530,8 @@ clock edge                                      before any later FFT edge can ch
 on every edge but the start                     rounding point at bit 19, so it changes a bin only
                                                 when the sum lies that close to a rounding step,
                                                 about one bin in a few thousand. About 220 bins
-                                                of all runs pass through accumulator a
+                                                of all runs passed through accumulator a. Caught
+                                                by direct_bin since its rounding-step segment
 ==============================================  =====================================================
 
 In the draw of control logic the survivors are the BIST's read command held
@@ -555,8 +581,13 @@ direct_bin run, frame context           bin_ctx taken only for frames on the FFT
                                         (sign-off bench, without own assertions)        does not follow 20
 direct_bin run, tone restart            Canceller ignores bin_restart                   direct_bin at 58.3 µs: phase frame 9 of
                                                                                         segment 1 matches no capture start
+direct_bin run, rounding step           Bit 6 of accumulator_a_re inverted at every     direct_bin at 373.4 µs: phase frame 22 of
+                                        edge but the start (mutant 31)                  segment 5 matches no capture start
 ======================================  ==============================================  ==============================================
 
 Every check passes on the RTL of commit e1bc175, and the bench's twelve runs
 also on the RTL with the packet interface edits of the working tree at the
-time of run signoff-fn.
+time of run signoff-fn. The rounding-step check was run on a copy of the RTL
+of commit 76c76ce. The last segment started at ADC sample 14136
+(candidate 4), and frame 22 is the first frame in which the model with the
+same fault gives another phase for that candidate.

@@ -5,11 +5,14 @@
 # ============================================================================
 
 import argparse
+import copy
+import itertools
+import math
 import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-from model import dufur  # noqa: E402
+from model import channelizer, dufur, fft, tone_loop  # noqa: E402
 
 HOST = dufur.HOST_PERIOD
 FILL = dufur.FILL_FRAMES
@@ -141,9 +144,150 @@ def run_direct_bin(words):
     run.require_phase(at=stop.time + int(2 * dufur.OUTPUT_LATENCY / HOST))
     finish = start + int(dufur.BIST_END / HOST)
     run.require_status(6, at=finish)
-    run.end(at=finish + 1)
+
+    # Tones 0 and 1 again, with bin 1 at a rounding step in chosen frames
+    # (step_signal)
+    run.cursor = finish + 1
+    run.load(words["A"])
+    run.swap()
+    run.load(words["A"])
+    start = run.enable(STEP_MASK)
+    first = dufur.first_adc_index_after(start.last_edge + dufur.CANDIDATE_LATENCY)
+    stop = run.disable(frame=FILL + STEP_FRAMES + 1)
+    run.require_phase(at=stop.time + int(2 * dufur.OUTPUT_LATENCY / HOST))
+    run.end(at=run.cursor)
     run.tones = dufur._tones(0x0F)
+    STEP_STARTS[run.name] = first
     return run
+
+
+# ----------------------------------------------------------------------------
+# Bins at a rounding step
+# ----------------------------------------------------------------------------
+
+# First ADC sample of the rounding-step segment, by run
+STEP_STARTS = {}
+
+# Tone 0 is weak, so that its bin one LSB off turns its phase visibly
+WEAK_LEVEL = 40
+STRONG_LEVEL = 3000
+STEP_FRAMES = 64
+STEP_SEARCH = 50000
+STEP_MASK = 0x03
+BIN_A = 1
+BIN_B = 3
+
+
+def faulty_real(branches, k):
+    # Real part of bin k from an accumulator whose bit 6 inverts at every
+    # clk_direct edge after the start. A two-tone frame gives it two idle
+    # edges, then three edges for each pair and an even number before the
+    # read, so one inversion stays after every pair but the last.
+    v = branches
+    value = (v[0] + v[16] if k % 2 == 0 else v[0] - v[16]) << fft.TWIDDLE_FRACTION
+    for n in range(15, 0, -1):
+        value += (v[n] + v[32 - n]) * fft.cosine(n * k)
+        if n > 1:
+            value ^= 64
+    return fft.round_shift(value, fft.DIRECT_SHIFT)
+
+
+def step_signal(samples, first, coefficients):
+    # Tones from sample first on, and their noise within +-NOISE, chosen in
+    # one frame of every capture start so that the faulty accumulator rounds
+    # bin 1 the other way and tone 0's phase changes
+    period = dufur.DOPPLER_PERIOD_FRAMES * dufur.FRAME_SAMPLES
+    sweep = dufur.DOPPLER / dufur.FRAME_SAMPLES * period / (2.0 * math.pi)
+    tones = []
+    noise = []
+    state = 7
+    for n in range(len(samples) - first):
+        doppler = sweep * math.sin(2.0 * math.pi * n / period)
+        value = WEAK_LEVEL * math.cos(2.0 * math.pi * (BIN_A * n / dufur.FRAME_SAMPLES + doppler + 0.05))
+        value += STRONG_LEVEL * math.cos(2.0 * math.pi * (BIN_B * n / dufur.FRAME_SAMPLES - doppler + 0.187))
+        tones.append(int(round(value)))
+        state = (1103515245 * state + 12345) & 0x7FFFFFFF
+        noise.append((state >> 16) % (2 * dufur.NOISE + 1) - dufur.NOISE)
+
+    # Each capture start's channelizer and tone loop, run up to the frame
+    # before the one being tuned
+    starts = []
+    for _ in range(dufur.CANDIDATES):
+        chan = channelizer.Channelizer(lanes=dufur.LANES)
+        for address, word in enumerate(coefficients):
+            chan.load_word(0, address, word)
+        loop = tone_loop.ToneLoop()
+        loop.restart()
+        starts.append([chan, loop, 0])
+    tone_bins = [1 + 2 * tone for tone in range(dufur.TONES)]
+    context = dufur.FrameContext(0, STEP_MASK, tone_bins)
+
+    def frame_samples(candidate, frame):
+        base = candidate + dufur.FRAME_SAMPLES * frame
+        return [tone + level for tone, level in zip(tones[base:base + dufur.FRAME_SAMPLES],
+                                                   noise[base:base + dufur.FRAME_SAMPLES])]
+
+
+    # Capture starts in turn, each until one of its frames can be tuned. The
+    # last samples of the frames tried must follow each other, so that the
+    # noise of one frame leaves the sums of the frames before it alone.
+    found = [0] * dufur.CANDIDATES
+    candidate = 0
+    frame = dufur.FILL_FRAMES
+    while frame < dufur.FILL_FRAMES + STEP_FRAMES:
+        chan, loop, done = starts[candidate]
+        for earlier in range(done, frame):
+            branches, fill = chan.process_frame(frame_samples(candidate, earlier))
+            if not fill:
+                loop.process_frame(fft.bins(branches, STEP_MASK, tone_bins), context)
+        starts[candidate][2] = frame
+
+        # Branch sums that the noise of this frame can reach
+        base = candidate + dufur.FRAME_SAMPLES * frame
+        history = [list(row) for row in chan.history[:chan.frames - 1]]
+        options = []
+        for branch in range(channelizer.BRANCHES):
+            total = 0
+            for age in range(1, chan.frames):
+                lane, step = divmod(age, channelizer.STEPS)
+                if age - 1 < len(history):
+                    total += chan.coefficient(0, channelizer.STEPS * branch + step, lane) * history[age - 1][branch]
+            tap = chan.coefficient(0, channelizer.STEPS * branch, 0)
+            choices = {}
+            for level in sorted(range(-dufur.NOISE, dufur.NOISE + 1), key=lambda x: abs(x - noise[base + branch])):
+                value = channelizer.round_and_saturate(total + tap * (tones[base + branch] + level))
+                choices.setdefault(value, level)
+            options.append(list(choices.items()))
+
+        # The first that moves bin 1 across its step and changes the phase
+        tuned = False
+        for pick in itertools.islice(itertools.product(*options), STEP_SEARCH):
+            branches = [value for value, _ in pick]
+            bins = fft.bins(branches, STEP_MASK, tone_bins)
+            faulty = dict(bins)
+            faulty[BIN_A] = (faulty_real(branches, BIN_A), bins[BIN_A][1])
+            if faulty[BIN_A] == bins[BIN_A]:
+                continue
+            expected = copy.deepcopy(loop).process_frame(bins, context)
+            if copy.deepcopy(loop).process_frame(faulty, context) == expected:
+                continue
+            for branch, (_, level) in enumerate(pick):
+                noise[base + branch] = level
+            tuned = True
+            break
+        frame += 1
+        if tuned:
+            found[candidate] += 1
+            candidate += 1
+            if candidate == dufur.CANDIDATES:
+                candidate = 0
+                frame += 1
+    if not all(found):
+        missing = [start for start in range(dufur.CANDIDATES) if not found[start]]
+        raise ValueError(f"no frame at a rounding step for capture starts {missing}")
+    out = list(samples[:first])
+    out += [max(-8192, min(8191, tone + level)) for tone, level in zip(tones, noise)]
+    return out, found
 
 
 # ----------------------------------------------------------------------------
@@ -178,12 +322,23 @@ def main(argv=None):
     options = parser.parse_args(argv)
     dufur.RUNS.update(RUNS)
     standard = dufur.ChipModel
+    standard_signal = dufur.signal
+
+    def signal(tones, length, peak_sample, seed=1):
+        samples = standard_signal(tones, length, peak_sample, seed)
+        if name in STEP_STARTS:
+            samples, found = step_signal(samples, STEP_STARTS[name], dufur.coefficient_sets()["A"])
+            print(f"{name}: frames at a rounding step for each capture start: {found}")
+        return samples
+
     for name in options.runs:
         dufur.ChipModel = MODELS.get(name, standard)
+        dufur.signal = signal
         try:
             run, model = dufur.write_case(os.path.join(options.out, name), name, options.processes)
         finally:
             dufur.ChipModel = standard
+            dufur.signal = standard_signal
         segments = ", ".join(f"{s.minimum()} frames" for s in model.segments)
         print(f"{name}: {len(run.actions)} schedule entries, segments: {segments or 'none'}")
     return 0

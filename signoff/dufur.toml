@@ -116,3 +116,22 @@ reason = "rst_n and the registered capture and link reset requests assert asynch
 [[retimed]]
 registers = ["u_core.u_tlp.*", "u_core.u_cnl.*", "u_core.u_chn.*", "u_core.u_fft.*", "u_core.u_crg.*", "u_core.u_pkt.u_decoder.*", "u_core.u_pkt.u_link.*"]
 reason    = "synthesis merges equal registers and re-encodes pipeline bits here, which the register-by-register comparison cannot pair; the equivalence checker proves the placed and the routed netlists equal to the RTL"
+
+# Faults of this project, each planted in a copy and caught by an own check
+[[fault]]
+name    = "bist_reads_nothing"
+patch   = "tests/own/faults/bist_no_read.patch"
+command = "make bist-faults"
+says    = "BIST did not name the macro with the stuck cell"
+
+[[fault]]
+name    = "fft_gate_open_on_direct_path"
+patch   = "tests/own/faults/fft_gate_direct.patch"
+command = "make bench-checks"
+says    = "FFT gate enable is 1 with no frame on the FFT path"
+
+[[fault]]
+name    = "bist_gate_open"
+patch   = "tests/own/faults/bist_gate_open.patch"
+command = "make bench-checks"
+says    = "clk_mbist runs with no BIST request"

@@ -112,10 +112,20 @@ to     = ["u_core.u_crg.u_reset_*"]
 modes  = ["func"]
 reason = "rst_n and the registered capture and link reset requests assert asynchronously and are released by the two-stage reset synchronizer of each domain"
 
-# Registers that synthesis merges or re-encodes
+# Registers that synthesis merges or re-encodes. The list was narrowed group
+# by group from whole units; each group below fails to pair register by
+# register without its entry, and every other register is paired and proved.
 [[retimed]]
-registers = ["u_core.u_tlp.*", "u_core.u_cnl.*", "u_core.u_chn.*", "u_core.u_fft.*", "u_core.u_crg.*", "u_core.u_pkt.u_decoder.*", "u_core.u_pkt.u_link.*"]
-reason    = "synthesis merges equal registers and re-encodes pipeline bits here, which the register-by-register comparison cannot pair; the equivalence checker proves the placed and the routed netlists equal to the RTL"
+registers = ["u_core.u_tlp.u_cordic.*", "u_core.u_tlp.cordic_*"]
+reason    = "synthesis drops CORDIC stage bits that hold constants (x keeps 199 and y 198 of its 200 bits) and re-encodes the stage and input registers, so they cannot be paired bit by bit; the equivalence checker proves the placed and routed netlists equal to the synthesized one"
+
+[[retimed]]
+registers = ["u_core.u_cnl.phasor_store_*"]
+reason    = "synthesis re-encodes the eight stored phasors, so they cannot be paired bit by bit; the random cycles compare them through the phases at the ports"
+
+[[retimed]]
+registers = ["u_core.u_chn.u_sequencer.*"]
+reason    = "synthesis merges or re-encodes bits of the channelizer sequencer's pipeline arrays (pipe_mac, pipe_first, pipe_last, pipe_branch, pipe_slot, pipe_valid), so the stages cannot be paired bit by bit"
 
 # Faults of this project, each planted in a copy and caught by an own check
 [[fault]]

@@ -15,11 +15,10 @@ test pins enter on the south side. The pad order is given in the Dufur-PM
 pinout, and the ports, packets, registers and frames in the Dufur-PM
 interface specification.
 
-Each figure in this document names the run that made it. Run E1 is the
-current layout, S4 the whole sign-off run on it, and M1 its repetition from
-an emptied flow folder. Figures marked E1 views come from ``make
-views-check`` on the views of that layout (section 6.3). The RTL has changed
-since E1, so every figure will be measured again on the final layout.
+Each figure in this document names the run that made it. Run E2 is the
+final layout, a rebuild of the flow from an emptied folder at commit
+750eb86, and S5 is the whole sign-off run on it. Figures marked E2 views
+come from ``make views-check`` on the views of that layout (section 6.3).
 
 1 Board connections
 ===================
@@ -48,11 +47,11 @@ The supply figures are given in the following table.
 =============================================  ==================  ===========
 Figure                                         Value               Run
 =============================================  ==================  ===========
-Power of the sign-off workload                 58.6 mW             S4
-Of which macros                                15.2 mW             S4
-Of which pads                                  13.7 mW             S4
-Static IR drop, VDD and VSS                    0.51% and 0.54%     S4
-Static IR drop at full load, ten pad feeds     0.95% and 0.77%     ir-map on E1
+Power of the sign-off workload                 54.3 mW             S5
+Of which macros                                15.1 mW             S5
+Of which pads                                  13.7 mW             S5
+Static IR drop, VDD and VSS                    0.47% and 0.50%     S5
+Static IR drop at 1.25 x full load, VDD, VSS   1.58% and 0.95%     ir-map on E2
 =============================================  ==================  ===========
 
 1.2 Clocks and signals
@@ -93,13 +92,13 @@ derates of the constraints.
 =================================  ======  =======  ======  ============
 Figure                             Slow    Typical  Fast    Run
 =================================  ======  =======  ======  ============
-adc_data setup margin              10.99   12.06    12.66   E1 views
-adc_data hold margin               0.96    0.58     0.39    E1 views
-host_data and host_valid setup     8.03    9.10     9.68    E1 views
-host_data and host_valid hold      2.58    2.35     2.24    E1 views
-out_data and out_valid setup       4.28    7.16     8.62    E1 views
-Clock-to-output, latest            7.52    4.64     3.18    E1 views
-Clock-to-output, earliest          5.97    3.50     2.31    E1 views
+adc_data setup margin              10.65   11.84    12.50   E2 views
+adc_data hold margin               0.93    0.55     0.37    E2 views
+host_data and host_valid setup     7.91    9.07     9.70    E2 views
+host_data and host_valid hold      2.34    2.20     2.15    E2 views
+out_data and out_valid setup       3.82    6.88     8.45    E2 views
+Clock-to-output, latest            7.98    4.92     3.35    E2 views
+Clock-to-output, earliest          6.29    3.69     2.44    E2 views
 =================================  ======  =======  ======  ============
 
 2 Power-up and reset
@@ -208,12 +207,12 @@ so only rst_n clears flip-flops. The chains shift on core_clk at up to
 =============================  ===========================================  ============
 Figure                         Value                                        Run
 =============================  ===========================================  ============
-Chains                         14, chain i in on adc_data[i], out on        E1
+Chains                         14, chain i in on adc_data[i], out on        E2
                                out_data[i]
-Flip-flops per chain           617 or 618 (8,642 in all)                    E1
-Lockup latches                 25, where a chain changes clock tree         E1
-Shift cycles for one load      618, 30.9 µs at 20 MHz                       E1
-Shift check                    14 of 14 chains, five patterns               scan-shift on E1
+Flip-flops per chain           607 to 609 (8,515 in all)                    E2
+Lockup latches                 26, where a chain changes clock tree         E2
+Shift cycles for one load      609, 30.5 µs at 20 MHz                       E2
+Shift check                    14 of 14 chains, five patterns               scan-shift on E2
 =============================  ===========================================  ============
 
 Each chain's scan output passes a mux selected by test_mode ahead of its
@@ -233,7 +232,9 @@ BIST_DONE and one BIST_PASS bit for each macro in the status flags. A good
 chip returns 0x3F in BIST_PASS, and the coefficients must then be loaded
 again (section 3). The read path of the output FIFO's port B is exercised by
 the output link and not by the BIST. The BIST passes on the synthesized and
-final netlists in the gate-level runs of S4.
+final netlists in the gate-level runs of S5, and on the final netlist of E2
+it also names every macro that holds a stuck cell (Dufur-PM own checks,
+section 7).
 
 6 Hand-off views
 ================
@@ -250,7 +251,7 @@ views and the work files. The views are listed in the following table.
 File                               Target       Contents and use
 =================================  ===========  ==============================================================
 dufur_chip.gds                     views        Layout with bond pads, seal ring and metal, Activ and GatPoly
-                                                fill, as judged by DRC and LVS in M1, for the tape-out
+                                                fill, as judged by DRC and LVS in S5, for the tape-out
 dufur_chip.lef                     views        Abstract with the die, each port's pin on its bond pad and
                                                 every used layer blocked, for a package or system layout
 dufur_chip.v                       views        Final netlist with fill and tap cells, for gate-level
@@ -303,19 +304,21 @@ slacks of each mode are given in the following table in ns.
 =====  =====  ========  ========  ==========  ==============
 Mode   Check  Views     Sign-off  Difference  Run
 =====  =====  ========  ========  ==========  ==============
-func   setup  +0.276    +0.367    -0.091      E1 views, S4
-func   hold   +0.039    +0.035    +0.004      E1 views, S4
-shift  setup  +3.686    +3.708    -0.022      E1 views, S4
-shift  hold   +0.039    +0.035    +0.004      E1 views, S4
+func   setup  +0.391    +0.476    -0.085      E2 views, S5
+func   hold   +0.047    +0.046    +0.001      E2 views, S5
+shift  setup  +3.458    +3.474    -0.016      E2 views, S5
+shift  hold   +0.047    +0.046    +0.001      E2 views, S5
 =====  =====  ========  ========  ==========  ==============
 
-Every clocked port arc of the timing models lies within 0.014 ns of the
-netlist's timing at every corner (E1 views), 3% of its limit. rst_n is the
+Every clocked port arc of the timing models lies within 0.012 ns of the
+netlist's timing at every corner (E2 views), 3% of its limit. rst_n is the
 exception given in section 7.
 
 ``make pinout-check`` compares the Dufur-PM pinout with the final DEF pad by
 pad, and fails on any difference in side, order, centre, cell, signal or
-direction, in the pad counts or in the ring's dimensions.
+direction, in the pad counts or in the ring's dimensions. On the final DEF
+of E2 all 63 pads agree, on a die of 2419 µm with the bond pads 105 µm inside
+its edge.
 
 6.4 Figures of a new layout
 ---------------------------
@@ -347,24 +350,46 @@ following table.
 Figure                                      Slow       Typical    Fast       Run
 ==========================================  =========  =========  =========  ============
 Output pads' max_capacitance (load 10 pF)   2.63 pF    4.53 pF    9.69 pF    Liberty
-Output transition into 10 pF (limit 1.2)    2.54 ns    1.67 ns    1.22 ns    E1 views
-Model rst_n setup slack above the netlist   +1.72 ns   +1.08 ns   +0.70 ns   E1 views
-Views' worst func setup against S4          -0.091 ns  +0.008 ns  +0.005 ns  E1 views, S4
+Output transition into 10 pF (limit 1.2)    2.545 ns   1.671 ns   1.220 ns   E2 views
+Model rst_n setup slack above the netlist   +1.81 ns   +1.14 ns   +0.74 ns   E2 views
+Views' worst func setup against S5          -0.085 ns  -0.003 ns  +0.002 ns  E2 views, S5
 ==========================================  =========  =========  =========  ============
 
 The output pads drive the board's 10 pF, which lies within the pads' delay
 tables (up to 30 pF) but above their stated capacitance and transition
-limits. The sign-off accepts the board load at these pins, and the output
-timing of section 1.3 includes it.
+limits. All 17 output pads of E2 are over both limits in each mode at every
+corner, at the fast corner by 0.31 pF and 0.020 ns. The sign-off holds the
+board load at these pins to the delay tables' range and does not judge
+their slew, and the output timing of section 1.3 includes that load.
 
 The metal fill exists only in the GDS, so neither the sign-off's timing nor
-the views' SPEF sees its capacitance. The slack with fill is to be entered
-here from the fill-timing record.
+the views' SPEF sees its capacitance. On E2 it adds 5.6% to the wire
+capacitance of the design's nets as floating metal and 11.8% when every
+square is grounded, which bounds the floating fill's effect on setup. The
+flow's own timing of E2 with each fill model is given in the following
+table, as setup and then hold in ns, worst over both modes at each corner.
+
+========  ===============  ===============  ============
+Fill      Slow             Fast             Run
+========  ===============  ===============  ============
+none      +0.172 / +0.109  +2.111 / +0.053  fill-timing
+floating  +0.111 / +0.122  +2.087 / +0.043  fill-timing
+grounded  +0.014 / +0.097  +2.047 / +0.034  fill-timing
+========  ===============  ===============  ============
+
+Every slack stays positive with fill, and ``make fill-timing`` passes with
+``FILL_TIMING_STRICT=1``. The binding figures are setup at the slow corner in
+function mode, which grounded fill brings to +0.014 ns, and hold at the fast
+corner in shift mode, which falls to +0.034 ns. The sign-off's own timing of
+E2 was not repeated with fill. Its margins without fill (+0.476 ns setup,
++0.046 ns hold in S5) lie above the flow's, and the fill's cost in the
+sign-off's timing was smaller than in the flow's for E1, as the record of
+the metal fill in the timing gives.
 
 The views' SPEF comes from the layout tool's extraction, whose wire
 capacitance is 3.8% above the sign-off's on the same layout (6% on the
-median net). The sign-off's figures bind, and the difference is within the
-tolerance of section 6.3.
+median net, E2 views against S5). The sign-off's figures bind, and the
+difference is within the tolerance of section 6.3.
 
 rst_n is bounded to one core period without clock latency, as an
 asynchronous input. A Liberty check arc is referenced to the clock pin and
@@ -372,14 +397,11 @@ counts the clock's insertion delay, so the models' rst_n arcs are that much
 too optimistic (func mode above, shift mode alike), and rst_n should be
 timed against the netlist's figure. The timing models carry no derates, so a
 board must apply the 5% early and late derates of the views' SDC to them.
-Without them the models' clock-to-output is 0.35 ns short at the slow corner
-(E1 views).
+Without them the models' clock-to-output is 0.38 ns short at the slow corner
+(E2 views).
 
 The kit has no SRAM view at -40 °C, so the fast corner's macros are
 characterized at -55 °C.
 
-The chip is not signed off. S4 ended with the whole mutant draw open (25 of
-30 against 26), and the two-tone power is 74.9% of full load against 70%
-(E1). The open items are listed with the sign-off configuration, and the
-RTL has changed after run E1, so the layout, the views and every figure here
-will be made again.
+No item is open in the pending list of the sign-off configuration. The
+chip's sign-off verdict is given in the README.

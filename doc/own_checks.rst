@@ -19,7 +19,8 @@ The same make file runs the testbench with assertions on the RTL's internal
 signals, from random power-up states, and with faults in the SRAMs for BIST
 to find, on the RTL and on the final netlist (sections 5 to 7). The sign-off
 bench may not reach inside the design, so these assertions are bound in
-here.
+here. The scan chains, unknown outputs and clock gating of the final netlist
+are checked as well (sections 8 and 9).
 
 1 Core clock insertion
 ======================
@@ -65,32 +66,29 @@ Pad pin to any clk_core sink, late derate  3.5 ns
 1.2 Result
 ----------
 
-``make clock-insertion`` was run on the final layout of the flow built from
-the RTL of commit c7030ad, with parasitics extracted by the check itself
-because no sign-off run had exported that layout. As a cross-check it was
-also run on an earlier routed layout, once with the SPEF of the sign-off run
-made on it and once with its own extraction. Both gave the same figures to
-the picosecond. The results are listed in the following table.
+``make clock-insertion`` was run on the final layout of run E2. Its
+parasitics are the slow-corner SPEF of the sign-off run S5, which exported
+that very layout. The results are listed in the following table.
 
-==============================  ==============  ==============
-Quantity                        Current layout  Earlier layout
-==============================  ==============  ==============
-Parasitics                      Own extraction  Sign-off SPEF
-clk_core sinks                  9,200           9,200
-Pad cell delay (late)           0.137 ns        0.137 ns
-Insertion, late derate, max     1.983 ns        2.004 ns
-Insertion, nominal, max         1.888 ns        1.909 ns
-Insertion, late derate, min     0.421 ns        0.422 ns
-Skew clk_core (7,678 flops)     0.327 ns        0.273 ns
-Skew clk_adc (306 flops)        0.081 ns        0.146 ns
-Skew clk_host (658 flops)       0.094 ns        0.096 ns
-Verdict                         Pass            Pass
-==============================  ==============  ==============
+==============================  ==============
+Quantity                        E2
+==============================  ==============
+Parasitics                      Sign-off SPEF
+clk_core sinks                  9,057
+Pad cell delay (late)           0.137 ns
+Insertion, late derate, max     2.103 ns
+Insertion, nominal, max         2.003 ns
+Insertion, late derate, min     0.453 ns
+Skew clk_core (7,551 flops)     0.281 ns
+Skew clk_adc (306 flops)        0.100 ns
+Skew clk_host (658 flops)       0.182 ns
+Verdict                         Pass
+==============================  ==============
 
-The latest sink of the current layout is
-u_core/u_chn/u_sequencer/pipe_valid[2][0] (1.983 ns), and the earliest are the
-root clock gates at the core centre (0.421 ns). The check was seen to fail on
-the placed layout before the clock tree, where the latest sink lies 35.8 ns
+The latest sink is u_core/u_chn/u_sequencer/g_read[1].read_slot[2]
+(2.103 ns), and the earliest are the root clock gates of u_chn and u_cnl
+(0.453 ns). No sink is over the limit. The check was seen to fail on the
+placed layout before the clock tree, where the latest sink lies 35.8 ns
 from the pad.
 
 2 Idle memory selection
@@ -125,7 +123,7 @@ The idle run must also pass the testbench's own checks.
 2.2 Result
 ----------
 
-``make idle-memories`` was run on the RTL of commit c7030ad. The window ran
+``make idle-memories`` was run on the RTL of run E2. The window ran
 from 39,542 ns to the end of the run at 92,697 ns, about 7,310 of 12,747
 core cycles. The selected cycles are listed in the following table.
 
@@ -176,20 +174,35 @@ reported apart and are not part of the ratios.
 3.2 Result
 ----------
 
-The results of run E1 are given in the following table.
+``make power POWER_STAGE=final`` was run on the final layout of run E2. The
+standard-cell power with the clock tree is given in the following table.
 
 =====================  ===================  ==========================
-Workload               Routed (E1)          Ratio to full load
+Workload               Routed (E2)          Ratio to full load
 =====================  ===================  ==========================
-Full load              27.97 mW             -
-Two tones              20.95 mW             74.9% (limit 70%, missed)
-Idle                   3.99 mW              14.3% (limit 15%)
+Full load              24.82 mW             -
+Two tones              16.98 mW             68.4% (limit 70%)
+Idle                   1.53 mW              6.2% (limit 15%)
 =====================  ===================  ==========================
 
-The clock tree takes 8.15 mW at full load. Without it, two tones would be
-69.8% and idle 8.8%. Every one of the 65,531 nets of the routed netlist got
-simulated activity. With ``POWER_STRICT=1`` a missed ratio fails the target,
-which it does on the two-tone ratio.
+Both ratios are met, so the target also passes with ``POWER_STRICT=1``. The
+clock tree takes 6.55 mW at full load. Without it, two tones would be 65.4%
+and idle 2.9%. Every one of the 65,353 driven nets of the routed netlist got
+simulated activity. The report also gives the macros and pads apart, and the
+chip's totals, which the following table lists in mW.
+
+==========================  =========  =========  ======
+Part                        Full load  Two tones  Idle
+==========================  =========  =========  ======
+Standard cells              24.82      16.98      1.53
+SRAMs                       18.83      17.30      0.12
+Pads                        17.71      5.33       0.29
+Chip                        61.36      39.61      1.95
+==========================  =========  =========  ======
+
+The pads' figure holds their 3.3 V side and the board load of the
+constraints. The clock tree and the other standard cells are split by unit
+and clock branch in the breakdown report beside the power report.
 
 4 Full-load IR map
 ==================
@@ -201,8 +214,23 @@ The specification's limit is 2% of the supply on each core rail at that
 load. The analysis is static and leaves out the package, the bond wires and
 the pads' own current, and it treats each bond pad as an ideal source. It
 draws runs/ir_map.png, writes the worst drop of each rail and where it lies,
-and fails when a rail exceeds the limit. The figures of the final layout are
-given in the README's table of targets.
+and fails when a rail exceeds the limit.
+
+On the final layout of run E2 the analysis draws 31.02 mW in the standard
+cells and 23.54 mW in the SRAMs, 1.25 times the figures of section 3.2, and
+leaves out the pads' 22.14 mW. The worst drop of each rail is given in the
+following table at the typical corner (1.20 V).
+
+====  =========  =========  ==========  ==================  =======
+Rail  Worst      Share      Mean        Worst at (µm)       Verdict
+====  =========  =========  ==========  ==================  =======
+VDD   18.98 mV   1.58%      5.42 mV     1241.4, 1628.8      Pass
+VSS   11.43 mV   0.95%      5.08 mV     850.8, 1731.6       Pass
+====  =========  =========  ==========  ==================  =======
+
+The worst VDD drop lies in u_chn north of the core centre, and the worst VSS
+drop at a clock buffer of the core's north-west quarter. At full load the
+sign-off command's own analysis of S5 gives 0.47% on VDD and 0.50% on VSS.
 
 5 Testbench assertions
 ======================
@@ -301,12 +329,50 @@ the stuck cell`` when it fails.
 netlist (build/flow/final/dufur_chip.v, or BIST_NETLIST) in the four-state
 simulator, with the kit's cell and pad models and the testbench's SRAM
 models, from unknown flip-flops. It fails when the netlist is missing. On the
-netlist of run E1 the bist run passed with its 23 phase frames and 3 status
-frames, and bist_faults with its seven status frames, in 5 s together, so
-BIST both passes and finds a stuck cell in every macro on the final netlist.
+final netlist of run E2 the bist run passed with its 23 phase frames and 3
+status frames, and bist_faults with its seven status frames, in 8 s
+together, so BIST both passes and finds a stuck cell in every macro on the
+final netlist.
 
-8 Running
-=========
+8 Scan shift and unknown outputs
+================================
+
+``make scan-shift`` and ``make netlist-xcheck`` are described in the
+Dufur-PM scan and gate-level checks document. On the final netlist of run E2
+with its chain list, the structure check found all 14 chains as listed
+(8,515 flip-flops and 26 lockup latches), and every chain shifted the five
+patterns without a mismatch, in 9 s. The unknown-output check passed its
+four checks, 500 host cycles with no unknown output and a status frame on
+request, in 1 s.
+
+9 Gated flip-flops
+==================
+
+scripts/gated_share.py traces the clock of every flip-flop of a netlist back
+to its clock port and counts those whose clock passes a clock gate, a leaf
+gate of a unit or a root gate of the clock unit. It exits non-zero below a
+share of 0.90. On the final netlist of run E2 the share is
+98.3%, 8,371 of 8,515 flip-flops, as the following table gives for the
+units below full gating.
+
+==========  ==========  ======  =====
+Unit        Flip-flops  Gated   Share
+==========  ==========  ======  =====
+u_crg       29          0       0.0%
+u_direct    731         718     98.2%
+u_fft       1,044       1,043   99.9%
+u_ofifo     34          16      47.1%
+u_pkt       1,565       1,482   94.7%
+Chip        8,515       8,371   98.3%
+==========  ==========  ======  =====
+
+Of the 144 ungated flip-flops, 29 lie in the clock unit with its reset
+synchronizers, 83 in the packet unit with its FIFOs' synchronizers, 18 in
+the output FIFO's wrapper, 13 in u_direct and 1 in u_fft. The script lists them
+by instance and clock.
+
+10 Running
+==========
 
 The targets and their main variables are listed in the following table.
 
@@ -328,6 +394,7 @@ power              POWER_STAGE                  place (default) or final
                    POWER_STRICT                 1 fails the target on a missed ratio
                    POWER_THREADS                Threads of the netlist simulation
 ir-map             FLOW_BUILD                   Flow folder whose final database is analysed
+gated-share        FLOW_BUILD                   Flow folder whose synthesized netlist is counted
 =================  ===========================  ==================================================
 
 The clock, memory, bench and BIST targets write their logs and reports

@@ -10,7 +10,7 @@ Dufur-PM pinout
 1 Pad ring
 ==========
 
-The die is 2419 µm square in the final layout of run E1 and carries a ring
+The die is 2419 µm square in the final layout of run E2 and carries a ring
 of 63 pads: 42 signal pads, five VDD and five VSS core supply pads, and
 eleven pad supply pads. Inputs use sg13g2_IOPadIn and outputs
 sg13g2_IOPadOut30mA. The VDD and VSS pads (sg13g2_IOPadVdd, sg13g2_IOPadVss)
@@ -50,7 +50,7 @@ South  Core clock, reset and test  4       1    1    1      2      9
 
 The core, sized from the netlist, sets the die, which is derived in the
 Dufur-PM floorplan and power grid document. A die set by the 21 east pads
-alone would be 2320 µm wide. The centres below are those of run E1 and move
+alone would be 2320 µm wide. The centres below are those of run E2 and move
 with the die.
 
 2 Pad order

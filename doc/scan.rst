@@ -11,7 +11,7 @@ Scan and gate-level checks
 =============
 
 Every flip-flop of Dufur-PM is a scan flip-flop with an asynchronous reset
-(sg13g2_sdfrbpq_1 or _2). The 8,642 flip-flops are stitched by location
+(sg13g2_sdfrbpq_1 or _2). The 8,515 flip-flops are stitched by location
 after the first global placement into 14 chains. Chain i takes its scan
 input from the pad of adc_data[i] and ends on an sg13g2_mux2_1 that drives
 out_data[i] from the chain while test_mode is 1 and from the output link
@@ -30,29 +30,29 @@ the clock of the launching tree is low, so the next tree takes the bit at
 its next rising edge whatever the skew between the trees. The latch adds no
 shift cycle, and a chain's shift length equals its flip-flop count.
 
-The chains of the final netlist are listed in the following table. Link
-buffers count the buffers and delay cells (61 of them delay cells) that the
-repair steps placed on a chain's links and on its way to the pad. The links
-also hold 70 inverters in pairs.
+The chains of the final netlist of run E2 are listed in the following
+table. Link buffers count the buffers and delay cells (59 of them delay
+cells) that the repair steps placed on a chain's links and on its way to the
+pad. The links also hold 64 inverters in pairs.
 
 =====  ===========  =======  ============  ============================================
 Chain  Flip-flops   Latches  Link buffers  Clock trees in shift order
 =====  ===========  =======  ============  ============================================
-0      617          2        10            u_gate_adc, u_mux_adc, u_gate_tlp
-1      617          2        6             u_gate_adc, u_mux_adc, u_gate_cnl
-2      618          3        15            u_gate_adc, u_mux_adc, u_gate_tlp, u_mux_host
-3      617          1        7             u_gate_adc, u_gate_cnl
-4      616          1        10            u_gate_adc, trunk
-5      617          1        9             u_gate_adc, u_gate_cnl
-6      618          3        13            u_gate_adc, u_gate_tlp, u_gate_mbist, u_gate_fft
-7      618          2        36            u_gate_adc, u_gate_cnl, u_gate_chn
-8      618          2        14            u_gate_adc, trunk, u_mux_host
-9      617          2        16            u_gate_adc, u_gate_cnl, u_gate_fft
-10     617          3        9             u_gate_adc, trunk, u_gate_cap, u_gate_chn
-11     618          1        29            u_gate_adc, u_gate_fft
-12     617          1        13            u_gate_adc, u_gate_chn
-13     617          1        9             u_gate_adc, u_gate_fft
-Total  8,642        25       196
+0      608          2        7             u_gate_adc, u_mux_adc, u_gate_tlp
+1      609          1        8             u_gate_adc, u_gate_cnl
+2      609          2        14            u_gate_adc, u_gate_tlp, u_mux_host
+3      607          2        7             u_gate_adc, u_mux_adc, u_gate_cnl
+4      609          2        13            u_gate_adc, u_mux_adc, u_gate_cnl
+5      607          1        8             u_gate_adc, trunk
+6      608          3        9             u_gate_adc, u_gate_tlp, u_gate_mbist, u_gate_fft
+7      609          2        14            u_gate_adc, trunk, u_mux_host
+8      608          2        27            u_gate_adc, u_gate_direct, u_gate_cnl
+9      609          3        19            u_gate_adc, u_gate_chn, u_gate_cap, trunk
+10     607          2        30            u_gate_adc, u_gate_chn, u_gate_cnl
+11     608          2        21            u_gate_adc, u_gate_direct, u_gate_fft
+12     608          1        15            u_gate_adc, u_gate_chn
+13     609          1        5             u_gate_adc, u_gate_fft
+Total  8,515        26       197
 =====  ===========  =======  ============  ============================================
 
 The stitch step writes the chain list (one line for each flip-flop or latch
@@ -115,8 +115,8 @@ is taken at the same falling edge, before the new bit is applied.
 
 After n rising edges a chain of length L must show the bit applied before
 edge n - L + 1. Every output whose bit lies within the five segments is
-compared, unknown values included, and a flush of 620 cycles of zeros
-pushes the last segment out. A run takes 3,820 shift cycles (191 us of
+compared, unknown values included, and a flush of 611 cycles of zeros
+pushes the last segment out. A run takes 3,811 shift cycles (190.6 us of
 simulated time). The testbench prints a table of the mismatches of each chain and
 pattern and fails when any output differs or a pattern was never compared.
 
@@ -149,27 +149,26 @@ Status frame on request    one 8-word frame with header 0xA008 and no unknown bi
 4 Results
 =========
 
-Both checks were run on the final netlist of run B6 (the routed and filled
-database of the back-end pass, 64,888 standard cells besides fill), with
-the chain list of its stitch step. The simulator ran on two threads with the
+Both checks were run on the final netlist of run E2, whose layout holds
+64,720 placed cells, with the chain list of its stitch step. The simulator ran on two threads with the
 specify blocks off, so that every cell switches at zero delay. The results
 are given in the following table.
 
 =================  ====================================================  ============  ========
 Target             Result                                                Wall time     Verdict
 =================  ====================================================  ============  ========
-scan-shift         14 chains as listed, 5 patterns each, no mismatch     15 to 19 s    PASS
+scan-shift         14 chains as listed, 5 patterns each, no mismatch     9 s           PASS
 netlist-xcheck     500 host cycles with no unknown output, out_valid     1 s           PASS
                    low, status frame 0xA008 0x3F80 and six zero words
 =================  ====================================================  ============  ========
 
-The wall time of scan-shift includes 3 s for the structure check and the
-vectors. With the specify blocks left on, the simulation gives the same
-result in 58 s. The shift lengths that the simulation found equal the
+The wall time of scan-shift includes 2 s for the structure check and the
+vectors. With the specify blocks left on, the simulation gave the same
+result in 58 s on the netlist of run B6. The shift lengths that the simulation found equal the
 flip-flop counts, which confirms that the lockup latches add no cycle.
 
-Each check was run once on a damaged copy of the netlist to show that it
-fails. The copies and their results are listed in the following table.
+Each check was run once on a damaged copy of the netlist of B6 to show that
+it fails. The copies and their results are listed in the following table.
 
 =======================================================  ==============  ==============================================
 Damage                                                   Check           Result

@@ -1,18 +1,18 @@
 .. ============================================================================
 .. fill_timing.rst
-.. Metal fill in the timing, runs F1 to F5
+.. Metal fill in the timing, runs F1 to F6
 .. ============================================================================
 
 =======================================
-Metal fill in the timing, runs F1 to F5
+Metal fill in the timing, runs F1 to F6
 =======================================
 
 The metal fill of flow/fill_metal.py (1,027,242 squares on Metal1 to
 TopMetal2) is added to the GDS alone. The flow's extraction and the sign-off
-command read the DEF, so neither of them sees its capacitance. These runs
-measure that capacitance and its effect on slack for the layout of run E1 in
-build/flow/final, whose DEF (checksum 81154b1a) is the one that S3 and S4
-judged. The runs were made with the scripts of commit 901c755. The later
+command read the DEF, so neither of them sees its capacitance. Runs F1 to
+F5 measure that capacitance and its effect on slack for the layout of run E1
+in build/flow/final, whose DEF (checksum 81154b1a) is the one that S3 and S4
+judged. Run F6 repeats F1 on the final layout of run E2 (section 7). The runs were made with the scripts of commit 901c755. The later
 commits up to 75eadce change none of the constraints and none of the
 corners, ECO, final or fill scripts.
 
@@ -230,7 +230,60 @@ The following was left out.
 - F5 was run once. A margin of 0.07 ns covers the path of E1, and a new
   layout may bind elsewhere, which ``make fill-timing`` will show.
 
-7 Commands
+7 Final layout, run F6
+======================
+
+Run F6 is ``make fill-timing FILL_TIMING_STRICT=1`` with the layout tool on
+the final layout of run E2 in build/flow/final, whose DEF has the checksum
+b8f55a4a. Its ECO already repairs setup to the margin of 0.07 ns that F5
+proposed. The fill of its GDS stage holds 1,039,477 squares, and the stamp
+check found them made from that DEF. The following table gives the slack of
+F6 in ns, worst over the endpoints of each mode and corner. Setup and hold
+TNS are zero in every row.
+
+=====  ======  ========  =========  ========
+Mode   Corner  Fill      Setup WNS  Hold WNS
+=====  ======  ========  =========  ========
+func   slow    none      +0.172     +0.109
+func   slow    floating  +0.111     +0.139
+func   slow    grounded  +0.014     +0.165
+shift  slow    none      +0.549     +0.109
+shift  slow    floating  +0.470     +0.122
+shift  slow    grounded  +0.385     +0.097
+func   fast    none      +2.111     +0.057
+func   fast    floating  +2.087     +0.062
+func   fast    grounded  +2.047     +0.068
+shift  fast    none      +4.518     +0.053
+shift  fast    floating  +4.486     +0.043
+shift  fast    grounded  +4.451     +0.034
+=====  ======  ========  =========  ========
+
+Without fill the session repeats the flow's own figures of E2 (+0.17 ns
+setup, +0.05 ns hold). Floating fill costs 0.061 ns of setup in function
+mode at the slow corner, within the ECO's margin, and grounded fill 0.158
+ns. Every slack stays positive, so the strict target passes::
+
+    margin objects  setup   0.111 hold   0.122 kept
+    margin grounded setup   0.014 hold   0.097 kept
+
+Hold falls with fill in shift mode at the fast corner, to +0.043 ns with
+floating fill and +0.034 ns with grounded fill, and stays positive. The
+capacitance that the fill adds is given in the following table.
+
+========  ===========  ========  ==========  ========
+Fill      Nets, pF     Change    Trees, pF   Change
+========  ===========  ========  ==========  ========
+none      517.80                 35.66
+floating  546.97       +5.6%     38.88       +9.1%
+grounded  579.03       +11.8%    42.60       +19.5%
+========  ===========  ========  ==========  ========
+
+The sign-off command's slack check was not run with the grounded fill of
+E2, and OpenROAD's extraction was not run on it, so F2 and F3 have no
+counterpart for this layout. Its sign-off slack without fill is +0.476 ns
+setup and +0.046 ns hold (S5).
+
+8 Commands
 ==========
 
 The runs were made from the repository's root with two threads, and their
@@ -256,3 +309,9 @@ into $B/flow_grounded::
 F4 and F5 ran copies of flow/eco.tcl and then flow/finish.tcl with
 ``FLOW_BUILD`` set to their build folder, and ``make fill-timing`` with
 ``FILL_TIMING_SOURCE`` set to its final folder and ``FILL_TIMING_STAMP=``.
+
+F6, with three threads and its results in /var/cache/dufur-build/docs/fill_timing
+(82 s)::
+
+    make fill-timing FILL_TIMING_STRICT=1 PNR_THREADS=3 \
+        FILL_TIMING_BUILD=/var/cache/dufur-build/docs/fill_timing

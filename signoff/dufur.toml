@@ -112,20 +112,18 @@ to     = ["u_core.u_crg.u_reset_*"]
 modes  = ["func"]
 reason = "rst_n and the registered capture and link reset requests assert asynchronously and are released by the two-stage reset synchronizer of each domain"
 
-# Registers that synthesis merges or re-encodes. The list was narrowed group
-# by group from whole units; each group below fails to pair register by
-# register without its entry, and every other register is paired and proved.
+# Registers that the comparison with the RTL cannot pair by name. Synthesis
+# merges and re-encodes none of them (scripts/retimed_registers.py finds none
+# in its register record), but it names the bits of these constant-index
+# arrays by element, where the RTL reading counts over the whole array. Once
+# these two groups are set apart, every other register pairs and is proved.
 [[retimed]]
-registers = ["u_core.u_tlp.u_cordic.*", "u_core.u_tlp.cordic_*"]
-reason    = "synthesis drops CORDIC stage bits that hold constants (x keeps 199 and y 198 of its 200 bits) and re-encodes the stage and input registers, so they cannot be paired bit by bit; the equivalence checker proves the placed and routed netlists equal to the synthesized one"
+registers = ["u_core.u_tlp.u_cordic.*"]
+reason    = "the CORDIC's stage arrays (valid, rotate, x, y, z, tag) are named by stage and bit in the netlist but counted over the whole array in the RTL, and the RTL reading names the last stage after the tone loop's wires (cordic_x and the like), so these registers find no partner by name and without this entry 233 next states differ"
 
 [[retimed]]
-registers = ["u_core.u_cnl.phasor_store_*"]
-reason    = "synthesis re-encodes the eight stored phasors, so they cannot be paired bit by bit; the random cycles compare them through the phases at the ports"
-
-[[retimed]]
-registers = ["u_core.u_chn.u_sequencer.*"]
-reason    = "synthesis merges or re-encodes bits of the channelizer sequencer's pipeline arrays (pipe_mac, pipe_first, pipe_last, pipe_branch, pipe_slot, pipe_valid), so the stages cannot be paired bit by bit"
+registers = ["u_core.u_chn.u_sequencer.pipe_*"]
+reason    = "the sequencer's pipeline arrays (pipe_mac, pipe_first, pipe_last, pipe_branch, pipe_slot, pipe_valid) are named by stage in the netlist but counted over the whole array in the RTL, and the RTL reading names the last stages after the channelizer's wires (forward_branch, output_branch, the lanes' tap_valid), so these registers find no partner by name and without this entry 863 next states differ"
 
 # Faults of this project, each planted in a copy and caught by an own check
 [[fault]]

@@ -273,7 +273,8 @@ tones that does not overlap an FFT tail.
 5.2 Result
 ----------
 
-On the RTL of commit e1bc175 all thirteen runs pass. The counts of the
+On the RTL of commit e1bc175 all thirteen runs pass, and they pass again
+on the released RTL in run M2 and in CI. The counts of the
 workload, two_tones, direct_bin and idle runs are given in the following
 table.
 
@@ -310,7 +311,8 @@ A start from reset alone cannot show a register that lost its reset but
 starts at zero, and in Verilator an asynchronous reset behind a stopped
 clock gate acts only on an edge of its reset net. The power-up gives every
 reset net that edge, since each synchronizer has released before rst_n
-falls. All 55 runs pass on the RTL of commit e1bc175. The check was seen to
+falls. All 55 runs pass on the RTL of commit e1bc175 and again on the
+released RTL in run M2. The check was seen to
 fail on a copy whose TONE_ENABLE keeps its value in reset, which passes from
 the zero start.
 

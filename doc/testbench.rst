@@ -587,7 +587,8 @@ direct_bin run, rounding step           Bit 6 of accumulator_a_re inverted at ev
 
 Every check passes on the RTL of commit e1bc175, and the bench's twelve runs
 also on the RTL with the packet interface edits of the working tree at the
-time of run signoff-fn. The rounding-step check was run on a copy of the RTL
+time of run signoff-fn. On the released RTL the bench, the bind checks and
+the random power-up runs pass in runs M2 and M3 of the closure record. The rounding-step check was run on a copy of the RTL
 of commit 76c76ce. The last segment started at ADC sample 14136
 (candidate 4), and frame 22 is the first frame in which the model with the
 same fault gives another phase for that candidate.

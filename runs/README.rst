@@ -41,12 +41,15 @@ F1   E1 timed with its metal fill, floating     Final      -0.03  -0.03  +0.07  
 F5   ECO setup aimed 70 ps beyond zero          Final      +0.05  0      +0.06  -         -    1.64
 W4   Direct-bin unit, own cnl and tlp gates     Final      +0.18  0      +0.06  0         0    1.63
 W5   W4 with the packet register gates          Placement  +0.70  0      -0.68  -         -    1.57
+E2   Clean rebuild of W5, frozen outline        Final      +0.17  0      +0.05  -         0    1.64
+F6   E2 timed with its metal fill, grounded     Final      +0.01  0      +0.03  -         -    1.64
 ===  =========================================  =========  =====  =====  =====  ========  ===  ====
 
 Synthesis slacks are the synthesis tool's own estimate before repair. Hold
 at placement is read with ideal clocks and is repaired after the clock tree.
 From B3 on, hold is the worst over the slow and fast corners. F1 and F5
-are read on wires extracted with the GDS's metal fill as floating metal. B5 is read on
+are read on wires extracted with the GDS's metal fill as floating metal, F6
+with it as grounded metal. B5 is read on
 global routes and B6 on wires extracted from the detailed route.
 
 The records are:
@@ -78,9 +81,16 @@ The records are:
   ``make signoff`` from an emptied flow folder, which repeated S4, and run
   X1, the kit's extra DRC rules on the same GDS, which found nothing.
 
-runs/signoff.csv holds the main figures of run S3 as the sign-off command
+- closure.rst: run E2, the clean rebuild of the final RTL to the GDS, run
+  S5, the whole sign-off run on it, the narrowed retimed registers, runs M2
+  and M3, ``make signoff`` from clean checkouts, which ended SIGNOFF PASS
+  with every own check passed, run R1, the release run, which ended SIGNOFF
+  PASS, and run X2, the kit's extra DRC rules on the release GDS.
+
+runs/signoff.csv holds the main figures of run S5 as the sign-off command
 wrote them with ``--record``; its record check compares later runs with it.
 
 The sign-off runs judge a layout and are not rows of the table. S2 to S4
 gave setup +0.367 ns and hold +0.035 ns in their slack check, where the
-flow's own report on E1 reads +0.04 and +0.06 ns.
+flow's own report on E1 reads +0.04 and +0.06 ns. S5, M2, M3 and R1 gave
++0.476 ns and +0.046 ns on E2, where the flow reads +0.17 and +0.05 ns.

@@ -478,20 +478,18 @@ only for bins that enabled tones use, trivial twiddles skipped, operands held
 while a unit is idle, an output frame that carries only enabled tones, and
 capture and lane branches stopped in the free cycles.
 
-The routed netlist of run E1 gives 74.9% at two tones (27.97 mW full load,
-20.95 mW at two tones) and 14.3% idle (3.99 mW), so the two-tone limit is
-not met with the direct-bin path inside the FFT unit. The FFT's branch was
-open in 63% of the cycles at two tones and took about 3.46 mW (2.49 mW in
-cells and 0.98 mW in its clock branch). About 1.8 mW of it is recoverable by
-stopping the branch, net of the direct-bin work, which remains in the
-direct-bin unit. With the full load re-measured this is estimated to leave
-the two-tone ratio near 71%, so the plan also relies on the separate
-canceller and tone loop gates for the last points. These are estimates, and
-the ratios of the placed netlist, with the full load measured on the same
-netlist, decide. The channelizer, capture, packet interface, trunk and memory
-wrappers alone take half of the full-load power at two tones. The measured
-figures by unit are in the run record on workload power and datapath clock
-requests.
+The routed netlist of run E1 gave 74.9% at two tones (27.97 mW full load,
+20.95 mW at two tones) and 14.3% idle (3.99 mW), with the direct-bin path
+inside the FFT unit. The FFT's branch was open in 63% of the cycles at two
+tones and took about 3.46 mW. Moving the direct-bin path into its own unit,
+with separate canceller and tone loop gates, gave 71.5% routed (run W4), as
+estimated. The packet interface's core-side registers, which were clocked in
+every cycle, now sit behind clock gates of their own register groups, and
+that removes about 2.4 mW from every workload, half of it in the trunk tree.
+The routed netlist of the final layout (run E2) gives 68.4% at two tones
+(24.82 mW full load, 16.98 mW at two tones) and 6.2% idle (1.53 mW). The
+figures by unit and clock class are in the run record on workload power and
+datapath clock requests.
 
 7 Test
 ======

@@ -563,10 +563,13 @@ Netlist                 Cells       Flip-flops    Start area, um2  Utilization
 ======================  ==========  ============  ===============  ===========
 E1 (frozen)             54,007      8,643         1,546,822        52.98%
 Direct-bin unit         54,123      8,515         1,539,771        52.74%
+Final (E2)              53,903      8,515         1,538,254        52.69%
 ======================  ==========  ============  ===============  ===========
 
-The change is 7,051 um2 smaller in start area, 5,198 um2 in cells and
-1,858 um2 in scan twins, so the frozen core keeps its margin.
+The direct-bin unit is 7,051 um2 smaller in start area, 5,198 um2 in cells
+and 1,858 um2 in scan twins, so the frozen core keeps its margin. The final
+netlist adds the packet interface's register gates, and its start area is
+8,568 um2 below that of E1.
 
 The macros are placed R0 or MX, never rotated, with their pins facing the
 logic that reads them, and the data flows from west to east. The derivation,

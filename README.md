@@ -3,91 +3,99 @@
 Dufur-PM is a multi-heterodyne phase meter chip for wafer-stage
 interferometry in IHP SG13G2. An external 14-bit ADC delivers up to eight beat
 tones at 40 MS/s. The chip splits each 32-sample frame into 17 bins with a
-polyphase filter bank and a real FFT, cancels neighboring tones' leakage,
-tracks every tone with a time-shared phase-locked loop on a 137.5 MHz core
-clock, and returns a 48-bit phase per tone per frame on a 16-bit output link.
+polyphase filter bank and a real FFT, or computes the bins directly when two
+or fewer tones are enabled, cancels neighboring tones' leakage, tracks every
+tone with a time-shared phase-locked loop on a 137.5 MHz core clock, and
+returns a 48-bit phase per tone per frame on a 16-bit output link.
 Configuration arrives as packets on a 4-bit input link. The core has six
 SRAMs and sits in a 63-pad ring.
 
-![Routed chip, run E1](runs/routed.png)
+![Final layout, run E2](runs/routed.png)
 
-The chip is **not signed off**. It is routed, repaired on extracted wires
-and filled, and its GDS carries bond pads, seal ring and fill. The latest
-whole sign-off run (S4) ended SIGNOFF OPEN with 29 checks passed, DRC and
-LVS clean; the whole mutant draw is open, and the two-tone power target is
-missed after three attempts (section Status and
-[signoff/pending](signoff/pending)).
+The chip is **signed off** as release 1.0. `make signoff` from a clean
+checkout (run M3) rebuilt the layout to the GDS, ended SIGNOFF PASS in the
+sign-off command, both modes at all three corners, and passed every own
+check, and the release run of the sign-off command (R1) ended SIGNOFF PASS
+with 31 checks passed. Every target of the table below is met.
 
 ## Targets and results
 
 Each figure names the run that made it; the runs are recorded in
-[runs/](runs/README.rst). S4 is the latest whole run of the sign-off command,
-on the final layout of run E1 with the GDS of run S3, both modes at all
-three corners.
+[runs/](runs/README.rst). The final layout is run E2, a clean rebuild of
+commit 750eb86, whose RTL, constraints and flow scripts equal those of
+release 1.0. S5 is the whole run of the sign-off command on E2, both modes
+at all three corners. M2 and M3 are `make signoff` from clean checkouts of
+commits 5d43266 and 3983e6a, which rebuilt the same layout (their DEF and
+netlist are identical to E2's) and ran every check again, and R1 is the
+release run on commit 3983e6a. Later commits change documents and records
+only.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, all modes and corners | 7.272 ns | setup +0.367 ns, hold +0.035 ns (sign-off slack check, 42 items) | S4 |
-| Placed timing, slow corner | within 5% of the period | WNS +0.92 ns, TNS 0, ideal clocks | W3 |
-| Size | about 54,000 cells at LANES = 3 (about 32,000 before synthesis) | 53,938 cells | E1 |
-| Size ceiling | 64,000 cells | 53,980 at synthesis | S4 |
-| Start utilization | 53% | 52.98%, die 2419 um | E1 |
-| Full-load throughput | 8 tone updates per frame | 8.000 | S4 |
+| Core clock, all modes and corners | 7.272 ns | setup +0.476 ns, hold +0.046 ns (sign-off slack check, 42 items) | S5 |
+| Timing with the metal fill | no negative slack | setup +0.014 ns, hold +0.034 ns with grounded fill (flow's own extraction) | F6 on E2 |
+| Size | about 54,000 cells at LANES = 3 (about 32,000 before synthesis) | 53,876 cells, 8,515 flip-flops | E2 |
+| Size ceiling | 64,000 cells planned | 51,778 logic cells, buffers and ties aside | S5 |
+| Die | at most 5,852,000 um2 (frozen outline) | 2419 x 2419 um, 5,851,561 um2; start utilization 52.69% | S5, E2 |
+| Full-load throughput | 8 tone updates per frame | 8.000 | S5 |
 | Loop latency | 26 cycles | 23 worst (tones in bins 5, 7, 9, 11) | unit-loop |
-| Flip-flops behind a clock gate | 90% | 93.2% of 8,643 on the final netlist | E1 |
-| Idle power | 15% of full load | 14.3% on the routed netlist | E1 |
-| Two-tone power | 70% of full load | 74.9% on the routed netlist (missed after three attempts) | E1 |
-| Only u_ofifo selected when idle | every cycle | 0 cycles of other macros in the idle window | idle-memories on E1 |
-| Core clock insertion | 3.5 ns | 2.033 ns from the pad, slow corner | clock-insertion on E1 |
-| Static IR drop | 1.6% at full load | 0.51% on VDD, 0.54% on VSS (sign-off); 0.95% and 0.77% with ten pad feeds (own map) | S4, ir-map on E1 |
-| Scan chains | every chain shifts | 14 of 14 chains, five patterns | scan-shift on E1 |
-| Control outputs known after reset | every cycle | 0 unknown in 500 host cycles | netlist-xcheck on E1 |
-| BIST on the final netlist | passes | the bist run passes on the synthesized and final netlists | S4 gatesim |
-| Coverage | 90% of lines and branches | 99.2% and 98.6% | S4 |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (missed), 16 of 20 | S4 |
-| DRC and LVS | clean | DRC clean (main and density rules in S4, the extra rules as well in X1), LVS clean (25 items) | S4, X1 |
+| Flip-flops behind a clock gate | 90% | 98.3% of 8,515 on the final netlist | E2 |
+| Idle power | 15% of full load | 6.2% (1.53 of 24.82 mW) on the routed netlist | E2 |
+| Two-tone power | 70% of full load | 68.4% (16.98 of 24.82 mW) on the routed netlist | E2 |
+| Only u_ofifo selected when idle | every cycle | 0 cycles of other macros in the idle window; bench assertion in the idle run | idle-memories on E2 |
+| Core clock insertion | 3.5 ns | 2.103 ns from the pad with the late derate, slow corner | clock-insertion on E2 |
+| Static IR drop | 2% per rail at 1.25 x full load | 1.58% VDD, 0.95% VSS (own map); sign-off at full load 0.47% and 0.50% (limit 1.6%) | ir-map on E2, S5 |
+| Scan chains | every chain shifts | 14 of 14 chains, five patterns | scan-shift on E2 |
+| Control outputs known after reset | every cycle | 0 unknown in 500 host cycles | netlist-xcheck on E2 |
+| BIST on the final netlist | passes and detects | bist passes; a stuck cell in each of the six macros is named by BIST | bist-netlist on E2, S5 gatesim |
+| Coverage | 90% of lines and branches | 99.3% and 98.6% | S5 |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | S5 |
+| DRC and LVS | clean | DRC clean (main and density rules), LVS clean (25 items) | S5 |
+| DRC, the kit's extra rules | clean | no marker in 863 rules on the release GDS | X2 |
+| Hand-off views against sign-off | stated tolerance | func setup +0.391 against +0.476 ns (0.145), hold +0.047 against +0.046 ns (0.020) | views-check on E2 |
 
-## Status
+## Release 1.0
 
-The RTL is frozen. The outline that the frozen netlist gives is a die of
-2419 um by 2419 um (5.852 mm2), with the core from (355.20, 355.32) to
-(2064.00, 2063.88) um at a start utilization of 52.98% (run E1, Dufur-PM
-floorplan and power grid, section 2.3). From here on an RTL change needs a
-reason from a report, a review finding or a failing test.
+Release 1.0 is the layout of run E2 with its GDS (seal ring, bond pads and
+metal fill), the hand-off views of `make views` (LEF, Liberty per mode and
+corner, netlist, SPEF per corner, SDC per mode), the pinout
+([doc/pinout.rst](doc/pinout.rst)), the workload power figures and the
+full-load IR map of [doc/own_checks.rst](doc/own_checks.rst) and
+[runs/ir_map.png](runs/ir_map.png), and BIST shown passing and detecting on
+the final netlist. The integration notes
+([doc/integration.rst](doc/integration.rst)) give the board connections, the
+start-up sequence, the link framing, test access and the known limitations.
 
-Done: specification, interface specification, integration notes and design
-review record; the bit-accurate model and its tests; the full RTL at
-LANES = 3 with its unit benches; the top-level testbench (eleven runs, each
-matching the model bit for bit); synthesis with leaf clock gates; the
-floorplan sized from the netlist, the power grid, the scan swap and
-placement with repair; scan stitching, clock trees, routing, the repair on
-extracted wires, fill cells and the GDS with bond pads, seal ring and an own
-metal fill; four whole sign-off runs (S1 to S4) and the fixes they called
-for; the own checks
-of scan shift, netlist unknowns, gated flip-flops, clock insertion, idle
-memory selection, the power ratios on the routed netlist and the full-load
-IR map; the hand-off views.
+Nothing is open: signoff/pending is empty. The kit's extra DRC rules, which a
+release of over 10,000 cells leaves out of the sign-off run, are judged
+apart in run X2.
 
-Open: the two-tone power ratio (74.9% against 70%) and the whole mutant
-draw (25 of 30, the
-survivors analysed in the Dufur-PM testbench, section 6.1). The kit's extra
-DRC rules are left out of the sign-off configuration, as a release of over
-10,000 cells leaves them out; run X1 judged them once on the same GDS and
-found nothing.
+Known limitations, with their figures in the integration notes, section 7:
+the output pads drive the board's 10 pF, above their Liberty limits of 2.6 pF
+and 1.2 ns transition (timed within their delay tables); the metal fill is
+in the GDS alone, so the sign-off timing does not see it, and the fill
+timing run F6 leaves 14 ps of setup with grounded fill; the views' Liberty
+models carry no derates and hold rst_n only to its maximum delay.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The integration checks: models, unit benches, the sign-off command's lock, design, bench, coverage and mutants checks, the flow through placement, the gated flip-flop share, equivalence of the placed netlist, the early sign-off and the floorplan targets |
+| `make ci` | The integration checks: models, unit benches, the sign-off command's lock, design, bench, coverage and mutants checks, the bench's internal assertions, BIST fault detection and random power-up runs, the flow through placement, the gated flip-flop share, equivalence of the placed netlist, the early sign-off and the floorplan targets |
 | `make signoff` | The layout from a clean folder to GDS, every check of the sign-off command, and the own checks |
 | `make bench-verilator` | The top-level testbench runs |
 | `make place` | Synthesis, floorplan, scan swap, power grid and placement into build/flow |
 | `make picture` | The layout picture of the placed design |
 | `make gds` | The layout through the clock trees, routing, the repair on extracted wires and the GDS |
-| `make views` | The hand-off views of the final layout: GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC |
-| `make power POWER_STAGE=final` | Workload power and the two budget ratios on the routed chip |
-| `make ir-map` | The full-load static IR drop map, runs/ir_map.png |
+| `make views` | The hand-off views of the final layout: GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode |
+| `make views-check` | The views timed afresh against the sign-off run of the same layout, and each model against the netlist port by port |
+| `make pinout-check` | The pinout document against the final DEF, pad by pad |
+| `make power POWER_STAGE=final` | Workload power by unit and clock class and the two budget ratios on the routed chip |
+| `make ir-map` | The static IR drop map at 1.25 times full-load power, runs/ir_map.png |
+| `make fill-timing` | Setup and hold of the final layout with its metal fill as floating and grounded metal |
+| `make bench-checks` | The bench runs with assertions on the clock gates, bin_first and idle macro selection |
+| `make bist-faults`, `make bist-netlist` | BIST with a stuck cell in each macro in turn, on RTL and on the final netlist |
+| `make reset-states` | The bench runs from random power-up states |
 | `make cases` | Regenerates the testbench cases from the model |
 
 The test command is `make ci`. The project needs the sign-off command

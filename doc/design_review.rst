@@ -88,9 +88,9 @@ R2.5   Moderate  The output link has no frame delimiter, so after a link   The r
 The two-tone power miss of the first full pass led to a revision of the
 architecture, in which the direct-bin path leaves the FFT unit for a unit of
 its own on its own clock branch. A reading of the plan found R3.1 to R3.4
-before the specification was written. The specification was then read by a
-reviewer who had no part in it and got only the requirements and the
-specification, and who found R3.5 to R3.10. The findings are listed in the
+before the specification was written. The revised specification was then
+reviewed once against the requirements alone, independently of its
+writing, which found R3.5 to R3.10. The findings are listed in the
 following table.
 
 =====  ========  ========================================================  ==========================================================  ==========================================================

@@ -6,7 +6,22 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 PYTHON      ?= python3
-BUILD       ?= build
+
+# Speed grades. Release 1.0 runs the core clock at 7.272 ns; GRADE=150
+# selects the 150 MHz grade, whose builds go to a folder of their own. The
+# constraints take the period from CORE_PERIOD.
+GRADE            ?=
+grade_period     := 7.272
+grade_period_150 := 6.667
+LEVEL            := dufur$(if $(GRADE),_$(GRADE))
+CORE_PERIOD      := $(grade_period$(if $(GRADE),_$(GRADE)))
+ifeq ($(CORE_PERIOD),)
+$(error GRADE is empty or 150, not $(GRADE))
+endif
+export CORE_PERIOD
+export FLOW_GRADE := $(GRADE)
+
+BUILD       ?= build$(if $(GRADE),/grade_$(GRADE))
 
 include tools/tools.mk
 include flow/flow.mk
@@ -18,7 +33,7 @@ include flow/fill_timing.mk
 include tests/own/own.mk
 include $(wildcard tests/unit/*.mk)
 
-.PHONY: all model-test units ci signoff lock function-signoff early gated-share clean
+.PHONY: all model-test units ci signoff lock function-signoff early gated-share clean design-files design-files-check
 
 all: place
 
@@ -35,16 +50,30 @@ model-test:
 units: unit-infra unit-chn unit-fft unit-loop unit-pkt
 
 # ----------------------------------------------------------------------------
+# Design file of the 150 MHz grade
+# ----------------------------------------------------------------------------
+
+# design_150.json is generated from design.json, so that the grade's bench
+# runs at its own period and nothing else differs
+design-files:
+	$(PYTHON) scripts/grade_design.py --period $(grade_period_150) --output design_150.json
+
+design-files-check:
+	$(PYTHON) scripts/grade_design.py --period $(grade_period_150) --output design_150.json --check
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 lock:
 	signoff lock
 
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+
 function-signoff:
-	signoff run signoff/dufur.toml -j 12 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	signoff run signoff/$(LEVEL).toml -j 12 --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
 
 early: place
-	signoff run signoff/dufur.toml -j 4 --early $(FLOW_BUILD)/place/dufur_chip.def --out $(BUILD)/signoff/early
+	signoff run signoff/$(LEVEL).toml -D flow=$(FLOW_BUILD) -j 4 --early $(FLOW_BUILD)/place/dufur_chip.def --out $(BUILD)/signoff/early
 
 gated-share: synth
 	$(PYTHON) scripts/gated_share.py $(FLOW_BUILD)/synth/dufur_chip.v

@@ -7,7 +7,14 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk_core -period  7.272 [get_ports core_clk]
+# Core period of the speed grade, 7.272 ns unless CORE_PERIOD names another.
+# Every bound below that follows the core clock is derived from it.
+set core_period 7.272
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
+
+create_clock -name clk_core -period $core_period [get_ports core_clk]
 create_clock -name clk_adc  -period 25.000 [get_ports adc_clk]
 create_clock -name clk_host -period 20.000 [get_ports host_clk]
 
@@ -41,7 +48,7 @@ set_load 10.0 [all_outputs]
 
 # rst_n is asynchronous to every clock and is released through a synchronizer
 # in each domain, so its paths get a bound of one core period and no hold check.
-set_max_delay 7.272 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ----------------------------------------------------------------------------
@@ -71,10 +78,10 @@ set_output_delay -clock clk_host -min 0.0 [get_ports {out_data* out_valid}]
 # Gray-pointer FIFO, so each direction is bounded to one core period, without
 # clock latency, to keep pointer bits and FIFO words within one sampling edge,
 # and hold is not checked.
-set_max_delay 7.272 -ignore_clock_latency -from [get_clocks clk_adc]  -to [get_clocks clk_core]
-set_max_delay 7.272 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_adc]
-set_max_delay 7.272 -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_core]
-set_max_delay 7.272 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_host]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_adc]  -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_adc]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_host]
 set_false_path -hold -from [get_clocks clk_adc]  -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_adc]
 set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_core]

@@ -37,9 +37,15 @@ set_load 10.0 [all_outputs]
 # Reset
 # ----------------------------------------------------------------------------
 
+# Core period of the speed grade, as in the function mode
+set core_period 7.272
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
+
 # rst_n stays asynchronous in test and reaches every flip-flop directly, so
 # its paths get the same bound as in operation and no hold check.
-set_max_delay 7.272 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ----------------------------------------------------------------------------

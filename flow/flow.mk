@@ -33,8 +33,8 @@ flow_inputs_scan      = $(FLOW_BUILD)/floorplan/dufur_chip.odb flow/scan.tcl $(F
 flow_inputs_pdn       = $(FLOW_BUILD)/scan/dufur_chip.odb flow/pdn.tcl $(FLOW_TCL)
 flow_inputs_place     = $(FLOW_BUILD)/pdn/dufur_chip.odb flow/place.tcl $(FLOW_TCL)
 
-flow_command_synth    = $(SYNTH_RUN)
-flow_command_layout   = $(PNR_RUN)
+flow_command_synth    = CORE_PERIOD=$(CORE_PERIOD) $(SYNTH_RUN)
+flow_command_layout   = CORE_PERIOD=$(CORE_PERIOD) FLOW_GRADE=$(GRADE) $(PNR_RUN)
 
 $(FLOW_BUILD)/stamps/%: flow-force
 	@mkdir -p $(@D)
@@ -91,7 +91,7 @@ check-floorplan: $(FLOW_BUILD)/place/dufur_chip.odb
 
 # The router writes no picture, so the open tool draws it from the DEF
 PICTURE           ?= $(dir $(FLOW_BUILD))place.png
-PICTURE_THUMBNAIL ?= runs/placed.png
+PICTURE_THUMBNAIL ?= runs/placed$(if $(GRADE),_$(GRADE)).png
 PICTURE_RUN       ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 picture: $(FLOW_BUILD)/place/dufur_chip.def
@@ -99,7 +99,7 @@ picture: $(FLOW_BUILD)/place/dufur_chip.def
 		$(PICTURE_RUN) scripts/layout_picture.tcl $(call flow_log,$(FLOW_BUILD)/place/picture.log)
 
 # The routed chip, for the README
-PICTURE_ROUTED ?= runs/routed.png
+PICTURE_ROUTED ?= runs/routed$(if $(GRADE),_$(GRADE)).png
 
 picture-routed: $(FLOW_BUILD)/final/dufur_chip.def
 	LAYOUT_DEF=$< LAYOUT_ROUTED=$(PICTURE_ROUTED) \

@@ -101,13 +101,13 @@ $(POWER_BUILD)/gls: $(POWER_BUILD)/design/dufur_chip.v $(POWER_BUILD)/models.f s
 # A second run dumps the activity over that window alone and stops at its end.
 $(POWER_BUILD)/runs/%.window: $(POWER_BUILD)/gls scripts/power_activity.py
 	@mkdir -p $(@D)
-	$< +verilator+seed+1 +test=$* +period_ns=7.272 +frames > $(@D)/$*.log 2>&1 || true
+	$< +verilator+seed+1 +test=$* +period_ns=$(BENCH_PERIOD) +frames > $(@D)/$*.log 2>&1 || true
 	$(call bench_verdict,$(@D)/$*.log) || { echo "$* fails on the $(POWER_LABEL) netlist"; grep -m1 'BENCH FAIL\|%Error' $(@D)/$*.log; exit 1; }
 	python3 scripts/power_activity.py window --log $(@D)/$*.log --cases tests/cases/$* > $@
 
 $(POWER_BUILD)/runs/%.tsv: $(POWER_BUILD)/runs/%.window
 	read start end < $<; \
-	$(POWER_BUILD)/gls +verilator+seed+1 +test=$* +period_ns=7.272 +power_saif=$(@D)/$*.saif \
+	$(POWER_BUILD)/gls +verilator+seed+1 +test=$* +period_ns=$(BENCH_PERIOD) +power_saif=$(@D)/$*.saif \
 	    +power_from_ns=$$start +power_to_ns=$$end > $(@D)/$*_window.log 2>&1; \
 	grep -q 'POWER WINDOW closed' $(@D)/$*_window.log || { echo "$*: the window did not close"; exit 1; }; \
 	if grep -m1 'BENCH FAIL\|%Error' $(@D)/$*_window.log; then exit 1; fi; \
@@ -137,7 +137,7 @@ $(POWER_BUILD)/power.rpt: $(POWER_BUILD)/design/dufur_chip.$(POWER_LAYOUT) $(POW
 # pads of the five VDD and five VSS pads alone. The limit is 2% of the
 # supply on each rail at 1.25 times the full load's instance powers. Pads
 # draw nothing here.
-IR_MAP        ?= runs/ir_map.png
+IR_MAP        ?= runs/ir_map$(if $(GRADE),_$(GRADE)).png
 IR_BUILD      := $(POWER_BUILD)/ir
 IR_PICTURE    ?= klayout -zz
 IR_SCALE      ?= 1.25

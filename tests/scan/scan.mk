@@ -15,6 +15,7 @@ GL_NETLIST  ?= $(or $(FLOW_BUILD),$(BUILD)/flow)/final/dufur_chip.v
 GL_CHAINS   ?= $(dir $(GL_NETLIST))../stitch/scan_chains.txt
 GL_MODELS   := -f tests/kit_models.f views/bondpad_70x70.v
 GL_OPTIONS  ?= $(SIM_NETLIST_OPTIONS)
+GL_PERIOD   ?= $(or $(CORE_PERIOD),7.272)
 
 .PHONY: scan-shift netlist-xcheck
 
@@ -36,8 +37,9 @@ scan-shift:
 netlist-xcheck:
 	@mkdir -p $(GL_BUILD)/xcheck
 	@start=$$SECONDS; simulation=0; \
-	$(SIM_RUN) $(call sim_options,xcheck_tb,,,1ns/1ps) $(GL_OPTIONS) $(GL_MODELS) $(GL_NETLIST) \
+	$(SIM_RUN) $(call sim_options,xcheck_tb,,CORE_PERIOD=$(GL_PERIOD),1ns/1ps) $(GL_OPTIONS) $(GL_MODELS) $(GL_NETLIST) \
 	    tests/scan/xcheck_tb.sv > $(GL_BUILD)/xcheck/xcheck.log 2>&1 || simulation=$$?; \
+	grep -m1 '^xcheck: core period' $(GL_BUILD)/xcheck/xcheck.log || true; \
 	sed -n '/^xcheck: at\|^check  /,/^NETLIST XCHECK/p' $(GL_BUILD)/xcheck/xcheck.log; \
 	echo "netlist-xcheck: $(GL_NETLIST), $$((SECONDS - start)) s, log $(GL_BUILD)/xcheck/xcheck.log"; \
 	test $$simulation = 0 && grep -qx 'NETLIST XCHECK PASS' $(GL_BUILD)/xcheck/xcheck.log

@@ -5,9 +5,10 @@
 
 `timescale 1ns/1ps
 
-module xcheck_tb;
+module xcheck_tb #(
+  parameter real CORE_PERIOD = 7.272
+);
 
-  localparam real CORE_PERIOD = 7.272;
   localparam real ADC_PERIOD  = 25.0;
   localparam real HOST_PERIOD = 20.0;
 
@@ -184,6 +185,7 @@ module xcheck_tb;
   int frame_failed;
 
   initial begin
+    $display("xcheck: core period %0.3f ns", CORE_PERIOD);
     repeat (RESET_ADC_CYCLES) @(posedge adc_clk);
     #3.3;
     rst_n = 1'b1;

@@ -50,6 +50,14 @@ step equivalence          make equiv
 step early                make early
 step floorplan-targets    make check-floorplan
 
+# The 150 MHz grade: its design file, bench at its period, and its flow
+# through global placement
+step design-files         make design-files-check
+step function-150         make function-signoff GRADE=150 FUNCTION_CHECKS=lock,design,bench
+step place-150            make place GRADE=150
+step early-150            make early GRADE=150
+step floorplan-150        make check-floorplan GRADE=150
+
 echo
 if ((failed > 0)); then
     echo "failed: ${failures[*]}"

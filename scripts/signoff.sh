@@ -1,12 +1,11 @@
 #!/usr/bin/env bash
 # ============================================================================
 # signoff.sh
-# Rebuilds the chip and runs the sign-off and the own checks
+# Rebuilds both grades and runs sign-off and own checks
 # ============================================================================
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-FLOW_BUILD="${FLOW_BUILD:-build/flow}"
 mkdir -p build/signoff
 passed=0
 failed=0
@@ -28,32 +27,53 @@ step() {
     fi
 }
 
-# Layout from a clean flow folder
-rm -rf "$FLOW_BUILD"
-step layout            make gds FLOW_BUILD="$FLOW_BUILD" PNR_THREADS=8 SYNTH_THREADS=8
+# Release 1.0 and the 150 MHz grade, each in its own build folder
+levels=(dufur dufur_150)
+declare -A grade=([dufur]="" [dufur_150]=150)
+declare -A build=([dufur]=build [dufur_150]=build/grade_150)
 
-# The sign-off command, every check
-step signoff           signoff run signoff/dufur.toml -D flow="$FLOW_BUILD" -j 8 --out build/signoff/full
+# Both layouts from clean flow folders, side by side
+layout_started=$SECONDS
+for level in "${levels[@]}"; do
+    rm -rf "${build[$level]}/flow"
+    mkdir -p "${build[$level]}"
+    make gds GRADE="${grade[$level]}" PNR_THREADS=8 SYNTH_THREADS=8 >"build/signoff/layout_${level}.log" 2>&1 &
+    layout_pid[$level]=$!
+done
+for level in "${levels[@]}"; do
+    wait "${layout_pid[$level]}"
+    step "layout_${level}" test "$?" = 0
+done
+echo "      both layouts in $((SECONDS - layout_started)) s"
 
-# Own checks of what the command does not measure
-step floorplan-targets make check-floorplan FLOW_BUILD="$FLOW_BUILD"
-step gated-share       python3 scripts/gated_share.py "$FLOW_BUILD/final/dufur_chip.v"
-step scan-shift        make scan-shift GL_NETLIST="$FLOW_BUILD/final/dufur_chip.v" GL_CHAINS="$FLOW_BUILD/stitch/scan_chains.txt"
-step netlist-xcheck    make netlist-xcheck GL_NETLIST="$FLOW_BUILD/final/dufur_chip.v"
-step power-ratios      make power POWER_STAGE=final FLOW_BUILD="$FLOW_BUILD" POWER_STRICT=1 POWER_THREADS=4
-step ir-map            make ir-map FLOW_BUILD="$FLOW_BUILD" POWER_THREADS=4
-step clock-insertion   make clock-insertion FLOW_BUILD="$FLOW_BUILD"
-step idle-memories     make idle-memories
+for level in "${levels[@]}"; do
+    g="${grade[$level]}"
+    b="${build[$level]}"
+    flow="$b/flow"
 
-step fill-timing       make fill-timing FLOW_BUILD="$FLOW_BUILD" FILL_TIMING_STRICT=1 PNR_THREADS=4
-step bist-netlist      make bist-netlist FLOW_BUILD="$FLOW_BUILD"
-step bench-checks      make bench-checks
-step reset-states      make reset-states
+    # The sign-off command, every check
+    step "signoff_${level}"           signoff run "signoff/${level}.toml" -D flow="$flow" -j 8 --out "$b/signoff/full"
 
-# Hand-off views of the final layout, checked against the sign-off run
-step views             make views FLOW_BUILD="$FLOW_BUILD" PNR_THREADS=4
-step views-check       make views-check FLOW_BUILD="$FLOW_BUILD" PNR_THREADS=4
-step pinout-check      make pinout-check FLOW_BUILD="$FLOW_BUILD"
+    # Own checks of what the command does not measure
+    step "floorplan-targets_${level}" make check-floorplan GRADE="$g"
+    step "gated-share_${level}"       python3 scripts/gated_share.py "$flow/final/dufur_chip.v"
+    step "scan-shift_${level}"        make scan-shift GRADE="$g" GL_NETLIST="$flow/final/dufur_chip.v" GL_CHAINS="$flow/stitch/scan_chains.txt"
+    step "netlist-xcheck_${level}"    make netlist-xcheck GRADE="$g" GL_NETLIST="$flow/final/dufur_chip.v"
+    step "power-ratios_${level}"      make power GRADE="$g" POWER_STAGE=final POWER_STRICT=1 POWER_THREADS=4
+    step "ir-map_${level}"            make ir-map GRADE="$g" POWER_STAGE=final POWER_THREADS=4
+    step "clock-insertion_${level}"   make clock-insertion GRADE="$g"
+    step "idle-memories_${level}"     make idle-memories GRADE="$g"
+
+    step "fill-timing_${level}"       make fill-timing GRADE="$g" FILL_TIMING_STRICT=1 PNR_THREADS=4
+    step "bist-netlist_${level}"      make bist-netlist GRADE="$g"
+    step "bench-checks_${level}"      make bench-checks GRADE="$g"
+    step "reset-states_${level}"      make reset-states GRADE="$g"
+
+    # Hand-off views of the final layout, checked against the sign-off run
+    step "views_${level}"             make views GRADE="$g" PNR_THREADS=4
+    step "views-check_${level}"       make views-check GRADE="$g" PNR_THREADS=4
+    step "pinout-check_${level}"      make pinout-check GRADE="$g"
+done
 
 echo
 if ((failed > 0)); then

@@ -15,8 +15,14 @@ test pins enter on the south side. The pad order is given in the Dufur-PM
 pinout, and the ports, packets, registers and frames in the Dufur-PM
 interface specification.
 
+The chip is made in two speed grades, release 1.0 with a 137.5 MHz core clock
+and the 150 MHz grade, which differ in nothing else (Dufur-PM chip
+specification, section 9). The board connections and the configuration
+sequence are the same for both, apart from the core clock and the times that
+count core cycles, such as the status interval and the BIST run.
+
 Each figure in this document names the run that made it. Run E2 is the
-final layout, a rebuild of the flow from an emptied folder at commit
+final layout of release 1.0, a rebuild of the flow from an emptied folder at commit
 750eb86, and S5 is the whole sign-off run on it. Figures marked E2 views
 come from ``make views-check`` on the views of that layout (section 6.3).
 
@@ -65,7 +71,8 @@ of sg13g2_buf_4, and each input pad presents 0.24 pF at most.
 ===============  =========  ======================================================  ======
 Port             Clock      Requirement at the pin                                  Load
 ===============  =========  ======================================================  ======
-core_clk         own        137.5 MHz (7.272 ns), low-jitter source                 -
+core_clk         own        137.5 MHz (7.272 ns), or 150 MHz (6.667 ns) on the      -
+                            150 MHz grade, low-jitter source
 adc_clk          own        40 MHz (25 ns), forwarded by the ADC with its data      -
 adc_data[13:0]   adc_clk    Two's complement, valid from 0 to 11 ns after the edge  -
 host_clk         own        50 MHz (20 ns)                                          -
@@ -129,7 +136,8 @@ CANCEL_GAIN are defined in the Dufur-PM datapath numerics document.
    macros' contents. A STATUS_REQUEST sent right after BIST_START is
    answered once BIST has ended, and the host waits for that frame.
 3. Write CONTROL, STATUS_PERIOD, LOOP_GAIN, CANCEL_GAIN and the TONE_BIN of
-   each tone to be used with REG_WRITE packets.
+   each tone to be used with REG_WRITE packets. STATUS_PERIOD is chosen for
+   the grade of the part, as given below.
 4. Write the 96 coefficient words with COEF_WRITE packets. While no tone is
    enabled they go to the inactive half (half 1 after reset) at once.
 5. Send COEF_SWAP, which takes effect at once while no tone is enabled and
@@ -160,6 +168,21 @@ FIFO overruns only while coefficient writes are held back by a pending swap
 or a running BIST, which the order above avoids. A refused write leaves
 every register unchanged and sets CONFIG_REFUSED until a status frame
 reports it.
+
+STATUS_PERIOD = N sends a status frame every N x 1024 core cycles, so the
+interval in time follows the core clock of the part's grade. The host must
+program N for the grade of its part. Both grades hold the same logic, so the
+chip cannot report which grade it is. The interval of each grade is given in
+the following table, with the N that comes nearest 1 ms.
+
+============  ===========  ========  ============  ======================
+Grade         Core period  Cycles    Time          Nearest 1 ms
+============  ===========  ========  ============  ======================
+Release 1.0   7.272 ns     N x 1024  N x 7.447 µs  N = 134, 997.8 µs
+150 MHz       6.667 ns     N x 1024  N x 6.827 µs  N = 146, 996.7 µs
+============  ===========  ========  ============  ======================
+
+The same N = 134 gives 914.8 µs on the 150 MHz grade.
 
 4 Output link
 =============
@@ -226,15 +249,15 @@ chains are described in the Dufur-PM scan and gate-level checks document.
 The BIST runs March C- on both ports of each of the six macros. It is started
 in operation by a BIST_START packet, which is accepted only while no tone is
 enabled, the capture is stopped, the datapath is idle and the output FIFO is
-empty. It stops the output link, takes 5,143 core cycles (37.4 µs) from
-the request, and ends by clearing the output FIFO and setting RELOAD,
-BIST_DONE and one BIST_PASS bit for each macro in the status flags. A good
-chip returns 0x3F in BIST_PASS, and the coefficients must then be loaded
-again (section 3). The read path of the output FIFO's port B is exercised by
-the output link and not by the BIST. The BIST passes on the synthesized and
-final netlists in the gate-level runs of S5, and on the final netlist of E2
-it also names every macro that holds a stuck cell (Dufur-PM own checks,
-section 7).
+empty. It stops the output link, takes 5,143 core cycles from the request
+(37.4 µs on release 1.0, 34.3 µs on the 150 MHz grade), and ends by clearing
+the output FIFO and setting RELOAD, BIST_DONE and one BIST_PASS bit for each
+macro in the status flags. A good chip returns 0x3F in BIST_PASS, and the
+coefficients must then be loaded again (section 3). The read path of the
+output FIFO's port B is exercised by the output link and not by the BIST. The
+BIST passes on the synthesized and final netlists in the gate-level runs of
+S5, and on the final netlist of E2 it also names every macro that holds a
+stuck cell (Dufur-PM own checks, section 7).
 
 6 Hand-off views
 ================

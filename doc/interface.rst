@@ -24,7 +24,7 @@ host_data      4      in    North  clk_host    Packet nibble, 2 to 9 ns after th
 host_valid     1      in    North  clk_host    High while a packet is sent, 2 to 9 ns
 out_data       16     out   East   clk_host    Frame word, 8 ns external budget, 10 pF
 out_valid      1      out   East   clk_host    High for every word of a frame
-core_clk       1      in    South  clk_core    Core clock, 137.5 MHz
+core_clk       1      in    South  clk_core    Core clock, 137.5 or 150 MHz by grade
 rst_n          1      in    South  none        Asynchronous reset, low active
 test_mode      1      in    South  static      0 in operation
 scan_en        1      in    South  static      0 in operation
@@ -32,6 +32,12 @@ scan_en        1      in    South  static      0 in operation
 
 In test_mode, chain i shifts in from adc_data[i] and out to out_data[i] for
 i = 0 to 13, and all chains shift on core_clk while scan_en is 1.
+
+The chip is made in two speed grades, release 1.0 with a 137.5 MHz core clock
+and the 150 MHz grade. They differ in the core clock alone (Dufur-PM chip
+specification, section 9), so every port, packet, register and frame of this
+document applies to both. Times that count core cycles scale with the
+grade's core period.
 
 2 Input link and packets
 ========================
@@ -185,6 +191,19 @@ Bit    Flag              Meaning
 14     BIST_DONE         BIST_PASS is valid
 15     0
 =====  ================  =======================================================
+
+The periodic interval counts core cycles, so its length in time depends on
+the grade of the part. It is given for each grade and STATUS_PERIOD = N in
+the following table. The host must program N for the grade of its part,
+because the same N gives an interval about 8% shorter on the 150 MHz grade
+than on release 1.0.
+
+============  ===========  ========  ============  =============
+Grade         Core period  Cycles    Time          Time, N = 134
+============  ===========  ========  ============  =============
+Release 1.0   7.272 ns     N x 1024  N x 7.447 µs  997.8 µs
+150 MHz       6.667 ns     N x 1024  N x 6.827 µs  914.8 µs
+============  ===========  ========  ============  =============
 
 5 BIST
 ======

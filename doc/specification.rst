@@ -22,12 +22,14 @@ Dufur-PM interface specification. The arithmetic of each unit is specified in
 the Dufur-PM datapath numerics document.
 
 A frame of 32 samples arrives every 800 ns, which is 110 cycles of the
-137.5 MHz core clock. The channelizer spends 96 of those cycles on
+137.5 MHz core clock of release 1.0 and 120 cycles of the 150 MHz grade
+(section 9). The channelizer spends 96 of those cycles on
 multiply-accumulates at every lane count, and every later unit finishes its
 share of a frame within 110 cycles.
 
-The design is one level, ``dufur``, signed off flat. The top module
-``dufur_chip`` holds the pad ring and instantiates ``dufur_core``.
+The design is one level, ``dufur`` (``dufur_150`` for the 150 MHz grade),
+signed off flat. The top module ``dufur_chip`` holds the pad ring and
+instantiates ``dufur_core``.
 
 2 Clocks, modes and resets
 ==========================
@@ -46,6 +48,9 @@ clk_adc       adc_clk     25 ns      func   ADC input register, capture FIFO wri
 clk_host      host_clk    20 ns      func   Packet receiver, output FIFO read side, link
 clk_scan      core_clk    50 ns      shift  Every flip-flop, through the test clock muxes
 ============  ==========  =========  =====  ==============================================
+
+The clk_core period in the table is that of release 1.0. The 150 MHz grade
+runs clk_core at 6.667 ns, and every other clock as listed (section 9).
 
 2.2 Modes
 ---------
@@ -312,16 +317,17 @@ port A and written on port B in the tone's two-cycle issue slot.
 ------------------
 
 The channelizer starts frame m once its 32 samples are stored, and runs 96
-multiply-accumulate cycles. The 14 free cycles of each frame take coefficient
-writes. The channelizer chooses the frame's path with branch 0. The
-direct-bin unit stores branches 0 to 15 of every frame with an enabled tone.
-On the FFT path the FFT computes its first stage while branches 16 to 31
-arrive and runs its program after branch 31. On the direct-bin path the
-direct-bin unit takes a direct step with each of branches 16 to 31. On both
-paths the bin slot sequencer writes the first bin pair 32 cycles after
-branch 31 and the last 16 cycles later, so each path finishes its share of
-the frame within 110 cycles. The canceller issues each tone as soon as its
-own bin and its neighbors' bins are written.
+multiply-accumulate cycles. The free cycles of each frame, 14 on release 1.0
+and 24 on the 150 MHz grade, take coefficient writes. The channelizer
+chooses the frame's path with branch 0. The direct-bin unit stores branches
+0 to 15 of every frame with an enabled tone. On the FFT path the FFT
+computes its first stage while branches 16 to 31 arrive and runs its program
+after branch 31. On the direct-bin path the direct-bin unit takes a direct
+step with each of branches 16 to 31. On both paths the bin slot sequencer
+writes the first bin pair 32 cycles after branch 31 and the last 16 cycles
+later, so each path finishes its share of the frame within 110 cycles. The
+canceller issues each tone as soon as its own bin and its neighbors' bins
+are written.
 
 A frame's path holds in every unit until its last bin slot, even when the
 next frame takes the other path. The FFT's tail of frame m runs while the
@@ -447,7 +453,7 @@ canceller's clock, and the tone loop takes the read data from its register.
 ----------------
 
 Power is standard-cell power with the clock tree, relative to the full-load
-workload (eight tones at top-rated Doppler, canceller adapting). The idle
+workload of the same grade (eight tones at top-rated Doppler, canceller adapting). The idle
 workload (configured, no tone enabled) must stay at 15% or less and the
 two-tone workload at 70% or less. The budget below, in percent of full load,
 is an estimate made before the RTL and is replaced by the measured figures of
@@ -486,9 +492,9 @@ with separate canceller and tone loop gates, gave 71.5% routed (run W4), as
 estimated. The packet interface's core-side registers, which were clocked in
 every cycle, now sit behind clock gates of their own register groups, and
 that removes about 2.4 mW from every workload, half of it in the trunk tree.
-The routed netlist of the final layout (run E2) gives 68.4% at two tones
-(24.82 mW full load, 16.98 mW at two tones) and 6.2% idle (1.53 mW). The
-figures by unit and clock class are in the run record on workload power and
+The routed netlist of the final layout of release 1.0 (run E2) gives 68.4%
+at two tones (24.82 mW full load, 16.98 mW at two tones) and 6.2% idle
+(1.53 mW). The figures by unit and clock class are in the run record on workload power and
 datapath clock requests.
 
 7 Test
@@ -575,3 +581,98 @@ The macros are placed R0 or MX, never rotated, with their pins facing the
 logic that reads them, and the data flows from west to east. The derivation,
 the macro plan and the power grid are given in the Dufur-PM floorplan and
 power grid document, and the pad order in the Dufur-PM pinout.
+
+9 Speed grades
+==============
+
+9.1 Grades
+----------
+
+Dufur-PM is made in two speed grades, which differ in the period of clk_core
+alone. Release 1.0 runs the core clock at 137.5 MHz (7.272 ns), and the
+150 MHz grade runs it at 150 MHz (6.667 ns). The RTL is frozen and the same
+for both, and so are LANES, the macros, the die, the pad ring, the ADC, host
+and scan clocks, the budgets of the ADC and host ports, and the packets,
+registers and frames of the Dufur-PM interface specification. Every schedule
+of this document that counts core cycles is the same at both grades, and
+every other target of this specification holds for the 150 MHz grade at its
+own clock.
+
+9.2 Selecting a grade
+---------------------
+
+A build selects the grade by the make variable GRADE. ``make ... GRADE=150``
+exports CORE_PERIOD=6.667 and writes every product of the build under
+build/grade_150/, so the grade's layout is in build/grade_150/flow and that
+of release 1.0 stays in build/flow. The constraints of both modes take the
+core period from CORE_PERIOD, 7.272 ns when it is not set, and derive every
+core-clock bound from it. These are the clock period, the max_delay on rst_n
+and the bound on the Gray-pointer crossings.
+
+The 150 MHz grade is signed off as level ``dufur_150`` by
+signoff/dufur_150.toml, which sets CORE_PERIOD in both modes. Its locked
+limits differ from those of release 1.0 only in the clk_core period in func
+mode and the max_delay, both 6.667 ns, and the settings shared by both
+grades are included unchanged. The grade's testbench runs from
+design_150.json, which ``make design-files`` writes from design.json with
+the core clock at 6.667 ns. The testbench itself is the same for both
+grades. The files of each grade are given in the following table.
+
+=====================  ===================  ========================
+Item                   Release 1.0          150 MHz grade
+=====================  ===================  ========================
+Make                   ``make ...``         ``make ... GRADE=150``
+CORE_PERIOD (ns)       7.272                6.667
+Build folder           build/               build/grade_150/
+Layout folder          build/flow           build/grade_150/flow
+Sign-off level         dufur                dufur_150
+Sign-off settings      signoff/dufur.toml   signoff/dufur_150.toml
+Design file            design.json          design_150.json
+=====================  ===================  ========================
+
+9.3 Budgets that follow the period
+----------------------------------
+
+The budgets that change with the core period are given in the following
+table. Cycle counts that do not change are listed for reference.
+
+=========================================================  ============  =============
+Budget                                                     Release 1.0   150 MHz grade
+=========================================================  ============  =============
+Core clock                                                 137.5 MHz     150 MHz
+Core period                                                7.272 ns      6.667 ns
+Core cycles in which a 32-sample frame arrives (800 ns)    110           120
+Channelizer cycles per frame                               96            96
+Free channelizer cycles per frame                          14            24
+Tone loop latency bound of 26 cycles (section 5.3)         189 ns        173 ns
+Gray pointers and asynchronous inputs, one core period     7.272 ns      6.667 ns
+Wire, setup and skew after a macro read, to its register   about 1.4 ns  about 0.87 ns
+=========================================================  ============  =============
+
+The macro read path loses the most, because the macros' access time does
+not scale with the period. The time from the last sample of a frame to its
+phase frame is mostly core cycles, so it is about 8% shorter on the 150 MHz
+grade.
+
+9.4 Status interval
+-------------------
+
+STATUS_PERIOD counts core cycles, so the same value gives a shorter status
+interval on the 150 MHz grade. The interval of each grade is given in
+section 4.3 of the Dufur-PM interface specification, and the host programs
+STATUS_PERIOD for the grade of its part.
+
+9.5 Power and IR drop
+---------------------
+
+A branch that is opened only for its own work does the same work for a
+frame at either clock, so its energy per frame does not change. The trunk
+tree, the registers on the ungated trunk, and the capture and channelizer
+branches, which run in every cycle while the capture runs, are clocked
+120 times per frame on the 150 MHz grade against 110 on release 1.0. Their
+power rises with the clock.
+
+The idle and two-tone limits of section 6.2 are taken against the full-load
+power of the same grade. The static IR drop must stay within
+2% of the supply on each core rail at 1.25 times the grade's own full-load
+power. The measured figures of section 6.2 are those of release 1.0.

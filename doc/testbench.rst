@@ -505,7 +505,7 @@ can catch it, except mutant 31, which needs a sum at a rounding step. The
 last segment of the direct_bin run places one there for every candidate
 start (section 3). With it, run signoff-fn of the rounding-step stimulus
 (the same stages on the RTL of commit 76c76ce, its folder
-/var/cache/dufur-build/mut31/signoff-fn) caught 26 of 30 over all modules
+build/mut31/signoff-fn) caught 26 of 30 over all modules
 and 17 of 20 in control logic. Mutant 31 was caught by direct_bin, and the
 other four survivors of the following table and the three of the control
 draw survived again. The survivors of the first draw over all modules are

@@ -31,13 +31,14 @@ sta::redirect_file_end
 # Repair
 # ----------------------------------------------------------------------------
 
-# Setup is aimed 70 ps beyond zero, because the metal fill that the GDS
-# stage adds costs up to 62 ps on the worst path and this extraction does not
-# see it (fill timing record). Hold is aimed 50 ps beyond zero, which covers
-# the difference between this extraction and the sign-off command's. Logic
-# and pins are kept, as in the earlier repairs.
+# Setup is aimed beyond zero by the grade's margin, 70 ps for release 1.0,
+# because the metal fill that the GDS stage adds costs up to 62 ps on its
+# worst path and this extraction does not see it (fill timing record). Hold
+# is aimed 50 ps beyond zero, which covers the difference between this
+# extraction and the sign-off command's. Logic and pins are kept, as in the
+# earlier repairs.
 set cells_before [llength [[ord::get_db_block] getInsts]]
-repair_extracted_timing $rules 0.07 0.05 {-skip_pin_swap}
+repair_extracted_timing $rules $grade_setting(eco_setup_margin) 0.05 {-skip_pin_swap}
 puts "eco: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells added"
 
 route_clean_up

@@ -344,11 +344,13 @@ proc q_net {flop} {
 
 # A lockup latch is open while the clock of the tree that launches is low,
 # so the next tree takes the bit half a period later, whatever the skew
-# between the two trees in shift.
+# between the two trees in shift. It is placed beside the flip-flop that
+# launches or, where the grade's setting says so, beside the one that takes
+# the bit.
 set latches 0
-proc lockup {from} {
+proc lockup {from to} {
     set name "scan_lockup_[incr ::latches]"
-    lassign [centre $from] x y
+    lassign [centre [expr {$::grade_setting(lockup_place) eq "capture" ? $to : $from}]] x y
     set latch [new_inst sg13g2_dllrq_1 $name $x $y]
     set tie   [new_inst sg13g2_tiehi "${name}_tie" $x $y]
     set tie_net [new_net "${name}_reset_n"]
@@ -379,7 +381,7 @@ for {set chain 0} {$chain < $count} {incr chain} {
     foreach unit [concat [lindex $heads $chain] [lindex $pieces $chain]] {
         lassign $unit tree - - members
         if {$previous ne "" && $tree ne $previous_tree} {
-            set latch [lockup $previous]
+            set latch [lockup $previous [lindex $members 0]]
             set net [[$latch findITerm Q] getNet]
             lappend records [list $chain - [$latch getName] $previous_tree latch]
             incr latch_count

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/setup.tcl
+source flow/grades.tcl
 source flow/corners.tcl
 source $::env(PNR_HOOKS)
 
@@ -36,9 +37,9 @@ sta::redirect_file_end
 # worst path and this extraction does not see it (fill timing record). Hold
 # is aimed 50 ps beyond zero, which covers the difference between this
 # extraction and the sign-off command's. Logic and pins are kept, as in the
-# earlier repairs.
+# earlier repairs, and the grade's options apply.
 set cells_before [llength [[ord::get_db_block] getInsts]]
-repair_extracted_timing $rules $grade_setting(eco_setup_margin) 0.05 {-skip_pin_swap}
+repair_extracted_timing $rules $grade_setting(eco_setup_margin) 0.05 $grade_setting(eco_repair_options)
 puts "eco: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells added"
 
 route_clean_up

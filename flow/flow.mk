@@ -118,10 +118,10 @@ eco:    $(FLOW_BUILD)/eco/dufur_chip.odb
 finish: $(FLOW_BUILD)/final/dufur_chip.odb
 gds:    $(FLOW_BUILD)/final/dufur_chip.gds
 
-flow_inputs_stitch = $(FLOW_BUILD)/place/dufur_chip.odb flow/stitch.tcl $(FLOW_TCL)
+flow_inputs_stitch = $(FLOW_BUILD)/place/dufur_chip.odb flow/stitch.tcl flow/grades.tcl $(FLOW_TCL)
 flow_inputs_cts    = $(FLOW_BUILD)/stitch/dufur_chip.odb flow/cts.tcl flow/corners.tcl $(FLOW_TCL)
 flow_inputs_route  = $(FLOW_BUILD)/cts/dufur_chip.odb flow/route.tcl flow/corners.tcl $(PNR_HOOKS) $(FLOW_TCL)
-flow_inputs_eco    = $(FLOW_BUILD)/route/dufur_chip.odb flow/eco.tcl flow/corners.tcl $(PNR_HOOKS) $(FLOW_TCL)
+flow_inputs_eco    = $(FLOW_BUILD)/route/dufur_chip.odb flow/eco.tcl flow/grades.tcl flow/corners.tcl $(PNR_HOOKS) $(FLOW_TCL)
 flow_inputs_finish = $(FLOW_BUILD)/eco/dufur_chip.odb flow/finish.tcl flow/corners.tcl $(PNR_HOOKS) $(FLOW_TCL)
 
 $(FLOW_BUILD)/stamps/stitch: $(FLOW_BUILD)/place/dufur_chip.odb

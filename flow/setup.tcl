@@ -27,31 +27,6 @@ foreach macro $macros {
 }
 
 # ----------------------------------------------------------------------------
-# Speed grade
-# ----------------------------------------------------------------------------
-
-# Settings that differ between the speed grades. The constraints take the
-# core period from CORE_PERIOD. Release 1.0 keeps the settings that it was
-# signed off with, so that its layout rebuilds unchanged.
-set grade [expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : ""}]
-array set grade_setting {
-    lockup_place      launch
-    eco_setup_margin  0.07
-}
-if {$grade eq "150"} {
-    # Lockup latches stand at the flip-flop that takes their bit, because
-    # their output has half a period in the function mode's timing
-    # (runs record, grade closure). The ECO keeps a margin for the metal
-    # fill's cost on the worst path.
-    array set grade_setting {
-        lockup_place      capture
-        eco_setup_margin  0.20
-    }
-} elseif {$grade ne ""} {
-    error "no settings for speed grade $grade"
-}
-
-# ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
 

@@ -316,7 +316,8 @@ extraction leaves it out. The pad's own capacitance is in its Liberty.
 ``make views-check`` times the views afresh in OpenSTA, one session for each
 mode and corner. The netlist, its SPEF and SDC and the Liberty of the cells,
 pads and macros must give the worst setup slack of the sign-off run of the
-same layout within 0.145 ns (2% of the core period) and its worst hold slack
+same layout within 2% of the core period (0.145 ns on release 1.0, 0.133 ns
+on the 150 MHz grade) and its worst hold slack
 within 0.020 ns, at each mode and corner. Each timing model, placed alone on
 a board with the mode's SDC, must then give every port's setup and hold
 slack within 2% of the period of the port's clock of the netlist's figure.

@@ -115,21 +115,65 @@ puts "fill_timing: [llength $fill] fill squares, $counts"
 # the layout tool read. OpenROAD's reader splits the flat names at the
 # divider that they hold, so there the file is read with a divider that no
 # name holds.
+#
+# The nets between a port, its bond pad and its pad are left out of the
+# file. The sign-off command's extraction gives them no parasitics, only the
+# pad's pin capacitance, while this extraction puts about 1.6 pF of bond pad
+# and pad metal on each. That slowed rst_n by 2 ns, and with it the shift
+# mode's bound from rst_n to the packet interface's clock gates.
+proc port_nets_out {text} {
+    set ports {}
+    foreach bterm [$::block getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set ports [$net getName] 1
+        }
+    }
+    set ids {}
+    foreach {line id name} [regexp -all -inline -line {^\*(\d+) (\S+)$} $text] {
+        if {[dict exists $ports [string map {\\ {}} $name]]} {
+            dict set ids $id 1
+        }
+    }
+    set kept {}
+    set skip 0
+    set dropped 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^\*D_NET \*(\d+) } $line -> id] && [dict exists $ids $id]} {
+            set skip 1
+            incr dropped
+        }
+        if {!$skip} {
+            lappend kept $line
+        } elseif {$line eq "*END"} {
+            set skip 0
+        }
+    }
+    puts "fill_timing: parasitics of $dropped of [dict size $ports] port nets left out"
+    if {[dict size $ports] == 0 || $dropped == 0} {
+        error "fill_timing: no port net found in the extraction"
+    }
+    return [join $kept "\n"]
+}
+
 proc extract {} {
     set spef $::work/$::corner.spef
     extract_parasitics -ext_model_file $::rules
     write_spef $spef
-    if {[info commands sta::set_path_divider] eq ""} {
-        read_spef $spef
-        return
-    }
     set file [open $spef]
-    set text [read $file]
+    set text [port_nets_out [read $file]]
     close $file
-    regsub -line {^\*DIVIDER .*$} $text {*DIVIDER |} text
+    set divider [expr {[info commands sta::set_path_divider] ne ""}]
+    if {$divider} {
+        regsub -line {^\*DIVIDER .*$} $text {*DIVIDER |} text
+    }
     set file [open $spef w]
     puts -nonewline $file $text
     close $file
+    if {!$divider} {
+        read_spef $spef
+        return
+    }
     sta::set_path_divider |
     read_spef $spef
     sta::set_path_divider /

@@ -106,7 +106,8 @@ VIEWS_CHECK_RUN       ?= sta -no_init -no_splash -exit
 VIEWS_SIGNOFF         ?= $(firstword $(shell sum=$$(sha256sum < $(VIEWS_LAYOUT)/dufur_chip.def | cut -c1-64) && \
                          ls -t $(or $(BUILD),build)/signoff/*/report.json 2>/dev/null | \
                          xargs -r grep -l -e '"setup_slack_func_' | xargs -r grep -l -e "$$sum"))
-VIEWS_SETUP_TOLERANCE ?= 0.145
+# Setup agrees within 2% of the grade's core period
+VIEWS_SETUP_TOLERANCE ?= $(shell awk 'BEGIN { printf "%.3f", 0.02 * $(or $(CORE_PERIOD),7.272) }')
 VIEWS_HOLD_TOLERANCE  ?= 0.020
 VIEWS_ARC_SHARE       ?= 0.02
 

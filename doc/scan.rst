@@ -126,10 +126,10 @@ pattern and fails when any output differs or a pattern was never compared.
 The testbench ``tests/scan/xcheck_tb.sv`` runs the final netlist in the
 four-state simulator from unknown state, with the PDK's cell, pad and SRAM
 models. test_mode and scan_en are 0 and the three clocks run at their
-operating periods (7.272 ns, 25 ns and 20 ns), starting at different
-phases. rst_n is held low for 194.9 ns, which takes 8 rising edges of
-adc_clk, 10 of host_clk and 27 of core_clk, and is released between
-edges. The ADC keeps sending samples and no packet arrives, so no tone is
+operating periods (7.272 ns or the 150 MHz grade's 6.667 ns, 25 ns and
+20 ns), starting at different phases. rst_n is held low for 194.9 ns, which
+takes 8 rising edges of adc_clk, 10 of host_clk and 27 of core_clk (29 on
+the 150 MHz grade), and is released between edges. The ADC keeps sending samples and no packet arrives, so no tone is
 enabled and no status period is set.
 
 The checks are made at every falling edge of host_clk for 500 host cycles

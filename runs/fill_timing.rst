@@ -287,7 +287,7 @@ setup and +0.046 ns hold (S5).
 ==========
 
 The runs were made from the repository's root with two threads, and their
-results lie under $B, which is /var/cache/dufur-build/fill. Until the
+results lie under $B, which is build/fill. Until the
 Makefile includes flow/fill_timing.mk, it is named on the command line.
 
 F1, the layout tool on build/flow/final (about 80 s)::
@@ -310,8 +310,7 @@ F4 and F5 ran copies of flow/eco.tcl and then flow/finish.tcl with
 ``FLOW_BUILD`` set to their build folder, and ``make fill-timing`` with
 ``FILL_TIMING_SOURCE`` set to its final folder and ``FILL_TIMING_STAMP=``.
 
-F6, with three threads and its results in /var/cache/dufur-build/docs/fill_timing
-(82 s)::
+F6, with three threads and its results in build/docs/fill_timing (82 s)::
 
     make fill-timing FILL_TIMING_STRICT=1 PNR_THREADS=3 \
-        FILL_TIMING_BUILD=/var/cache/dufur-build/docs/fill_timing
+        FILL_TIMING_BUILD=build/docs/fill_timing

@@ -30,6 +30,7 @@ include tests/scan/scan.mk
 include flow/power.mk
 include flow/views.mk
 include flow/fill_timing.mk
+include flow/timing_classes.mk
 include tests/own/own.mk
 include $(wildcard tests/unit/*.mk)
 

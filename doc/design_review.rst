@@ -151,13 +151,13 @@ of the following table. Runs are those of the grade closure record.
 No.    Severity  Failing case                                              Fix or reason for none                                      Covered by
 =====  ========  ========================================================  ==========================================================  ==========================================================
 S1     Serious   Re-closure sized from the sign-off slack alone (+0.476 -  The grade is closed with its fill. Its ECO aims setup 0.20  make fill-timing, strict, on the grade's final layout in
-                 0.605 = -0.13 ns). The sign-off does not see the metal    ns beyond zero, and the fill timing reads both sign-off     make signoff (F8 on A3: +0.198 ns setup floating, +0.131
-                 fill, which cost 0.158 ns on the worst path of E2 in the  modes with their case analysis. The fill timing now leaves  ns grounded); the sign-off slack check on A3 with its
+                 0.605 = -0.13 ns). The sign-off does not see the metal    ns beyond zero, and the fill timing reads both sign-off     make signoff (F8 on K3: +0.198 ns setup floating, +0.131
+                 fill, which cost 0.158 ns on the worst path of E2 in the  modes with their case analysis. The fill timing now leaves  ns grounded); the sign-off slack check on K3 with its
                  flow's extraction (F6), so a grade closed to a small      out the parasitics of the nets between a port, its bond     grounded fill (F9); rows with and without fill in the runs
                  positive sign-off slack passes the sign-off and fails     pad and its pad, as the sign-off's extraction does (the     table.
                  once filled.                                              layout tool's put 1.6 pF of pad metal on each).
-S2     Moderate  The channelizer and capture branches are open in every    The ratios are measured on the grade's placed trial and on  make power on the placement of G1 (68.4%, 8.2%) and on the
-                 cycle of the capture, so they take 120 edges per frame    its routed layout against the grade's own full load. The    final layout A3 (68.7%, 6.3% of 25.48 mW); the power-
+S2     Moderate  The channelizer and capture branches are open in every    The ratios are measured on the grade's placed trial and on  make power on the placement of K1 (68.4%, 8.2%) and on the
+                 cycle of the capture, so they take 120 edges per frame    its routed layout against the grade's own full load. The    final layout K3 (68.7%, 6.3% of 25.48 mW); the power-
                  against 110, about +0.55 mW on full load and two tones.   grade's flow adds no repair beyond timing, and its ECO      ratios step of make signoff for the grade.
                  Closure upsizing on these shared branches could take two  sizes cells only. No RTL change was needed.
                  tones over 70%.

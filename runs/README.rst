@@ -43,14 +43,22 @@ W4   Direct-bin unit, own cnl and tlp gates     Final      +0.18  0      +0.06  
 W5   W4 with the packet register gates          Placement  +0.70  0      -0.68  -         -    1.57
 E2   Clean rebuild of W5, frozen outline        Final      +0.17  0      +0.05  -         0    1.64
 F6   E2 timed with its metal fill, grounded     Final      +0.01  0      +0.03  -         -    1.64
+K1   Released flow at 6.667 ns (150 MHz grade)  Route      -0.22  -0.31  +0.07  0         0    1.65
+K2   Lockup latches at the capturing flop       Route      -0.58  -2.64  +0.04  0         0    1.65
+K3   ECO by sizing alone, fill margin 0.20 ns   Final      +0.24  0      +0.07  -         0    1.65
+F7   E2 fill timing, port nets left out         Final      +0.47  0      +0.07  -         -    1.64
+F8   K3 timed with its metal fill, grounded     Final      +0.13  0      +0.09  -         -    1.65
 ===  =========================================  =========  =====  =====  =====  ========  ===  ====
 
 Synthesis slacks are the synthesis tool's own estimate before repair. Hold
 at placement is read with ideal clocks and is repaired after the clock tree.
 From B3 on, hold is the worst over the slow and fast corners. F1 and F5
 are read on wires extracted with the GDS's metal fill as floating metal, F6
-with it as grounded metal. B5 is read on
-global routes and B6 on wires extracted from the detailed route.
+with it as grounded metal, and so are F7 and F8. B5 is read on global
+routes and B6 on wires extracted from the detailed route. Runs K1 to K3 are
+the 150 MHz grade, timed at 6.667 ns; K1 and K2 are read on the wires
+extracted from their detailed routes, before the ECO, and K2's worst is in
+shift mode.
 
 The records are:
 
@@ -81,6 +89,13 @@ The records are:
   ``make signoff`` from an emptied flow folder, which repeated S4, and run
   X1, the kit's extra DRC rules on the same GDS, which found nothing.
 
+- grade_start.rst: run S150-E2, the layout of E2 timed by the sign-off
+  command at the 150 MHz grade's period, and runs C1 to C4, its failing
+  endpoints sorted by class and cause.
+- grade_closure.rst: runs K1 to K3 of the 150 MHz grade, the ECO trials U1
+  to U3, the fill runs F7 to F9, run S150-K3 and the grade's power and IR
+  drop.
+
 - closure.rst: run E2, the clean rebuild of the final RTL to the GDS, run
   S5, the whole sign-off run on it, the narrowed retimed registers, runs M2
   and M3, ``make signoff`` from clean checkouts, which ended SIGNOFF PASS
@@ -94,3 +109,7 @@ The sign-off runs judge a layout and are not rows of the table. S2 to S4
 gave setup +0.367 ns and hold +0.035 ns in their slack check, where the
 flow's own report on E1 reads +0.04 and +0.06 ns. S5, M2, M3 and R1 gave
 +0.476 ns and +0.046 ns on E2, where the flow reads +0.17 and +0.05 ns.
+
+S150-K3 and S150 gave +0.166 ns setup and +0.044 ns hold on K3 at 6.667 ns,
+where the flow reads +0.24 and +0.07 ns, and F9, the sign-off's slack check
+on K3 with its fill grounded, gave +0.035 ns and +0.070 ns.

@@ -5,54 +5,59 @@ interferometry in IHP SG13G2. An external 14-bit ADC delivers up to eight beat
 tones at 40 MS/s. The chip splits each 32-sample frame into 17 bins with a
 polyphase filter bank and a real FFT, or computes the bins directly when two
 or fewer tones are enabled, cancels neighboring tones' leakage, tracks every
-tone with a time-shared phase-locked loop on a 137.5 MHz core clock, and
-returns a 48-bit phase per tone per frame on a 16-bit output link.
+tone with a time-shared phase-locked loop on a 137.5 MHz core clock (150 MHz
+in the faster grade), and returns a 48-bit phase per tone per frame on a
+16-bit output link.
 Configuration arrives as packets on a 4-bit input link. The core has six
 SRAMs and sits in a 63-pad ring.
 
 ![Final layout, run E2](runs/routed.png)
 
-The chip is **signed off** as release 1.0. `make signoff` from a clean
-checkout (run M3) rebuilt the layout to the GDS, ended SIGNOFF PASS in the
-sign-off command, both modes at all three corners, and passed every own
+The chip is **signed off** as release 1.0 at 137.5 MHz. `make signoff` from a
+clean checkout (run M3) rebuilt the layout to the GDS, ended SIGNOFF PASS in
+the sign-off command, both modes at all three corners, and passed every own
 check, and the release run of the sign-off command (R1) ended SIGNOFF PASS
-with 31 checks passed. Every target of the table below is met.
+with 31 checks passed. Release 1.1 adds the 150 MHz grade, the same RTL laid
+out for a 6.667 ns core clock (`GRADE=150`). Its layout K3 met every target
+of the table below; the whole-chip runs that sign it off are listed in the
+release 1.1 section.
 
 ## Targets and results
 
 Each figure names the run that made it; the runs are recorded in
-[runs/](runs/README.rst). The final layout is run E2, a clean rebuild of
-commit 750eb86, whose RTL, constraints and flow scripts equal those of
-release 1.0. S5 is the whole run of the sign-off command on E2, both modes
-at all three corners. M2 and M3 are `make signoff` from clean checkouts of
-commits 5d43266 and 3983e6a, which rebuilt the same layout (their DEF and
-netlist are identical to E2's) and ran every check again, and R1 is the
-release run on commit 3983e6a. Later commits change documents and records
-only.
+[runs/](runs/README.rst). The final layout of release 1.0 is run E2, a clean
+rebuild of commit 750eb86, whose RTL, constraints and flow scripts equal
+those of release 1.0. S5 is the whole run of the sign-off command on E2,
+both modes at all three corners. M2 and M3 are `make signoff` from clean
+checkouts of commits 5d43266 and 3983e6a, which rebuilt the same layout
+(their DEF and netlist are identical to E2's) and ran every check again, and
+R1 is the release run on commit 3983e6a. The final layout of the 150 MHz
+grade is run K3, built with the flow scripts of commit 42936e2, and S150 is
+the whole run of the sign-off command on it ([runs/grade_closure.rst](runs/grade_closure.rst)).
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Core clock, all modes and corners | 7.272 ns | setup +0.476 ns, hold +0.046 ns (sign-off slack check, 42 items) | S5 |
-| Timing with the metal fill | no negative slack | setup +0.014 ns, hold +0.034 ns with grounded fill (flow's own extraction) | F6 on E2 |
-| Size | about 54,000 cells at LANES = 3 (about 32,000 before synthesis) | 53,876 cells, 8,515 flip-flops | E2 |
-| Size ceiling | 64,000 cells planned | 51,778 logic cells, buffers and ties aside | S5 |
-| Die | at most 5,852,000 um2 (frozen outline) | 2419 x 2419 um, 5,851,561 um2; start utilization 52.69% | S5, E2 |
-| Full-load throughput | 8 tone updates per frame | 8.000 | S5 |
-| Loop latency | 26 cycles | 23 worst (tones in bins 5, 7, 9, 11) | unit-loop |
-| Flip-flops behind a clock gate | 90% | 98.3% of 8,515 on the final netlist | E2 |
-| Idle power | 15% of full load | 6.2% (1.53 of 24.82 mW) on the routed netlist | E2 |
-| Two-tone power | 70% of full load | 68.4% (16.98 of 24.82 mW) on the routed netlist | E2 |
-| Only u_ofifo selected when idle | every cycle | 0 cycles of other macros in the idle window; bench assertion in the idle run | idle-memories on E2 |
-| Core clock insertion | 3.5 ns | 2.103 ns from the pad with the late derate, slow corner | clock-insertion on E2 |
-| Static IR drop | 2% per rail at 1.25 x full load | 1.58% VDD, 0.95% VSS (own map); sign-off at full load 0.47% and 0.50% (limit 1.6%) | ir-map on E2, S5 |
-| Scan chains | every chain shifts | 14 of 14 chains, five patterns | scan-shift on E2 |
-| Control outputs known after reset | every cycle | 0 unknown in 500 host cycles | netlist-xcheck on E2 |
-| BIST on the final netlist | passes and detects | bist passes; a stuck cell in each of the six macros is named by BIST | bist-netlist on E2, S5 gatesim |
-| Coverage | 90% of lines and branches | 99.3% and 98.6% | S5 |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | S5 |
-| DRC and LVS | clean | DRC clean (main and density rules), LVS clean (25 items) | S5 |
-| DRC, the kit's extra rules | clean | no marker in 863 rules on the release GDS | X2 |
-| Hand-off views against sign-off | stated tolerance | func setup +0.391 against +0.476 ns (0.145), hold +0.047 against +0.046 ns (0.020) | views-check on E2 |
+| Target | Limit | Release 1.0 | Run | 150 MHz grade | Run |
+|---|---|---|---|---|---|
+| Core clock, all modes and corners | 7.272 ns; 6.667 ns | setup +0.476 ns, hold +0.046 ns (sign-off slack check, 42 items) | S5 | setup +0.166 ns, hold +0.044 ns (42 items) | S150 |
+| Timing with the metal fill | no negative slack | setup +0.014 ns, hold +0.034 ns with grounded fill (flow's own extraction) | F6 on E2 | setup +0.131 ns, hold +0.090 ns with grounded fill (flow's extraction); +0.035 ns and +0.070 ns in the sign-off's | F8, F9 on K3 |
+| Size | about 54,000 cells at LANES = 3 (about 32,000 before synthesis) | 53,876 cells, 8,515 flip-flops | E2 | 56,071 cells, 8,515 flip-flops | S150 |
+| Size ceiling | 64,000 cells planned | 51,778 logic cells, buffers and ties aside | S5 | 54,114 | S150 |
+| Die | at most 5,852,000 um2 (frozen outline) | 2419 x 2419 um, 5,851,561 um2; start utilization 52.69% | S5, E2 | the same outline; start utilization 53.34% | S150, K3 |
+| Full-load throughput | 8 tone updates per frame | 8.000 | S5 | 8.000 | S150 |
+| Loop latency | 26 cycles | 23 worst (tones in bins 5, 7, 9, 11), 167 ns | unit-loop | 23 cycles, 153 ns (bound 173 ns) | unit-loop |
+| Flip-flops behind a clock gate | 90% | 98.3% of 8,515 on the final netlist | E2 | 98.3% of 8,515 | K3 |
+| Idle power | 15% of the grade's full load | 6.2% (1.53 of 24.82 mW) on the routed netlist | E2 | 6.3% (1.60 of 25.48 mW) | power on K3 |
+| Two-tone power | 70% of the grade's full load | 68.4% (16.98 of 24.82 mW) on the routed netlist | E2 | 68.7% (17.52 of 25.48 mW) | power on K3 |
+| Only u_ofifo selected when idle | every cycle | 0 cycles of other macros in the idle window; bench assertion in the idle run | idle-memories on E2 | 0 cycles at 6.667 ns | idle-memories, GRADE=150 |
+| Core clock insertion | 3.5 ns | 2.103 ns from the pad with the late derate, slow corner | clock-insertion on E2 | 2.242 ns | clock-insertion on K3 |
+| Static IR drop | 2% per rail at 1.25 x the grade's full load | 1.58% VDD, 0.95% VSS (own map); sign-off at full load 0.47% and 0.50% (limit 1.6%) | ir-map on E2, S5 | 1.46% VDD, 1.12% VSS; sign-off 0.49% and 0.53% | ir-map on K3, S150 |
+| Scan chains | every chain shifts | 14 of 14 chains, five patterns | scan-shift on E2 | 14 of 14 chains | scan-shift on K3 |
+| Control outputs known after reset | every cycle | 0 unknown in 500 host cycles | netlist-xcheck on E2 | 0 unknown | netlist-xcheck on K3 |
+| BIST on the final netlist | passes and detects | bist passes; a stuck cell in each of the six macros is named by BIST | bist-netlist on E2, S5 gatesim | the same | bist-netlist on K3, S150 gatesim |
+| Coverage | 90% of lines and branches | 99.3% and 98.6% | S5 | 99.3% and 98.5% | S150 |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | S5 | 26 of 30, 17 of 20 | S150 |
+| DRC and LVS | clean | DRC clean (main and density rules), LVS clean (25 items) | S5 | the same | S150 |
+| DRC, the kit's extra rules | clean | no marker in 863 rules on the release GDS | X2 | not run | - |
+| Hand-off views against sign-off | stated tolerance | func setup +0.391 against +0.476 ns (0.145), hold +0.047 against +0.046 ns (0.020) | views-check on E2 | see the release 1.1 section | views-check on K3 |
 
 ## Release 1.0
 

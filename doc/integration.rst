@@ -363,6 +363,31 @@ Slack with the metal fill                  ``make fill-timing``                 
 Pad order and ring dimensions              ``make pinout-check``                 Pinout
 =========================================  ====================================  ==============
 
+6.5 Views of the 150 MHz grade
+------------------------------
+
+``make views GRADE=150`` writes the same views of the grade's final layout
+into ``build/grade_150/flow/views``, and ``make views-check GRADE=150`` and
+``make pinout-check GRADE=150`` judge them as above, with the setup
+tolerance at 2% of 6.667 ns. The grade's final layout is run K3, and its
+views agree with the sign-off run S150 on it as given in the following
+table in ns. All 63 pads of K3 agree with the pinout.
+
+=====  =====  ========  ========  ==========  ==============
+Mode   Check  Views     Sign-off  Difference  Run
+=====  =====  ========  ========  ==========  ==============
+func   setup  +0.087    +0.166    -0.079      K3 views, S150
+func   hold   +0.046    +0.044    +0.002      K3 views, S150
+shift  setup  +2.754    +2.760    -0.006      K3 views, S150
+shift  hold   +0.046    +0.044    +0.002      K3 views, S150
+=====  =====  ========  ========  ==========  ==============
+
+The grade's metal fill costs 0.116 ns of setup when every square is
+grounded in the flow's timing (run F8: +0.131 ns setup and +0.090 ns hold
+remain), and 0.131 ns in the sign-off's own timing of the layout with its
+grounded fill (run F9: +0.035 ns setup and +0.070 ns hold remain). Floating
+fill, as built, costs 0.049 ns in the flow's timing.
+
 7 Known limitations
 ===================
 

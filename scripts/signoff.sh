@@ -31,6 +31,7 @@ step() {
 levels=(dufur dufur_150)
 declare -A grade=([dufur]="" [dufur_150]=150)
 declare -A build=([dufur]=build [dufur_150]=build/grade_150)
+declare -A layout_pid=()
 
 # Both layouts from clean flow folders, side by side
 layout_started=$SECONDS

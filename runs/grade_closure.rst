@@ -96,7 +96,8 @@ point, so the error does not come from the pads' nets.
 K3 is K2 with the grade's ECO sizing cells only (``eco_repair_options``
 with -skip_buffering in flow/grades.tcl) and aiming setup 0.20 ns beyond
 zero for the fill. Its first round ended at +0.237 ns setup and +0.070 ns
-hold in the flow's timing, with one cell added and no routing violation,
+hold in the flow's timing (the shift mode's rst_n bound to u_gate_staging at
++0.24 ns, by sizing along the reset path), with one cell added and no routing violation,
 and the final stage reads +0.24 ns and +0.07 ns. The layout reached the GDS
 with seal ring, bond pads and metal fill. Its DEF has the checksum df781237,
 with 26 lockup latches in 14 chains.
@@ -181,6 +182,28 @@ Idle              6.2%          8.2%          6.3%
 ================  ============  ============  ============
 
 Two tones rose 0.3 points against release 1.0, less than the 0.7 points
-that the grade's plan estimated. ``make ir-map GRADE=150`` on K3 at 1.25
+that the grade's plan estimated from E1. A frame arrives at the ADC's rate
+at either grade, so a branch opened only for its work spends the same
+energy per frame and the same power. The branches open in every cycle of
+the capture take 120 edges per frame against 110. Scaling those branches of
+E2's routed breakdown by 120/110 and keeping the others gave the estimate of
+the following table, in mW at two tones, beside the routed layout K3.
+
+==========================  ========  ========  ========
+Two tones, mW               E2        Estimate  K3
+==========================  ========  ========  ========
+u_chn branch                2.152     2.348     2.383
+u_cap branch                0.321     0.350     0.415
+Trunk to the root gates     0.810     0.884     0.812
+u_crg registers' branch     0.137     0.149     0.158
+Other branches and logic    13.562    13.562    13.747
+Standard cells              16.982    17.293    17.515
+Full load                   24.816    25.127    25.480
+Two tones of full load      68.4%     68.8%     68.7%
+==========================  ========  ========  ========
+
+The channelizer's branch grew as estimated. The capture branch grew more
+and the trunk less, since K3's trees are built anew; the units' own logic
+moved by under 2%, and the full load rose with the grade's larger netlist. ``make ir-map GRADE=150`` on K3 at 1.25
 times the grade's full load read 1.46% on VDD and 1.12% on VSS
 (runs/ir_map_150.png).

@@ -82,12 +82,41 @@ in the GDS alone, so the sign-off timing does not see it, and the fill
 timing run F6 leaves 14 ps of setup with grounded fill; the views' Liberty
 models carry no derates and hold rst_n only to its maximum delay.
 
+## Release 1.1
+
+Release 1.1 adds the 150 MHz grade to release 1.0. The RTL, the testbench
+and its cases, the outline and pad ring, the macros, the other clocks, the
+modes and every port are those of release 1.0; only the core clock runs at
+6.667 ns. `make ... GRADE=150` builds the grade into build/grade_150 with
+the same scripts and constraints, and signoff/dufur_150.toml signs it off
+against its locked limits. The default build stays release 1.0, whose DEF
+and netlists rebuild identical to run E2's. The grade closed in its third
+layout: the lockup latches of the scan chains stand beside the flip-flop
+that takes their bit, and its ECO sizes cells only and keeps 0.20 ns for
+the metal fill ([runs/grade_closure.rst](runs/grade_closure.rst)).
+
+The grade hands over the same items as release 1.0: its GDS with seal ring,
+bond pads and fill, the views of `make views GRADE=150`, the pinout, which
+is unchanged, the workload power figures and the IR map
+([runs/ir_map_150.png](runs/ir_map_150.png)), and BIST shown on its final
+netlist. The integration notes give the status interval and BIST time per
+grade, and the grade's views and fill figures (section 6.5).
+
+Known limitations of the grade, beyond those of release 1.0: its setup
+margin with the metal fill is thin, +0.035 ns in the sign-off's own timing
+with every fill square grounded (F9), and +0.131 ns in the flow's (F8); the
+kit's extra DRC rules were not run on its GDS (they were on release 1.0's,
+run X2).
+
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `make ci` | The integration checks: models, unit benches, the sign-off command's lock, design, bench, coverage and mutants checks, the bench's internal assertions, BIST fault detection and random power-up runs, the flow through placement, the gated flip-flop share, equivalence of the placed netlist, the early sign-off and the floorplan targets |
-| `make signoff` | The layout from a clean folder to GDS, every check of the sign-off command, and the own checks |
+| `make signoff` | Both grades' layouts from clean folders to GDS, every check of the sign-off command on each, and the own checks of each |
+| `make ... GRADE=150` | Any target for the 150 MHz grade, in build/grade_150 |
+| `make endpoint-classes` | Every endpoint under a slack threshold, sorted by class and cause, from a sign-off run's parasitics |
+| `make design-files` | design_150.json from design.json at the grade's period |
 | `make bench-verilator` | The top-level testbench runs |
 | `make place` | Synthesis, floorplan, scan swap, power grid and placement into build/flow |
 | `make picture` | The layout picture of the placed design |

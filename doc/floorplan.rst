@@ -109,7 +109,7 @@ core, and stops only if the pads no longer fit the frozen die. The floorplan
 check holds the placed design to the frozen die and core, and reports the
 start utilization of a changed netlist against the 53% of the freeze.
 The 150 MHz grade takes the same die and core. Its netlist, synthesized for
-6.667 ns, fills the frozen core to 53.34% at the start (run K3), 0.65 points
+6.667 ns, fills the frozen core to 53.39% at the start (run K3), 0.70 points
 above release 1.0's 52.69%; the outline is not resized for a grade.
 
 3 Pad ring

@@ -652,7 +652,7 @@ Wire, setup and skew after a macro read, to its register   about 1.4 ns  about 0
 The macro read path loses the most, because the macros' access time does
 not scale with the period. The die and core of release 1.0 stand for the
 grade as well. Its netlist, synthesized for the shorter period, fills the
-frozen core to 53.34% at the start against 52.69% for release 1.0 (runs K3
+frozen core to 53.39% at the start against 52.69% for release 1.0 (runs K3
 and E2), and the
 outline is not resized for it. The time from the last sample of a frame to its
 phase frame is mostly core cycles, so it is about 8% shorter on the 150 MHz

@@ -13,14 +13,15 @@ SRAMs and sits in a 63-pad ring.
 
 ![Final layout, run E2](runs/routed.png)
 
-The chip is **signed off** as release 1.0 at 137.5 MHz. `make signoff` from a
-clean checkout (run M3) rebuilt the layout to the GDS, ended SIGNOFF PASS in
-the sign-off command, both modes at all three corners, and passed every own
-check, and the release run of the sign-off command (R1) ended SIGNOFF PASS
-with 31 checks passed. Release 1.1 adds the 150 MHz grade, the same RTL laid
-out for a 6.667 ns core clock (`GRADE=150`). Its layout K3 met every target
-of the table below; the whole-chip runs that sign it off are listed in the
-release 1.1 section.
+The chip is **signed off** in both grades as release 1.1: release 1.0 at
+137.5 MHz and the 150 MHz grade, the same RTL laid out for a 6.667 ns core
+clock (`GRADE=150`). `make signoff` from a clean checkout (run M4) rebuilt
+both layouts to the GDS, with release 1.0's DEF and netlists identical to
+run E2's, ended SIGNOFF PASS in the sign-off command for `dufur` and
+`dufur_150`, both modes at all three corners, and passed every own check of
+each, 34 of 34 steps. The release runs of the sign-off command ended SIGNOFF
+PASS with 31 checks passed on each level (R2 and R3). Every target of the
+table below is met in both grades.
 
 ## Targets and results
 
@@ -34,14 +35,18 @@ checkouts of commits 5d43266 and 3983e6a, which rebuilt the same layout
 R1 is the release run on commit 3983e6a. The final layout of the 150 MHz
 grade is run K3, built with the flow scripts of commit 42936e2, and S150 is
 the whole run of the sign-off command on it ([runs/grade_closure.rst](runs/grade_closure.rst)).
+M4, `make signoff` from a clean checkout of commit f5d3942, rebuilt both
+final layouts identically and repeated every figure of both columns that
+its steps make, and R2 and R3 are the release runs of release 1.1
+([runs/release_1_1.rst](runs/release_1_1.rst)).
 
 | Target | Limit | Release 1.0 | Run | 150 MHz grade | Run |
 |---|---|---|---|---|---|
 | Core clock, all modes and corners | 7.272 ns; 6.667 ns | setup +0.476 ns, hold +0.046 ns (sign-off slack check, 42 items) | S5 | setup +0.166 ns, hold +0.044 ns (42 items) | S150 |
-| Timing with the metal fill | no negative slack | setup +0.014 ns, hold +0.034 ns with grounded fill (flow's own extraction) | F6 on E2 | setup +0.131 ns, hold +0.090 ns with grounded fill (flow's extraction); +0.035 ns and +0.070 ns in the sign-off's | F8, F9 on K3 |
+| Timing with the metal fill | no negative slack | setup +0.470 ns, hold +0.068 ns with grounded fill (flow's extraction, port nets as at sign-off); +0.014 and +0.034 ns before that change | F7 on E2, M4; F6 | setup +0.131 ns, hold +0.090 ns with grounded fill (flow's extraction); +0.035 ns and +0.070 ns in the sign-off's | F8, F9 on K3 |
 | Size | about 54,000 cells at LANES = 3 (about 32,000 before synthesis) | 53,876 cells, 8,515 flip-flops | E2 | 56,071 cells, 8,515 flip-flops | S150 |
 | Size ceiling | 64,000 cells planned | 51,778 logic cells, buffers and ties aside | S5 | 54,114 | S150 |
-| Die | at most 5,852,000 um2 (frozen outline) | 2419 x 2419 um, 5,851,561 um2; start utilization 52.69% | S5, E2 | the same outline; start utilization 53.34% | S150, K3 |
+| Die | at most 5,852,000 um2 (frozen outline) | 2419 x 2419 um, 5,851,561 um2; start utilization 52.69% | S5, E2 | the same outline; start utilization 53.39% | S150, K3 |
 | Full-load throughput | 8 tone updates per frame | 8.000 | S5 | 8.000 | S150 |
 | Loop latency | 26 cycles | 23 worst (tones in bins 5, 7, 9, 11), 167 ns | unit-loop | 23 cycles, 153 ns (bound 173 ns) | unit-loop |
 | Flip-flops behind a clock gate | 90% | 98.3% of 8,515 on the final netlist | E2 | 98.3% of 8,515 | K3 |
@@ -78,8 +83,10 @@ apart in run X2.
 Known limitations, with their figures in the integration notes, section 7:
 the output pads drive the board's 10 pF, above their Liberty limits of 2.6 pF
 and 1.2 ns transition (timed within their delay tables); the metal fill is
-in the GDS alone, so the sign-off timing does not see it, and the fill
-timing run F6 leaves 14 ps of setup with grounded fill; the views' Liberty
+in the GDS alone, so the sign-off timing does not see it; the fill timing
+leaves +0.470 ns of setup with grounded fill (F7), and read +0.014 ns (F6)
+while the layout tool's extraction still put 1.6 pF of pad metal on each
+port net; the views' Liberty
 models carry no derates and hold rst_n only to its maximum delay.
 
 ## Release 1.1

@@ -96,14 +96,19 @@ The records are:
   to U3, the fill runs F7 to F9, run S150-K3 and the grade's power and IR
   drop.
 
+- release_1_1.rst: run M4, ``make signoff`` from a clean checkout of both
+  grades, the release runs R2 and R3, and run X3, the kit's extra DRC rules
+  on the grade's GDS.
+
 - closure.rst: run E2, the clean rebuild of the final RTL to the GDS, run
   S5, the whole sign-off run on it, the narrowed retimed registers, runs M2
   and M3, ``make signoff`` from clean checkouts, which ended SIGNOFF PASS
   with every own check passed, run R1, the release run, which ended SIGNOFF
   PASS, and run X2, the kit's extra DRC rules on the release GDS.
 
-runs/signoff.csv holds the main figures of run S5 as the sign-off command
-wrote them with ``--record``; its record check compares later runs with it.
+runs/signoff.csv holds the main figures of run S5 (level dufur) and of run
+S150R on K3 (level dufur_150) as the sign-off command wrote them with
+``--record``; its record check compares later runs with them.
 
 The sign-off runs judge a layout and are not rows of the table. S2 to S4
 gave setup +0.367 ns and hold +0.035 ns in their slack check, where the

@@ -62,7 +62,7 @@ its steps make, and R2 and R3 are the release runs of release 1.1
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | S5 | 26 of 30, 17 of 20 | S150 |
 | DRC and LVS | clean | DRC clean (main and density rules), LVS clean (25 items) | S5 | the same | S150 |
 | DRC, the kit's extra rules | clean | no marker in 863 rules on the release GDS | X2 | not run | - |
-| Hand-off views against sign-off | stated tolerance | func setup +0.391 against +0.476 ns (0.145), hold +0.047 against +0.046 ns (0.020) | views-check on E2 | see the release 1.1 section | views-check on K3 |
+| Hand-off views against sign-off | stated tolerance | func setup +0.391 against +0.476 ns (0.145), hold +0.047 against +0.046 ns (0.020) | views-check on E2 | func setup +0.087 against +0.166 ns (0.133), hold +0.046 against +0.044 ns (0.020) | views-check on K3, M4 |
 
 ## Release 1.0
 

@@ -100,4 +100,16 @@ The commits between 23bd822 and 6c1b855 change documents alone.
 3 Run X3, the kit's extra DRC rules on the grade
 ================================================
 
-__X3__
+Run X3 is ``signoff run --only drc`` on K3's flow folder, with a copy of the
+grade's configuration outside the repository that sets ``extra_rules =
+true`` and a patience of 4, as runs X1 and X2 were made. The GDS that M4
+built differs from K3's only in its BGNLIB and BGNSTR records, which hold
+the time stamps (593 records, 3,558 bytes, same length), so X3 judges the
+release geometry of the grade. The run took 2 hours 29 minutes, most of it
+on one core, and ended::
+
+    PASS  drc          3 of 3 items passed, 8922 s
+
+It ran 863 rules of the kit's decks with the density rules and found no
+marker. As in X2, 857 markers where a bond pad meets its I/O cell lie
+inside the kit's black boxes and are not counted.

@@ -61,7 +61,7 @@ its steps make, and R2 and R3 are the release runs of release 1.1
 | Coverage | 90% of lines and branches | 99.3% and 98.6% | S5 | 99.3% and 98.5% | S150 |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | S5 | 26 of 30, 17 of 20 | S150 |
 | DRC and LVS | clean | DRC clean (main and density rules), LVS clean (25 items) | S5 | the same | S150 |
-| DRC, the kit's extra rules | clean | no marker in 863 rules on the release GDS | X2 | not run | - |
+| DRC, the kit's extra rules | clean | no marker in 863 rules on the release GDS | X2 | no marker in 863 rules | X3 |
 | Hand-off views against sign-off | stated tolerance | func setup +0.391 against +0.476 ns (0.145), hold +0.047 against +0.046 ns (0.020) | views-check on E2 | func setup +0.087 against +0.166 ns (0.133), hold +0.046 against +0.044 ns (0.020) | views-check on K3, M4 |
 
 ## Release 1.0
@@ -109,11 +109,15 @@ is unchanged, the workload power figures and the IR map
 netlist. The integration notes give the status interval and BIST time per
 grade, and the grade's views and fill figures (section 6.5).
 
+Nothing is open: signoff/pending is empty for both levels. The kit's extra
+DRC rules found no marker on the grade's GDS either (run X3).
+
 Known limitations of the grade, beyond those of release 1.0: its setup
 margin with the metal fill is thin, +0.035 ns in the sign-off's own timing
-with every fill square grounded (F9), and +0.131 ns in the flow's (F8); the
-kit's extra DRC rules were not run on its GDS (they were on release 1.0's,
-run X2).
+with every fill square grounded (F9), and +0.131 ns in the flow's (F8); its
+netlist fills the frozen core to 53.39% at the start, above the 53% at
+which release 1.0 froze the outline, since the outline is kept for the
+grade.
 
 ## Using the repository
 

@@ -275,7 +275,7 @@ phase_ctx        64     tlp to pkt  Frame context, valid with phase_done
 3.8 Configuration to the datapath
 ---------------------------------
 
-The packet interface drives the configuration registers of section 5 of the
+The packet interface drives the configuration registers of section 3 of the
 Dufur-PM interface specification straight to the units, in the core domain.
 Coefficient words pass from the staging FIFO to the channelizer by a
 valid and ready handshake (coef_valid, coef_ready, coef_address 7 bits,

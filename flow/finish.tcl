@@ -14,7 +14,7 @@ file mkdir $reports
 # Filler cells
 # ----------------------------------------------------------------------------
 
-# Fill cells alone: the kit's decap cells break rule M1.b
+# Fill cells alone, as released, though decap cells pass DRC too (run D1)
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement

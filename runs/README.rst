@@ -48,6 +48,7 @@ K2   Lockup latches at the capturing flop       Route      -0.58  -2.64  +0.04  
 K3   ECO by sizing alone, fill margin 0.20 ns   Final      +0.24  0      +0.07  -         0    1.65
 F7   E2 fill timing, port nets left out         Final      +0.47  0      +0.07  -         -    1.64
 F8   K3 timed with its metal fill, grounded     Final      +0.13  0      +0.09  -         -    1.65
+D1   E2 filled with decap cells first           Final      +0.17  0      +0.05  -         0    1.64
 ===  =========================================  =========  =====  =====  =====  ========  ===  ====
 
 Synthesis slacks are the synthesis tool's own estimate before repair. Hold
@@ -58,7 +59,9 @@ with it as grounded metal, and so are F7 and F8. B5 is read on global
 routes and B6 on wires extracted from the detailed route. Runs K1 to K3 are
 the 150 MHz grade, timed at 6.667 ns; K1 and K2 are read on the wires
 extracted from their detailed routes, before the ECO, and K2's worst is in
-shift mode.
+shift mode. D1 is E2's final stage with decap cells ahead of the fill
+cells, and its DRC figure is also that of the sign-off command's DRC check
+on its GDS.
 
 The records are:
 
@@ -95,6 +98,9 @@ The records are:
 - grade_closure.rst: runs K1 to K3 of the 150 MHz grade, the ECO trials U1
   to U3, the fill runs F7 to F9, run S150-K3 and the grade's power and IR
   drop.
+
+- decap.rst: run D1, decap cells in the final stage of E2, rule M1.b and
+  the decap cells' leakage at idle.
 
 - release_1_1.rst: run M4, ``make signoff`` from a clean checkout of both
   grades, the release runs R2 and R3, and run X3, the kit's extra DRC rules

@@ -412,28 +412,44 @@ board load at these pins to the delay tables' range and does not judge
 their slew, and the output timing of section 1.3 includes that load.
 
 The metal fill exists only in the GDS, so neither the sign-off's timing nor
-the views' SPEF sees its capacitance. On E2 it adds 5.6% to the wire
-capacitance of the design's nets as floating metal and 11.8% when every
-square is grounded, which bounds the floating fill's effect on setup. The
-flow's own timing of E2 with each fill model is given in the following
-table, as setup and then hold in ns, worst over both modes at each corner.
+the views' SPEF sees its capacitance. It adds about 6.5% to the wire
+capacitance of the design's nets as floating metal and 13.5% when every
+square is grounded, on either layout (F7, F8), and grounded fill bounds the
+floating fill's effect on setup. The fill timing leaves the 42 port nets
+out of its extraction, as the sign-off's extraction does. The slacks with
+each fill model are given in the following table in ns, as the function
+mode's worst setup at the slow corner and the worst hold at the fast
+corner. F7 times release 1.0 (layout E2) and F8 the 150 MHz grade (layout
+K3) in the flow's own timing, and F9 is the sign-off's timing of K3 with its
+fill grounded. Setup and hold TNS are zero in every row.
 
-========  ===============  ===============  ============
-Fill      Slow             Fast             Run
-========  ===============  ===============  ============
-none      +0.172 / +0.109  +2.111 / +0.053  fill-timing
-floating  +0.111 / +0.122  +2.087 / +0.043  fill-timing
-grounded  +0.014 / +0.097  +2.047 / +0.034  fill-timing
-========  ===============  ===============  ============
+=====  ======  ========  ========  ========  ========
+Run    Layout  Timer     Fill      Setup     Hold
+=====  ======  ========  ========  ========  ========
+F7     E2      flow      none      +0.590    +0.057
+F7     E2      flow      floating  +0.534    +0.062
+F7     E2      flow      grounded  +0.470    +0.068
+S5     E2      sign-off  none      +0.476    +0.046
+F8     K3      flow      none      +0.247    +0.070
+F8     K3      flow      floating  +0.198    +0.085
+F8     K3      flow      grounded  +0.131    +0.090
+S150   K3      sign-off  none      +0.166    +0.044
+F9     K3      sign-off  grounded  +0.035    +0.070
+=====  ======  ========  ========  ========  ========
 
-Every slack stays positive with fill, and ``make fill-timing`` passes with
-``FILL_TIMING_STRICT=1``. The binding figures are setup at the slow corner in
-function mode, which grounded fill brings to +0.014 ns, and hold at the fast
-corner in shift mode, which falls to +0.034 ns. The sign-off's own timing of
-E2 was not repeated with fill. Its margins without fill (+0.476 ns setup,
-+0.046 ns hold in S5) lie above the flow's, and the fill's cost in the
-sign-off's timing was smaller than in the flow's for E1, as the record of
-the metal fill in the timing gives.
+Every slack stays positive with fill, and ``make fill-timing
+FILL_TIMING_STRICT=1`` passes on both layouts (M4). Grounded fill costs
+0.120 ns of setup on release 1.0 and 0.116 ns on the grade in the flow's
+timing, and 0.131 ns on the grade in the sign-off's. Hold rises with fill.
+The sign-off's timing of E2 was not repeated with fill, and its setup
+margin without fill (+0.476 ns in S5) lies well above that cost. The
+grade's margin is thin, +0.035 ns with every fill square grounded (F9).
+
+An earlier run on E2 (F6) read +0.014 ns of setup and +0.034 ns of hold with
+grounded fill. The flow's extraction then put about 1.6 pF of pad metal on
+each port net, which the sign-off's extraction leaves out, and F6's worst
+path ran through the clock pad that this metal slowed. The fill timing now
+leaves the port nets out, which gives the figures of F7.
 
 The views' SPEF comes from the layout tool's extraction, whose wire
 capacitance is 3.8% above the sign-off's on the same layout (6% on the

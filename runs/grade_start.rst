@@ -275,15 +275,15 @@ inputs:
 
 - a sign-off folder without the fast corner's SPEF::
 
-      endpoint-classes: no SPEF /var/cache/dufur-build/classes150/missing_spef/parasitics/fast_1p32V_m40C.spef
+      endpoint-classes: no SPEF build/classes150/missing_spef/parasitics/fast_1p32V_m40C.spef
 
 - a layout that does not exist::
 
-      endpoint-classes: no layout /var/cache/dufur-build/classes150/none/dufur_chip.def
+      endpoint-classes: no layout build/classes150/none/dufur_chip.def
 
 - a sign-off report whose inputs hold another DEF checksum::
 
-      endpoint-classes: /var/cache/dufur-build/classes150/other_layout did not judge build/flow/final/dufur_chip.def
+      endpoint-classes: build/classes150/other_layout did not judge build/flow/final/dufur_chip.def
 
 - a SPEF cut off after 20 MB::
 
@@ -319,8 +319,10 @@ The following was left out.
 ==========
 
 The runs were made from the repository's root, and their results lie under
-$B, which is /var/cache/dufur-build/classes150. Until the Makefile includes
-flow/timing_classes.mk, it is named on the command line.
+$B, which is build/classes150. The Makefile includes flow/timing_classes.mk,
+so the commands are given as ``make endpoint-classes``. C1 to C3 were run
+before the include was added and named the file with ``-f`` instead, which
+would now read it twice.
 
 S150-E2, in build/grade_150/signoff/e2_slack::
 
@@ -328,17 +330,17 @@ S150-E2, in build/grade_150/signoff/e2_slack::
 
 C1 (36 s) and C2 (73 s), with four sessions of one thread each::
 
-    make -f Makefile -f flow/timing_classes.mk endpoint-classes GRADE=150 -j4 \
+    make endpoint-classes GRADE=150 -j4 \
         CLASSES_LAYOUT=build/flow/final/dufur_chip.def CLASSES_SIGNOFF=build/grade_150/signoff/e2_slack \
         CLASSES_THRESHOLD=0.0 CLASSES_OUT=$B/threshold_0.0
 
-    make -f Makefile -f flow/timing_classes.mk endpoint-classes GRADE=150 -j4 \
+    make endpoint-classes GRADE=150 -j4 \
         CLASSES_LAYOUT=build/flow/final/dufur_chip.def CLASSES_SIGNOFF=build/grade_150/signoff/e2_slack \
         CLASSES_THRESHOLD=0.3 CLASSES_OUT=$B/threshold_0.3
 
 C3 (167 s)::
 
-    make -f Makefile -f flow/timing_classes.mk endpoint-classes GRADE=150 \
+    make endpoint-classes GRADE=150 \
         CLASSES_MODES=func CLASSES_CORNERS=slow_1p08V_125C \
         CLASSES_LAYOUT=build/flow/final/dufur_chip.def CLASSES_SIGNOFF=build/grade_150/signoff/e2_slack \
         CLASSES_THRESHOLD=5.0 CLASSES_OUT=$B/threshold_5.0

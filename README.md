@@ -12,6 +12,7 @@ Configuration arrives as packets on a 4-bit input link. The core has six
 SRAMs and sits in a 63-pad ring.
 
 ![Final layout, run E2](runs/routed.png)
+![Final layout of the 150 MHz grade, run K3](runs/routed_150.png)
 
 The chip is **signed off** in both grades as release 1.1: release 1.0 at
 137.5 MHz and the 150 MHz grade, the same RTL laid out for a 6.667 ns core

@@ -303,8 +303,9 @@ def driver(layout, net):
 
 
 def source(layout, net):
-    """The cell that drives a net, through buffers."""
+    """The cell that drives a net, through buffers and an even number of inverters."""
     seen = set()
+    inversions = 0
     while net and net not in seen:
         seen.add(net)
         found = driver(layout, net)
@@ -312,19 +313,26 @@ def source(layout, net):
             return None
         inst, pin = found
         master = layout.insts[inst]["master"]
-        if re.match(r"sg13g2_(buf|dlygate)", master):
+        if re.match(r"sg13g2_(buf|dlygate|inv)", master):
+            inversions += master.startswith("sg13g2_inv")
             net = layout.net_of.get((inst, "A"))
             continue
-        return inst, pin
+        return None if inversions % 2 else (inst, pin)
     return None
 
 
 def check_scan(layout, results):
-    flops = [name for name, inst in layout.insts.items() if re.match(r"sg13g2_sdf", inst["master"])]
+    scan = [name for name, inst in layout.insts.items() if re.match(r"sg13g2_sdf", inst["master"])]
+    gates = [name for name, inst in layout.insts.items() if inst["master"] == "sg13g2_slgcp_1"]
     plain = [name for name, inst in layout.insts.items() if re.match(r"sg13g2_df", inst["master"])]
+
+    # Spare cells have their scan inputs tied low and stay off the chains
+    flops = [name for name in scan if not name.startswith("spare_")]
+    design_gates = [name for name in gates if not name.startswith("spare_")]
     print(f"      scan flip-flops: {len(flops)}")
     results.check(flops and not plain, f"every flip-flop a scan flip-flop ({len(plain)} plain left)")
-    enables = [name for name in flops + [n for n, i in layout.insts.items() if i["master"] == "sg13g2_slgcp_1"]
+    print(f"      scan rules leave out {len(scan) - len(flops)} spare flip-flops and {len(gates) - len(design_gates)} spare clock gates")
+    enables = [name for name in flops + design_gates
                if (source(layout, layout.net_of.get((name, "SCE"))) or (None,))[0] != "pad_scan_en"]
     results.check(not enables, f"scan_en on every scan flip-flop and clock gate ({len(enables)} not)")
     stitched = [name for name in flops if (name, "SCD") in layout.net_of]

@@ -421,7 +421,12 @@ def main():
     root_gates = defaultdict(int)
     ungated = []
     total = [0, 0, 0, 0]
+    spares = 0
     for stack, flop, clock in walk_flops(modules, cells, top):
+        # Spare flip-flops have their clock tied low
+        if flop.startswith("spare_"):
+            spares += 1
+            continue
         source, gates = tracer.trace(stack, clock)
         leaf = any(not gate.startswith(root) for gate in gates)
         rooted = any(gate.startswith(root) for gate in gates)
@@ -440,6 +445,7 @@ def main():
         sys.exit("no flip-flops found in %s" % arguments.netlist)
 
     print("Flip-flops behind clock gates in %s (top %s)" % (arguments.netlist, top))
+    print("%d spare flip-flops left out" % spares)
     print()
     print("%-28s %8s %8s %8s %8s %7s" % ("unit", "flops", "leaf", "root", "gated", "share"))
     for unit in sorted(units):

@@ -230,6 +230,33 @@ def check_chain(index, cells, instances, trace):
     return faults, buffers, latency
 
 
+def spares_on_chains(chains, instances, trace):
+    """Spare flip-flops and those of them that a chain reaches."""
+    spares = {name for name, (master, _) in instances.items()
+              if name.startswith("spare_") and RISING_FLOP.match(master)}
+    listed = {cell[1] for cells in chains for cell in cells}
+    linked = spares & listed
+
+    # Scan input of a spare from a chain cell or an adc_data pad
+    for name in spares:
+        source = trace.source(instances[name][1].get("SCD"))[0]
+        if source in listed or (source or "").startswith("pad_adc_data_"):
+            linked.add(name)
+
+    # Scan input of a chain cell or an output mux from a spare
+    for index, cells in enumerate(chains):
+        inputs = [(name, "SCD" if kind == "flop" else "D") for _, name, _, kind in cells if name in instances]
+        pad = instances.get("pad_out_data_%d" % index)
+        mux = trace.source(pad[1].get("c2p"))[0] if pad else None
+        if mux in instances:
+            inputs.append((mux, "A1"))
+        for name, pin in inputs:
+            source = trace.source(instances[name][1].get(pin))[0]
+            if source in spares:
+                linked.add(source)
+    return sorted(spares - linked), sorted(linked)
+
+
 # ----------------------------------------------------------------------------
 # Vectors
 # ----------------------------------------------------------------------------
@@ -288,7 +315,8 @@ def write_vectors(path, chains, latencies, latches):
 def main():
     parser = argparse.ArgumentParser(
         description="Checks the scan chains of a netlist against the chain list and writes the "
-                    "shift vectors; exits 2 when the netlist differs from the list.")
+                    "shift vectors; exits 2 when the netlist differs from the list or a spare "
+                    "flip-flop is on a chain.")
     parser.add_argument("--chains", required=True, help="chain list of the stitch step")
     parser.add_argument("--netlist", required=True, help="flat netlist of dufur_chip")
     parser.add_argument("--models", default="tests/kit_models.f", help="argument file of the cell models")
@@ -317,11 +345,19 @@ def main():
             print("       %s" % fault)
         failed += bool(faults)
 
+    # Spare flip-flops must stay off every chain
+    free, linked = spares_on_chains(chains, instances, trace)
+    print("spare flip-flops on no chain: %d" % len(free))
+    if linked:
+        print("spare flip-flops on a chain: %d" % len(linked))
+        for name in linked[:5]:
+            print("       %s" % name)
+
     segment, cycles = write_vectors(arguments.out, chains, latencies, latches)
     print("vectors: %d chains, %d cycles, segments of %d, patterns %s" % (
         len(chains), cycles, segment, " ".join(PATTERNS)))
     print("structure: %d passed, %d failed" % (len(chains) - failed, failed))
-    return 2 if failed else 0
+    return 2 if failed or linked else 0
 
 
 if __name__ == "__main__":

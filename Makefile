@@ -13,7 +13,11 @@ PYTHON      ?= python3
 GRADE            ?=
 grade_period     := 7.272
 grade_period_150 := 6.667
-LEVEL            := dufur$(if $(GRADE),_$(GRADE))
+
+# SPARE=1 selects a grade's layout with spare cells, which an ECO makes from
+# that grade's final layout in a folder of its own
+SPARE            ?=
+LEVEL            := dufur$(if $(GRADE),_$(GRADE))$(if $(SPARE),_spare)
 CORE_PERIOD      := $(grade_period$(if $(GRADE),_$(GRADE)))
 ifeq ($(CORE_PERIOD),)
 $(error GRADE is empty or 150, not $(GRADE))
@@ -21,7 +25,8 @@ endif
 export CORE_PERIOD
 export FLOW_GRADE := $(GRADE)
 
-BUILD       ?= build$(if $(GRADE),/grade_$(GRADE))
+BUILD       ?= build$(if $(GRADE),/grade_$(GRADE)$(if $(SPARE),_spare),$(if $(SPARE),/spare))
+export SPARE
 
 include tools/tools.mk
 include flow/flow.mk
@@ -34,7 +39,8 @@ include flow/timing_classes.mk
 include tests/own/own.mk
 include $(wildcard tests/unit/*.mk)
 
-.PHONY: all model-test units ci signoff lock function-signoff early gated-share clean design-files design-files-check
+.PHONY: all model-test units ci signoff lock function-signoff early gated-share clean design-files design-files-check \
+        spare-configs spare-script-tests
 
 all: place
 
@@ -61,6 +67,19 @@ design-files:
 
 design-files-check:
 	$(PYTHON) scripts/grade_design.py --period $(grade_period_150) --output design_150.json --check
+
+# ----------------------------------------------------------------------------
+# Spare levels
+# ----------------------------------------------------------------------------
+
+# The spare levels' configurations, and the ECO's scripts on small layouts
+# with good and bad inputs
+spare-configs:
+	signoff validate signoff/dufur_spare.toml
+	signoff validate signoff/dufur_150_spare.toml
+
+spare-script-tests:
+	$(PYTHON) tests/own/spare_scripts.py
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -128,3 +128,27 @@ $(FILL_TIMING_BUILD)/fill_timing_%.rpt: $(fill_timing_design) $(fill_timing_squa
 	@grep -q '^fill_timing: report ' $(FILL_TIMING_BUILD)/fill_timing_$*.log && test -s $@.new \
 	    || { tail -n 20 $(FILL_TIMING_BUILD)/fill_timing_$*.log; echo "fill-timing: the $* session did not finish"; exit 1; }
 	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Sign-off slack with grounded fill
+# ----------------------------------------------------------------------------
+
+# The sign-off command's own slack check on the final layout with its fill
+# written into the DEF as grounded metal. Its extraction reads the layout
+# slower than the flow's, so a grade with a thin margin is judged here as
+# well as by fill-timing.
+FILL_SLACK_BUILD ?= $(or $(BUILD),build)/fill_slack
+
+.PHONY: fill-slack
+
+fill-slack:
+	rm -rf $(FILL_SLACK_BUILD)/flow $(FILL_SLACK_BUILD)/signoff
+	mkdir -p $(FILL_SLACK_BUILD)/flow/final $(FILL_SLACK_BUILD)/flow/synth
+	$(MAKE) fill-timing FILL_TIMING_BUILD=$(FILL_SLACK_BUILD)/fill_timing FILL_TIMING_DEF=$(FILL_SLACK_BUILD)/flow/final/dufur_chip.def
+	test -s $(FILL_SLACK_BUILD)/flow/final/dufur_chip.def
+	grep -q '^ *- fill_ground' $(FILL_SLACK_BUILD)/flow/final/dufur_chip.def
+	ln -s $(abspath $(FILL_TIMING_SOURCE))/dufur_chip.gds $(FILL_SLACK_BUILD)/flow/final/dufur_chip.gds
+	ln -s $(abspath $(FILL_TIMING_SOURCE))/../synth/dufur_chip.v $(FILL_SLACK_BUILD)/flow/synth/dufur_chip.v
+	signoff run signoff/$(LEVEL).toml --only slack -D flow=$(FILL_SLACK_BUILD)/flow -j 4 --out $(FILL_SLACK_BUILD)/signoff \
+	    | tee $(FILL_SLACK_BUILD)/signoff.log
+	grep -q '^PASS  slack' $(FILL_SLACK_BUILD)/signoff.log

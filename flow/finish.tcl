@@ -19,6 +19,24 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
+# Spare cells come in through a DEF, which holds no dont_touch, so they and
+# their nets get it again here and no later repair uses them unasked
+set spares 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr spares
+    }
+}
+foreach net [[ord::get_db_block] getNets] {
+    if {[string match spare_* [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+if {$spares > 0} {
+    puts "finish: $spares spare cells kept untouched"
+}
+
 # ----------------------------------------------------------------------------
 # Checks and results
 # ----------------------------------------------------------------------------

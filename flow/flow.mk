@@ -19,6 +19,13 @@ scan:      $(FLOW_BUILD)/scan/dufur_chip.odb
 pdn:       $(FLOW_BUILD)/pdn/dufur_chip.odb
 place:     $(FLOW_BUILD)/place/dufur_chip.odb
 
+# A failed stage shows the end of its log
+flow_log = > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
+
+flow-force:
+
+ifeq ($(SPARE),)
+
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
@@ -38,8 +45,8 @@ flow_command_layout   = CORE_PERIOD=$(CORE_PERIOD) FLOW_GRADE=$(GRADE) $(PNR_RUN
 
 $(FLOW_BUILD)/stamps/%: flow-force
 	@mkdir -p $(@D)
-	@{ echo '$(if $(filter synth,$*),$(flow_command_synth),$(flow_command_layout))'; sha256sum $(flow_inputs_$*); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo '$(if $(filter synth,$*),$(flow_command_synth),$(flow_command_layout))'; sha256sum $(flow_inputs_$*); } > $@.$$$$ && \
+	    if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # Stamps of the earlier stages must be current before a later one is judged
 $(FLOW_BUILD)/stamps/floorplan: $(FLOW_BUILD)/synth/dufur_chip.v
@@ -47,14 +54,9 @@ $(FLOW_BUILD)/stamps/scan:      $(FLOW_BUILD)/floorplan/dufur_chip.odb
 $(FLOW_BUILD)/stamps/pdn:       $(FLOW_BUILD)/scan/dufur_chip.odb
 $(FLOW_BUILD)/stamps/place:     $(FLOW_BUILD)/pdn/dufur_chip.odb
 
-flow-force:
-
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-
-# A failed stage shows the end of its log
-flow_log = > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
 
 $(FLOW_BUILD)/synth/dufur_chip.v: $(FLOW_BUILD)/stamps/synth
 	@mkdir -p $(@D)
@@ -85,6 +87,8 @@ $(FLOW_BUILD)/place/dufur_chip.def: $(FLOW_BUILD)/place/dufur_chip.odb
 check-floorplan: $(FLOW_BUILD)/place/dufur_chip.odb
 	python3 scripts/check_floorplan.py --start $(FLOW_BUILD)/pdn/dufur_chip.def --placed $(FLOW_BUILD)/place/dufur_chip.def
 
+endif
+
 # ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
@@ -99,11 +103,13 @@ picture: $(FLOW_BUILD)/place/dufur_chip.def
 		$(PICTURE_RUN) scripts/layout_picture.tcl $(call flow_log,$(FLOW_BUILD)/place/picture.log)
 
 # The routed chip, for the README
-PICTURE_ROUTED ?= runs/routed$(if $(GRADE),_$(GRADE)).png
+PICTURE_ROUTED ?= runs/routed$(if $(GRADE),_$(GRADE))$(if $(SPARE),_spare).png
 
 picture-routed: $(FLOW_BUILD)/final/dufur_chip.def
-	LAYOUT_DEF=$< LAYOUT_ROUTED=$(PICTURE_ROUTED) \
+	LAYOUT_DEF=$< LAYOUT_ROUTED=$(PICTURE_ROUTED) $(if $(SPARE),LAYOUT_CLUSTERS='spare_c[0-9]+') \
 		$(PICTURE_RUN) scripts/layout_picture.tcl $(call flow_log,$(FLOW_BUILD)/final/picture.log)
+
+ifeq ($(SPARE),)
 
 # ----------------------------------------------------------------------------
 # Stages after placement
@@ -149,6 +155,10 @@ $(FLOW_BUILD)/final/dufur_chip.odb: $(FLOW_BUILD)/stamps/finish
 	FLOW_BUILD=$(FLOW_BUILD) FLOW_INPUT=$(FLOW_BUILD)/eco/dufur_chip.odb $(PNR_RUN) flow/finish.tcl \
 		$(call flow_log,$(FLOW_BUILD)/final/finish.log)
 
+else
+include flow/spare.mk
+endif
+
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
@@ -178,8 +188,8 @@ flow_command_gds = $(GDS_RUN) $(GDS_KIT_RUN) $(GDS_CELLS)
 
 $(FLOW_BUILD)/stamps/gds: $(FLOW_BUILD)/final/dufur_chip.odb flow-force
 	@mkdir -p $(@D)
-	@{ echo '$(flow_command_gds)'; sha256sum $(flow_inputs_gds); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo '$(flow_command_gds)'; sha256sum $(flow_inputs_gds); } > $@.$$$$ && \
+	    if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(FLOW_BUILD)/final/dufur_chip.def: $(FLOW_BUILD)/final/dufur_chip.odb
 

@@ -33,6 +33,8 @@ foreach macro $macros {
 set input $::env(FLOW_INPUT)
 if {[file extension $input] eq ".odb"} {
     read_db $input
+} elseif {[file extension $input] eq ".def"} {
+    read_def $input
 } else {
     read_verilog $input
     link_design dufur_chip
@@ -67,12 +69,17 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks} {
 
 read_sdc constraints/dufur_func.sdc
 
-# Every endpoint and port is constrained. Two kinds are excused: rst_n has
+# Every endpoint and port is constrained. The layout tool's own notes that
+# land in a report are no findings. Three kinds are excused: rst_n has
 # no input delay, since it is bounded by a maximum delay as an asynchronous
-# input, and a scan input with no net is the open end of a chain that is not
-# stitched yet.
+# input, a scan input with no net is the open end of a chain that is not
+# stitched yet, and a pin of a spare cell is tied low and never clocked.
 proc excused {item} {
     if {$item eq "rst_n"} {
+        return 1
+    }
+    if {[string match spare_* $item]} {
+        incr ::spare_pins_excused
         return 1
     }
     if {[regexp {/SCD$} $item]} {
@@ -83,16 +90,21 @@ proc excused {item} {
 
 proc check_constraints {} {
     set failed 0
+    set ::spare_pins_excused 0
     foreach kind {-unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks} {
         set report [sta::redirect_string_begin; check_setup -verbose $kind; sta::redirect_string_end]
         set items   [lmap line [split $report "\n"] { expr {[regexp {^\s+\S} $line] ? [string trim $line] : [continue]} }]
-        set headers [lmap line [split $report "\n"] { expr {[regexp {^\S} $line] ? $line : [continue]} }]
+        set headers [lmap line [split $report "\n"] { expr {[regexp {^\S} $line] && ![regexp {^\[INFO [A-Z]+-[0-9]+\]} $line] ? $line : [continue]} }]
         set left    [lmap item $items { expr {[excused $item] ? [continue] : $item} }]
         if {[llength $left] > 0 || ([llength $headers] > 0 && [llength $items] == 0)} {
+            puts "check_constraints: check_setup $kind"
             puts [join $headers "\n"]
             puts "  [join [lrange $left 0 19] "\n  "]"
             set failed 1
         }
+    }
+    if {$::spare_pins_excused > 0} {
+        puts "check_constraints: $::spare_pins_excused items on pins of spare cells excused"
     }
     if {$failed} {
         error "check_setup found unconstrained logic"

@@ -58,6 +58,10 @@ step place-150            make place GRADE=150
 step early-150            make early GRADE=150
 step floorplan-150        make check-floorplan GRADE=150
 
+# The spare levels: their configurations and the ECO's scripts
+step spare-configs        make spare-configs
+step spare-scripts        make spare-script-tests
+
 echo
 if ((failed > 0)); then
     echo "failed: ${failures[*]}"

@@ -43,6 +43,34 @@ if {[info exists ::env(LAYOUT_THUMBNAIL)]} {
     save_image -width 500 {*}$options -display_option [list "Heat Maps/Placement Density" true] $::env(LAYOUT_THUMBNAIL)
 }
 
+# Each spare cluster is marked by a placement blockage over its cells,
+# grown by 10 um so that it shows at the small picture's scale. The
+# blockages exist only in this session.
+if {[info exists ::env(LAYOUT_CLUSTERS)]} {
+    set block [ord::get_db_block]
+    set grow  [expr {10 * [$block getDbUnitsPerMicron]}]
+    array set cluster {}
+    foreach inst [$block getInsts] {
+        if {![regexp "^($::env(LAYOUT_CLUSTERS))_" [$inst getName] -> name]} continue
+        set box [$inst getBBox]
+        if {[info exists cluster($name)]} {
+            lassign $cluster($name) x0 y0 x1 y1
+            set cluster($name) [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                                     [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        } else {
+            set cluster($name) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach name [array names cluster] {
+        lassign $cluster($name) x0 y0 x1 y1
+        odb::dbBlockage_create $block [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]
+    }
+    puts "layout_picture: [array size cluster] clusters marked"
+    foreach option {Nets/Signal Nets/Clock} {
+        lappend options -display_option [list $option false]
+    }
+}
+
 # The routed layout shows its signal wires at the size of the small picture
 if {[info exists ::env(LAYOUT_ROUTED)]} {
     file mkdir [file dirname $::env(LAYOUT_ROUTED)]

@@ -1,0 +1,340 @@
+# ============================================================================
+# spare.tcl
+# Spare cell clusters placed into a routed final layout
+# ============================================================================
+
+source flow/setup.tcl
+
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set reports $build/spare
+file mkdir $reports
+
+proc microns {value} {
+    expr {double($value) / $::dbu}
+}
+
+# ----------------------------------------------------------------------------
+# Cluster contents
+# ----------------------------------------------------------------------------
+
+# Mix after the final netlist's use of small cells. The clock gate goes
+# into every second cluster.
+set cluster_cells {
+    inv   sg13g2_inv_1     2
+    nand2 sg13g2_nand2_1   2
+    nor2  sg13g2_nor2_1    2
+    aoi21 sg13g2_a21oi_1   1
+    oai21 sg13g2_o21ai_1   1
+    mux2  sg13g2_mux2_1    1
+    xor2  sg13g2_xor2_1    1
+    buf   sg13g2_buf_4     1
+    dff   sg13g2_sdfrbpq_1 2
+}
+set gate_cell    sg13g2_slgcp_1
+set tie_cell     sg13g2_tielo
+set tie_pin      L_LO
+set tie_fanout   8
+set spare_pitch  [expr {[info exists ::env(SPARE_PITCH)] ? $::env(SPARE_PITCH) : 180.0}]
+
+# ----------------------------------------------------------------------------
+# Cluster sites
+# ----------------------------------------------------------------------------
+
+# Grid points over the core, kept where standard-cell rows lie all round
+# and no routing channel (soft blockage) is near
+set core   [$block getCoreArea]
+set x0     [microns [$core xMin]]
+set y0     [microns [$core yMin]]
+set x1     [microns [$core xMax]]
+set y1     [microns [$core yMax]]
+set across [expr {int(ceil(($x1 - $x0) / $spare_pitch))}]
+set up     [expr {int(ceil(($y1 - $y0) / $spare_pitch))}]
+set step_x [expr {($x1 - $x0) / $across}]
+set step_y [expr {($y1 - $y0) / $up}]
+
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+set channels {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend channels [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+proc covered {boxes x y} {
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A cluster takes about 80 um of row, so its point needs rows 30 um to
+# either side and 12 um above and below
+proc usable {x y} {
+    foreach dx {-30 0 30} {
+        foreach dy {-12 0 12} {
+            if {![covered $::rows [expr {$x + $dx}] [expr {$y + $dy}]]} {
+                return 0
+            }
+        }
+    }
+    foreach dx {-40 0 40} {
+        foreach dy {-20 0 20} {
+            if {[covered $::channels [expr {$x + $dx}] [expr {$y + $dy}]]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# Free row length in bins of 10 um, from the fill cells
+set bin 10.0
+array set free {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+    set box [$inst getBBox]
+    set key "[expr {int([microns [$box xMin]] / $bin)}],[expr {int([microns [$box yMin]] / $bin)}]"
+    set free($key) [expr {([info exists free($key)] ? $free($key) : 0.0) + [microns [$box getDX]]}]
+}
+
+proc free_near {x y} {
+    set total 0.0
+    for {set i [expr {int(($x - 30) / $::bin)}]} {$i <= int(($x + 30) / $::bin)} {incr i} {
+        for {set j [expr {int(($y - 15) / $::bin)}]} {$j <= int(($y + 15) / $::bin)} {incr j} {
+            if {[info exists ::free($i,$j)]} {
+                set total [expr {$total + $::free($i,$j)}]
+            }
+        }
+    }
+    return $total
+}
+
+# Each point moves up to 40 um towards the most free row length, so that a
+# cluster stays compact where the logic is dense
+set points {}
+for {set j 0} {$j < $up} {incr j} {
+    for {set i 0} {$i < $across} {incr i} {
+        set best {}
+        set best_free -1.0
+        foreach offsets {{0 -20 20 -40 40} {-60 60 -80 80 0 -20 20 -40 40}} {
+            foreach dy $offsets {
+                foreach dx $offsets {
+                    set x [expr {$x0 + ($i + 0.5) * $step_x + $dx}]
+                    set y [expr {$y0 + ($j + 0.5) * $step_y + $dy}]
+                    if {![usable $x $y]} continue
+                    set room [free_near $x $y]
+                    if {$room > $best_free + 1.0} {
+                        set best [list $x $y]
+                        set best_free $room
+                    }
+                }
+            }
+            if {$best ne {}} break
+        }
+        if {$best ne {}} {
+            lappend points $best
+        }
+    }
+}
+puts [format "spare: grid %d x %d at %.1f x %.1f um, %d clusters" $across $up $step_x $step_y [llength $points]]
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+
+# The fill cells go and come back after placement, so that only the gaps
+# that the clusters take change
+remove_fillers
+
+# Signal wires cross the fill cells on Metal1. A spare there would short
+# them, so each such shape near a cluster is kept clear by a placement
+# blockage for as long as the spares are placed.
+set keep_clear [list [[ord::get_db_tech] findLayer Metal1]]
+set margin  [expr {round(0.25 * $dbu)}]
+set reach_x 100.0
+set reach_y 60.0
+proc near_cluster {box} {
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+    foreach point $::points {
+        lassign $point px py
+        if {abs($x - $px) < $::reach_x && abs($y - $py) < $::reach_y} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set keepouts {}
+set walk  [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    $walk begin $wire
+    while {[$walk next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL" || [$via getBottomLayer] ni $keep_clear} continue
+        } elseif {[$shape getTechLayer] ni $keep_clear} {
+            continue
+        }
+        set box [$shape getBox]
+        if {![near_cluster $box]} continue
+        lappend keepouts [odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [$box yMin] \
+                              [expr {[$box xMax] + $margin}] [$box yMax]]
+    }
+}
+puts "spare: [llength $keepouts] Metal1 shapes kept clear"
+
+# Places where an earlier try left the router no way into a spare's pins
+set avoid [expr {[info exists ::env(SPARE_AVOID)] ? $::env(SPARE_AVOID) : ""}]
+if {$avoid ne "" && [file exists $avoid]} {
+    set places [open $avoid]
+    set count 0
+    foreach line [split [read $places] "\n"] {
+        if {[llength $line] != 4} continue
+        lassign [lmap value $line { expr {round($value * $dbu)} }] ax0 ay0 ax1 ay1
+        lappend keepouts [odb::dbBlockage_create $block $ax0 $ay0 $ax1 $ay1]
+        incr count
+    }
+    close $places
+    puts "spare: $count places avoided from $avoid"
+}
+
+set spares {}
+set cluster 0
+foreach point $points {
+    lassign $point x y
+    set prefix [format "spare_c%02d" $cluster]
+    set kinds $cluster_cells
+    if {$cluster % 2 == 0} {
+        lappend kinds gate $gate_cell 1
+    }
+    set inputs {}
+    foreach {kind master count} $kinds {
+        for {set k 0} {$k < $count} {incr k} {
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_${kind}_$k]
+            $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $inst setPlacementStatus PLACED
+            lappend spares $inst
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {SIGNAL CLOCK} && [$iterm isInputSignal]} {
+                    lappend inputs $iterm
+                }
+            }
+        }
+    }
+
+    # Every input tied low, the flip-flops' resets asserted with them
+    set ties [expr {([llength $inputs] + $tie_fanout - 1) / $tie_fanout}]
+    for {set k 0} {$k < $ties} {incr k} {
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_cell] ${prefix}_tie_$k]
+        $tie setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $tie setPlacementStatus PLACED
+        lappend spares $tie
+        set net [odb::dbNet_create $block ${prefix}_low_$k]
+        [$tie findITerm $tie_pin] connect $net
+        foreach iterm [lrange $inputs [expr {$k * $tie_fanout}] [expr {($k + 1) * $tie_fanout - 1}]] {
+            $iterm connect $net
+        }
+    }
+    incr cluster
+}
+puts "spare: [llength $spares] cells"
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Every cell of the layout is locked, so that the placer moves spares alone
+set held {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+foreach blockage $keepouts {
+    odb::dbBlockage_destroy $blockage
+}
+check_placement -verbose
+
+# Each input goes to its nearest tie cell with room left, since the ties'
+# nets are routed among wires that stay where they are
+proc centre {object} {
+    set box [$object getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+for {set index 0} {$index < $cluster} {incr index} {
+    set prefix [format "spare_c%02d" $index]
+    set members [lmap inst $spares { expr {[string match ${prefix}_* [$inst getName]] ? $inst : [continue]} }]
+    set ties {}
+    set inputs {}
+    foreach inst $members {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend ties [list [$iterm getNet] {*}[centre $iterm]]
+            } elseif {[$iterm isInputSignal]} {
+                $iterm disconnect
+                lappend inputs $iterm
+            }
+        }
+    }
+    set pairs {}
+    foreach iterm $inputs {
+        lassign [centre $iterm] px py
+        foreach tie $ties {
+            lassign $tie net tx ty
+            lappend pairs [list [expr {abs($px - $tx) + abs($py - $ty)}] $iterm $net]
+            set capacity($net) $tie_fanout
+        }
+    }
+    foreach pair [lsort -integer -index 0 $pairs] {
+        lassign $pair distance iterm net
+        if {[$iterm getNet] ne "NULL" || $capacity($net) == 0} continue
+        $iterm connect $net
+        incr capacity($net) -1
+    }
+}
+
+foreach inst $spares {
+    $inst setPlacementStatus LOCKED
+    $inst setDoNotTouch 1
+}
+foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+set listing [open $reports/spare_cells.txt w]
+foreach inst $spares {
+    set box [$inst getBBox]
+    puts $listing [format "%-24s %-18s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] [microns [$box xMin]] [microns [$box yMin]]]
+}
+close $listing
+
+write_db  $reports/dufur_chip.odb
+write_def $reports/dufur_chip.def

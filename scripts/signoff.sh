@@ -1,84 +1,132 @@
 #!/usr/bin/env bash
 # ============================================================================
 # signoff.sh
-# Rebuilds both grades and runs sign-off and own checks
+# Rebuilds all four levels and runs sign-off and own checks
 # ============================================================================
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff
-passed=0
-failed=0
-failures=()
+results=build/signoff/steps.txt
+: > "$results"
+started=$SECONDS
 
+# A step's verdict goes to the results file, since the levels run side by
+# side in shells of their own
 step() {
     local name="$1"
     shift
     local log="build/signoff/${name}.log"
     local start=$SECONDS
     if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
+        echo "PASS  ${name}" >> "$results"
         echo "PASS  ${name}  ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo "FAIL  ${name}" >> "$results"
         echo "FAIL  ${name}  ($((SECONDS - start)) s), last lines of ${log}:"
         tail -n 25 "$log" | sed 's/^/      /'
     fi
 }
 
-# Release 1.0 and the 150 MHz grade, each in its own build folder
-levels=(dufur dufur_150)
-declare -A grade=([dufur]="" [dufur_150]=150)
-declare -A build=([dufur]=build [dufur_150]=build/grade_150)
-declare -A layout_pid=()
+# Release 1.0, the 150 MHz grade, and each with spare cells, in build
+# folders of their own
+declare -A grade=([dufur]="" [dufur_150]=150 [dufur_spare]="" [dufur_150_spare]=150)
+declare -A spare=([dufur]="" [dufur_150]="" [dufur_spare]=1 [dufur_150_spare]=1)
+declare -A build=([dufur]=build [dufur_150]=build/grade_150 [dufur_spare]=build/spare [dufur_150_spare]=build/grade_150_spare)
 
-# Both layouts from clean flow folders, side by side
-layout_started=$SECONDS
-for level in "${levels[@]}"; do
-    rm -rf "${build[$level]}/flow"
-    mkdir -p "${build[$level]}"
-    make gds GRADE="${grade[$level]}" PNR_THREADS=8 SYNTH_THREADS=8 >"build/signoff/layout_${level}.log" 2>&1 &
-    layout_pid[$level]=$!
-done
-for level in "${levels[@]}"; do
-    wait "${layout_pid[$level]}"
-    step "layout_${level}" test "$?" = 0
-done
-echo "      both layouts in $((SECONDS - layout_started)) s"
+# ----------------------------------------------------------------------------
+# Checks of one level
+# ----------------------------------------------------------------------------
 
-for level in "${levels[@]}"; do
-    g="${grade[$level]}"
-    b="${build[$level]}"
-    flow="$b/flow"
+# Four levels share the machine, so each tool gets four threads
+checks() {
+    local level="$1"
+    local g="${grade[$level]}"
+    local s="${spare[$level]}"
+    local b="${build[$level]}"
+    local flow="$b/flow"
+    local base="build${g:+/grade_$g}/flow"
 
     # The sign-off command, every check
-    step "signoff_${level}"           signoff run "signoff/${level}.toml" -D flow="$flow" -j 8 --out "$b/signoff/full"
+    step "signoff_${level}"           signoff run "signoff/${level}.toml" -D flow="$flow" -j 4 --out "$b/signoff/full"
 
     # Own checks of what the command does not measure
-    step "floorplan-targets_${level}" make check-floorplan GRADE="$g"
+    step "floorplan-targets_${level}" make check-floorplan GRADE="$g" SPARE="$s"
     step "gated-share_${level}"       python3 scripts/gated_share.py "$flow/final/dufur_chip.v"
-    step "scan-shift_${level}"        make scan-shift GRADE="$g" GL_NETLIST="$flow/final/dufur_chip.v" GL_CHAINS="$flow/stitch/scan_chains.txt"
-    step "netlist-xcheck_${level}"    make netlist-xcheck GRADE="$g" GL_NETLIST="$flow/final/dufur_chip.v"
-    step "power-ratios_${level}"      make power GRADE="$g" POWER_STAGE=final POWER_STRICT=1 POWER_THREADS=4
-    step "ir-map_${level}"            make ir-map GRADE="$g" POWER_STAGE=final POWER_THREADS=4
-    step "clock-insertion_${level}"   make clock-insertion GRADE="$g"
-    step "idle-memories_${level}"     make idle-memories GRADE="$g"
+    step "scan-shift_${level}"        make scan-shift GRADE="$g" SPARE="$s" GL_NETLIST="$flow/final/dufur_chip.v" GL_CHAINS="$base/stitch/scan_chains.txt"
+    step "netlist-xcheck_${level}"    make netlist-xcheck GRADE="$g" SPARE="$s" GL_NETLIST="$flow/final/dufur_chip.v"
+    step "power-ratios_${level}"      make power GRADE="$g" SPARE="$s" POWER_STAGE=final POWER_STRICT=1 POWER_THREADS=4
+    step "ir-map_${level}"            make ir-map GRADE="$g" SPARE="$s" POWER_STAGE=final POWER_THREADS=4
+    step "clock-insertion_${level}"   make clock-insertion GRADE="$g" SPARE="$s"
+    step "idle-memories_${level}"     make idle-memories GRADE="$g" SPARE="$s"
 
-    step "fill-timing_${level}"       make fill-timing GRADE="$g" FILL_TIMING_STRICT=1 PNR_THREADS=4
-    step "bist-netlist_${level}"      make bist-netlist GRADE="$g"
-    step "bench-checks_${level}"      make bench-checks GRADE="$g"
-    step "reset-states_${level}"      make reset-states GRADE="$g"
+    step "fill-timing_${level}"       make fill-timing GRADE="$g" SPARE="$s" FILL_TIMING_STRICT=1 PNR_THREADS=4
+    step "bist-netlist_${level}"      make bist-netlist GRADE="$g" SPARE="$s"
+    step "bench-checks_${level}"      make bench-checks GRADE="$g" SPARE="$s"
+    step "reset-states_${level}"      make reset-states GRADE="$g" SPARE="$s"
+
+    # The spare clusters' figures, and for the grade's spare layout the
+    # sign-off's own slack with grounded fill, whose margin is thin there
+    if [[ -n "$s" ]]; then
+        step "spare-figures_${level}" make spare-figures GRADE="$g" SPARE="$s"
+        if [[ -n "$g" ]]; then
+            step "fill-slack_${level}" make fill-slack GRADE="$g" SPARE="$s" PNR_THREADS=4
+        fi
+    fi
 
     # Hand-off views of the final layout, checked against the sign-off run
-    step "views_${level}"             make views GRADE="$g" PNR_THREADS=4
-    step "views-check_${level}"       make views-check GRADE="$g" PNR_THREADS=4
-    step "pinout-check_${level}"      make pinout-check GRADE="$g"
+    step "views_${level}"             make views GRADE="$g" SPARE="$s" PNR_THREADS=4
+    step "views-check_${level}"       make views-check GRADE="$g" SPARE="$s" PNR_THREADS=4
+    step "pinout-check_${level}"      make pinout-check GRADE="$g" SPARE="$s"
+}
+
+# ----------------------------------------------------------------------------
+# Layouts and checks
+# ----------------------------------------------------------------------------
+
+# Each grade is rebuilt from a clean flow folder, and its spare layout is
+# made from its final layout. A level's checks start once its layout is
+# there, while the spare layout is being made.
+grade_line() {
+    local base="$1"
+    local with_spares="$2"
+    local g="${grade[$base]}"
+    local checks_pid=""
+    local spare_pid=""
+
+    step "layout_${base}" make gds GRADE="$g" PNR_THREADS=4 SYNTH_THREADS=4
+    if grep -qx "PASS  layout_${base}" "$results"; then
+        checks "$base" &
+        checks_pid=$!
+        step "layout_${with_spares}" make gds GRADE="$g" SPARE=1 PNR_THREADS=4
+        if grep -qx "PASS  layout_${with_spares}" "$results"; then
+            checks "$with_spares" &
+            spare_pid=$!
+        fi
+    fi
+    wait $checks_pid $spare_pid
+}
+
+for level in "${!build[@]}"; do
+    rm -rf "${build[$level]}/flow"
+    mkdir -p "${build[$level]}"
 done
 
+grade_line dufur dufur_spare &
+first=$!
+grade_line dufur_150 dufur_150_spare &
+second=$!
+wait $first $second
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+passed=$(grep -c '^PASS' "$results")
+failed=$(grep -c '^FAIL' "$results")
 echo
 if ((failed > 0)); then
-    echo "failed: ${failures[*]}"
+    echo "failed: $(grep '^FAIL' "$results" | cut -c7- | tr '\n' ' ')"
 fi
-echo "signoff: ${passed} passed, ${failed} failed"
-((failed == 0))
+echo "signoff: ${passed} passed, ${failed} failed, $(((SECONDS - started) / 60)) min"
+((failed == 0 && passed > 0))

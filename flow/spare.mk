@@ -6,7 +6,7 @@
 # The grade's own final layout, which its level's rules make
 SPARE_BASE    ?= build$(if $(GRADE),/grade_$(GRADE))/flow
 spare_build   := $(patsubst %/flow,%,$(SPARE_BASE))
-SPARE_ROUNDS  ?= 8
+SPARE_ROUNDS  ?= 12
 spare_command  = CORE_PERIOD=$(CORE_PERIOD) FLOW_GRADE=$(GRADE) $(PNR_RUN) rounds $(SPARE_ROUNDS)
 
 .PHONY: spare-base spare finish gds check-floorplan spare-figures
@@ -51,8 +51,9 @@ $(FLOW_BUILD)/spare/spliced.def: $(FLOW_BUILD)/stamps/eco
 	FLOW_BUILD=$(FLOW_BUILD) SPARE_START=$(SPARE_BASE)/final/dufur_chip.odb SPARE_ROUNDS=$(SPARE_ROUNDS) \
 	    PNR_RUN="$(PNR_RUN)" flow/spare_eco.sh $(call flow_log,$(FLOW_BUILD)/spare/eco.log)
 
-# The final stage as for the grades, which writes into final/
-$(FLOW_BUILD)/final/dufur_chip.odb: $(FLOW_BUILD)/stamps/finish
+# The final stage as for the grades, which writes into final/, beside the
+# grade's synthesis netlist and chain list for the checks
+$(FLOW_BUILD)/final/dufur_chip.odb: $(FLOW_BUILD)/stamps/finish | $(FLOW_BUILD)/synth/dufur_chip.v $(FLOW_BUILD)/stitch/scan_chains.txt
 	mkdir -p $(FLOW_BUILD)/final && \
 	FLOW_BUILD=$(FLOW_BUILD) FLOW_INPUT=$(FLOW_BUILD)/spare/spliced.def $(PNR_RUN) flow/finish.tcl \
 		$(call flow_log,$(FLOW_BUILD)/final/finish.log)

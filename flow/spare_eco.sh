@@ -7,7 +7,7 @@ set -euo pipefail
 
 build="$FLOW_BUILD"
 work="$build/spare"
-rounds="${SPARE_ROUNDS:-8}"
+rounds="${SPARE_ROUNDS:-12}"
 mkdir -p "$work"
 
 # A cell beside a violation that the router leaves is placed elsewhere in

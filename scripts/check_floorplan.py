@@ -162,8 +162,9 @@ def macro_of(layout, unit):
 
 
 def cell_and_macro_area(layout):
-    """Standard cells and macros of a layout, in um2."""
-    cells = sum(inst["area"] for inst in layout.insts.values() if inst["class"] == "CORE")
+    """Standard cells and macros of a layout, in um2, fill and decap cells left out."""
+    cells = sum(inst["area"] for inst in layout.insts.values()
+                if inst["class"] == "CORE" and not re.match(r"sg13g2_(fill|decap)_", inst["master"]))
     macros = sum(inst["area"] for inst in layout.insts.values() if inst["class"] == "BLOCK")
     return cells, macros
 

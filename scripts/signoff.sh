@@ -47,8 +47,10 @@ checks() {
     local flow="$b/flow"
     local base="build${g:+/grade_$g}/flow"
 
-    # The sign-off command, every check and the release bars
-    step "signoff_${level}"           signoff run "signoff/${level}.toml" -D flow="$flow" -j 4 --release --out "$b/signoff/full"
+    # The sign-off command, every check and the release bars. A run holds
+    # about 10 GB with its DRC, so a grade's two levels take turns.
+    step "signoff_${level}"           flock "build/signoff/grade${g}.lock" \
+                                      signoff run "signoff/${level}.toml" -D flow="$flow" -j 4 --release --out "$b/signoff/full"
 
     # Own checks of what the command does not measure
     step "floorplan-targets_${level}" make check-floorplan GRADE="$g" SPARE="$s"

@@ -33,7 +33,7 @@ foreach net [sta::find_all_clk_nets] {
 proc clock_input {cell} {
     foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
         set net [get_nets -quiet -of_objects $pin]
-        if {$net ne "" && [dict exists $::clock_net_names [get_full_name $net]]} {
+        if {$net ni {"" NULL} && [dict exists $::clock_net_names [get_full_name $net]]} {
             return $pin
         }
     }
@@ -120,7 +120,15 @@ foreach cell [get_cells *] {
     }
     set master [get_property $cell ref_name]
     set gated  ""
-    if {[dict exists $tree_roots $name] || [dict exists $source_branches $name]
+
+    # Spare cells are tied off and clocked by nothing, so every one of them,
+    # flip-flops and clock gates too, counts as logic of its group
+    if {[string match spare_* $name]} {
+        set class  logic
+        set unit   $group
+        set block  [block_of $name]
+        set branch ""
+    } elseif {[dict exists $tree_roots $name] || [dict exists $source_branches $name]
         || [string match sg13g2_slgcp* $master]} {
         set class [expr {[string match sg13g2_slgcp* $master] ? "gates" : "tree"}]
         set output [get_pins -of_objects $cell -filter "direction==output"]
@@ -175,7 +183,7 @@ foreach cell $registers {
             dict set data_pins [get_full_name $pin] $pin
         } elseif {$port eq "D"} {
             set net [get_nets -quiet -of_objects $pin]
-            if {$net ne ""} {
+            if {$net ni {"" NULL}} {
                 foreach driver [sta::net_driver_pins $net] {
                     dict set data_pins [get_full_name $driver] $driver
                 }

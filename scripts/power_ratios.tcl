@@ -83,11 +83,25 @@ if {$routed} {
         error "$design holds no routed wires"
     }
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -for_timing
-    set annotation [sta::redirect_string_begin; report_parasitic_annotation; sta::redirect_string_end]
-    if {![regexp {Found 0 unannotated drivers} $annotation]} {
-        error "extraction leaves drivers without parasitics: [string trim $annotation]"
+    # An output on no net, as the spare cells' are, has no wire to annotate
+    set annotation [sta::redirect_string_begin; report_parasitic_annotation -report_unannotated; sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+        error "unread annotation report: [string range $annotation 0 200]"
     }
-    puts "extracted wires of $wired nets, every driver annotated"
+    set open 0
+    set missing {}
+    foreach line [split $annotation "\n"] {
+        if {![regexp {^\s+(\S+/\S+)$} $line -> pin]} continue
+        if {[get_nets -quiet -of_objects [get_pins $pin]] in {"" NULL}} {
+            incr open
+        } else {
+            lappend missing $pin
+        }
+    }
+    if {[llength $missing] > 0 || $open + [llength $missing] != $unannotated} {
+        error "extraction leaves drivers without parasitics: $unannotated, such as [lrange $missing 0 4]"
+    }
+    puts "extracted wires of $wired nets, every driver annotated but $open outputs on no net"
 
     # Tree cells are the buffers and inverters that drive a clock net. They
     # leave the placed set, so that each is counted with its root below.
@@ -101,7 +115,7 @@ if {$routed} {
             continue
         }
         set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
-        if {$net ne "" && [dict exists $clock_nets [get_full_name $net]]} {
+        if {$net ni {"" NULL} && [dict exists $clock_nets [get_full_name $net]]} {
             dict unset placed [get_full_name $cell]
         }
     }
@@ -216,7 +230,9 @@ foreach cell [get_cells *] {
         if {$group eq ""} {
             set group glue
             foreach output [get_pins -quiet -of_objects $cell -filter "direction==output"] {
-                foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction==input"] {
+                set net [get_nets -quiet -of_objects $output]
+                if {$net in {"" NULL}} continue
+                foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
                     set found [prefix_group [get_full_name [get_cells -of_objects $load]]]
                     if {$found ne ""} {
                         set group $found

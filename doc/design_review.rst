@@ -167,7 +167,50 @@ S3     Low       STATUS_PERIOD counts core cycles. N = 134 gives 997.8 us  The i
                  grade gets the other interval.                            for its grade.
 =====  ========  ========================================================  ==========================================================  ==========================================================
 
-5 Open covers
+5 Spare cells
+=============
+
+Release 1.2 adds spare cells to the final layouts of both grades by an ECO
+on each signed-off database. A reading of the spare-cell plan, given the
+requirements, the plan, both grades' limits, the released project and the
+sign-off command's notes on frozen layouts, found the idle power of tied
+spares negligible (about 0.25 uW of leakage against 1.53 mW) and the cell
+ceiling sound, and the four faults of the following table. Runs are those
+of the spare-cell record.
+
+=====  ========  ========================================================  ==========================================================  ==========================================================
+No.    Severity  Failing case                                              Fix or reason for none                                      Covered by
+=====  ========  ========================================================  ==========================================================  ==========================================================
+SC1    Serious   A spare flip-flop whose clock pin is tied to a constant   The sign-off's constrained, structure and equivalence       Runs V1 and V2 of those three checks on the first spare
+                 is an unclocked register to check_setup. The flow's       checks ran first on a spare database. With the clock pins   database; the flow's constraint check in the final stage
+                 constraint check excused only rst_n and open scan         open (V1) the structure and constrained checks failed on    of each spare level (152 pins excused), seen to fail on a
+                 inputs, so about 128 clock pins and their data, scan and  190 and 152 pins. With every clock pin tied low (V2) all    spare flip-flop renamed out of the spare_ names.
+                 reset pins would stop the ECO before it writes a          three passed, so the clocks stay tied: no clock power and
+                 database, and the sign-off's constrained check runs       no change to any tree. The flow's check excuses pins of
+                 check_setup too.                                          spare_ instances alone, by name, and prints their count.
+SC2    Serious   The grade had +0.035 ns with grounded fill in the         Every other net is held as special wiring in a scratch      The frozen check's nets_rerouted of 342, the spares' own
+                 sign-off's timing (F9), while make signoff's fill step    session, only the spares' tie nets are routed, and their    nets, as a goal of both spare levels; make fill-slack, a
+                 uses the flow's extraction (+0.131 ns, F8). A reroute     wiring is spliced into the patched DEF. No cell is          strict step of make signoff for dufur_150_spare.
+                 that costs between the two passes make signoff and        resized. The sign-off's slack check with the grounded fill
+                 leaves the filled grade negative. The router moves        in the DEF is a strict step of make signoff for the
+                 neighbouring wires and clock trunks, and the plan's only  grade's spare level.
+                 lever, resizing, contradicted its frozen sizes.
+SC3    Moderate  The floorplan targets' scan rules want scan enable from   Both rules leave out spare_ instances and print their       The floorplan-targets step of each spare level in make
+                 the pad on every scan flip-flop and clock gate and every  count, and the targets run on each spare layout, so that    signoff.
+                 scan flip-flop on a chain. About 128 spare flip-flops     the clusters' keep-outs are checked.
+                 and 32 clock gates with tied scan enables fail both, and
+                 the targets are the only check of the clusters'
+                 keep-outs.
+SC4    Low       The budget was misstated: the standard-cell area outside  A grid of about 180 um. The core's 1,708.8 um side takes    make spare-figures on each spare layout: cluster count,
+                 halos and channels is about 2.07 mm2, so a 200 um grid    10 points at 170.9 um, and points that can move towards     spare area and the worst distance from a standard cell to
+                 gives about 52 clusters, not 70; 70 clusters of 280 um2   free rows near the macros are kept, so 76 clusters hold     its nearest cluster.
+                 take 1.9% of the placed cell area and add 0.67 points     1,368 cells and 21,305 um2 (1.9% of the placed standard
+                 of utilization; the worst distance on a 200 um grid is    cells). The worst distance is 276 um on release 1.0 and
+                 200 um, not 150.                                          270 um on the grade, from cells in the routing channels
+                                                                           between the bottom macros, where no cluster may go.
+=====  ========  ========================================================  ==========================================================  ==========================================================
+
+6 Open covers
 =============
 
 Covers that have not been run at the time of writing are listed in the

@@ -361,6 +361,7 @@ Output transition into 10 pF               ``make views-check`` (limits files)  
 Slack, power and IR drop of the sign-off   Whole run of the sign-off command     1.1, 6.3
 Slack with the metal fill                  ``make fill-timing``                  7
 Pad order and ring dimensions              ``make pinout-check``                 Pinout
+Spare clusters and their reach             ``make spare-figures SPARE=1``        8.1, 8.4
 =========================================  ====================================  ==============
 
 6.5 Views of the 150 MHz grade
@@ -470,3 +471,154 @@ characterized at -55 °C.
 
 No item is open in the pending list of the sign-off configuration. The
 chip's sign-off verdict is given in the README.
+
+8 Metal-only changes
+====================
+
+Release 1.2 adds clusters of spare cells to the final layouts of both
+grades, so that a later logic fix can be made in the metal and via layers
+alone. The clusters are added by an ECO on each signed-off layout, and each
+layout with spares is a sign-off level of its own, as the following table
+gives.
+
+===============  ===========  ================================  ==========================
+Level            Starts from  Command                           Build folder
+===============  ===========  ================================  ==========================
+dufur_spare      E2           ``make gds SPARE=1``              build/spare/flow
+dufur_150_spare  K3           ``make gds SPARE=1 GRADE=150``    build/grade_150_spare/flow
+===============  ===========  ================================  ==========================
+
+8.1 Spare cells
+---------------
+
+The clusters lie on a grid of 10 x 10 points over the 1708.8 µm core. The
+flow asks for a pitch of 180 µm and divides the core into equal steps of
+170.9 µm. Each point is moved by up to 40 µm, or 80 µm where no nearer site
+is usable, towards the most free row length, and a point is kept only where
+standard-cell rows lie all round it and no routing channel (soft blockage)
+is near. The cells of a cluster are listed in the following table.
+
+=====  ================  ========================  =======================================
+Kind   Cell              Count                     Function
+=====  ================  ========================  =======================================
+inv    sg13g2_inv_1      2                         Inverter
+nand2  sg13g2_nand2_1    2                         2-input NAND
+nor2   sg13g2_nor2_1     2                         2-input NOR
+aoi21  sg13g2_a21oi_1    1                         AND-OR-invert (AOI21)
+oai21  sg13g2_o21ai_1    1                         OR-AND-invert (OAI21)
+mux2   sg13g2_mux2_1     1                         2-input multiplexer
+xor2   sg13g2_xor2_1     1                         2-input XOR
+buf    sg13g2_buf_4      1                         Buffer
+dff    sg13g2_sdfrbpq_1  2                         Scan flip-flop with reset, as the design's
+gate   sg13g2_slgcp_1    1 in even-numbered        Clock gate, as the design's
+                         clusters
+tie    sg13g2_tielo      4, or 5 with a clock      Tie-low cell, at most 8 pins each
+                         gate
+=====  ================  ========================  =======================================
+
+A cell is named spare_c<NN>_<kind>_<k>, where NN is the cluster's number from
+00 and k counts the cells of one kind from 0, and the tie nets are named
+spare_c<NN>_low_<k>. Either spare layout holds 76 clusters with 1,368 cells
+and 21,305 µm² of cell area (runs Q1 and Q2 of the spare-cell record).
+
+The ECO places the clusters into the routed layout with the original cells
+locked. Signal wires cross the fill cells on Metal1, so each Metal1 shape of
+another net near a cluster blocks placement while the spares are placed. The
+fill cells are removed and inserted again, so only the gaps that the clusters
+take change. The spares' nets are then routed alone, with the other nets held
+as they stand, and placement and routing are repeated until the router leaves
+no violation. The grade's final stage and the GDS follow as for the releases.
+
+Every input of a spare is tied low through its cluster's tie cells. This
+includes D, SCD, SCE, RESET_B and CLK of the flip-flops and GATE, SCE and CLK
+of the clock gates, so RESET_B holds the flip-flops in reset and no spare
+toggles. The outputs are open. The clock pins are tied as well, because a
+first try with them left open failed the sign-off's structure and constraint
+checks. With them tied, the constraint, structure and equivalence checks
+pass. The flow's constraint check excuses the pins of spare cells, which it
+finds by their names, and prints their count (152 unclocked register clock
+pins on the spare layout of release 1.0). The spares carry dont_touch in the
+database, so that no repair step uses them unasked, and they are on no scan
+chain.
+
+8.2 Layers of a fix
+-------------------
+
+The core routes signals on Metal1 to Metal5. The supplies run on the
+Metal1 rails, TopMetal1 and TopMetal2, joined by via stacks, with Metal5
+straps over the SRAMs. The pins and internal shapes of a cell on
+Metal1 belong to the cell's layout, which a fix must not edit, so they count
+as base layers. The layers that a metal-only fix may change are given in the
+following table.
+
+======================================  ==========================================================
+Layers                                  In a fix
+======================================  ==========================================================
+Activ, GatPoly, implants, wells, Cont   Unchanged
+Metal1                                  May change outside the cells' own Metal1
+Via1 to Via4, Metal2 to Metal5          May change, apart from the supply via stacks and straps
+TopVia1, TopMetal1, TopVia2, TopMetal2  Unchanged
+======================================  ==========================================================
+
+8.3 Spare flip-flops in a fix
+-----------------------------
+
+A spare cell that a fix uses is renamed from its spare_ name to a name of
+the fix (eco<n>_ and its kind), because the flow's constraint check, the
+floorplan targets, the gated-flop share and the chain checks leave out
+spare_ instances by name and must count it as a design cell again. A spare
+flip-flop that a fix uses has each of its pins taken off the tie net and
+joined as in the following table.
+
+=======  ==========================================================================
+Pin      Joined to
+=======  ==========================================================================
+D        The fix's logic
+CLK      A leaf clock net of the fix's domain (clknet_leaf_* or the output of an
+         sg13g2_slgcp_1 clock gate) whose fanout stays within the limit of 8
+RESET_B  The synchronized reset of the fix's domain
+SCD      The scan output of the chain element before it
+SCE      A scan enable buffer (scan_en_buffer_*)
+Q        The fix's logic and SCD of the next chain element
+=======  ==========================================================================
+
+The synchronized resets are the outputs of the reset synchronizers
+u_core/u_crg/u_reset_core, u_reset_dp, u_reset_frame, u_reset_host,
+u_reset_link, u_reset_cap_core and u_reset_cap_adc of the netlist. Their
+clocks and domains are given in the Dufur-PM clocks, resets and test
+document, section 3. The added pin and its wire delay the leaf clock, so the
+hold of the leaf's registers must be timed again at the fast corner.
+
+The chain list of the spare level (stitch/scan_chains.txt in its build
+folder, with the columns chain, position, instance, clock tree and kind) is
+updated with the flip-flop at its new position under its new name, and
+``make scan-shift`` is run again. Every design flip-flop is meant to be on a
+chain, so a flip-flop that a fix leaves off the chains must be listed with
+its reason in the fix's record.
+
+8.4 Choice of cluster
+---------------------
+
+``make spare-figures SPARE=1`` (with GRADE=150 for the grade) lists each
+cluster with its extent and centroid, and the layout pictures
+runs/routed_spare.png and runs/routed_150_spare.png mark each cluster as a
+hatched box. A fix takes its cells from the cluster nearest the registers of
+the cone that it changes, judged by the centroid of the cone's cells in the
+final DEF. Within that cluster it takes cells of the kinds it needs, and a
+kind that the cluster lacks, such as the clock gate of an odd-numbered
+cluster, comes from the next nearest.
+
+8.5 Sign-off of a fix
+---------------------
+
+The changed RTL lives in eco/, a copy of rtl/ with the fix, and rtl/ of the
+releases stays unchanged. A fix is signed off with a configuration of its own
+in signoff/, which includes the grade's locked limits. Its files.synth is
+the netlist synthesized from eco/, so the sign-off's equivalence check
+compares the changed layout with the changed RTL. Its [frozen] table starts
+from the spare level's final DEF (build/spare/flow/final/dufur_chip.def or
+build/grade_150_spare/flow/final/dufur_chip.def) and keeps base_layers,
+ports, pins, pin_order and outline. base_layers requires the same cells in
+the same places, fill cells included, so that only the metal has changed.
+Every other check is as for the spare level, and the fix is signed off only
+with SIGNOFF PASS.

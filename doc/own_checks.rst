@@ -20,7 +20,9 @@ signals, from random power-up states, and with faults in the SRAMs for BIST
 to find, on the RTL and on the final netlist (sections 5 to 7). The sign-off
 bench may not reach inside the design, so these assertions are bound in
 here. The scan chains, unknown outputs and clock gating of the final netlist
-are checked as well (sections 8 and 9).
+are checked as well (sections 8 and 9). On the spare levels of release 1.2
+the spare cell clusters are measured too (section 10), and on the 150 MHz
+grade's spare level the sign-off's slack with grounded fill (section 11).
 
 1 Core clock insertion
 ======================
@@ -347,6 +349,10 @@ patterns without a mismatch, in 9 s. The unknown-output check passed its
 four checks, 500 host cycles with no unknown output and a status frame on
 request, in 1 s.
 
+On a spare level the chain list is the grade's. The structure check then
+prints the number of spare flip-flops on no chain, and fails when a chain
+reaches a spare flip-flop.
+
 9 Gated flip-flops
 ==================
 
@@ -373,7 +379,90 @@ synchronizers, 83 in the packet unit with its FIFOs' synchronizers, 18 in
 the output FIFO's wrapper, 13 in u_direct and 1 in u_fft. The script lists them
 by instance and clock.
 
-10 Running
+Spare flip-flops (instances spare_c<NN>_dff_<k>) have their clock tied low.
+The script leaves them out of the count and prints how many it left out.
+
+10 Spare clusters
+=================
+
+10.1 Measurement
+----------------
+
+``make spare-figures SPARE=1`` (GRADE=150 for the grade) reads the final
+DEF of a spare level with the kit's technology, cell, pad and bond pad LEF
+and the macros' LEF. It prints the following figures:
+
+- the number of clusters and of spare cells, and the spare cells by master
+  with their area,
+- the spare area, and its share of the placed standard cells,
+- each cluster's cells, flip-flops and tie cells, its width and height, and
+  the centroid of its cells,
+- the worst and mean Manhattan distance from a standard cell to the centroid
+  of its nearest cluster, with fill, decap and tap cells and the spares left
+  out,
+- the cells added, removed and moved since the grade's final DEF, and the
+  change in standard-cell and fill area.
+
+The target fails on any of the faults in the following table, and when a
+cell's master is missing from the LEF files.
+
+==============================  ==========================================
+Fault                           Rule
+==============================  ==========================================
+Spare cell not placed           Every spare cell placed or fixed
+Spare cell outside a cluster    Every spare named spare_c<NN>_
+Incomplete cluster              A flip-flop and a tie cell in each cluster
+Wide cluster                    At most 60 µm wide and 60 µm tall
+Spare cell in a channel         None in a routing channel or other
+                                placement blockage
+==============================  ==========================================
+
+The routing channels are soft blockages, which keep out only the first
+placement, so the spares are held to them here.
+
+``make check-floorplan SPARE=1`` holds the final layout of a spare level to
+the floorplan targets, with the start utilization of the grade. Its two scan
+rules (scan_en on every scan flip-flop and clock gate, and every scan
+flip-flop on a chain) leave out the spare cells and print how many they left
+out.
+
+10.2 Result
+-----------
+
+The figures of both spare levels are given in the runs record of release
+1.2.
+
+11 Sign-off slack with grounded fill
+====================================
+
+11.1 Measurement
+----------------
+
+``make fill-slack`` runs the sign-off command's own slack check on a final
+layout whose metal fill is written into the DEF as grounded metal, as run F9
+timed the 150 MHz grade (Dufur-PM integration notes, section 7). The fill
+timing writes that DEF, and the layout's GDS and synthesized netlist are
+linked beside it. The check runs with the level's sign-off configuration,
+and the target fails when the filled DEF is missing, holds no grounded fill,
+or the check does not pass.
+
+===========================================  ===========
+Quantity                                     Limit
+===========================================  ===========
+Sign-off slack check, grounded fill in DEF   PASS
+===========================================  ===========
+
+The 150 MHz grade's setup margin with grounded fill is thin (+0.035 ns in
+F9), so on the grade's spare level the target is a step of ``make signoff`` that must pass.
+On the other levels it can be run by hand.
+
+11.2 Result
+-----------
+
+The result on the 150 MHz grade's spare level is given in the runs record of
+release 1.2.
+
+12 Running
 ==========
 
 The targets and their main variables are listed in the following table.
@@ -397,9 +486,15 @@ power              POWER_STAGE                  place (default) or final
                    POWER_THREADS                Threads of the netlist simulation
 ir-map             FLOW_BUILD                   Flow folder whose final database is analysed
 gated-share        FLOW_BUILD                   Flow folder whose synthesized netlist is counted
+spare-figures      SPARE                        1, as the target belongs to the spare levels
+                   SPARE_BASE                   Flow folder of the start layout, the grade's by
+                                                default
+fill-slack         FILL_SLACK_BUILD             Folder of the filled DEF and the sign-off run,
+                                                BUILD/fill_slack by default
 =================  ===========================  ==================================================
 
 The clock, memory, bench and BIST targets write their logs and reports
 under build/own (bench_checks and bist_netlist for the last four),
 the power targets under build/power and build/power_final. The clock check
-lists every sink with its delays in clock_insertion_sinks.tsv.
+lists every sink with its delays in clock_insertion_sinks.tsv. The sign-off
+log of fill-slack is signoff.log in its folder.

@@ -59,6 +59,16 @@ The stitch step writes the chain list (one line for each flip-flop or latch
 in shift order, with its clock tree) to ``stitch/scan_chains.txt`` in the
 flow's build folder.
 
+The spare layouts of release 1.2 add two spare flip-flops (sg13g2_sdfrbpq_1)
+to each spare cell cluster, as given in the Dufur-PM integration notes,
+section 8. They are on no chain. Their D, SCD, SCE, CLK and RESET_B are tied
+low, so they stay in reset and never shift. A spare level takes the grade's
+chain list. The structure check (section 2.1) prints the number of spare
+flip-flops on no chain, and fails when one is in the list, takes its scan
+input from a chain cell or an adc_data pad, or drives the scan input of a
+chain cell or an output mux. The floorplan check leaves the spare cells out
+of its scan rules and prints their count.
+
 2 Scan shift simulation
 =======================
 

@@ -137,7 +137,7 @@ $(POWER_BUILD)/power.rpt: $(POWER_BUILD)/design/dufur_chip.$(POWER_LAYOUT) $(POW
 # pads of the five VDD and five VSS pads alone. The limit is 2% of the
 # supply on each rail at 1.25 times the full load's instance powers. Pads
 # draw nothing here.
-IR_MAP        ?= runs/ir_map$(if $(GRADE),_$(GRADE)).png
+IR_MAP        ?= runs/ir_map$(if $(GRADE),_$(GRADE))$(if $(SPARE),_spare).png
 IR_BUILD      := $(POWER_BUILD)/ir
 IR_PICTURE    ?= klayout -zz
 IR_SCALE      ?= 1.25

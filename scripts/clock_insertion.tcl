@@ -105,7 +105,8 @@ if {$spef ne ""} {
         sta::set_path_divider /
     }
 
-    # Only the nets from the ports to the pads may lack parasitics
+    # Only the nets from the ports to the pads, and outputs on no net, as
+    # the spare cells' are, may lack parasitics
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
     set annotation [sta::redirect_string_end]
@@ -113,6 +114,10 @@ if {$spef ne ""} {
     foreach line [split $annotation "\n"] {
         set name [string trim $line]
         if {[regexp {^\s+\S} $line] && [string first / $name] >= 0 && ![string match pad_*/pad $name]} {
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] > 0 && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+                continue
+            }
             lappend missing $name
         }
     }

@@ -81,8 +81,9 @@ if {$part eq "flat"} {
 
     read_spef $views/dufur_chip_$corner.spef
 
-    # Only the pads' nets, which have no wire, may lack parasitics. A SPEF
-    # whose names miss the netlist leaves thousands of drivers bare.
+    # Only the pads' nets, which have no wire, and outputs on no net, as the
+    # spare cells' are, may lack parasitics. A SPEF whose names miss the
+    # netlist leaves thousands of drivers bare.
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
     set annotation [sta::redirect_string_end]
@@ -90,6 +91,7 @@ if {$part eq "flat"} {
         error "cannot read the parasitic annotation report"
     }
     set stray {}
+    set open 0
     foreach line [lrange [split $annotation "\n"] 1 end] {
         set driver [string trim $line]
         if {$driver eq "" || [regexp {^Found } $driver]} {
@@ -99,11 +101,15 @@ if {$part eq "flat"} {
             continue
         }
         set pin [get_pins -quiet $driver]
+        if {[llength $pin] > 0 && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+            incr open
+            continue
+        }
         if {[llength $pin] == 0 || [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]] == 0} {
             lappend stray $driver
         }
     }
-    puts "parasitics: $bare drivers without parasitics, [llength $stray] of them off the pads' nets"
+    puts "parasitics: $bare drivers without parasitics, $open of them on no net, [llength $stray] off the pads' nets"
     if {[llength $stray] > 0} {
         fault "$mode $corner: [llength $stray] drivers have no parasitics, such as [lrange $stray 0 4]"
     }

@@ -184,10 +184,10 @@ No.    Severity  Failing case                                              Fix o
 SC1    Serious   A spare flip-flop whose clock pin is tied to a constant   The sign-off's constrained, structure and equivalence       Runs V1 and V2 of those three checks on the first spare
                  is an unclocked register to check_setup. The flow's       checks ran first on a spare database. With the clock pins   database; the flow's constraint check in the final stage
                  constraint check excused only rst_n and open scan         open (V1) the structure and constrained checks failed on    of each spare level (152 pins excused), seen to fail on a
-                 inputs, so about 128 clock pins and their data, scan and  190 and 152 pins. With every clock pin tied low (V2) all    spare flip-flop renamed out of the spare_ names.
+                 inputs, so about 128 clock pins and their data, scan and  190 and 152 pins. With every clock pin tied low (V2) all    spare flip-flop renamed out of its spare name.  
                  reset pins would stop the ECO before it writes a          three passed, so the clocks stay tied: no clock power and
                  database, and the sign-off's constrained check runs       no change to any tree. The flow's check excuses pins of
-                 check_setup too.                                          spare_ instances alone, by name, and prints their count.
+                 check_setup too.                                          spare cells alone, by name, and prints their count.     
 SC2    Serious   The grade had +0.035 ns with grounded fill in the         Every other net is held as special wiring in a scratch      The frozen check's nets_rerouted of 342, the spares' own
                  sign-off's timing (F9), while make signoff's fill step    session, only the spares' tie nets are routed, and their    nets, as a goal of both spare levels; make fill-slack, a
                  uses the flow's extraction (+0.131 ns, F8). A reroute     wiring is spliced into the patched DEF. No cell is          strict step of make signoff for dufur_150_spare.
@@ -195,7 +195,7 @@ SC2    Serious   The grade had +0.035 ns with grounded fill in the         Every
                  leaves the filled grade negative. The router moves        in the DEF is a strict step of make signoff for the
                  neighbouring wires and clock trunks, and the plan's only  grade's spare level.
                  lever, resizing, contradicted its frozen sizes.
-SC3    Moderate  The floorplan targets' scan rules want scan enable from   Both rules leave out spare_ instances and print their       The floorplan-targets step of each spare level in make
+SC3    Moderate  The floorplan targets' scan rules want scan enable from   Both rules leave out spare cells and print their            The floorplan-targets step of each spare level in make
                  the pad on every scan flip-flop and clock gate and every  count, and the targets run on each spare layout, so that    signoff.
                  scan flip-flop on a chain. About 128 spare flip-flops     the clusters' keep-outs are checked.
                  and 32 clock gates with tied scan enables fail both, and

@@ -563,10 +563,10 @@ TopVia1, TopMetal1, TopVia2, TopMetal2  Unchanged
 8.3 Spare flip-flops in a fix
 -----------------------------
 
-A spare cell that a fix uses is renamed from its spare_ name to a name of
+A spare cell that a fix uses is renamed from its ``spare_`` name to a name of
 the fix (eco<n>_ and its kind), because the flow's constraint check, the
 floorplan targets, the gated-flop share and the chain checks leave out
-spare_ instances by name and must count it as a design cell again. A spare
+``spare_`` instances by name and must count it as a design cell again. A spare
 flip-flop that a fix uses has each of its pins taken off the tie net and
 joined as in the following table.
 

@@ -12,44 +12,51 @@ stage it reached. Slacks are at the slow corner (1.08 V, 125 C) in ns, with
 ideal clocks before the clock tree. Area is standard cells and macros in
 mm2. A dash marks a figure that the stage does not give.
 
-===  =========================================  =========  =====  =====  =====  ========  ===  ====
-Run  Change                                     Stage      WNS    TNS    Hold   Overflow  DRC  Area
-===  =========================================  =========  =====  =====  =====  ========  ===  ====
-T1   Full RTL, LANES = 4                        Synthesis  -1.24  -388   -      -         -    1.54
-T2   LANES = 3                                  Synthesis  -1.31  -      -      -         -    1.50
-T3   Reset timed for synthesis, leaf gates      Synthesis  -      -      -      -         -    1.42
-T4   Packet FIFO storage gated                  Synthesis  -      -      -      -         -    1.42
-P1   T1 on the fixed 2320 um die                Placement  -0.51  -0.51  -0.56  -         -    1.69
-P2   Die sized from the netlist, no repair      Placement  -0.56  -0.56  -      -         -    -
-P3   Repair after placement                     Placement  +0.81  0      -      -         -    -
-P5   T2 netlist                                 Placement  +0.58  0      -      -         -    -
-P7   T3 netlist, logic and pins kept in repair  Placement  +0.70  0      -0.67  -         -    1.55
-B1   Chains cut across all clock trees          Stitch     -7.86  -69.9  -0.61  -         -    1.59
-B2   Every chain starts on ADC flip-flops       Stitch     +0.51  0      -0.61  -         -    1.59
-B3   Clock trees, slow-corner repair only       CTS        +0.60  0      +0.01  -         -    1.64
-B4   Function and shift, slow and fast corners  CTS        +0.49  0      +0.10  -         -    1.63
-B5   Global and detailed routing                Route      +0.80  0      +0.10  0         0    1.64
-B6   Fill cells, extracted wires                Final      +0.07  0      +0.02  -         0    1.64
-G1   GDS on the layer map, Activ/GatPoly fill   GDS        -      -      -      -         -    1.64
-W1   FFT clock requested for its own work       Placement  +0.92  0      -0.67  -         -    1.57
-W2   Canceller and tone clocks per bin          Placement  +0.75  0      -0.68  -         -    1.57
-W3   FFT slots per bin, butterfly halves held   Placement  +0.92  0      -0.67  -         -    1.58
-R1   OR reset bypass, reset nets as placed      Final      -0.77  -73.0  +0.02  -         0    1.64
-R2   Balanced reset trees after the clock tree  Final      +0.04  0      -0.02  -         0    1.64
-E1   Clean rebuild, repair on extracted wires   Final      +0.04  0      +0.06  -         0    1.64
-F1   E1 timed with its metal fill, floating     Final      -0.03  -0.03  +0.07  -         -    1.64
-F5   ECO setup aimed 70 ps beyond zero          Final      +0.05  0      +0.06  -         -    1.64
-W4   Direct-bin unit, own cnl and tlp gates     Final      +0.18  0      +0.06  0         0    1.63
-W5   W4 with the packet register gates          Placement  +0.70  0      -0.68  -         -    1.57
-E2   Clean rebuild of W5, frozen outline        Final      +0.17  0      +0.05  -         0    1.64
-F6   E2 timed with its metal fill, grounded     Final      +0.01  0      +0.03  -         -    1.64
-K1   Released flow at 6.667 ns (150 MHz grade)  Route      -0.22  -0.31  +0.07  0         0    1.65
-K2   Lockup latches at the capturing flop       Route      -0.58  -2.64  +0.04  0         0    1.65
-K3   ECO by sizing alone, fill margin 0.20 ns   Final      +0.24  0      +0.07  -         0    1.65
-F7   E2 fill timing, port nets left out         Final      +0.47  0      +0.07  -         -    1.64
-F8   K3 timed with its metal fill, grounded     Final      +0.13  0      +0.09  -         -    1.65
-D1   E2 filled with decap cells first           Final      +0.17  0      +0.05  -         0    1.64
-===  =========================================  =========  =====  =====  =====  ========  ===  ====
+===  =========================================  =========  =====  =====  =====  ========  ====  ====
+Run  Change                                     Stage      WNS    TNS    Hold   Overflow  DRC   Area
+===  =========================================  =========  =====  =====  =====  ========  ====  ====
+T1   Full RTL, LANES = 4                        Synthesis  -1.24  -388   -      -         -     1.54
+T2   LANES = 3                                  Synthesis  -1.31  -      -      -         -     1.50
+T3   Reset timed for synthesis, leaf gates      Synthesis  -      -      -      -         -     1.42
+T4   Packet FIFO storage gated                  Synthesis  -      -      -      -         -     1.42
+P1   T1 on the fixed 2320 um die                Placement  -0.51  -0.51  -0.56  -         -     1.69
+P2   Die sized from the netlist, no repair      Placement  -0.56  -0.56  -      -         -     -
+P3   Repair after placement                     Placement  +0.81  0      -      -         -     -
+P5   T2 netlist                                 Placement  +0.58  0      -      -         -     -
+P7   T3 netlist, logic and pins kept in repair  Placement  +0.70  0      -0.67  -         -     1.55
+B1   Chains cut across all clock trees          Stitch     -7.86  -69.9  -0.61  -         -     1.59
+B2   Every chain starts on ADC flip-flops       Stitch     +0.51  0      -0.61  -         -     1.59
+B3   Clock trees, slow-corner repair only       CTS        +0.60  0      +0.01  -         -     1.64
+B4   Function and shift, slow and fast corners  CTS        +0.49  0      +0.10  -         -     1.63
+B5   Global and detailed routing                Route      +0.80  0      +0.10  0         0     1.64
+B6   Fill cells, extracted wires                Final      +0.07  0      +0.02  -         0     1.64
+G1   GDS on the layer map, Activ/GatPoly fill   GDS        -      -      -      -         -     1.64
+W1   FFT clock requested for its own work       Placement  +0.92  0      -0.67  -         -     1.57
+W2   Canceller and tone clocks per bin          Placement  +0.75  0      -0.68  -         -     1.57
+W3   FFT slots per bin, butterfly halves held   Placement  +0.92  0      -0.67  -         -     1.58
+R1   OR reset bypass, reset nets as placed      Final      -0.77  -73.0  +0.02  -         0     1.64
+R2   Balanced reset trees after the clock tree  Final      +0.04  0      -0.02  -         0     1.64
+E1   Clean rebuild, repair on extracted wires   Final      +0.04  0      +0.06  -         0     1.64
+F1   E1 timed with its metal fill, floating     Final      -0.03  -0.03  +0.07  -         -     1.64
+F5   ECO setup aimed 70 ps beyond zero          Final      +0.05  0      +0.06  -         -     1.64
+W4   Direct-bin unit, own cnl and tlp gates     Final      +0.18  0      +0.06  0         0     1.63
+W5   W4 with the packet register gates          Placement  +0.70  0      -0.68  -         -     1.57
+E2   Clean rebuild of W5, frozen outline        Final      +0.17  0      +0.05  -         0     1.64
+F6   E2 timed with its metal fill, grounded     Final      +0.01  0      +0.03  -         -     1.64
+K1   Released flow at 6.667 ns (150 MHz grade)  Route      -0.22  -0.31  +0.07  0         0     1.65
+K2   Lockup latches at the capturing flop       Route      -0.58  -2.64  +0.04  0         0     1.65
+K3   ECO by sizing alone, fill margin 0.20 ns   Final      +0.24  0      +0.07  -         0     1.65
+F7   E2 fill timing, port nets left out         Final      +0.47  0      +0.07  -         -     1.64
+F8   K3 timed with its metal fill, grounded     Final      +0.13  0      +0.09  -         -     1.65
+D1   E2 filled with decap cells first           Final      +0.17  0      +0.05  -         0     1.64
+Q0a  Spares into E2's fill gaps, held wires     Spare      -      -      -      -         1763  -
+Q0b  Q0a with Metal1 shapes kept clear          Spare      -      -      -      -         107   -
+Q0c  Q0b with Metal2 shapes kept clear too      Spare      -      -      -      -         497   -
+V1   First spare database, clock pins open      Sign-off   -      -      -      -         -     -
+V2   V1 with every clock pin tied low           Sign-off   -      -      -      -         -     -
+Q1   E2 with 76 spare clusters, 7 rounds        Final      +0.17  0      +0.05  -         0     1.66
+Q2   K3 with 76 spare clusters, 5 rounds        Final      +0.24  0      +0.07  -         0     1.67
+===  =========================================  =========  =====  =====  =====  ========  ====  ====
 
 Synthesis slacks are the synthesis tool's own estimate before repair. Hold
 at placement is read with ideal clocks and is repaired after the clock tree.
@@ -59,7 +66,11 @@ with it as grounded metal, and so are F7 and F8. B5 is read on global
 routes and B6 on wires extracted from the detailed route. Runs K1 to K3 are
 the 150 MHz grade, timed at 6.667 ns; K1 and K2 are read on the wires
 extracted from their detailed routes, before the ECO, and K2's worst is in
-shift mode. D1 is E2's final stage with decap cells ahead of the fill
+shift mode. Runs Q0a to Q2 are the spare-cell ECO; the DRC column of Q0a
+to Q0c gives the router's violations on the spares' nets with every other
+net held, and V1 and V2 ran the sign-off's constrained, structure and
+equivalence checks alone (V1 failed structure and constrained, V2 passed
+all three). D1 is E2's final stage with decap cells ahead of the fill
 cells, and its DRC figure is also that of the sign-off command's DRC check
 on its GDS.
 
@@ -99,6 +110,10 @@ The records are:
   to U3, the fill runs F7 to F9, run S150-K3 and the grade's power and IR
   drop.
 
+- spare_cells.rst: runs V1 to V3 of the sign-off's checks on the first
+  spare database, the ECO trials Q0a to Q0d, the spare layouts Q1 and Q2,
+  their sign-off runs SQ1 and SQ2, and run M5, ``make signoff`` from a clean
+  checkout of all four levels with the release runs R4 and R5.
 - decap.rst: run D1, decap cells in the final stage of E2, rule M1.b and
   the decap cells' leakage at idle.
 

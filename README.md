@@ -14,15 +14,15 @@ SRAMs and sits in a 63-pad ring.
 ![Final layout, run E2](runs/routed.png)
 ![Final layout of the 150 MHz grade, run K3](runs/routed_150.png)
 
-The chip is **signed off** in both grades as release 1.1: release 1.0 at
-137.5 MHz and the 150 MHz grade, the same RTL laid out for a 6.667 ns core
-clock (`GRADE=150`). `make signoff` from a clean checkout (run M4) rebuilt
-both layouts to the GDS, with release 1.0's DEF and netlists identical to
-run E2's, ended SIGNOFF PASS in the sign-off command for `dufur` and
-`dufur_150`, both modes at all three corners, and passed every own check of
-each, 34 of 34 steps. The release runs of the sign-off command ended SIGNOFF
-PASS with 31 checks passed on each level (R2 and R3). Every target of the
-table below is met in both grades.
+The chip is **signed off** as release 1.2: release 1.0 at 137.5 MHz, the
+150 MHz grade, the same RTL laid out for a 6.667 ns core clock
+(`GRADE=150`), and each of them with spare cells for metal-only changes
+(`SPARE=1`). `make signoff` from a clean checkout (run M5) rebuilt both
+grades with DEF and netlists identical to runs E2 and K3, made both spare
+layouts, ended SIGNOFF PASS with the release bars for `dufur`,
+`dufur_150`, `dufur_spare` and `dufur_150_spare`, both modes at all three
+corners, and passed every own check of each level, 71 of 71 steps. Every
+target of the table below is met in all four levels.
 
 ## Targets and results
 
@@ -39,31 +39,35 @@ the whole run of the sign-off command on it ([runs/grade_closure.rst](runs/grade
 M4, `make signoff` from a clean checkout of commit f5d3942, rebuilt both
 final layouts identically and repeated every figure of both columns that
 its steps make, and R2 and R3 are the release runs of release 1.1
-([runs/release_1_1.rst](runs/release_1_1.rst)).
+([runs/release_1_1.rst](runs/release_1_1.rst)). The spare layouts are runs
+Q1 (from E2) and Q2 (from K3), built with the scripts of commit b62c18f. M5,
+`make signoff` from a clean checkout of that commit, rebuilt all four
+layouts identically, and its sign-off steps of the spare levels are the
+release runs R4 and R5 ([runs/spare_cells.rst](runs/spare_cells.rst)).
 
-| Target | Limit | Release 1.0 | Run | 150 MHz grade | Run |
-|---|---|---|---|---|---|
-| Core clock, all modes and corners | 7.272 ns; 6.667 ns | setup +0.476 ns, hold +0.046 ns (sign-off slack check, 42 items) | S5 | setup +0.166 ns, hold +0.044 ns (42 items) | S150 |
-| Timing with the metal fill | no negative slack | setup +0.470 ns, hold +0.068 ns with grounded fill (flow's extraction, port nets as at sign-off); +0.014 and +0.034 ns before that change | F7 on E2, M4; F6 | setup +0.131 ns, hold +0.090 ns with grounded fill (flow's extraction); +0.035 ns and +0.070 ns in the sign-off's | F8, F9 on K3 |
-| Size | about 54,000 cells at LANES = 3 (about 32,000 before synthesis) | 53,876 cells, 8,515 flip-flops | E2 | 56,071 cells, 8,515 flip-flops | S150 |
-| Size ceiling | 64,000 cells planned | 51,778 logic cells, buffers and ties aside | S5 | 54,114 | S150 |
-| Die | at most 5,852,000 um2 (frozen outline) | 2419 x 2419 um, 5,851,561 um2; start utilization 52.69% | S5, E2 | the same outline; start utilization 53.39% | S150, K3 |
-| Full-load throughput | 8 tone updates per frame | 8.000 | S5 | 8.000 | S150 |
-| Loop latency | 26 cycles | 23 worst (tones in bins 5, 7, 9, 11), 167 ns | unit-loop | 23 cycles, 153 ns (bound 173 ns) | unit-loop |
-| Flip-flops behind a clock gate | 90% | 98.3% of 8,515 on the final netlist | E2 | 98.3% of 8,515 | K3 |
-| Idle power | 15% of the grade's full load | 6.2% (1.53 of 24.82 mW) on the routed netlist | E2 | 6.3% (1.60 of 25.48 mW) | power on K3 |
-| Two-tone power | 70% of the grade's full load | 68.4% (16.98 of 24.82 mW) on the routed netlist | E2 | 68.7% (17.52 of 25.48 mW) | power on K3 |
-| Only u_ofifo selected when idle | every cycle | 0 cycles of other macros in the idle window; bench assertion in the idle run | idle-memories on E2 | 0 cycles at 6.667 ns | idle-memories, GRADE=150 |
-| Core clock insertion | 3.5 ns | 2.103 ns from the pad with the late derate, slow corner | clock-insertion on E2 | 2.242 ns | clock-insertion on K3 |
-| Static IR drop | 2% per rail at 1.25 x the grade's full load | 1.58% VDD, 0.95% VSS (own map); sign-off at full load 0.47% and 0.50% (limit 1.6%) | ir-map on E2, S5 | 1.46% VDD, 1.12% VSS; sign-off 0.49% and 0.53% | ir-map on K3, S150 |
-| Scan chains | every chain shifts | 14 of 14 chains, five patterns | scan-shift on E2 | 14 of 14 chains | scan-shift on K3 |
-| Control outputs known after reset | every cycle | 0 unknown in 500 host cycles | netlist-xcheck on E2 | 0 unknown | netlist-xcheck on K3 |
-| BIST on the final netlist | passes and detects | bist passes; a stuck cell in each of the six macros is named by BIST | bist-netlist on E2, S5 gatesim | the same | bist-netlist on K3, S150 gatesim |
-| Coverage | 90% of lines and branches | 99.3% and 98.6% | S5 | 99.3% and 98.5% | S150 |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | S5 | 26 of 30, 17 of 20 | S150 |
-| DRC and LVS | clean | DRC clean (main and density rules), LVS clean (25 items) | S5 | the same | S150 |
-| DRC, the kit's extra rules | clean | no marker in 863 rules on the release GDS | X2 | no marker in 863 rules | X3 |
-| Hand-off views against sign-off | stated tolerance | func setup +0.391 against +0.476 ns (0.145), hold +0.047 against +0.046 ns (0.020) | views-check on E2 | func setup +0.087 against +0.166 ns (0.133), hold +0.046 against +0.044 ns (0.020) | views-check on K3, M4 |
+| Target | Limit | Release 1.0 | Run | 150 MHz grade | Run | Release 1.0 with spares | Run | 150 MHz with spares | Run |
+|---|---|---|---|---|---|---|---|---|---|
+| Core clock, all modes and corners | 7.272 ns; 6.667 ns | setup +0.476 ns, hold +0.046 ns (sign-off slack check, 42 items) | S5 | setup +0.166 ns, hold +0.044 ns (42 items) | S150 | setup +0.476 ns, hold +0.046 ns (42 items), as E2 | R4 | setup +0.166 ns, hold +0.044 ns, as K3 | R5 |
+| Timing with the metal fill | no negative slack | setup +0.470 ns, hold +0.068 ns with grounded fill (flow's extraction, port nets as at sign-off); +0.014 and +0.034 ns before that change | F7 on E2, M4; F6 | setup +0.131 ns, hold +0.090 ns with grounded fill (flow's extraction); +0.035 ns and +0.070 ns in the sign-off's | F8, F9 on K3 | setup +0.471 ns, hold +0.067 ns with grounded fill (flow's extraction) | M5 | setup +0.131 ns, hold +0.090 ns grounded (flow); +0.035 and +0.070 ns in the sign-off's | M5 (fill-slack) |
+| Size | about 54,000 cells at LANES = 3 (about 32,000 before synthesis) | 53,876 cells, 8,515 flip-flops | E2 | 56,071 cells, 8,515 flip-flops | S150 | 53,876 cells in synthesis; 66,088 placed, 1,368 of them spares | R4 | 56,071; 68,309 placed, 1,368 spares | R5 |
+| Size ceiling | 64,000 cells planned | 51,778 logic cells, buffers and ties aside | S5 | 54,114 | S150 | 51,778, as E2 | R4 | 54,114, as K3 | R5 |
+| Die | at most 5,852,000 um2 (frozen outline) | 2419 x 2419 um, 5,851,561 um2; start utilization 52.69% | S5, E2 | the same outline; start utilization 53.39% | S150, K3 | the same outline; 56.75% placed against E2's 56.02% | R4, M5 | the same outline; 57.29% against K3's 56.56% | R5, M5 |
+| Full-load throughput | 8 tone updates per frame | 8.000 | S5 | 8.000 | S150 | 8.000 | R4 | 8.000 | R5 |
+| Loop latency | 26 cycles | 23 worst (tones in bins 5, 7, 9, 11), 167 ns | unit-loop | 23 cycles, 153 ns (bound 173 ns) | unit-loop | as release 1.0 (RTL unchanged) | - | as the grade | - |
+| Flip-flops behind a clock gate | 90% | 98.3% of 8,515 on the final netlist | E2 | 98.3% of 8,515 | K3 | 98.3% of 8,515, 152 spares left out | M5 | 98.3% of 8,515, 152 spares left out | M5 |
+| Idle power | 15% of the grade's full load | 6.2% (1.53 of 24.82 mW) on the routed netlist | E2 | 6.3% (1.60 of 25.48 mW) | power on K3 | 6.2% (1.53 of 24.82 mW) | M5 | 6.3% (1.60 of 25.49 mW) | M5 |
+| Two-tone power | 70% of the grade's full load | 68.4% (16.98 of 24.82 mW) on the routed netlist | E2 | 68.7% (17.52 of 25.48 mW) | power on K3 | 68.4% (16.99 of 24.82 mW) | M5 | 68.7% (17.52 of 25.49 mW) | M5 |
+| Only u_ofifo selected when idle | every cycle | 0 cycles of other macros in the idle window; bench assertion in the idle run | idle-memories on E2 | 0 cycles at 6.667 ns | idle-memories, GRADE=150 | 0 cycles | M5 | 0 cycles | M5 |
+| Core clock insertion | 3.5 ns | 2.103 ns from the pad with the late derate, slow corner | clock-insertion on E2 | 2.242 ns | clock-insertion on K3 | 2.103 ns | M5 | 2.242 ns | M5 |
+| Static IR drop | 2% per rail at 1.25 x the grade's full load | 1.58% VDD, 0.95% VSS (own map); sign-off at full load 0.47% and 0.50% (limit 1.6%) | ir-map on E2, S5 | 1.46% VDD, 1.12% VSS; sign-off 0.49% and 0.53% | ir-map on K3, S150 | 1.58% VDD, 0.95% VSS; sign-off 0.50% | M5, R4 | 1.46% VDD, 1.12% VSS; sign-off 0.53% | M5, R5 |
+| Scan chains | every chain shifts | 14 of 14 chains, five patterns | scan-shift on E2 | 14 of 14 chains | scan-shift on K3 | 14 of 14 chains, no spare on a chain | M5 | 14 of 14 chains | M5 |
+| Control outputs known after reset | every cycle | 0 unknown in 500 host cycles | netlist-xcheck on E2 | 0 unknown | netlist-xcheck on K3 | 0 unknown | M5 | 0 unknown | M5 |
+| BIST on the final netlist | passes and detects | bist passes; a stuck cell in each of the six macros is named by BIST | bist-netlist on E2, S5 gatesim | the same | bist-netlist on K3, S150 gatesim | the same as release 1.0 | M5, R4 gatesim | the same | M5, R5 gatesim |
+| Coverage | 90% of lines and branches | 99.3% and 98.6% | S5 | 99.3% and 98.5% | S150 | 99.3% and 98.6% | R4 | 99.3% and 98.5% | R5 |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | S5 | 26 of 30, 17 of 20 | S150 | 26 of 30, 17 of 20 | R4 | 26 of 30, 17 of 20 | R5 |
+| DRC and LVS | clean | DRC clean (main and density rules), LVS clean (25 items) | S5 | the same | S150 | DRC clean, LVS clean (25 items) | R4 | the same | R5 |
+| DRC, the kit's extra rules | clean | no marker in 863 rules on the release GDS | X2 | no marker in 863 rules | X3 | not run on the spare GDS | - | not run | - |
+| Hand-off views against sign-off | stated tolerance | func setup +0.391 against +0.476 ns (0.145), hold +0.047 against +0.046 ns (0.020) | views-check on E2 | func setup +0.087 against +0.166 ns (0.133), hold +0.046 against +0.044 ns (0.020) | views-check on K3, M4 | func setup +0.391 against +0.476 ns, hold +0.047 against +0.046 ns | M5 | func setup +0.087 against +0.166 ns, hold +0.046 against +0.044 ns | M5 |
 
 ## Release 1.0
 
@@ -120,13 +124,61 @@ netlist fills the frozen core to 53.39% at the start, above the 53% at
 which release 1.0 froze the outline, since the outline is kept for the
 grade.
 
+## Release 1.2
+
+Release 1.2 adds spare cells to the final layouts of both grades, so that
+a later logic fix can be made in the metal and via layers alone. An ECO on
+each signed-off layout (E2 and K3) places 76 clusters of 18 cells on
+average, 1,368 cells and 21,305 um2 in all, on a grid of 170.9 um: inverters,
+NAND2, NOR2, AOI21, OAI21, MUX2, XOR2, a buffer of drive 4, two scan
+flip-flops with reset, a clock gate in every second cluster, and tie cells
+that hold every input, clock pins and resets included, low. Every placed
+cell of E2 and K3 keeps its place, size and connections; only fill cells
+make way, and only the spares' 342 tie nets are routed, with every other
+net held as it stands. `make gds SPARE=1` and `make gds SPARE=1 GRADE=150`
+build the levels `dufur_spare` and `dufur_150_spare` into build/spare and
+build/grade_150_spare, and their configurations hold a frozen table that
+starts from E2 and K3. The integration notes, section 8, tell how a fix
+uses the spares and is signed off, and the spare-cell record
+([runs/spare_cells.rst](runs/spare_cells.rst)) gives the runs.
+
+![Release 1.0 with spare clusters, run Q1](runs/routed_spare.png)
+![150 MHz grade with spare clusters, run Q2](runs/routed_150_spare.png)
+
+The pictures mark each cluster by a hatched box; the IR maps of the spare
+layouts are [runs/ir_map_spare.png](runs/ir_map_spare.png) and
+[runs/ir_map_150_spare.png](runs/ir_map_150_spare.png). Releases 1.0 and 1.1
+rebuild unchanged from this checkout (M5), and the RTL and the testbench do
+not change.
+
+Nothing is open: signoff/pending is empty for all four levels. Spare
+figures of M5: 76 clusters on either grade, 1,368 cells and 21,305 um2
+(1.9% of the placed standard cells, final utilization +0.73 points), and
+every standard cell within 276 um of a cluster on release 1.0 and 270 um
+on the grade (mean 93 and 96 um); the worst lie in the routing channel
+between the two bottom macros, where no cluster may go. The frozen check
+finds 1,368 cells added and none moved, resized or removed, and 342
+rerouted nets, the spares' own. The grade's spare layout keeps K3's thin
+margin with grounded fill, +0.035 ns in the sign-off's own timing
+(`make fill-slack`, a strict step of `make signoff` there).
+
+Known limitations of release 1.2: the kit's extra DRC rules were not run
+on the spare layouts' GDS; the spares are not exercised by any bench; the
+tie nets hold a few rings of wire through a pin that the router left (5 and
+8), which the sign-off's checks pass; and a fix that uses a spare
+flip-flop must join its clock, reset and scan chain and time the hold of
+the leaf that it joins, as the integration notes, section 8, describe.
+
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `make ci` | The integration checks: models, unit benches, the sign-off command's lock, design, bench, coverage and mutants checks, the bench's internal assertions, BIST fault detection and random power-up runs, the flow through placement, the gated flip-flop share, equivalence of the placed netlist, the early sign-off and the floorplan targets |
-| `make signoff` | Both grades' layouts from clean folders to GDS, every check of the sign-off command on each, and the own checks of each |
+| `make signoff` | Both grades' layouts and their spare layouts from clean folders to GDS, every check of the sign-off command with the release bars on all four levels, and the own checks of each |
 | `make ... GRADE=150` | Any target for the 150 MHz grade, in build/grade_150 |
+| `make ... SPARE=1` | Any target for a grade's layout with spare cells, in build/spare or build/grade_150_spare |
+| `make spare-figures SPARE=1` | Cluster count, spare area and each standard cell's distance to its nearest cluster |
+| `make fill-slack` | The sign-off command's slack check on the final layout with its metal fill as grounded metal in the DEF |
 | `make endpoint-classes` | Every endpoint under a slack threshold, sorted by class and cause, from a sign-off run's parasitics |
 | `make design-files` | design_150.json from design.json at the grade's period |
 | `make bench-verilator` | The top-level testbench runs |

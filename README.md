@@ -148,8 +148,8 @@ uses the spares and is signed off, and the spare-cell record
 The pictures mark each cluster by a hatched box; the IR maps of the spare
 layouts are [runs/ir_map_spare.png](runs/ir_map_spare.png) and
 [runs/ir_map_150_spare.png](runs/ir_map_150_spare.png). Releases 1.0 and 1.1
-rebuild unchanged from this checkout (M5), and the RTL and the testbench do
-not change.
+rebuilt unchanged from commit b62c18f (M5), whose later commits change
+documents and records alone, and the RTL and the testbench do not change.
 
 Nothing is open: signoff/pending is empty for all four levels. Spare
 figures of M5: 76 clusters on either grade, 1,368 cells and 21,305 um2

@@ -135,8 +135,8 @@ $(FILL_TIMING_BUILD)/fill_timing_%.rpt: $(fill_timing_design) $(fill_timing_squa
 
 # The sign-off command's own slack check on the final layout with its fill
 # written into the DEF as grounded metal. Its extraction reads the layout
-# slower than the flow's, so a grade with a thin margin is judged here as
-# well as by fill-timing.
+# slower than the flow's, so every level is judged here as well as by
+# fill-timing.
 FILL_SLACK_BUILD ?= $(or $(BUILD),build)/fill_slack
 
 .PHONY: fill-slack

@@ -63,17 +63,14 @@ checks() {
     step "idle-memories_${level}"     make idle-memories GRADE="$g" SPARE="$s"
 
     step "fill-timing_${level}"       make fill-timing GRADE="$g" SPARE="$s" FILL_TIMING_STRICT=1 PNR_THREADS=4
+    step "fill-slack_${level}"        make fill-slack GRADE="$g" SPARE="$s" PNR_THREADS=4
     step "bist-netlist_${level}"      make bist-netlist GRADE="$g" SPARE="$s"
     step "bench-checks_${level}"      make bench-checks GRADE="$g" SPARE="$s"
     step "reset-states_${level}"      make reset-states GRADE="$g" SPARE="$s"
 
-    # The spare clusters' figures, and for the grade's spare layout the
-    # sign-off's own slack with grounded fill, whose margin is thin there
+    # The spare clusters' figures
     if [[ -n "$s" ]]; then
         step "spare-figures_${level}" make spare-figures GRADE="$g" SPARE="$s"
-        if [[ -n "$g" ]]; then
-            step "fill-slack_${level}" make fill-slack GRADE="$g" SPARE="$s" PNR_THREADS=4
-        fi
     fi
 
     # Hand-off views of the final layout, checked against the sign-off run

@@ -18,9 +18,9 @@ file mkdir $out
 # end at each output port, with the period of the clock that checks them and
 # the latest and earliest arrival at each output. Ports that are clocks, or
 # whose paths are all held by case analysis, give none. A port whose worst
-# path is bounded by set_max_delay is marked, since a model's arcs are
-# referenced to its clock pins and cannot carry a bound that ignores clock
-# latency.
+# path is bounded by set_max_delay is marked and also gets its worst setup
+# slack under each clock, since a model carries such a bound as one arc for
+# each clock pin.
 proc port_slacks {} {
     set ports {}
     foreach port [get_ports *] {
@@ -46,7 +46,24 @@ proc port_slacks {} {
             dict set row period [expr {$clock in {"" NULL} ? 0 : [get_property $clock period]}]
             if {[$end is_path_delay]} {
                 dict set row bound 1
+                if {$kind eq "max" && $clock in {"" NULL}} {
+                    dict set row open [format %.4f [get_property $end slack]]
+                }
             }
+        }
+        if {[dict exists $row bound]} {
+            set clocks {}
+            foreach clock [all_clocks] {
+                if {$side eq "-from"} {
+                    set ends [find_timing_paths -from $port -to $clock -path_delay max -group_path_count 1]
+                } else {
+                    set ends [find_timing_paths -from $clock -to $port -path_delay max -group_path_count 1]
+                }
+                if {[llength $ends] > 0} {
+                    dict set clocks [get_name $clock] [format %.4f [get_property [lindex $ends 0] slack]]
+                }
+            }
+            dict set row clocks $clocks
         }
         if {[dict size $row] > 0} {
             dict set table $name $row
@@ -212,6 +229,11 @@ if {$part eq "flat"} {
     # Each port's slack is its arc seen from the board, so the two must agree
     # within a share of the period of the clock that checks the port
     set share $::env(AGREE_ARC_SHARE)
+
+    # A port bounded by set_max_delay is judged clock by clock, and the model
+    # may be pessimistic but never optimistic beyond rounding
+    set optimism 0.001
+
     set result [open $out/model_${mode}_$corner.txt w]
     dict for {port row} $flat {
         foreach check {setup hold} {
@@ -219,12 +241,55 @@ if {$part eq "flat"} {
                 continue
             }
             set period [dict get $row period]
-            if {[dict exists $row bound]} {
-                set line [format "%-5s %-5s %-16s %-13s flat %+.4f  model %s  (path delay bound, not judged)" \
-                              $check $mode $corner $port [dict get $row $check] \
-                              [expr {[dict exists $model $port $check] ? [dict get $model $port $check] : "none"}]]
+            if {[dict exists $row bound] && $check eq "hold"} {
+                set line [format "%-5s %-5s %-16s %-13s flat %+.4f  (path delay bound on hold)" \
+                              $check $mode $corner $port [dict get $row $check]]
                 puts $line
                 puts $result $line
+                fault "$port has a hold path under a path delay bound in the flat netlist of $mode at $corner,\
+                       which the model cannot be judged on"
+                continue
+            }
+            if {[dict exists $row bound]} {
+                set clocks [expr {[dict exists $model $port clocks] ? [dict get $model $port clocks] : {}}]
+                dict for {clock flat_ns} [dict get $row clocks] {
+                    if {![dict exists $clocks $clock]} {
+                        set line [format "%-5s %-5s %-16s %-13s %-9s flat %+.4f  model none" \
+                                      $check $mode $corner $port $clock $flat_ns]
+                        puts $line
+                        puts $result $line
+                        fault "$port has a $check path under $clock in the flat netlist and no arc of that clock\
+                               in the model of $mode at $corner"
+                        continue
+                    }
+                    set model_ns [dict get $clocks $clock]
+                    set line [format "%-5s %-5s %-16s %-13s %-9s flat %+.4f  model %+.4f  pessimism %+.4f" \
+                                  $check $mode $corner $port $clock $flat_ns $model_ns [expr {$flat_ns - $model_ns}]]
+                    puts $line
+                    puts $result $line
+                    if {$model_ns - $flat_ns > $optimism} {
+                        fault "$check arc of $port to $clock in the model of $mode at $corner is\
+                               [format %.4f [expr {$model_ns - $flat_ns}]] ns optimistic against flat timing"
+                    }
+                }
+                dict for {clock model_ns} $clocks {
+                    if {![dict exists $row clocks $clock]} {
+                        set line [format "%-5s %-5s %-16s %-13s %-9s flat none  model %+.4f  (no flat path, not judged)" \
+                                      $check $mode $corner $port $clock $model_ns]
+                        puts $line
+                        puts $result $line
+                    }
+                }
+                if {[dict exists $row open]} {
+                    set line [format "%-5s %-5s %-16s %-13s %-9s flat %+.4f  (ends where no clock checks it, not judged)" \
+                                  $check $mode $corner $port none [dict get $row open]]
+                    puts $line
+                    puts $result $line
+                }
+                if {[dict size [dict get $row clocks]] == 0} {
+                    fault "$port is bounded in the flat netlist of $mode at $corner but reaches no register\
+                           that a clock checks, so its model arcs cannot be judged"
+                }
                 continue
             }
             if {![dict exists $model $port $check]} {

@@ -321,6 +321,9 @@ on the 150 MHz grade) and its worst hold slack
 within 0.020 ns, at each mode and corner. Each timing model, placed alone on
 a board with the mode's SDC, must then give every port's setup and hold
 slack within 2% of the period of the port's clock of the netlist's figure.
+rst_n, whose paths are bounded by a maximum delay without clock latency, is
+judged clock by clock instead, and its model slack may lie below the
+netlist's but never above it by more than 0.001 ns.
 The target fails when a session cannot run, when the sign-off report of the
 layout is missing, or when a figure lies outside its tolerance. The worst
 slacks of each mode are given in the following table in ns.
@@ -335,8 +338,8 @@ shift  hold   +0.047    +0.046    +0.001      E2 views, S5
 =====  =====  ========  ========  ==========  ==============
 
 Every clocked port arc of the timing models lies within 0.012 ns of the
-netlist's timing at every corner (E2 views), 3% of its limit. rst_n is the
-exception given in section 7.
+netlist's timing at every corner (E2 views), 3% of its limit. The rst_n
+arcs are given in section 7.
 
 ``make pinout-check`` compares the Dufur-PM pinout with the final DEF pad by
 pad, and fails on any difference in side, order, centre, cell, signal or
@@ -401,7 +404,7 @@ Figure                                      Slow       Typical    Fast       Run
 ==========================================  =========  =========  =========  ============
 Output pads' max_capacitance (load 10 pF)   2.63 pF    4.53 pF    9.69 pF    Liberty
 Output transition into 10 pF (limit 1.2)    2.545 ns   1.671 ns   1.220 ns   E2 views
-Model rst_n setup slack above the netlist   +1.81 ns   +1.14 ns   +0.74 ns   E2 views
+Shift models' rst_n slack below netlist     0.31 ns    0.22 ns    0.20 ns    L2
 Views' worst func setup against S5          -0.085 ns  -0.003 ns  +0.002 ns  E2 views, S5
 ==========================================  =========  =========  =========  ============
 
@@ -421,8 +424,10 @@ out of its extraction, as the sign-off's extraction does. The slacks with
 each fill model are given in the following table in ns, as the function
 mode's worst setup at the slow corner and the worst hold at the fast
 corner. F7 times release 1.0 (layout E2) and F8 the 150 MHz grade (layout
-K3) in the flow's own timing, and F9 is the sign-off's timing of K3 with its
-fill grounded. Setup and hold TNS are zero in every row.
+K3) in the flow's own timing. F9 to F13 are the sign-off's slack check on
+each layout with its fill grounded (``make fill-slack``), F10 to F13 on
+all four levels, the spare layouts Q1 and Q2 included. Setup and hold TNS
+are zero in every row.
 
 =====  ======  ========  ========  ========  ========
 Run    Layout  Timer     Fill      Setup     Hold
@@ -431,20 +436,24 @@ F7     E2      flow      none      +0.590    +0.057
 F7     E2      flow      floating  +0.534    +0.062
 F7     E2      flow      grounded  +0.470    +0.068
 S5     E2      sign-off  none      +0.476    +0.046
+F10    E2      sign-off  grounded  +0.363    +0.052
+F12    Q1      sign-off  grounded  +0.363    +0.052
 F8     K3      flow      none      +0.247    +0.070
 F8     K3      flow      floating  +0.198    +0.085
 F8     K3      flow      grounded  +0.131    +0.090
 S150   K3      sign-off  none      +0.166    +0.044
 F9     K3      sign-off  grounded  +0.035    +0.070
+F11    K3      sign-off  grounded  +0.035    +0.070
+F13    Q2      sign-off  grounded  +0.035    +0.070
 =====  ======  ========  ========  ========  ========
 
 Every slack stays positive with fill, and ``make fill-timing
-FILL_TIMING_STRICT=1`` passes on both layouts (M4). Grounded fill costs
-0.120 ns of setup on release 1.0 and 0.116 ns on the grade in the flow's
-timing, and 0.131 ns on the grade in the sign-off's. Hold rises with fill.
-The sign-off's timing of E2 was not repeated with fill, and its setup
-margin without fill (+0.476 ns in S5) lies well above that cost. The
-grade's margin is thin, +0.035 ns with every fill square grounded (F9).
+FILL_TIMING_STRICT=1`` and ``make fill-slack`` pass on all four levels.
+Grounded fill costs 0.120 ns of setup on release 1.0 and 0.116 ns on the
+grade in the flow's timing, and 0.113 ns on release 1.0 and 0.131 ns on the
+grade in the sign-off's. Hold rises with fill, and the spares change
+neither figure. The grade's margin is
+thin, +0.035 ns with every fill square grounded.
 
 An earlier run on E2 (F6) read +0.014 ns of setup and +0.034 ns of hold with
 grounded fill. The flow's extraction then put about 1.6 pF of pad metal on
@@ -459,9 +468,30 @@ difference is within the tolerance of section 6.3.
 
 rst_n is bounded to one core period without clock latency, as an
 asynchronous input. A Liberty check arc is referenced to the clock pin and
-counts the clock's insertion delay, so the models' rst_n arcs are that much
-too optimistic (func mode above, shift mode alike), and rst_n should be
-timed against the netlist's figure. The timing models carry no derates, so a
+counts the clock's insertion delay, which would make the written rst_n arcs
+optimistic by that delay (1.81 ns at the slow corner on E2). Each row of an
+rst_n setup or recovery arc is therefore raised by the latest capture clock
+arrival, at the row's clock transition, over the registers that rst_n
+reaches under that clock. The models' rst_n slack then equals the
+netlist's within 0.001 ns in func mode and lies below it in shift mode,
+where the arc's worst register is a clock gate with less insertion than the
+flip-flops. The following table gives the netlist's rst_n setup slack and
+the models' shortfall in ns at each corner (run L2 on E2's views, and in
+brackets the netlist's figure of run L3 on K3's).
+
+=====  =========  ======================  ======================  ======================
+Mode   Clock      Slow                    Typical                 Fast
+=====  =========  ======================  ======================  ======================
+func   clk_core   +5.446, 0.000 (+4.336)  +6.125, 0.000 (+5.221)  +6.507, 0.000 (+5.721)
+func   clk_adc    +5.655, 0.000 (+4.763)  +6.255, 0.000 (+5.485)  +6.594, 0.000 (+5.896)
+func   clk_host   +5.762, 0.000 (+4.335)  +6.328, 0.000 (+5.221)  +6.649, 0.000 (+5.722)
+shift  clk_scan   +3.458, 0.314 (+2.754)  +4.936, 0.223 (+4.165)  +5.792, 0.201 (+4.967)
+=====  =========  ======================  ======================  ======================
+
+The shortfall on K3 is at most 0.005 ns in func mode and 0.142 ns in shift
+mode. Before release 1.2.1 the models' rst_n slack lay up to 1.84 ns above
+the netlist's (clk_host, slow corner, E2 views), and views-check now fails
+on those views. The timing models carry no derates, so a
 board must apply the 5% early and late derates of the views' SDC to them.
 Without them the models' clock-to-output is 0.38 ns short at the slow corner
 (E2 views).

@@ -452,15 +452,23 @@ Quantity                                     Limit
 Sign-off slack check, grounded fill in DEF   PASS
 ===========================================  ===========
 
-The 150 MHz grade's setup margin with grounded fill is thin (+0.035 ns in
-F9), so on the grade's spare level the target is a step of ``make signoff`` that must pass.
-On the other levels it can be run by hand.
+The target is a step of ``make signoff`` on every level and must pass
+there.
 
 11.2 Result
 -----------
 
-The result on the 150 MHz grade's spare level is given in the runs record of
-release 1.2.
+The following table gives the worst setup and hold slack of each level in
+ns (runs F10 to F13, record of release 1.2.1).
+
+===============  ======  ======  ======  ===
+Level            Layout  Setup   Hold    Run
+===============  ======  ======  ======  ===
+dufur            E2      +0.363  +0.052  F10
+dufur_150        K3      +0.035  +0.070  F11
+dufur_spare      Q1      +0.363  +0.052  F12
+dufur_150_spare  Q2      +0.035  +0.070  F13
+===============  ======  ======  ======  ===
 
 12 Running
 ==========

@@ -125,7 +125,7 @@ Largest cluster                   102.7 x 41.6 um                 35.0 x 102.1 u
 Worst distance to a cluster       276.1 um (``clkbuf_0__020_``)   269.6 um (rebuffer13364)
 Mean distance to a cluster        92.7 um                         95.9 um
 Flow's setup and hold             +0.17 / +0.05 ns (E2 the same)  +0.24 / +0.07 ns (K3 the same)
-Routing violations, rings         0, 5 on tie nets                  0, 8 on tie nets
+Routing violations, rings         0, 5 on tie nets                  0, 7 on tie nets, 1 as in K3
 ================================  ==============================  ==============================
 
 The layout pictures runs/routed_spare.png and runs/routed_150_spare.png
@@ -135,8 +135,10 @@ runs/ir_map_spare.png and runs/ir_map_150_spare.png.
 
 The worst distances belong to cells in the routing channel between the two
 bottom macros (x 1,199 to 1,219 um), where no cluster may go. The rings
-are loops of the tie nets' wiring through a pin; the router's clean-up
-left them, and the sign-off's routing and LVS checks pass with them.
+are loops of wiring through a pin, which the router's clean-up left; the
+sign-off's routing and LVS checks pass with them. Q2's eighth ring lies on a
+net of K3's own logic and was already in K3. Their cause is recorded in
+runs/release_1_2_1.rst, section 1.
 
 5 Sign-off of the spare layouts
 ===============================
@@ -242,13 +244,14 @@ pinout-check       63 of 63 pads                                       the same
 8 Not checked
 =============
 
-- The kit's extra DRC rules were not run on the spare layouts' GDS; they
+- Until release 1.2.1 the kit's extra DRC rules were not run on the spare
+  layouts' GDS (runs X4 and X5 in runs/release_1_2_1.rst); they
   ran on the released GDS of both grades (X2, X3), and the spares add only
   cells of the kit and wires that the main deck judged.
 - The spares were not exercised: no fix was made with them, and no bench
   drives their outputs, which are open.
-- The tie nets of Q1 and Q2 hold 5 and 8 rings of wire through a pin, which
+- The tie nets of Q1 and Q2 hold 5 and 7 rings of wire through a pin, which
   the router's clean-up left; the sign-off's routing, antenna and LVS
-  checks pass with them.
+  checks pass with them (cause in runs/release_1_2_1.rst, section 1).
 - The hold of the leaves that a spare flip-flop would join was not timed,
   since the clocks stay tied; a fix that uses a spare flip-flop must do so.

@@ -117,6 +117,12 @@ The records are:
 - decap.rst: run D1, decap cells in the final stage of E2, rule M1.b and
   the decap cells' leakage at idle.
 
+- release_1_2_1.rst: runs N1 and N2, the cause of the rings on the spare
+  tie nets, runs X4 and X5, the kit's extra DRC rules on the spare layouts'
+  GDS, runs L1 to L3, the timing models' rst_n arcs, runs F10 to F13, the
+  sign-off's slack with grounded fill on every level, and runs M6 and M7,
+  ``make signoff`` from clean checkouts of all four levels.
+
 - release_1_1.rst: run M4, ``make signoff`` from a clean checkout of both
   grades, the release runs R2 and R3, and run X3, the kit's extra DRC rules
   on the grade's GDS.
@@ -139,3 +145,7 @@ flow's own report on E1 reads +0.04 and +0.06 ns. S5, M2, M3 and R1 gave
 S150-K3 and S150 gave +0.166 ns setup and +0.044 ns hold on K3 at 6.667 ns,
 where the flow reads +0.24 and +0.07 ns, and F9, the sign-off's slack check
 on K3 with its fill grounded, gave +0.035 ns and +0.070 ns.
+
+F10 to F13, the sign-off's slack check with every fill square grounded,
+gave +0.363 ns setup and +0.052 ns hold on E2 and Q1, and +0.035 ns and
++0.070 ns on K3 and Q2.

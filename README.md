@@ -14,15 +14,15 @@ SRAMs and sits in a 63-pad ring.
 ![Final layout, run E2](runs/routed.png)
 ![Final layout of the 150 MHz grade, run K3](runs/routed_150.png)
 
-The chip is **signed off** as release 1.2: release 1.0 at 137.5 MHz, the
+The chip is **signed off** as release 1.2.1: release 1.0 at 137.5 MHz, the
 150 MHz grade, the same RTL laid out for a 6.667 ns core clock
 (`GRADE=150`), and each of them with spare cells for metal-only changes
-(`SPARE=1`). `make signoff` from a clean checkout (run M5) rebuilt both
-grades with DEF and netlists identical to runs E2 and K3, made both spare
-layouts, ended SIGNOFF PASS with the release bars for `dufur`,
-`dufur_150`, `dufur_spare` and `dufur_150_spare`, both modes at all three
-corners, and passed every own check of each level, 71 of 71 steps. Every
-target of the table below is met in all four levels.
+(`SPARE=1`). `make signoff` from a clean checkout (run M7) rebuilt all
+four layouts with DEF and netlists identical to runs E2, K3, Q1 and Q2,
+ended SIGNOFF PASS with the release bars for `dufur`, `dufur_150`,
+`dufur_spare` and `dufur_150_spare`, both modes at all three corners, and
+passed every own check of each level, 74 of 74 steps. Every target of the
+table below is met in all four levels.
 
 ## Targets and results
 
@@ -44,11 +44,16 @@ Q1 (from E2) and Q2 (from K3), built with the scripts of commit b62c18f. M5,
 `make signoff` from a clean checkout of that commit, rebuilt all four
 layouts identically, and its sign-off steps of the spare levels are the
 release runs R4 and R5 ([runs/spare_cells.rst](runs/spare_cells.rst)).
+M7, `make signoff` from a clean checkout of commit 4b20fdf, rebuilt all
+four layouts identically and passed every step, the views and fill-slack
+steps of each level included. The kit's extra DRC rules judged the spare
+layouts' GDS in runs X4 and X5, and F10 to F13 are the sign-off's slack check with grounded
+fill on each level ([runs/release_1_2_1.rst](runs/release_1_2_1.rst)).
 
 | Target | Limit | Release 1.0 | Run | 150 MHz grade | Run | Release 1.0 with spares | Run | 150 MHz with spares | Run |
 |---|---|---|---|---|---|---|---|---|---|
 | Core clock, all modes and corners | 7.272 ns; 6.667 ns | setup +0.476 ns, hold +0.046 ns (sign-off slack check, 42 items) | S5 | setup +0.166 ns, hold +0.044 ns (42 items) | S150 | setup +0.476 ns, hold +0.046 ns (42 items), as E2 | R4 | setup +0.166 ns, hold +0.044 ns, as K3 | R5 |
-| Timing with the metal fill | no negative slack | setup +0.470 ns, hold +0.068 ns with grounded fill (flow's extraction, port nets as at sign-off); +0.014 and +0.034 ns before that change | F7 on E2, M4; F6 | setup +0.131 ns, hold +0.090 ns with grounded fill (flow's extraction); +0.035 ns and +0.070 ns in the sign-off's | F8, F9 on K3 | setup +0.471 ns, hold +0.067 ns with grounded fill (flow's extraction) | M5 | setup +0.131 ns, hold +0.090 ns grounded (flow); +0.035 and +0.070 ns in the sign-off's | M5 (fill-slack) |
+| Timing with the metal fill | no negative slack | setup +0.363 ns, hold +0.052 ns with grounded fill in the sign-off's timing; +0.470 and +0.068 ns in the flow's (port nets as at sign-off), +0.014 and +0.034 ns before that change | F10, F7 on E2; F6 | setup +0.035 ns, hold +0.070 ns grounded in the sign-off's; +0.131 and +0.090 ns in the flow's | F11, F8 on K3 | setup +0.363 ns, hold +0.052 ns grounded in the sign-off's; +0.471 and +0.067 ns in the flow's | F12, M5 | setup +0.035 ns, hold +0.070 ns grounded in the sign-off's; +0.131 and +0.090 ns in the flow's | F13, M5 |
 | Size | about 54,000 cells at LANES = 3 (about 32,000 before synthesis) | 53,876 cells, 8,515 flip-flops | E2 | 56,071 cells, 8,515 flip-flops | S150 | 53,876 cells in synthesis; 66,088 placed, 1,368 of them spares | R4 | 56,071; 68,309 placed, 1,368 spares | R5 |
 | Size ceiling | 64,000 cells planned | 51,778 logic cells, buffers and ties aside | S5 | 54,114 | S150 | 51,778, as E2 | R4 | 54,114, as K3 | R5 |
 | Die | at most 5,852,000 um2 (frozen outline) | 2419 x 2419 um, 5,851,561 um2; start utilization 52.69% | S5, E2 | the same outline; start utilization 53.39% | S150, K3 | the same outline; 56.75% placed against E2's 56.02% | R4, M5 | the same outline; 57.29% against K3's 56.56% | R5, M5 |
@@ -66,8 +71,9 @@ release runs R4 and R5 ([runs/spare_cells.rst](runs/spare_cells.rst)).
 | Coverage | 90% of lines and branches | 99.3% and 98.6% | S5 | 99.3% and 98.5% | S150 | 99.3% and 98.6% | R4 | 99.3% and 98.5% | R5 |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | S5 | 26 of 30, 17 of 20 | S150 | 26 of 30, 17 of 20 | R4 | 26 of 30, 17 of 20 | R5 |
 | DRC and LVS | clean | DRC clean (main and density rules), LVS clean (25 items) | S5 | the same | S150 | DRC clean, LVS clean (25 items) | R4 | the same | R5 |
-| DRC, the kit's extra rules | clean | no marker in 863 rules on the release GDS | X2 | no marker in 863 rules | X3 | not run on the spare GDS | - | not run | - |
+| DRC, the kit's extra rules | clean | no marker in 863 rules on the release GDS | X2 | no marker in 863 rules | X3 | no marker in 863 rules on the handed-over GDS | X4 | no marker in 863 rules | X5 |
 | Hand-off views against sign-off | stated tolerance | func setup +0.391 against +0.476 ns (0.145), hold +0.047 against +0.046 ns (0.020) | views-check on E2 | func setup +0.087 against +0.166 ns (0.133), hold +0.046 against +0.044 ns (0.020) | views-check on K3, M4 | func setup +0.391 against +0.476 ns, hold +0.047 against +0.046 ns | M5 | func setup +0.087 against +0.166 ns, hold +0.046 against +0.044 ns | M5 |
+| Models' rst_n arcs against the netlist | no more optimistic (0.001 ns) | func within 0.001 ns at every corner; shift 0.314 ns pessimistic at the slow corner | L2 | func 0.005 ns pessimistic at most; shift 0.142 ns | L3 | func within 0.001 ns; shift 0.308 ns | M7 | func within 0.001 ns; shift 0.141 ns | M7 |
 
 ## Release 1.0
 
@@ -92,7 +98,8 @@ in the GDS alone, so the sign-off timing does not see it; the fill timing
 leaves +0.470 ns of setup with grounded fill (F7), and read +0.014 ns (F6)
 while the layout tool's extraction still put 1.6 pF of pad metal on each
 port net; the views' Liberty
-models carry no derates and hold rst_n only to its maximum delay.
+models carry no derates, and their rst_n arcs, raised in release 1.2.1 to
+the netlist's bound, are up to 0.31 ns pessimistic in shift mode.
 
 ## Release 1.1
 
@@ -160,14 +167,54 @@ between the two bottom macros, where no cluster may go. The frozen check
 finds 1,368 cells added and none moved, resized or removed, and 342
 rerouted nets, the spares' own. The grade's spare layout keeps K3's thin
 margin with grounded fill, +0.035 ns in the sign-off's own timing
-(`make fill-slack`, a strict step of `make signoff` there).
+(`make fill-slack`, a strict step of `make signoff` on every level since
+release 1.2.1).
 
 Known limitations of release 1.2: the kit's extra DRC rules were not run
-on the spare layouts' GDS; the spares are not exercised by any bench; the
-tie nets hold a few rings of wire through a pin that the router left (5 and
-8), which the sign-off's checks pass; and a fix that uses a spare
+on the spare layouts' GDS (release 1.2.1 ran them); the spares are not
+exercised by any bench; the tie nets hold a few rings of wire through a pin
+that the router left (5 on Q1 and 7 on Q2, with one more inherited from
+K3), which the sign-off's checks pass; and a fix that uses a spare
 flip-flop must join its clock, reset and scan chain and time the hold of
 the leaf that it joins, as the integration notes, section 8, describe.
+
+## Release 1.2.1
+
+Release 1.2.1 changes no layout: the RTL, the testbench, the constraints and
+the layouts E2, K3, Q1 and Q2 are those of release 1.2, and its GDS are
+handed over unchanged. What changed:
+
+- The kit's extra DRC rules judged both spare layouts' GDS (X4, X5):
+  each ran 863 rules and counted no marker. The 857 markers where a bond
+  pad meets its I/O cell lie inside the kit's black boxes, as in X2 and X3,
+  so the spare ECO needed no fix.
+- The rings on the spare tie nets come from the router's access to
+  multi-part Metal1 pins, which its clean-up does not open, and not from the
+  ECO's held wiring: three of five came back when the nets were routed again
+  with every net free. The ECO is therefore unchanged, and each ring holds
+  one via more than a tree needs, on nets held at 0 V.
+- The Liberty models' rst_n arcs are raised by the capture clock's insertion
+  delay, so that no model is more than 0.001 ns more optimistic than the
+  netlist, and `make views-check` judges them clock by clock. On the views
+  of release 1.2 it fails on all 12 arcs (L1), by up to 1.84 ns.
+- `make fill-slack` is a strict step of `make signoff` on all four levels:
+  +0.363 ns setup and +0.052 ns hold on release 1.0 and its spare layout,
+  +0.035 and +0.070 ns on the grade and its spare layout.
+
+M7, `make signoff` from a clean checkout of commit 4b20fdf, rebuilt E2, K3,
+Q1 and Q2 with identical DEF and netlists (b8f55a4a, df781237, d4f0a24c,
+6647d967), so releases 1.0, 1.1 and 1.2 rebuild unchanged, and passed 74 of
+74 steps with SIGNOFF PASS and the release bars on all four levels. The
+commits after 4b20fdf change documents and records alone. An earlier run,
+M6, started beside X4 and X5, lost the grade's sign-off run to the kernel's
+out-of-memory killer and passed 72 of 74 steps
+([runs/release_1_2_1.rst](runs/release_1_2_1.rst)).
+
+Nothing is open: signoff/pending is empty for all four levels. Known
+limitations: the shift-mode rst_n arcs are up to 0.31 ns pessimistic,
+since the raised value is the flip-flops' insertion and the worst register
+is a clock gate; the rings stay in Q1 and Q2; and the grade's margin with
+grounded fill stays thin (+0.035 ns).
 
 ## Using the repository
 

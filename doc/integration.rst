@@ -122,7 +122,8 @@ After rst_n rises, every register holds its reset value, both FIFOs are
 empty, the capture is stopped and out_valid is low. The coefficient table
 holds unknown values in both halves, and half 0 is active. The first packet
 whose first nibble is sampled at the third host_clk edge after rst_n rises,
-or later, is received.
+or later, is received. host_valid must be 0 at the first two host_clk edges
+after rst_n rises.
 
 3 Configuration from cold start
 ===============================
@@ -139,7 +140,7 @@ CANCEL_GAIN are defined in the Dufur-PM datapath numerics document.
    each tone to be used with REG_WRITE packets. STATUS_PERIOD is chosen for
    the grade of the part, as given below.
 4. Write the 96 coefficient words with COEF_WRITE packets. While no tone is
-   enabled they go to the inactive half (half 1 after reset) at once.
+   enabled they go to the inactive half (half 1 after rst_n) at once.
 5. Send COEF_SWAP, which takes effect at once while no tone is enabled and
    clears RELOAD.
 6. Write TONE_ENABLE. The write is refused unless every enabled tone lies in
@@ -203,7 +204,7 @@ Status frame    0xA0          0x08                      8
 A full-load phase frame is sent every 800 ns and uses 27 of the 40 host_clk
 cycles of that time. Word 1 of a phase frame is the frame number, so a gap in
 the numbers shows frames that the chip dropped, which status word 7 also
-counts.
+counts unless they were lost to a reset.
 
 A receiver takes each run of words with out_valid high as one frame. It
 checks the header and the run's length against the header, and discards a

@@ -90,7 +90,7 @@ COEF_SWAP makes the inactive half active at the next frame boundary, or at
 once while no tone is enabled. COEF_WRITE packets that arrive while a swap is
 pending wait until the swap is done, so they always land in the half that is
 inactive after the swap. The status frame reports the active half and whether
-a swap is pending. After a reset the active half is 0 and both halves hold
+a swap is pending. After rst_n the active half is 0 and both halves hold
 unknown values.
 
 3 Registers
@@ -103,7 +103,7 @@ ignored. The registers are listed in the following table.
 =======  ==============  =========  ===================================================================
 Address  Register        Reset      Fields
 =======  ==============  =========  ===================================================================
-0x00     TONE_ENABLE     0x0000     Bits 7:0, tone t enabled by bit t
+0x00     TONE_ENABLE     0x0000     Bits 7:0, tone t enabled by bit t, bits 15:8 ignored
 0x01     CONTROL         0x0001     Bit 0 canceller adaptation on
 0x02     STATUS_PERIOD   0x0000     Periodic status frame every N x 1024 core cycles, 0 for none
 0x08+t   TONE_BIN        0x0001+2t  Bits 4:0, bin of tone t (t = 0 to 7)
@@ -117,8 +117,11 @@ when the resulting enabled tones do not all lie in bins 1 to 15 at least two
 bins apart. A write to TONE_ENABLE while BIST runs is refused in the same way.
 
 The capture runs while any tone is enabled. Setting TONE_ENABLE from zero
-starts it, and clearing it stops it at once. The mask and bins are latched
-into each frame's context when the channelizer starts the frame.
+starts it, with frame 0 at the first sample that the ADC side takes once it
+sees the start, and clearing it stops it at once. Samples already taken may
+complete one more frame, which is processed with the mask of its start. The
+mask and bins are latched into each frame's context when the channelizer
+starts the frame.
 
 4 Output link and frames
 ========================
@@ -157,7 +160,8 @@ of a cycle. A frame in which no tone is enabled is not sent.
 ----------------
 
 A status frame is sent after each STATUS_REQUEST packet and every
-STATUS_PERIOD x 1024 core cycles. It is 8 words long. Counters count from
+STATUS_PERIOD x 1024 core cycles. A periodic frame that is still waiting when
+the next one falls due is sent once. A status frame is 8 words long. Counters count from
 reset and saturate at 0xFFFF. The words are listed in the following table.
 
 ====  =======================================================================
@@ -165,12 +169,12 @@ Word  Content
 ====  =======================================================================
 0     0xA0 in bits 15:8, 0x08 in bits 7:0
 1     Flags (below)
-2     TONE_ENABLE in bits 7:0
+2     TONE_ENABLE in bits 7:0, 0 in bits 15:8
 3     Number of the last frame that entered the channelizer
 4     Capture FIFO overflows, each a run of lost samples
 5     Packet FIFO overruns
 6     Bad packets
-7     Output frames dropped
+7     Output frames dropped (frames lost to a reset are not counted)
 ====  =======================================================================
 
 The flag word holds the bits in the following table. Sticky bits are cleared
@@ -228,10 +232,12 @@ after it leaves the packet FIFO and is held for four core cycles.
 Reset              State after it                                         First transfer after release
 =================  =====================================================  =====================================================
 rst_n              Every register at its reset value, both FIFOs empty,   A packet whose first nibble is sampled at the third
-                   coefficient contents unknown, capture stopped          host_clk edge after rst_n rises or later is received
+                   coefficient contents unknown, capture stopped          host_clk edge after rst_n rises or later is received.
+                                                                          host_valid must be 0 at the first two host_clk edges
+                                                                          after rst_n rises
 Datapath (bit 0)   Channelizer, direct-bin unit, FFT, canceller, tone     The capture restarts with a new frame 0 and a history
-                   loop, capture and output link cleared; configuration   fill; the next phase frame is the first after the fill
-                   kept
+                   loop, capture and output link cleared; configuration,  fill; the next phase frame is the first after the fill
+                   active coefficient half and a pending swap kept
 Capture (bit 1)    Capture FIFO empty, partial frame discarded            The capture restarts with a new frame 0 and a history
                                                                           fill; tones start again from their initial state
 Output link        Output FIFO empty, frame being written dropped,        The first frame sent is the next one written whole

@@ -257,8 +257,9 @@ no frame is running or waiting while capture_run is low. coef_active is the
 active half. A coef_swap that arrives while a swap is pending is ignored, so
 the packet interface must hold a second swap until coef_swap_pending falls.
 
-The channelizer is reset by rst_dp_n, so a datapath reset, like rst_n,
-returns the active half to 0 and drops a pending swap. The coefficient words
+The active half and a pending swap are cleared only by rst_n. A swap that
+is pending at a datapath reset takes effect at the first frame start after
+the restart, or at once while the capture is stopped. The coefficient words
 stay in u_coef, and the status frame shows the active half after the reset.
 
 2.7 Lane counts

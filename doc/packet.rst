@@ -206,8 +206,10 @@ then handed over as follows:
 4. The swap is over in the first cycle after the pulse in which
    coef_swap_pending is low. COEF_WRITE packets held behind it then go on.
 
-SWAP_PENDING in the status frame is high from step 1 to step 4. A datapath
-reset clears coef_swap_pending and so also ends the wait.
+SWAP_PENDING in the status frame is high from step 1 to step 4. Only rst_n
+clears the active half and a pending swap. A swap that is pending at a
+datapath reset takes effect at the first frame start after the restart, or
+at once while the capture is stopped.
 
 4.4 Domain resets
 -----------------
@@ -250,7 +252,7 @@ time.
 Packet          Nibbles  Arrival period       Execution when not held
 ==============  =======  ===================  ==============================
 REG_WRITE       7        160 ns, 22 cycles    2 cycles
-COEF_WRITE      19       400 ns, 55 cycles    1 cycle into staging
+COEF_WRITE      15       320 ns, 44 cycles    1 cycle into staging
 COEF_SWAP       1        40 ns, 5.5 cycles    1 cycle
 RESET           2        60 ns, 8.3 cycles    4 cycles
 BIST_START      1        40 ns, 5.5 cycles    1 cycle
@@ -260,8 +262,8 @@ STATUS_REQUEST  1        40 ns, 5.5 cycles    1 cycle
 Every packet executes within its own arrival period, so the FIFO stays empty
 at the minimum spacing unless a packet is held. A held packet fills the FIFO
 after eight packets, which at the shortest packets is 8 x 40 ns = 320 ns
-(44 core cycles) and at COEF_WRITE packets 3.2 us. The staging FIFO drains
-one word per free channelizer cycle, 14 per frame, against at most two
+(44 core cycles) and at COEF_WRITE packets 2.56 us. The staging FIFO drains
+one word per free channelizer cycle, 14 per frame, against at most three
 COEF_WRITE packets per frame, so it never holds the decoder in steady
 traffic.
 
@@ -290,7 +292,8 @@ starts its frame. The periodic timer counts core cycles in units of 1024
 while STATUS_PERIOD is not 0 and restarts when STATUS_PERIOD is written, so
 the first periodic frame is requested STATUS_PERIOD x 1024 cycles after the
 write and the next ones at the same interval. A periodic request that finds
-the previous one still pending is merged with it.
+the previous periodic request still pending is merged with it. A pending
+STATUS_REQUEST keeps a frame of its own.
 
 7 Frame builder
 ===============

@@ -82,8 +82,9 @@ rst_frame_n       clk_core  rst_n, link reset packet, datapath reset       Frame
 
 Each dual-clock FIFO is reset as one unit. A reset of either side is passed
 to the other side through a reset synchronizer, so both pointers clear
-together. The capture FIFO restarts at the next frame boundary of the ADC
-stream, and the output FIFO restarts with the next whole frame.
+together. After a capture reset the capture restarts with frame 0 at the
+first sample taken after the release, and the output FIFO restarts with the
+next whole frame.
 
 While a domain is in reset its port accepts nothing. Samples that arrive
 while the capture is in reset are lost, and each run of samples lost to a

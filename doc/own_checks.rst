@@ -241,11 +241,12 @@ sign-off command's own analysis of S5 gives 0.47% on VDD and 0.50% on VSS.
 ---------------
 
 ``make bench-checks`` builds the testbench on the RTL in Verilator with the
-assertions of tests/own/dufur_own_checks.sv bound into dufur_clock_reset,
-dufur_core and the three SRAM wrappers, and runs every run of the bench
-followed by bist_faults. The assertions are listed in the following table.
-Each instance prints a line beginning with OWN when it starts and its counts
-at the end, and a run whose assertions did not start fails.
+assertions of tests/own/dufur_own_checks.sv bound into dufur_chip,
+dufur_clock_reset, dufur_core and the three SRAM wrappers, and runs every run
+of the bench followed by bist_faults. The assertions are listed in the
+following table. Each instance prints a line beginning with OWN when it
+starts and its counts at the end, and a run whose assertions did not start
+fails.
 
 ===============  ==============================================================================
 Assertion        Rule
@@ -263,6 +264,11 @@ bin_first        Every frame that enters with branch 0 and no branch_fill leaves
                  one bin_first, in order and with the number and mask that it entered with
 Idle selection   In the idle run, from 2 µs after the last packet to the end, no MEN or
                  BIST_MEN of any macro but u_ofifo is high at a falling core clock edge
+Output link      At the chip's ports, out_valid and every out_data bit change only in the time
+                 step of a host_clk rise, or within ``+link_window_ns`` of it in a netlist run,
+                 from the first fall of rst_n and not while it is low or in test mode. Reset
+                 packets executed while out_valid is 1 are counted by kind (datapath, output
+                 link), and link_resets needs three of each
 ===============  ==============================================================================
 
 The signals are those of the Dufur-PM chip specification (sections 3 and 6)
@@ -271,6 +277,13 @@ hold across changes inside the units. The FFT assertion follows the rule of
 section 6.1 that the FFT's branch stays stopped while no frame on the FFT
 path is in flight, which covers every cycle of a frame with two or fewer
 tones that does not overlap an FFT tail.
+
+The output link assertion follows the interface specification (section
+4.1), which lets out_data and out_valid change only after the rising edge of
+host_clk, also when a reset packet clears the link. The sign-off bench takes
+the link at the falling edge of host_clk and cannot see a change between two
+rising edges. A reset packet is taken as executed when reset_dp_request or
+reset_link_request rises (packet interface implementation, section 4.4).
 
 5.2 Result
 ----------
@@ -294,6 +307,32 @@ In the idle run each of u_coef, u_hist0, u_hist1, u_tone0 and u_tone1 was
 watched for 8,116 core cycles and never selected. Each assertion was seen to
 fail on an altered copy of the RTL, as the Dufur-PM testbench records in its
 section 7.
+
+The output link assertion fails on the release 1.2.1 RTL, where a reset
+packet for the output link or the datapath clears out_valid and out_data at
+a core clock edge. In link_resets it fails at 74.656 µs with ``out_valid 1 to
+0, out_data 0000 to 0000, 3.928 ns after the host_clk rise at 74652.337 ns``,
+and at 150 MHz at 74.657 µs, 4.504 ns after the same rise. It also fails the
+resets run at 81.259 µs with ``out_valid 0 to 0, out_data d7c8 to 0000, 6.904
+ns after the host_clk rise at 81252.337 ns``, where the reset clears the word
+that the link holds between frames, and direct_bin at 215.857 µs. Both runs
+pass without it. With no limit on errors all 16 resets of link_resets change
+the pins, between 0.26 and 8.79 ns after a rise over the two grades, so a
+window as wide as the clock-to-output time of a netlist would hide most of
+them. The count was
+seen to fail on the resets run's cases given as link_resets, with ``0
+datapath and 0 output link resets executed within a frame, 3 of each
+needed``.
+
+On RTL with the two faults of release 1.2.1 mended, all fifteen runs pass at
+both grades. The link_resets run gives the counts in the following table.
+
+=========  ===========  =============================  =============================
+Grade      Pin changes  Datapath resets, out_valid 1   Output link resets, out_valid 1
+=========  ===========  =============================  =============================
+137.5 MHz  2,133        6 of 8                         5 of 8
+150 MHz    2,173        5 of 8                         6 of 8
+=========  ===========  =============================  =============================
 
 6 Reset states from power-up
 ============================

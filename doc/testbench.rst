@@ -197,6 +197,12 @@ retry after it accepted (section 3). In bist_faults each BIST reports the
 macro that holds the stuck cell as failing. The script also writes the ADC
 stream of the last segment of direct_bin, whose noise it chooses (section 3).
 
+The runs link_resets and bist_resets are written by tests/own/own_runs.py,
+which ``make cases`` runs last. It adds them to the model's list of runs in the
+same way, and bist_resets takes the 43 µs BIST span of the bench's own
+script. A RESET packet during BIST needs no rule of its own in the chip model,
+which resets the packet's domains and leaves the BIST result alone.
+
 2.1 Stimulus
 ------------
 
@@ -329,6 +335,18 @@ direct_bin    Registers from reset; tone count crossing   Every phase frame on b
               after the clear, and again; then a weak     BIST_START, bin 1 rounded at its rounding
               tone 0 and tone 1 with bin 1 at a           step
               rounding step, 65 phase frames
+link_resets   Cold start with eight tones in bins 1, 3    Every phase frame, a new capture segment    Nine segments match, each with its minimum
+              ... 15; in each of eight capture segments   after each datapath reset, whole frames     of phase frames, status frames as
+              an output link reset and then a datapath    again after each reset, status frames;      expected; with the own checks, no pin
+              reset, at offsets 5 host cycles apart over  with the own checks, the output pins and    change between host_clk rises and at least
+              the frame period, and a status request      the resets that land within a frame         three resets of each kind with out_valid 1
+              after each link reset
+bist_resets   Eight BIST runs 43 µs apart from reset,     BIST_DONE, BIST_PASS = 0x3F and RELOAD      Eight status frames as expected, each
+              each with a RESET of the datapath, the      after every BIST run, whatever the reset    within 43 µs of its BIST_START
+              capture, the output link or all three at
+              the link stop, in element M2 of the first
+              or second March pass or in the last steps,
+              and a status request
 ============  ==========================================  ==========================================  ==========================================
 
 In the cold_start run the eight writes that follow the running swap must
@@ -398,6 +416,66 @@ frames. Each frame taken ends after the one before it, so choosing its noise
 leaves the sums of the frames already taken unchanged, and the script fails
 if a candidate start has none.
 
+The link_resets run checks the output link across the resets that clear it.
+out_data and out_valid change only after a rising edge of host_clk
+(interface specification, section 4.1), and a reset of the output link or of
+the datapath sets out_valid to 0 (section 6), so that change must wait for a
+host_clk edge too. The run configures the chip as the integration notes give
+it for a cold start (section 3), writing every register of step 3 and the
+TONE_BIN of all eight tones (bins 1, 3 ... 15), except that it loads the 96
+words into both halves, since datapath resets follow. Once 26-word phase
+frames run, each of eight capture segments takes an output link reset four
+frames after its history fill and a status request right after it, then a
+datapath reset nine frames later, which starts the next segment. A full-load
+frame holds the link for 27 of the 40 host cycles of a frame period. The
+resets of successive segments step through the frame period 5 host cycles
+apart, so that five or six of each kind land while out_valid is 1 at either
+grade. Within a segment the phase frames must go on whole after the link reset,
+within the allowance of six missing frames, and every segment must match one
+capture start and deliver its minimum of frames. The last segment runs 12
+frames past its fill with no reset. The run ends at 226 µs.
+
+The sign-off bench takes the link at the falling edge of host_clk, so it
+cannot see a pin that changes between two rising edges, and a frame cut by
+the reset is set aside (section 1.4). The own link assertion (Dufur-PM own
+checks, section 5) watches the pins at every change. It also counts the reset
+packets executed while out_valid is 1, and fails link_resets when fewer than
+three of either kind were.
+
+The bist_resets run checks that a RESET packet during BIST leaves BIST alone.
+A RESET packet takes effect after it leaves the packet FIFO, as at any other
+time (interface specification, section 6), and an accepted BIST runs March
+C- on both ports of every macro and reports BIST_PASS (section 5). BIST runs
+on rst_n alone, so a fault-free chip reports 0x3F whatever reset came during
+the run. The run asks for BIST eight times from reset, 43 µs apart as
+bist_faults does, sends a RESET packet after each BIST_START and then a status
+request, which is answered once BIST has ended. Each domain, and all three at
+once, is reset twice, at the points of the following table. The delay counts
+host cycles from the BIST_START. Both packets pass the same synchronizers, so
+the delay between their effects holds to a few core cycles. The points follow
+the step and element lengths of the Dufur-PM clocks, resets and test document
+(section 5), and were seen to land as listed at both grades. Element M2 reads
+ones, so a read path that a reset clears to zero shows there.
+
+====  =====  ===========  ========================================================
+Run   Delay  Domains      Point of the BIST run
+====  =====  ===========  ========================================================
+1     2      Output link  Link stop, right after the BIST_START
+2     364    Datapath     First pass, element M2 (about 1,000 core cycles in)
+3     1250   Capture      Second pass, element M2
+4     1867   All three    Last steps at 137.5 MHz, after the run at 150 MHz
+5     2      All three    Link stop
+6     364    Output link  First pass, element M2
+7     1250   Datapath     Second pass, element M2
+8     1712   Capture      Last steps at 150 MHz, element M4 of the second pass at
+                          137.5 MHz
+====  =====  ===========  ========================================================
+
+Each status frame must show BIST_DONE, BIST_PASS = 0x3F and RELOAD. The run
+ends at 345 µs. Neither reset run is in the sign-off list of runs, which
+holds twelve at most. The bench targets run both (section 5), and so do the
+own checks with their assertions and from random power-up states.
+
 The bist_faults run is not in the sign-off list of runs, which is full. It
 asks for BIST seven times, 43 µs apart, with a status request after each.
 With ``+bist_faults`` the SRAM models (section 1.6) hold a stuck cell in
@@ -434,9 +512,11 @@ for use as the power window.
 sign-off command, runs every case and then runs every case in the four-state
 simulator. A run passes when its last line is BENCH PASS and no error or
 failed assertion was printed. ``make cases`` writes tests/cases again from
-the model, and then the runs of tb/dufur_tb_runs.py. The kit's cell and pad
-models are read through tests/kit_models.f, and the SRAM macros are the
-bench's own models (tb/dufur_tb_sram.sv) around the kit's behavioural cores.
+the model, and then the runs of tb/dufur_tb_runs.py and tests/own/own_runs.py.
+With ``CASES_OUT=DIR`` it writes them to DIR instead, to be compared with
+tests/cases. The kit's cell and pad models are read through
+tests/kit_models.f, and the SRAM macros are the bench's own models
+(tb/dufur_tb_sram.sv) around the kit's behavioural cores.
 The sign-off command uses the same models only where the configuration names
 tb/dufur_tb_sram.sv as the model of each [[macro]].
 
@@ -592,3 +672,23 @@ the random power-up runs pass in runs M2 and M3 of the closure record. The round
 of commit 76c76ce. The last segment started at ADC sample 14136
 (candidate 4), and frame 22 is the first frame in which the model with the
 same fault gives another phase for that candidate.
+
+The two reset runs were written for two faults of the release 1.2.1 RTL, and
+fail on it at both grades as listed in the following table, with the times at
+137.5 MHz and at 150 MHz. Both pass, in the bench targets and the own checks,
+on RTL in which the two faults are mended.
+
+============================  ======================================================================
+Check                         First failure on the release 1.2.1 RTL
+============================  ======================================================================
+link_resets, own link         At 74.656 µs (74.657 µs): out_valid 1 to 0, 3.928 ns (4.504 ns) after
+assertion                     the host_clk rise at 74652.337 ns, at an output link reset. The
+                              bench alone passes, with 11 frames cut by resets
+bist_resets                   Status frame 2 at 81.1 µs (78.0 µs): BIST_PASS 0x00 after a datapath
+                              reset in the first March pass, where 0x3F was expected
+============================  ======================================================================
+
+On that RTL a datapath reset during BIST gives BIST_PASS 0x01 in element M2
+or M4 of the second pass, and an output link reset gives 0x1F in the same
+elements of either pass. A capture reset, and every reset at the link stop
+or in the last steps, leaves 0x3F.

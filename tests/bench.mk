@@ -12,7 +12,7 @@ PYTHON        ?= python3
 
 BENCH_BUILD   := $(BUILD)/bench
 BENCH_RUNS    := workload two_tones idle bist cold_start resets enables traffic bist_refused saturation test_mode \
-                 direct_bin
+                 direct_bin link_resets bist_resets
 BENCH_PERIOD  := $(or $(CORE_PERIOD),7.272)
 BENCH_RTL     ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),rtl/dufur_pkg.sv $(filter-out rtl/dufur_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 BENCH_TB      := tb/dufur_tb_scoreboard.sv tb/dufur_tb_host_driver.sv tb/dufur_tb_adc_driver.sv \
@@ -80,7 +80,11 @@ bench-sim: $(BENCH_MODELS)
 	test $$failed = 0
 
 # Case files, regenerated from the reference model, then the bench's own
-# runs from the same model
+# runs and the reset runs from the same model. CASES_OUT writes them
+# elsewhere, for a comparison with tests/cases.
+CASES_OUT ?= tests/cases
+
 cases:
-	$(PYTHON) -m model.dufur --out tests/cases --processes $(BENCH_THREADS)
-	$(PYTHON) tb/dufur_tb_runs.py --out tests/cases --processes $(BENCH_THREADS)
+	$(PYTHON) -m model.dufur --out $(CASES_OUT) --processes $(BENCH_THREADS)
+	$(PYTHON) tb/dufur_tb_runs.py --out $(CASES_OUT) --processes $(BENCH_THREADS)
+	$(PYTHON) tests/own/own_runs.py --out $(CASES_OUT) --processes $(BENCH_THREADS)

@@ -1,6 +1,6 @@
 // ============================================================================
 // dufur_own_checks.sv
-// Clock gate, frame and idle memory assertions
+// Clock gate, frame, idle memory and link assertions
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -269,6 +269,97 @@ module dufur_own_idle_checks (
         else $error("%s: macro selected in the idle window (MEN %b%b, BIST_MEN %b%b)", path, a_men, b_men,
                     a_bist_men, b_bist_men);
     end
+  end
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// Output link pins change only with a rise of host_clk, at the chip's ports
+// ----------------------------------------------------------------------------
+
+module dufur_own_link_checks (
+  input logic        host_clk,
+  input logic        rst_n,
+  input logic        test_mode,
+  input logic        out_valid,
+  input logic [15:0] out_data,
+  input logic        reset_dp_request,
+  input logic        reset_link_request
+);
+
+  // Reset packets of each kind that the link_resets run must execute while
+  // out_valid is 1
+  localparam int IN_FRAME_MINIMUM = 3;
+
+  real         window_ns = 0.0;
+  realtime     rise_ns = 0.0;
+  bit          armed = 1'b0;
+  bit          framed = 1'b0;
+  bit          requested = 1'b0;
+  bit          counted;
+  logic        last_valid;
+  logic [15:0] last_data;
+  string       test;
+  int          changes = 0;
+  int          late = 0;
+  int          datapath_resets = 0;
+  int          datapath_in_frame = 0;
+  int          link_resets = 0;
+  int          link_in_frame = 0;
+
+  // In the RTL the pins change in the time step of the clock edge. A netlist
+  // run gives the clock-to-output delay with +link_window_ns.
+  initial begin
+    void'($value$plusargs("link_window_ns=%f", window_ns));
+    counted = $value$plusargs("test=%s", test) && test == "link_resets";
+    $display("OWN CHECK link %m: out_valid and out_data within %0.3f ns of a host_clk rise", window_ns);
+  end
+
+  final begin
+    $display("OWN RESULT link: %0d pin changes, %0d between host_clk edges", changes, late);
+    $display("OWN RESULT link: reset packets executed with out_valid 1: %0d of %0d datapath, %0d of %0d output link",
+             datapath_in_frame, datapath_resets, link_in_frame, link_resets);
+    if (counted && (datapath_in_frame < IN_FRAME_MINIMUM || link_in_frame < IN_FRAME_MINIMUM)) begin
+      $error("%0d datapath and %0d output link resets executed within a frame, %0d of each needed",
+             datapath_in_frame, link_in_frame, IN_FRAME_MINIMUM);
+    end
+  end
+
+  // Judged from the first fall of rst_n, and never while it is low, in test
+  // mode or on the fall itself
+  always @(negedge rst_n) begin
+    armed = 1'b1;
+    framed = 1'b0;
+  end
+
+  always @(posedge host_clk) begin
+    rise_ns = $realtime;
+  end
+
+  always @(out_valid or out_data) begin
+    if (armed && rst_n === 1'b1 && test_mode === 1'b0) begin
+      changes++;
+      late += int'($realtime - rise_ns > window_ns);
+      assert ($realtime - rise_ns <= window_ns)
+        else $error("out_valid %b to %b, out_data %h to %h, %0.3f ns after the host_clk rise at %0.3f ns",
+                    last_valid, out_valid, last_data, out_data, $realtime - rise_ns, rise_ns);
+      framed = out_valid === 1'b1;
+    end
+    last_valid = out_valid;
+    last_data = out_data;
+  end
+
+  // A reset packet is executed when its requests rise
+  always @(reset_dp_request or reset_link_request) begin
+    if (armed && !requested && reset_dp_request === 1'b1) begin
+      datapath_resets++;
+      datapath_in_frame += int'(framed);
+    end
+    else if (armed && !requested && reset_link_request === 1'b1) begin
+      link_resets++;
+      link_in_frame += int'(framed);
+    end
+    requested = reset_dp_request === 1'b1 || reset_link_request === 1'b1;
   end
 
 endmodule

@@ -1,6 +1,6 @@
 // ============================================================================
 // dufur_own_checks_bind.sv
-// Own assertions bound into the clock unit, core and SRAMs
+// Own assertions bound into the chip, clock unit, core and SRAMs
 // ============================================================================
 
 bind dufur_clock_reset dufur_own_gate_checks u_own_gate_checks (
@@ -51,4 +51,14 @@ bind dufur_sram_2p_256x16 dufur_own_idle_checks u_own_idle_check (
   .a_bist_men (u_macro.A_BIST_MEN),
   .b_men      (u_macro.B_MEN),
   .b_bist_men (u_macro.B_BIST_MEN)
+);
+
+bind dufur_chip dufur_own_link_checks u_own_link_checks (
+  .host_clk           (host_clk),
+  .rst_n              (rst_n),
+  .test_mode          (test_mode),
+  .out_valid          (out_valid),
+  .out_data           (out_data),
+  .reset_dp_request   (u_core.reset_dp_request),
+  .reset_link_request (u_core.reset_link_request)
 );

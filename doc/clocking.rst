@@ -97,11 +97,24 @@ tree is therefore stopped whenever no tone is enabled.
 rst_n asserts every reset at once, without a clock. Each reset net is
 released by its own two-stage synchronizer on the clock of the domain it
 clears, as listed in the following table. The packet reset requests are
-core-domain levels of four cycles, which u_crg registers on the trunk before
-they assert the reset asynchronously, so that the reset source is one
-flip-flop. A capture or link reset therefore asserts the reset of both sides
-of its dual-clock FIFO at the same instant, and each side then releases on its
-own clock.
+core-domain levels of four cycles, which u_crg registers on the trunk, so
+that each reset source is one flip-flop. The datapath and capture requests
+assert their resets from that register without a clock, so a capture reset
+asserts both sides of the capture FIFO at the same instant, and each side
+then releases on its own clock.
+
+The output link's request (link request or datapath request) drives output
+pins, so it is first taken into the host domain by u_sync_link_reset, two
+flip-flops on clk_host. rst_link_n then asserts just after the second or
+third host_clk edge after the request rises, and out_valid and out_data fall
+within their clock-to-output time of that edge, like any other change of the
+link. rst_link_n is released two host_clk edges after the synchronized
+request falls, and the reader can start a frame at the next edge. The output
+FIFO's write side follows the read side: u_reset_frame takes rst_link_n as
+its asynchronous input, so rst_frame_n asserts without a clock a few gate
+delays after rst_link_n and releases two core edges after it. The reader
+therefore never compares its pointer with the writer's pointer from before
+the reset, and the writer never with the reader's.
 
 ================  =================  ============  ===============================================
 Reset             Synchronizer       Clock         Asserted by
@@ -111,8 +124,8 @@ rst_dp_n          u_reset_dp         clk_core      rst_n, datapath request
 rst_cap_adc_n     u_reset_cap_adc    clk_adc_root  rst_n, capture request, datapath request
 rst_cap_core_n    u_reset_cap_core   clk_core      rst_n, capture request, datapath request
 rst_host_n        u_reset_host       clk_host      rst_n
-rst_link_n        u_reset_link       clk_host      rst_n, link request, datapath request
-rst_frame_n       u_reset_frame      clk_core      rst_n, link request, datapath request
+rst_link_n        u_reset_link       clk_host      rst_n, link and datapath requests on clk_host
+rst_frame_n       u_reset_frame      clk_core      rst_link_n
 ================  =================  ============  ===============================================
 
 When test_mode is 1 every synchronizer is bypassed, so that rst_n reaches the
@@ -141,7 +154,9 @@ Capture read pointer (5 bits)              core, ADC        Gray code, two flip-
 Capture FIFO entries (16 x 16 bits)        ADC, core        Written before the pointer that covers them
 Capture activity flag                      ADC, core        Level, two flip-flops
 rst_n                                      pad, all         Asynchronous assert, synchronized release
-Packet reset requests                      core, ADC, host  Registered, asynchronous assert, synchronized release
+Packet reset requests                      core, ADC        Registered, asynchronous assert, synchronized release
+Output link reset request                  core, host       Level of four core cycles, two flip-flops
+rst_link_n                                 host, core       Asynchronous assert, synchronized release
 Packet FIFO, output FIFO pointers          host and core    Inside u_pkt
 BIST link stop and acknowledge             core, host       Inside u_pkt, four-phase handshake
 test_mode, scan_en                         pad, all         Static in operation
@@ -201,6 +216,13 @@ u_pkt answers each handshake edge within six cycles, of which 5120 are the
 two March passes. Every MEN and BIST_MEN is low for at least one macro edge
 on each side of a BIST_EN change. BIST_EN is raised only after the output
 link has stopped, and the output FIFO is cleared before the link is released.
+
+Everything that a BIST run passes through is reset by rst_n alone: u_mbist
+and the root-gate enables on rst_core_n, the read registers and read flags
+of every SRAM wrapper on rst_core_n, and the reader's stop synchronizer and
+acknowledge on rst_host_n. A RESET packet during BIST therefore resets its
+domains without touching the run, which ends with the result it would have
+had without the packet.
 
 5.2 March C-
 ------------

@@ -219,7 +219,10 @@ while BIST runs, it is refused and BIST_REFUSED is set. An accepted BIST runs Ma
 output link reader for its duration, and ends by clearing the output FIFO,
 setting RELOAD and BIST_DONE and reporting BIST_PASS. RELOAD is cleared by the
 next COEF_SWAP. While BIST runs, COEF_WRITE packets wait in the packet FIFO,
-and a STATUS_REQUEST is answered once BIST has ended.
+and a STATUS_REQUEST is answered once BIST has ended. A RESET packet while
+BIST runs takes effect at once and resets its domains as at any other time.
+BIST and the macros' read registers are reset by rst_n alone, so the run
+goes on to its end and BIST_PASS reports every macro as without the RESET.
 
 6 Resets
 ========
@@ -247,3 +250,14 @@ Output link        Output FIFO empty, frame being written dropped,        The fi
 While a domain is in reset its port accepts nothing: samples are lost,
 host_valid is ignored and out_valid is 0. Configuration registers and the
 packet receiver are reset by rst_n only.
+
+An output link reset, alone or as part of a datapath reset, reaches the pins
+only at host_clk edges. The request is taken into the host domain by a
+two-stage synchronizer, and out_valid and out_data go to 0 just after the
+second or third rising edge of host_clk after the request's first core
+cycle, within the clock-to-output window of the outputs. The link leaves
+reset two host_clk edges after the synchronized request falls, and from the
+next edge out_valid can rise again with the header of a whole frame. The
+output FIFO's write side enters reset with the link and leaves it two core
+cycles after the link. rst_n alone clears out_valid and out_data without a
+clock.

@@ -37,9 +37,10 @@ dufur_pkt_link          host      Output FIFO port B reader, out_data and out_va
 ======================  ========  =================================================================
 
 Every flip-flop has an asynchronous reset. The host side is reset by
-rst_host_n (receiver, packet FIFO write side) and rst_link_n (reader), the
-core side by rst_core_n (decoder, registers, status, packet FIFO read side)
-and rst_frame_n (frame builder, output FIFO write side).
+rst_host_n (receiver, packet FIFO write side, the reader's BIST stop
+handshake) and rst_link_n (reader), the core side by rst_core_n (decoder,
+registers, status, packet FIFO read side) and rst_frame_n (frame builder,
+output FIFO write side).
 
 Within the unit, each group of registers is clocked through a clock gate of
 its own (dufur_clock_gate), which opens only in the cycles in which a
@@ -135,8 +136,10 @@ after the macro has taken its read address.
 
 Each dual-clock FIFO is reset as one unit. The packet FIFO is reset by
 rst_host_n and rst_core_n, which both follow rst_n alone. The output FIFO is
-reset by rst_frame_n and rst_link_n, which the clock-and-reset unit asserts
-together.
+reset by rst_link_n and rst_frame_n. The clock-and-reset unit asserts
+rst_link_n at a host_clk edge and rst_frame_n from it without a clock, and
+releases rst_frame_n two core edges after rst_link_n, so that neither side
+sees the other's pointers from before the reset.
 
 4 Packet execution
 ==================
@@ -154,14 +157,17 @@ Packet          Executed when                                                   
 REG_WRITE       No placement check is in progress                               2 (1 for other registers)
 COEF_WRITE      A staging slot is free, no swap is pending, BIST is not active  1
 COEF_SWAP       The staging FIFO is empty and no swap is pending                1, then the swap itself
-RESET           The previous reset request has ended                            4
+RESET           The previous reset request has ended, even while BIST runs      4
 BIST_START      Staging empty, no swap, no placement check, no status pending   1
 STATUS_REQUEST  BIST is not active and the previous request has been started    1
 ==============  ==============================================================  ============================
 
 BIST is active from acceptance until bist_busy, bist_link_stop and
-bist_link_stopped have all fallen. A COEF_WRITE to a word address above 95
-is taken from the FIFO and ignored.
+bist_link_stopped have all fallen. A RESET while BIST is active is executed
+at once, and the BIST run goes on to its end unchanged, because nothing that
+it passes through is cleared by a packet reset (Dufur-PM clocks, resets and
+test document, section 5.1). A COEF_WRITE to a word address above 95 is
+taken from the FIFO and ignored.
 
 4.2 Configuration registers
 ---------------------------

@@ -71,11 +71,11 @@ alone. The reset nets of the core are listed in the following table.
 ================  ========  =============================================  =======================================================
 Reset             Clock     Asserted by                                    Clears
 ================  ========  =============================================  =======================================================
-rst_core_n        clk_core  rst_n                                          Packet decoder, configuration, status, BIST
+rst_core_n        clk_core  rst_n                                          Packet decoder, configuration, status, BIST, SRAM reads
 rst_dp_n          clk_core  rst_n, datapath reset packet                   Channelizer, direct-bin unit, FFT, canceller, tone loop
 rst_cap_adc_n     clk_adc   rst_n, capture reset packet, datapath reset    ADC input register, capture FIFO write side
 rst_cap_core_n    clk_core  rst_n, capture reset packet, datapath reset    Capture FIFO read side
-rst_host_n        clk_host  rst_n                                          Packet receiver, packet FIFO write side
+rst_host_n        clk_host  rst_n                                          Packet receiver, packet FIFO write side, BIST stop
 rst_link_n        clk_host  rst_n, link reset packet, datapath reset       Output FIFO read side, link output
 rst_frame_n       clk_core  rst_n, link reset packet, datapath reset       Frame builder, output FIFO write side
 ================  ========  =============================================  =======================================================

@@ -209,6 +209,21 @@ module dufur_clock_reset (
     end
   end
 
+  // The output link's request is taken into the host domain first, so that
+  // out_valid and out_data leave and enter a packet reset just after a
+  // host_clk edge. The request lasts four core cycles, longer than a host
+  // period, so the synchronizer never misses it.
+  logic link_reset_host;
+
+  dufur_sync #(
+    .WIDTH (1)
+  ) u_sync_link_reset (
+    .clk   (clk_host),
+    .rst_n (rst_host_n),
+    .d     (link_reset),
+    .q     (link_reset_host)
+  );
+
   // The request registers are scan flip-flops, so test_mode masks them after
   // the last flip-flop to keep shifted ones from resetting the datapath
   logic dp_reset_n_async;
@@ -217,7 +232,7 @@ module dufur_clock_reset (
 
   assign dp_reset_n_async   = rst_n & (test_mode | ~dp_reset);
   assign cap_reset_n_async  = rst_n & (test_mode | ~cap_reset);
-  assign link_reset_n_async = rst_n & (test_mode | ~link_reset);
+  assign link_reset_n_async = rst_n & (test_mode | ~link_reset_host);
 
   // ==========================================================================
   // Reset synchronizers
@@ -265,9 +280,12 @@ module dufur_clock_reset (
     .rst_n       (rst_link_n)
   );
 
+  // The writer side of the output FIFO follows the reader side into reset
+  // and leaves it after, so that neither side ever sees the other's
+  // pointers from before the reset
   dufur_reset_sync u_reset_frame (
     .clk         (clk_core),
-    .rst_n_async (link_reset_n_async),
+    .rst_n_async (rst_link_n),
     .test_mode   (test_mode),
     .rst_n       (rst_frame_n)
   );

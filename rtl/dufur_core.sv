@@ -398,9 +398,11 @@ module dufur_core
 
   assign coef_mem_read_data = read_data_coef;
 
+  // The SRAM wrappers' read registers also return BIST's reads, so only
+  // rst_n clears them. A packet reset during BIST then leaves the run intact.
   dufur_sram_1p_256x64 u_coef (
     .clk          (clk_chn),
-    .rst_n        (rst_dp_n),
+    .rst_n        (rst_core_n),
     .enable       (coef_enable),
     .write        (coef_write),
     .address      (coef_mem_address),
@@ -422,7 +424,7 @@ module dufur_core
 
   dufur_sram_2p_256x32 u_hist0 (
     .a_clk          (clk_chn),
-    .a_rst_n        (rst_dp_n),
+    .a_rst_n        (rst_core_n),
     .a_enable       (hist_read_enable[0]),
     .a_write        (1'b0),
     .a_address      (hist_read_address[7:0]),
@@ -430,7 +432,7 @@ module dufur_core
     .a_write_mask   (32'd0),
     .a_read_data    (read_data_hist0_a),
     .b_clk          (clk_chn),
-    .b_rst_n        (rst_dp_n),
+    .b_rst_n        (rst_core_n),
     .b_enable       (hist_write_enable[0]),
     .b_write        (1'b1),
     .b_address      (hist_write_address[7:0]),
@@ -456,7 +458,7 @@ module dufur_core
 
   dufur_sram_2p_256x32 u_hist1 (
     .a_clk          (clk_chn),
-    .a_rst_n        (rst_dp_n),
+    .a_rst_n        (rst_core_n),
     .a_enable       (hist_read_enable[1]),
     .a_write        (1'b0),
     .a_address      (hist_read_address[15:8]),
@@ -464,7 +466,7 @@ module dufur_core
     .a_write_mask   (32'd0),
     .a_read_data    (read_data_hist1_a),
     .b_clk          (clk_chn),
-    .b_rst_n        (rst_dp_n),
+    .b_rst_n        (rst_core_n),
     .b_enable       (hist_write_enable[1]),
     .b_write        (1'b1),
     .b_address      (hist_write_address[15:8]),
@@ -697,7 +699,7 @@ module dufur_core
 
   dufur_sram_2p_256x32 u_tone0 (
     .a_clk          (clk_cnl),
-    .a_rst_n        (rst_dp_n),
+    .a_rst_n        (rst_core_n),
     .a_enable       (tone_read_enable),
     .a_write        (1'b0),
     .a_address      (tone_read_address),
@@ -705,7 +707,7 @@ module dufur_core
     .a_write_mask   (32'd0),
     .a_read_data    (read_data_tone0_a),
     .b_clk          (clk_tlp),
-    .b_rst_n        (rst_dp_n),
+    .b_rst_n        (rst_core_n),
     .b_enable       (tone_write_enable),
     .b_write        (1'b1),
     .b_address      (tone_write_address),
@@ -731,7 +733,7 @@ module dufur_core
 
   dufur_sram_2p_256x32 u_tone1 (
     .a_clk          (clk_cnl),
-    .a_rst_n        (rst_dp_n),
+    .a_rst_n        (rst_core_n),
     .a_enable       (tone_read_enable),
     .a_write        (1'b0),
     .a_address      (tone_read_address),
@@ -739,7 +741,7 @@ module dufur_core
     .a_write_mask   (32'd0),
     .a_read_data    (read_data_tone1_a),
     .b_clk          (clk_tlp),
-    .b_rst_n        (rst_dp_n),
+    .b_rst_n        (rst_core_n),
     .b_enable       (tone_write_enable),
     .b_write        (1'b1),
     .b_address      (tone_write_address),
@@ -829,7 +831,7 @@ module dufur_core
 
   dufur_sram_2p_256x16 u_ofifo (
     .a_clk          (clk_core),
-    .a_rst_n        (rst_frame_n),
+    .a_rst_n        (rst_core_n),
     .a_enable       (ofifo_write_enable),
     .a_write        (1'b1),
     .a_address      (ofifo_write_address),

@@ -318,6 +318,7 @@ module dufur_packet
   dufur_pkt_link u_link (
     .clk                (clk_host),
     .rst_n              (rst_link_n),
+    .rst_stop_n         (rst_host_n),
     .commit_gray        (commit_gray),
     .read_gray          (read_gray),
     .ofifo_read_enable  (ofifo_read_enable),

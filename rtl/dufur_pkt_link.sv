@@ -6,6 +6,7 @@
 module dufur_pkt_link (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_stop_n,
 
   // Pointers across the clock domains
   input  logic [8:0]  commit_gray,
@@ -49,9 +50,11 @@ module dufur_pkt_link (
     .q     (commit_synced)
   );
 
+  // The BIST stop handshake is reset by rst_n alone, so that a link reset
+  // during BIST neither drops the acknowledge nor lets the reader start
   dufur_sync #(.WIDTH(1)) u_sync_stop (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (rst_stop_n),
     .d     (link_stop),
     .q     (stop_synced)
   );
@@ -143,7 +146,6 @@ module dufur_pkt_link (
       header_ready  <= 1'b0;
       link_data     <= '0;
       link_valid    <= 1'b0;
-      link_stopped  <= 1'b0;
     end else begin
       data_coming   <= ofifo_read_enable;
       data_ready    <= data_coming;
@@ -154,6 +156,13 @@ module dufur_pkt_link (
       if (data_ready) begin
         link_data <= ofifo_read_data;
       end
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge rst_stop_n) begin
+    if (!rst_stop_n) begin
+      link_stopped <= 1'b0;
+    end else begin
       link_stopped <= stop_synced && !sending && !ofifo_read_enable && !data_coming && !data_ready;
     end
   end

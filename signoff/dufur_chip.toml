@@ -80,8 +80,8 @@ reason = "an entry is read on the core side only once the synchronized write poi
 # Crossings of the packet interface, host and core
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_pkt.u_packet_fifo.write_gray", "u_core.u_pkt.u_packet_fifo.read_gray", "u_core.u_pkt.u_framer.commit_gray", "u_core.u_pkt.u_link.read_gray", "u_core.u_pkt.u_receiver.overrun_toggle", "u_core.u_pkt.u_receiver.bad_toggle", "u_core.u_mbist.bist_link_stop", "u_core.u_pkt.u_link.link_stopped"]
-reason = "the packet and output FIFO pointers are Gray coded, error events are toggles, and the BIST link stop and its acknowledge are the levels of a four-phase handshake, each into two flip-flops of the other clock"
+from   = ["u_core.u_pkt.u_packet_fifo.write_gray", "u_core.u_pkt.u_packet_fifo.read_gray", "u_core.u_pkt.u_framer.commit_gray", "u_core.u_pkt.u_link.read_gray", "u_core.u_pkt.u_receiver.overrun_toggle", "u_core.u_pkt.u_receiver.bad_toggle", "u_core.u_mbist.bist_link_stop", "u_core.u_pkt.u_link.link_stopped", "u_core.u_crg.link_reset"]
+reason = "the packet and output FIFO pointers are Gray coded, error events are toggles, the BIST link stop and its acknowledge are the levels of a four-phase handshake, and the output link's reset request is a level of four core cycles, longer than a host_clk period, each into two flip-flops of the other clock"
 
 [[crossing]]
 scheme = "qualified"
@@ -91,10 +91,10 @@ reason = "a packet entry is read on the core side only once the synchronized wri
 # Resets
 [[crossing]]
 scheme = "reset"
-from   = ["rst_n", "u_core.u_crg.cap_reset", "u_core.u_crg.link_reset"]
+from   = ["rst_n", "u_core.u_crg.cap_reset", "u_core.u_crg.u_reset_link.stage2"]
 to     = ["u_core.u_crg.u_reset_*"]
 modes  = ["func"]
-reason = "rst_n and the registered capture and link reset requests assert asynchronously and are released by the two-stage reset synchronizer of each domain"
+reason = "rst_n, the registered capture reset request and the output link's reset assert asynchronously and are released by the two-stage reset synchronizer of each domain, the output FIFO's writer side after its reader side"
 
 # Registers that the comparison with the RTL cannot pair by name. Synthesis
 # merges and re-encodes none of them (scripts/retimed_registers.py finds none

@@ -59,10 +59,16 @@ The limit is applied to the delay with the constraints' 5% late derate.
 The nominal delay is printed beside it. The skew of each tree is the spread
 of nominal insertion delays among its flip-flops.
 
+The same check finds the root gates by query, as the clock gates of u_crg
+that clk_core reaches, and fails unless each lies within 30 µm (Manhattan)
+of the core centre, where the trunk ends and the clock-tree script places
+them. The limits are listed in the following table.
+
 =========================================  ==========
 Quantity                                   Limit
 =========================================  ==========
 Pad pin to any clk_core sink, late derate  3.5 ns
+Root gate from the core centre             30 µm
 =========================================  ==========
 
 1.2 Result

@@ -15,10 +15,12 @@ proc microns {value} {
 # Root gates
 # ----------------------------------------------------------------------------
 
-# The six root gates of the core clock and their enable registers sit at
-# the core centre, where the trunk ends, so that each unit's branch starts
-# from the middle of the die. They stand in a column, each register beside
-# its gate, and are then legalized.
+# The root gates of the core clock and their enable registers sit at the
+# core centre, where the trunk ends, so that each unit's branch starts from
+# the middle of the die. They are the clock unit's gates whose clock pin is
+# on the core clock trunk, the net that the core_clk pad drives. They stand
+# in a column around the centre, each register beside its gate, and are
+# then legalized.
 set core [$block getCoreArea]
 set centre_x [microns [expr {([$core xMin] + [$core xMax]) / 2}]]
 set centre_y [microns [expr {([$core yMin] + [$core yMax]) / 2}]]
@@ -47,19 +49,46 @@ proc enable_register {gate} {
     }
 }
 
-set row 0
+# Trunk: the core-side net of the pad on the core_clk port
+set port_net [[$block findBTerm core_clk] getNet]
+set trunk NULL
+foreach iterm [$port_net getITerms] {
+    foreach pad_pin [[$iterm getInst] getITerms] {
+        set net [$pad_pin getNet]
+        if {[$pad_pin isOutputSignal] && $net ne "NULL" && $net ne $port_net} {
+            set trunk $net
+        }
+    }
+}
+if {$trunk eq "NULL"} {
+    error "cts: no net behind the core_clk pad"
+}
+
 set root_gates {}
-foreach unit {cap chn fft cnl tlp mbist} {
-    set gate [$block findInst u_core/u_crg/u_gate_$unit/u_cell]
-    set y [expr {$centre_y + ($row - 3) * 3.78}]
+foreach inst [$block getInsts] {
+    if {![string match u_core/u_crg/* [$inst getName]]} continue
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {[$clock getNet] eq $trunk} {
+        lappend root_gates $inst
+    }
+}
+set root_gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_gates]
+puts "cts: [llength $root_gates] root gates on [$trunk getName]"
+if {[llength $root_gates] == 0} {
+    error "cts: no root gate found on the core clock trunk"
+}
+
+set row [expr {-([llength $root_gates] / 2)}]
+foreach gate $root_gates {
+    set y [expr {$centre_y + $row * 3.78}]
     $gate setLocation [expr {round($centre_x * $dbu)}] [expr {round($y * $dbu)}]
     set register [enable_register $gate]
     if {$register ne "NULL" && [string match sg13g2_sdf* [[$register getMaster] getName]]} {
         $register setLocation [expr {round(($centre_x - 18.0) * $dbu)}] [expr {round($y * $dbu)}]
     }
-    puts [format "cts: root gate %-6s at (%.1f, %.1f), enable register %s" $unit $centre_x $y \
+    puts [format "cts: root gate %-34s at (%.1f, %.1f), enable register %s" [$gate getName] $centre_x $y \
         [expr {$register eq "NULL" ? "none" : [$register getName]}]]
-    lappend root_gates $gate
     incr row
 }
 detailed_placement

@@ -317,9 +317,49 @@ foreach clock $clocks {
     puts [format "  %-9s %6d %8.3f %8.3f %8.3f" $clock [llength $part] $low $high [expr {$high - $low}]]
 }
 
+# ----------------------------------------------------------------------------
+# Root gates
+# ----------------------------------------------------------------------------
+
+# The clock unit's gates that clk_core reaches are the root gates. Each must
+# stand within ROOT_RADIUS (Manhattan) of the core centre, where the trunk
+# ends, so that a closed gate stops its whole branch.
+set root_radius 30.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core_area [$block getCoreArea]
+set centre_x [expr {([$core_area xMin] + [$core_area xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$core_area yMin] + [$core_area yMax]) / 2.0 / $dbu}]
+set root_gates {}
+foreach inst [$block getInsts] {
+    if {![string match u_core/u_crg/* [$inst getName]]} continue
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+    set reached [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] { get_name $clock }]
+    if {"clk_core" ni $reached} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    lappend root_gates [list [$inst getName] $x $y [expr {abs($x - $centre_x) + abs($y - $centre_y)}]]
+}
+puts ""
+puts [format "Root gates of clk_core, distance from the core centre (%.1f, %.1f) um" $centre_x $centre_y]
+foreach gate [lsort -index 0 $root_gates] {
+    lassign $gate name x y distance
+    puts [format "  %-34s (%7.1f, %7.1f) %7.1f um" $name $x $y $distance]
+}
+
 puts ""
 set limit $::env(CLOCK_LIMIT_NS)
 set failed 0
+set far [lmap gate $root_gates { expr {[lindex $gate 3] > $root_radius ? [lindex $gate 0] : [continue]} }]
+if {[llength $root_gates] == 0} {
+    puts "clock-insertion: no root gate of clk_core found in the clock unit"
+    set failed 1
+} elseif {[llength $far] > 0} {
+    puts "clock-insertion: FAIL, [llength $far] of [llength $root_gates] root gates farther than $root_radius um from the core centre: [join $far {, }]"
+    set failed 1
+} else {
+    puts "clock-insertion: [llength $root_gates] root gates within $root_radius um of the core centre"
+}
 if {[llength $mixed] > 0} {
     puts "clock-insertion: [llength $mixed] sinks are reached by two clocks: [join [lrange $mixed 0 4] {; }]"
     set failed 1

@@ -776,6 +776,13 @@ module infra_tb;
     expect_start = 1'b1;
   endtask
 
+  // Latest rise of the host clock behind its mux
+  realtime host_rise = 0.0;
+
+  always @(posedge clk_host) begin
+    host_rise = $realtime;
+  end
+
   // Levels of {core, dp, cap_adc, cap_core, host, link, frame}
   function automatic logic [6:0] reset_levels();
     return {rst_core_n, rst_dp_n, rst_cap_adc_n, rst_cap_core_n, rst_host_n, rst_link_n, rst_frame_n};
@@ -826,7 +833,8 @@ module infra_tb;
     #0.2;
     check(reset_levels() == 7'b0, $sformatf("resets %b not all asserted without a clock edge", reset_levels()));
 
-    // Two-edge release in each domain
+    // Two-edge release in each domain. The output FIFO's write side counts
+    // from the release of its read side.
     #50.3;
     rst_n = 1'b1;
     fork
@@ -836,7 +844,10 @@ module infra_tb;
       count_release(3, edges[3]);
       count_release(2, edges[2]);
       count_release(1, edges[1]);
-      count_release(0, edges[0]);
+      begin
+        wait (rst_link_n === 1'b1);
+        count_release(0, edges[0]);
+      end
     join
     for (int i = 0; i < 7; i++) begin
       check(edges[i] == 2, $sformatf("reset %0d released after %0d edges", i, edges[i]));
@@ -854,7 +865,7 @@ module infra_tb;
       low_seen = '0;
       fork
         pulse_reset_request(request);
-        repeat (12) begin
+        repeat (30) begin
           core_cycles(1);
           #0.01;
           low_seen = low_seen | ~reset_levels();
@@ -866,6 +877,25 @@ module infra_tb;
         1:       check(low_seen == 7'b0011000, $sformatf("capture request reset %b", low_seen));
         default: check(low_seen == 7'b0000011, $sformatf("link request reset %b", low_seen));
       endcase
+      check(reset_levels() == 7'b1111111, "a reset stays asserted after its request");
+    end
+
+    // The output link enters reset just after a host_clk rise, and the
+    // output FIFO's write side no earlier than its read side
+    for (int request = 0; request < 3; request += 2) begin
+      fork
+        pulse_reset_request(request);
+        begin
+          @(negedge rst_link_n);
+          check($realtime - host_rise < 0.5,
+                $sformatf("request %0d asserts rst_link_n %0.3f ns after a host_clk rise", request, $realtime - host_rise));
+        end
+        begin
+          @(negedge rst_frame_n);
+          check(rst_link_n === 1'b0, $sformatf("request %0d asserts rst_frame_n before rst_link_n", request));
+        end
+      join
+      core_cycles(40);
       check(reset_levels() == 7'b1111111, "a reset stays asserted after its request");
     end
 

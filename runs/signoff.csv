@@ -2,19 +2,19 @@ name,figure,value
 dufur,bench_steady_from_ns,58062
 dufur,bench_steady_to_ns,276462
 dufur,bench_tone_updates_per_frame,8
-dufur,cell_area_um2,1.09974e+06
+dufur,cell_area_um2,1.0903e+06
 dufur,core_area_um2,2.91959e+06
 dufur,die_area_um2,5.85156e+06
-dufur,excepted_endpoints,17636
+dufur,excepted_endpoints,17644
 dufur,exceptions,16
-dufur,hold_slack_ns,0.045633
+dufur,hold_slack_ns,0.027995
 dufur,max_delays_ns,7.272
 dufur,period_ns,7.272
-dufur,power_mw,54.3351
-dufur,setup_slack_ns,0.475793
-dufur,synth_cells,53876
-dufur,timed_endpoints,55740
-dufur,wire_length_um,3.1882e+06
+dufur,power_mw,54.0228
+dufur,setup_slack_ns,0.515285
+dufur,synth_cells,54090
+dufur,timed_endpoints,55711
+dufur,wire_length_um,3.18596e+06
 dufur_150,bench_steady_from_ns,57942
 dufur_150,bench_steady_to_ns,276342
 dufur_150,bench_tone_updates_per_frame,8
@@ -50,16 +50,16 @@ dufur_150_spare,wire_length_um,3.25122e+06
 dufur_spare,bench_steady_from_ns,58062
 dufur_spare,bench_steady_to_ns,276462
 dufur_spare,bench_tone_updates_per_frame,8
-dufur_spare,cell_area_um2,1.12104e+06
+dufur_spare,cell_area_um2,1.11161e+06
 dufur_spare,core_area_um2,2.91959e+06
 dufur_spare,die_area_um2,5.85156e+06
-dufur_spare,excepted_endpoints,17636
+dufur_spare,excepted_endpoints,17644
 dufur_spare,exceptions,16
-dufur_spare,hold_slack_ns,0.045635
+dufur_spare,hold_slack_ns,0.027995
 dufur_spare,max_delays_ns,7.272
 dufur_spare,period_ns,7.272
-dufur_spare,power_mw,54.3396
-dufur_spare,setup_slack_ns,0.475536
-dufur_spare,synth_cells,53876
+dufur_spare,power_mw,54.0279
+dufur_spare,setup_slack_ns,0.501639
+dufur_spare,synth_cells,54090
 dufur_spare,timed_endpoints,55740
-dufur_spare,wire_length_um,3.20051e+06
+dufur_spare,wire_length_um,3.19812e+06

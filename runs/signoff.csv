@@ -18,19 +18,19 @@ dufur,wire_length_um,3.18596e+06
 dufur_150,bench_steady_from_ns,57942
 dufur_150,bench_steady_to_ns,276342
 dufur_150,bench_tone_updates_per_frame,8
-dufur_150,cell_area_um2,1.11558e+06
+dufur_150,cell_area_um2,1.1196e+06
 dufur_150,core_area_um2,2.91959e+06
 dufur_150,die_area_um2,5.85156e+06
-dufur_150,excepted_endpoints,17636
+dufur_150,excepted_endpoints,17640
 dufur_150,exceptions,16
-dufur_150,hold_slack_ns,0.043953
+dufur_150,hold_slack_ns,0.043235
 dufur_150,max_delays_ns,6.667
 dufur_150,period_ns,6.667
-dufur_150,power_mw,54.9649
-dufur_150,setup_slack_ns,0.166008
-dufur_150,synth_cells,56071
-dufur_150,timed_endpoints,55740
-dufur_150,wire_length_um,3.23911e+06
+dufur_150,power_mw,55.0005
+dufur_150,setup_slack_ns,0.250824
+dufur_150,synth_cells,56254
+dufur_150,timed_endpoints,55709
+dufur_150,wire_length_um,3.26647e+06
 dufur_150_spare,bench_steady_from_ns,57942
 dufur_150_spare,bench_steady_to_ns,276342
 dufur_150_spare,bench_tone_updates_per_frame,8

@@ -312,21 +312,33 @@ if {$corner eq ""} {
             set text [join [lrange $lines [dict get $table first] [dict get $table last]] "\n"]
             set rows [lmap row [regexp -all -inline {"[^"]*"} $text] { split [string trim $row {"}] "," }]
 
-            # Raised values, rounded up to the file's last digit. At the
-            # session's own rst_n transition (0) the raised value must cover
-            # the netlist's bound, or the arc was not what this assumes.
+            # Raised values, rounded up to the file's last digit. The
+            # insertion grows with the clock transition, more slowly at the
+            # larger ones, so a value interpolated between two rows would
+            # fall short of it (1.7 ps on one arc). Each row therefore takes
+            # the largest insertion of its own and its neighbouring rows. At
+            # the session's own rst_n transition (0) the raised value must
+            # cover the netlist's bound, or the arc was not what this assumes.
             set raised {}
             set added {}
             for {set i 0} {$i < [llength $rows]} {incr i} {
                 set row {}
                 for {set j 0} {$j < [llength [lindex $rows $i]]} {incr j} {
-                    set slew [lindex $related_index [expr {$related_axis == 1 ? $i : $j}]]
+                    set position [expr {$related_axis == 1 ? $i : $j}]
+                    set slew [lindex $related_index $position]
                     set key [concat $base [list $slew]]
-                    if {![dict exists $figures $key]} {
-                        error "$model: rst_n arc to [lindex $base 0] ([dict get $table timing_type],\
-                               [dict get $table group]) has no insertion figure at clock transition $slew"
+                    set largest {}
+                    foreach neighbour [list [expr {$position - 1}] $position [expr {$position + 1}]] {
+                        if {$neighbour < 0 || $neighbour >= [llength $related_index]} continue
+                        set near [concat $base [list [lindex $related_index $neighbour]]]
+                        if {![dict exists $figures $near]} {
+                            error "$model: rst_n arc to [lindex $base 0] ([dict get $table timing_type],\
+                                   [dict get $table group]) has no insertion figure at clock transition\
+                                   [lindex $related_index $neighbour]"
+                        }
+                        lappend largest [dict get $figures $near insertion]
                     }
-                    set insertion [expr {ceil([dict get $figures $key insertion] * 1e5) / 1e5}]
+                    set insertion [expr {ceil([tcl::mathfunc::max {*}$largest] * 1e5) / 1e5}]
                     dict set added $slew $insertion
                     set value [expr {[lindex $rows $i $j] + $insertion}]
                     set constrained [lindex $constrained_index [expr {$related_axis == 1 ? $j : $i}]]

@@ -165,3 +165,21 @@ PINOUT_LEF  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(FLOW_HOME)/p
 
 pinout-check:
 	$(PYTHON) scripts/check_pinout.py --doc $(PINOUT_DOC) --def $(PINOUT_DEF) $(PINOUT_LEF:%=--lef %)
+
+# ----------------------------------------------------------------------------
+# Clear of the output link by a reset
+# ----------------------------------------------------------------------------
+
+# Clock-to-output of out_valid and out_data when an output link or datapath
+# reset clears them, on the views of each corner, which the other checks
+# leave out with every preset and clear arc
+LINK_CLEAR_RUN ?= sta -no_init -no_splash -exit
+
+.PHONY: link-clear
+
+link-clear:
+	@for corner in slow typ fast; do \
+	    LINK_VIEWS=$(VIEWS_BUILD) LINK_CORNER=$$corner $(LINK_CLEAR_RUN) scripts/link_clear_timing.tcl \
+	        > $(VIEWS_BUILD)/link_clear_$$corner.log 2>&1 || { tail -n 5 $(VIEWS_BUILD)/link_clear_$$corner.log; exit 1; }; \
+	    grep '^link-clear' $(VIEWS_BUILD)/link_clear_$$corner.log; \
+	done

@@ -21,10 +21,13 @@ specification, section 9). The board connections and the configuration
 sequence are the same for both, apart from the core clock and the times that
 count core cycles, such as the status interval and the BIST run.
 
-Each figure in this document names the run that made it. Run E2 is the
-final layout of release 1.0, a rebuild of the flow from an emptied folder at commit
-750eb86, and S5 is the whole sign-off run on it. Figures marked E2 views
-come from ``make views-check`` on the views of that layout (section 6.3).
+Each figure in this document names the run that made it. Run E3 is the
+final layout of release 1.0 in release 1.3 and K5 that of the 150 MHz
+grade, both built by ``make signoff`` from a clean checkout of commit
+7a9b1f6 (run M8). R6 and R7 are the whole sign-off runs on them with the
+release bars, and Q3 and Q4 are the same layouts with spare cells. Figures
+marked E3 views come from ``make views-check`` on the views of E3 in M8
+(section 6.3).
 
 1 Board connections
 ===================
@@ -53,11 +56,11 @@ The supply figures are given in the following table.
 =============================================  ==================  ===========
 Figure                                         Value               Run
 =============================================  ==================  ===========
-Power of the sign-off workload                 54.3 mW             S5
-Of which macros                                15.1 mW             S5
-Of which pads                                  13.7 mW             S5
-Static IR drop, VDD and VSS                    0.47% and 0.50%     S5
-Static IR drop at 1.25 x full load, VDD, VSS   1.58% and 0.95%     ir-map on E2
+Power of the sign-off workload                 54.0 mW             R6
+Of which macros                                15.1 mW             R6
+Of which pads                                  13.7 mW             R6
+Static IR drop, VDD and VSS                    0.48% and 0.50%     R6
+Static IR drop at 1.25 x full load, VDD, VSS   1.38% and 0.99%     ir-map on E3
 =============================================  ==================  ===========
 
 1.2 Clocks and signals
@@ -99,13 +102,29 @@ derates of the constraints.
 =================================  ======  =======  ======  ============
 Figure                             Slow    Typical  Fast    Run
 =================================  ======  =======  ======  ============
-adc_data setup margin              10.65   11.84    12.50   E2 views
-adc_data hold margin               0.93    0.55     0.37    E2 views
-host_data and host_valid setup     7.91    9.07     9.70    E2 views
-host_data and host_valid hold      2.34    2.20     2.15    E2 views
-out_data and out_valid setup       3.82    6.88     8.45    E2 views
-Clock-to-output, latest            7.98    4.92     3.35    E2 views
-Clock-to-output, earliest          6.29    3.69     2.44    E2 views
+adc_data setup margin              10.81   11.96    12.59   E3 views
+adc_data hold margin               0.86    0.50     0.33    E3 views
+host_data and host_valid setup     8.08    9.13     9.70    E3 views
+host_data and host_valid hold      2.41    2.26     2.20    E3 views
+out_data and out_valid setup       3.86    6.91     8.48    E3 views
+Clock-to-output, latest            7.94    4.89     3.32    E3 views
+Clock-to-output, earliest          6.14    3.60     2.38    E3 views
+=================================  ======  =======  ======  ============
+
+An output link or datapath reset clears out_valid and out_data from a
+host_clk edge through the link's reset synchronizer and the output
+registers' clear pins. The sign-off's timing and the views leave clear arcs
+out, so ``make link-clear`` times that path on the views of each corner
+(run C1 on E3's views, C2 on K5's). The clear reaches the pins within the
+times of the following table in ns, after the host_clk edge at its pin,
+inside the 12 ns that the receiver's 8 ns leave in a host_clk period.
+
+=================================  ======  =======  ======  ============
+Figure                             Slow    Typical  Fast    Run
+=================================  ======  =======  ======  ============
+Clear by a reset, latest           9.82    5.83     3.82    C1
+Clear by a reset, earliest         8.32    4.93     3.24    C1
+Clear by a reset, latest (grade)   9.61    5.75     3.79    C2
 =================================  ======  =======  ======  ============
 
 2 Power-up and reset
@@ -231,12 +250,12 @@ so only rst_n clears flip-flops. The chains shift on core_clk at up to
 =============================  ===========================================  ============
 Figure                         Value                                        Run
 =============================  ===========================================  ============
-Chains                         14, chain i in on adc_data[i], out on        E2
+Chains                         14, chain i in on adc_data[i], out on        E3
                                out_data[i]
-Flip-flops per chain           607 to 609 (8,515 in all)                    E2
-Lockup latches                 26, where a chain changes clock tree         E2
-Shift cycles for one load      609, 30.5 µs at 20 MHz                       E2
-Shift check                    14 of 14 chains, five patterns               scan-shift on E2
+Flip-flops per chain           607 to 610 (8,517 in all)                    E3
+Lockup latches                 26, where a chain changes clock tree         E3
+Shift cycles for one load      610, 30.5 µs at 20 MHz                       E3
+Shift check                    14 of 14 chains, five patterns               scan-shift on E3
 =============================  ===========================================  ============
 
 Each chain's scan output passes a mux selected by test_mode ahead of its
@@ -257,7 +276,7 @@ macro in the status flags. A good chip returns 0x3F in BIST_PASS, and the
 coefficients must then be loaded again (section 3). The read path of the
 output FIFO's port B is exercised by the output link and not by the BIST. The
 BIST passes on the synthesized and final netlists in the gate-level runs of
-S5, and on the final netlist of E2 it also names every macro that holds a
+R6, and on the final netlist of E3 it also names every macro that holds a
 stuck cell (Dufur-PM own checks, section 7).
 
 6 Hand-off views
@@ -275,7 +294,7 @@ views and the work files. The views are listed in the following table.
 File                               Target       Contents and use
 =================================  ===========  ==============================================================
 dufur_chip.gds                     views        Layout with bond pads, seal ring and metal, Activ and GatPoly
-                                                fill, as judged by DRC and LVS in S5, for the tape-out
+                                                fill, as judged by DRC and LVS in R6, for the tape-out
 dufur_chip.lef                     views        Abstract with the die, each port's pin on its bond pad and
                                                 every used layer blocked, for a package or system layout
 dufur_chip.v                       views        Final netlist with fill and tap cells, for gate-level
@@ -332,20 +351,20 @@ slacks of each mode are given in the following table in ns.
 =====  =====  ========  ========  ==========  ==============
 Mode   Check  Views     Sign-off  Difference  Run
 =====  =====  ========  ========  ==========  ==============
-func   setup  +0.391    +0.476    -0.085      E2 views, S5
-func   hold   +0.047    +0.046    +0.001      E2 views, S5
-shift  setup  +3.458    +3.474    -0.016      E2 views, S5
-shift  hold   +0.047    +0.046    +0.001      E2 views, S5
+func   setup  +0.434    +0.515    -0.082      E3 views, R6
+func   hold   +0.033    +0.028    +0.005      E3 views, R6
+shift  setup  +3.330    +3.340    -0.011      E3 views, R6
+shift  hold   +0.033    +0.028    +0.005      E3 views, R6
 =====  =====  ========  ========  ==========  ==============
 
-Every clocked port arc of the timing models lies within 0.012 ns of the
-netlist's timing at every corner (E2 views), 3% of its limit. The rst_n
+Every clocked port arc of the timing models lies within 0.008 ns of the
+netlist's timing at every corner (E3 views), 2% of its limit. The rst_n
 arcs are given in section 7.
 
 ``make pinout-check`` compares the Dufur-PM pinout with the final DEF pad by
 pad, and fails on any difference in side, order, centre, cell, signal or
 direction, in the pad counts or in the ring's dimensions. On the final DEF
-of E2 all 63 pads agree, on a die of 2419 µm with the bond pads 105 µm inside
+of E3 all 63 pads agree, on a die of 2419 µm with the bond pads 105 µm inside
 its edge.
 
 6.4 Figures of a new layout
@@ -374,24 +393,21 @@ Spare clusters and their reach             ``make spare-figures SPARE=1``       
 ``make views GRADE=150`` writes the same views of the grade's final layout
 into ``build/grade_150/flow/views``, and ``make views-check GRADE=150`` and
 ``make pinout-check GRADE=150`` judge them as above, with the setup
-tolerance at 2% of 6.667 ns. The grade's final layout is run K3, and its
-views agree with the sign-off run S150 on it as given in the following
-table in ns. All 63 pads of K3 agree with the pinout.
+tolerance at 2% of 6.667 ns. The grade's final layout is run K5, and its
+views agree with the sign-off's timing of it (S9, repeated by R7) as given
+in the following table in ns (run V1). All 63 pads of K5 agree with the
+pinout.
 
 =====  =====  ========  ========  ==========  ==============
 Mode   Check  Views     Sign-off  Difference  Run
 =====  =====  ========  ========  ==========  ==============
-func   setup  +0.087    +0.166    -0.079      K3 views, S150
-func   hold   +0.046    +0.044    +0.002      K3 views, S150
-shift  setup  +2.754    +2.760    -0.006      K3 views, S150
-shift  hold   +0.046    +0.044    +0.002      K3 views, S150
+func   setup  +0.177    +0.251    -0.074      V1, S9
+func   hold   +0.043    +0.043    -0.001      V1, S9
+shift  setup  +3.367    +3.373    -0.006      V1, S9
+shift  hold   +0.043    +0.043    -0.001      V1, S9
 =====  =====  ========  ========  ==========  ==============
 
-The grade's metal fill costs 0.116 ns of setup when every square is
-grounded in the flow's timing (run F8: +0.131 ns setup and +0.090 ns hold
-remain), and 0.131 ns in the sign-off's own timing of the layout with its
-grounded fill (run F9: +0.035 ns setup and +0.070 ns hold remain). Floating
-fill, as built, costs 0.049 ns in the flow's timing.
+The grade's metal fill and its margins are given in section 7.
 
 7 Known limitations
 ===================
@@ -404,98 +420,89 @@ following table.
 Figure                                      Slow       Typical    Fast       Run
 ==========================================  =========  =========  =========  ============
 Output pads' max_capacitance (load 10 pF)   2.63 pF    4.53 pF    9.69 pF    Liberty
-Output transition into 10 pF (limit 1.2)    2.545 ns   1.671 ns   1.220 ns   E2 views
-Shift models' rst_n slack below netlist     0.31 ns    0.22 ns    0.20 ns    L2
-Views' worst func setup against S5          -0.085 ns  -0.003 ns  +0.002 ns  E2 views, S5
+Output transition into 10 pF (limit 1.2)    2.545 ns   1.671 ns   1.220 ns   E3 views
+Shift models' rst_n slack below netlist     0.73 ns    0.44 ns    0.30 ns    V1
+Views' worst func setup against R6          -0.082 ns  -0.002 ns  -0.001 ns  E3 views, R6
 ==========================================  =========  =========  =========  ============
 
 The output pads drive the board's 10 pF, which lies within the pads' delay
 tables (up to 30 pF) but above their stated capacitance and transition
-limits. All 17 output pads of E2 are over both limits in each mode at every
+limits. All 17 output pads of E3 are over both limits in each mode at every
 corner, at the fast corner by 0.31 pF and 0.020 ns. The sign-off holds the
 board load at these pins to the delay tables' range and does not judge
 their slew, and the output timing of section 1.3 includes that load.
 
 The metal fill exists only in the GDS, so neither the sign-off's timing nor
 the views' SPEF sees its capacitance. It adds about 6.5% to the wire
-capacitance of the design's nets as floating metal and 13.5% when every
-square is grounded, on either layout (F7, F8), and grounded fill bounds the
-floating fill's effect on setup. The fill timing leaves the 42 port nets
-out of its extraction, as the sign-off's extraction does. The slacks with
-each fill model are given in the following table in ns, as the function
-mode's worst setup at the slow corner and the worst hold at the fast
-corner. F7 times release 1.0 (layout E2) and F8 the 150 MHz grade (layout
-K3) in the flow's own timing. F9 to F13 are the sign-off's slack check on
-each layout with its fill grounded (``make fill-slack``), F10 to F13 on
-all four levels, the spare layouts Q1 and Q2 included. Setup and hold TNS
-are zero in every row.
+capacitance of the design's nets as floating metal and 13.3 to 13.6% when every
+square is grounded, and grounded fill bounds the floating fill's effect on
+setup. The fill timing leaves the 42 port nets out of its extraction, as
+the sign-off's extraction does. The slacks with each fill model are given
+in the following table in ns, as the function mode's worst setup at the
+slow corner and the worst hold at the fast corner. The flow's own timing
+of the fill (``make fill-timing``) and the sign-off's slack check with
+every fill square grounded (``make fill-slack``, runs F14, F16, F17 and
+F18) are steps of M8 on each level. Setup and hold TNS are zero in every
+row.
 
 =====  ======  ========  ========  ========  ========
 Run    Layout  Timer     Fill      Setup     Hold
 =====  ======  ========  ========  ========  ========
-F7     E2      flow      none      +0.590    +0.057
-F7     E2      flow      floating  +0.534    +0.062
-F7     E2      flow      grounded  +0.470    +0.068
-S5     E2      sign-off  none      +0.476    +0.046
-F10    E2      sign-off  grounded  +0.363    +0.052
-F12    Q1      sign-off  grounded  +0.363    +0.052
-F8     K3      flow      none      +0.247    +0.070
-F8     K3      flow      floating  +0.198    +0.085
-F8     K3      flow      grounded  +0.131    +0.090
-S150   K3      sign-off  none      +0.166    +0.044
-F9     K3      sign-off  grounded  +0.035    +0.070
-F11    K3      sign-off  grounded  +0.035    +0.070
-F13    Q2      sign-off  grounded  +0.035    +0.070
+M8     E3      flow      none      +0.619    +0.060
+M8     E3      flow      floating  +0.551    +0.070
+M8     E3      flow      grounded  +0.478    +0.075
+R6     E3      sign-off  none      +0.515    +0.028
+F14    E3      sign-off  grounded  +0.382    +0.042
+F17    Q3      sign-off  grounded  +0.370    +0.043
+M8     K5      flow      none      +0.285    +0.056
+M8     K5      flow      floating  +0.272    +0.070
+M8     K5      flow      grounded  +0.233    +0.089
+R7     K5      sign-off  none      +0.251    +0.043
+F16    K5      sign-off  grounded  +0.096    +0.071
+F18    Q4      sign-off  grounded  -         -
 =====  ======  ========  ========  ========  ========
 
-Every slack stays positive with fill, and ``make fill-timing
-FILL_TIMING_STRICT=1`` and ``make fill-slack`` pass on all four levels.
-Grounded fill costs 0.120 ns of setup on release 1.0 and 0.116 ns on the
-grade in the flow's timing, and 0.113 ns on release 1.0 and 0.131 ns on the
-grade in the sign-off's. Hold rises with fill, and the spares change
-neither figure. The grade's margin is
-thin, +0.035 ns with every fill square grounded.
+Every slack stays positive with fill. In M8, ``make fill-timing
+FILL_TIMING_STRICT=1`` and ``make fill-slack`` passed on E3, K5 and Q3, and
+had not run on Q4 when this was written (F18 is open).
+Grounded fill costs 0.141 ns of setup on release 1.0 and 0.052 ns on the
+grade in the flow's timing, and 0.133 ns and 0.155 ns in the sign-off's,
+where the grade's worst path with fill is not its worst without. Hold
+rises with fill. The grade's margin with every fill square grounded is
++0.096 ns.
 
-An earlier run on E2 (F6) read +0.014 ns of setup and +0.034 ns of hold with
-grounded fill. The flow's extraction then put about 1.6 pF of pad metal on
-each port net, which the sign-off's extraction leaves out, and F6's worst
-path ran through the clock pad that this metal slowed. The fill timing now
-leaves the port nets out, which gives the figures of F7.
-
-The views' SPEF comes from the layout tool's extraction, whose wire
-capacitance is 3.8% above the sign-off's on the same layout (6% on the
-median net, E2 views against S5). The sign-off's figures bind, and the
+The views' SPEF comes from the layout tool's extraction, which differs from
+the sign-off's on the same layout. The sign-off's figures bind, and the
 difference is within the tolerance of section 6.3.
 
 rst_n is bounded to one core period without clock latency, as an
 asynchronous input. A Liberty check arc is referenced to the clock pin and
 counts the clock's insertion delay, which would make the written rst_n arcs
-optimistic by that delay (1.81 ns at the slow corner on E2). Each row of an
-rst_n setup or recovery arc is therefore raised by the latest capture clock
-arrival, at the row's clock transition, over the registers that rst_n
-reaches under that clock. The models' rst_n slack then equals the
-netlist's within 0.001 ns in func mode and lies below it in shift mode,
-where the arc's worst register is a clock gate with less insertion than the
-flip-flops. The following table gives the netlist's rst_n setup slack and
-the models' shortfall in ns at each corner (run L2 on E2's views, and in
-brackets the netlist's figure of run L3 on K3's).
+optimistic by that delay (about 1.6 to 1.9 ns at the slow corner). Each row
+of an rst_n setup or recovery arc is therefore raised by the largest latest
+capture clock arrival at its own clock transition and its neighbouring
+rows' transitions, over the registers that rst_n reaches under that clock.
+The models' rst_n slack then lies within 0.001 ns of the netlist's or below
+it in func mode, and below it in shift mode, where the arc's worst register
+is a clock gate with less insertion than the flip-flops. The following
+table gives the netlist's rst_n setup slack and the model's difference from
+it in ns at each corner, a positive difference being pessimism (run V1 on
+E3's views, and in brackets the netlist's slack and the difference on
+K5's).
 
-=====  =========  ======================  ======================  ======================
-Mode   Clock      Slow                    Typical                 Fast
-=====  =========  ======================  ======================  ======================
-func   clk_core   +5.446, 0.000 (+4.336)  +6.125, 0.000 (+5.221)  +6.507, 0.000 (+5.721)
-func   clk_adc    +5.655, 0.000 (+4.763)  +6.255, 0.000 (+5.485)  +6.594, 0.000 (+5.896)
-func   clk_host   +5.762, 0.000 (+4.335)  +6.328, 0.000 (+5.221)  +6.649, 0.000 (+5.722)
-shift  clk_scan   +3.458, 0.314 (+2.754)  +4.936, 0.223 (+4.165)  +5.792, 0.201 (+4.967)
-=====  =========  ======================  ======================  ======================
+=====  =========  ===================================  ===================================  ===================================
+Mode   Clock      Slow                                 Typical                              Fast
+=====  =========  ===================================  ===================================  ===================================
+func   clk_core   +5.372, +0.002 (+5.216, +0.037)      +6.087, +0.002 (+5.751, +0.023)      +6.498, +0.001 (+6.069, +0.017)
+func   clk_adc    +5.564, +0.006 (+5.384, +0.007)      +6.210, +0.005 (+5.860, +0.005)      +6.576, +0.003 (+6.138, +0.004)
+func   clk_host   +5.376, +0.003 (+5.275, -0.000)      +6.090, +0.002 (+5.791, -0.000)      +6.499, +0.001 (+6.092, -0.000)
+shift  clk_scan   +3.330, +0.725 (+3.367, +0.675)      +4.796, +0.442 (+4.596, +0.426)      +5.645, +0.301 (+5.294, +0.262)
+=====  =========  ===================================  ===================================  ===================================
 
-The shortfall on K3 is at most 0.005 ns in func mode and 0.142 ns in shift
-mode. Before release 1.2.1 the models' rst_n slack lay up to 1.84 ns above
-the netlist's (clk_host, slow corner, E2 views), and views-check now fails
-on those views. The timing models carry no derates, so a
-board must apply the 5% early and late derates of the views' SDC to them.
-Without them the models' clock-to-output is 0.38 ns short at the slow corner
-(E2 views).
+On K5 the clk_host arc is 0.0002 ns optimistic at the slow and fast
+corners and 0.0004 ns at the typical, within the limit of 0.001 ns. The
+timing models carry no derates, so a board must apply the 5% early and late
+derates of the views' SDC to them.
 
 The kit has no SRAM view at -40 °C, so the fast corner's macros are
 characterized at -55 °C.
@@ -515,8 +522,8 @@ gives.
 ===============  ===========  ================================  ==========================
 Level            Starts from  Command                           Build folder
 ===============  ===========  ================================  ==========================
-dufur_spare      E2           ``make gds SPARE=1``              build/spare/flow
-dufur_150_spare  K3           ``make gds SPARE=1 GRADE=150``    build/grade_150_spare/flow
+dufur_spare      E3           ``make gds SPARE=1``              build/spare/flow
+dufur_150_spare  K5           ``make gds SPARE=1 GRADE=150``    build/grade_150_spare/flow
 ===============  ===========  ================================  ==========================
 
 8.1 Spare cells
@@ -550,7 +557,7 @@ tie    sg13g2_tielo      4, or 5 with a clock      Tie-low cell, at most 8 pins 
 A cell is named spare_c<NN>_<kind>_<k>, where NN is the cluster's number from
 00 and k counts the cells of one kind from 0, and the tie nets are named
 spare_c<NN>_low_<k>. Either spare layout holds 76 clusters with 1,368 cells
-and 21,305 µm² of cell area (runs Q1 and Q2 of the spare-cell record).
+and 21,305 µm² of cell area (runs Q3 and Q4 of the release 1.3 record).
 
 The ECO places the clusters into the routed layout with the original cells
 locked. Signal wires cross the fill cells on Metal1, so each Metal1 shape of

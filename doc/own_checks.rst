@@ -74,30 +74,34 @@ Root gate from the core centre             30 µm
 1.2 Result
 ----------
 
-``make clock-insertion`` was run on the final layout of run E2. Its
-parasitics are the slow-corner SPEF of the sign-off run S5, which exported
-that very layout. The results are listed in the following table.
+``make clock-insertion`` was run on the final layouts of release 1.3, E3
+and K5, as steps of run M8. Its parasitics are the slow-corner SPEF of the
+sign-off runs R6 and R7, which exported those very layouts. The results are
+listed in the following table.
 
-==============================  ==============
-Quantity                        E2
-==============================  ==============
-Parasitics                      Sign-off SPEF
-clk_core sinks                  9,057
-Pad cell delay (late)           0.137 ns
-Insertion, late derate, max     2.103 ns
-Insertion, nominal, max         2.003 ns
-Insertion, late derate, min     0.453 ns
-Skew clk_core (7,551 flops)     0.281 ns
-Skew clk_adc (306 flops)        0.100 ns
-Skew clk_host (658 flops)       0.182 ns
-Verdict                         Pass
-==============================  ==============
+==============================  ================  ================
+Quantity                        E3                K5
+==============================  ================  ================
+Parasitics                      Sign-off SPEF     Sign-off SPEF
+clk_core sinks                  9,035             9,035
+Pad cell delay (late)           0.137 ns          0.137 ns
+Insertion, late derate, max     2.036 ns          2.192 ns
+Insertion, nominal, max         1.939 ns          2.088 ns
+Insertion, late derate, min     0.441 ns          0.427 ns
+Skew clk_core (7,551 flops)     0.296 ns          0.326 ns
+Skew clk_adc (306 flops)        0.081 ns          0.050 ns
+Skew clk_host (660 flops)       0.146 ns          0.115 ns
+Root gates from the centre      11.2 to 21.1 µm   7.9 to 20.2 µm
+Verdict                         Pass              Pass
+==============================  ================  ================
 
-The latest sink is u_core/u_chn/u_sequencer/g_read[1].read_slot[2]
-(2.103 ns), and the earliest are the root clock gates of u_chn and u_cnl
-(0.453 ns). No sink is over the limit. The check was seen to fail on the
-placed layout before the clock tree, where the latest sink lies 35.8 ns
-from the pad.
+The latest sinks are a read register of u_tone0 on E3 (2.036 ns) and the
+read slot of u_chn's sequencer on K5 (2.192 ns), and the earliest are the
+root clock gates. All seven root gates, u_gate_direct included, stand in
+one column at the core centre on both layouts. No sink is over the limit.
+The check was seen to fail on the placed layout before the clock tree
+(release 1.3's netlist), where the latest sink lies 28.2 ns from the pad and
+the seven root gates lie 172 to 516 µm from the centre.
 
 2 Idle memory selection
 =======================
@@ -182,35 +186,40 @@ reported apart and are not part of the ratios.
 3.2 Result
 ----------
 
-``make power POWER_STAGE=final`` was run on the final layout of run E2. The
-standard-cell power with the clock tree is given in the following table.
+``make power POWER_STAGE=final`` was run on the final layouts E3 and K5 as
+steps of run M8. The standard-cell power with the clock tree is given in the
+following table.
 
-=====================  ===================  ==========================
-Workload               Routed (E2)          Ratio to full load
-=====================  ===================  ==========================
-Full load              24.82 mW             -
-Two tones              16.98 mW             68.4% (limit 70%)
-Idle                   1.53 mW              6.2% (limit 15%)
-=====================  ===================  ==========================
+=====================  ==============  ==============  ==========================
+Workload               E3              K5              Ratio to full load
+=====================  ==============  ==============  ==========================
+Full load              24.41 mW        25.48 mW        -
+Two tones              16.66 mW        17.40 mW        68.2% and 68.3% (limit 70%)
+Idle                   1.51 mW         1.61 mW         6.2% and 6.3% (limit 15%)
+=====================  ==============  ==============  ==========================
 
-Both ratios are met, so the target also passes with ``POWER_STRICT=1``. The
-clock tree takes 6.55 mW at full load. Without it, two tones would be 65.4%
-and idle 2.9%. Every one of the 65,353 driven nets of the routed netlist got
-simulated activity. The report also gives the macros and pads apart, and the
-chip's totals, which the following table lists in mW.
+Both ratios are met on both grades, so the target also passes with
+``POWER_STRICT=1``. On E3 the clock tree takes 6.20 mW at full load, 0.78 mW
+of it on the trunk, and without it two tones would be 65.4% and idle 3.0%.
+Every one of the 64,496 driven nets of E3's routed netlist got simulated
+activity. The report also gives the macros and pads apart, and E3's totals
+are listed in the following table in mW.
 
 ==========================  =========  =========  ======
 Part                        Full load  Two tones  Idle
 ==========================  =========  =========  ======
-Standard cells              24.82      16.98      1.53
-SRAMs                       18.83      17.30      0.12
-Pads                        17.71      5.33       0.29
-Chip                        61.36      39.61      1.95
+Standard cells              24.41      16.66      1.51
+SRAMs                       18.84      17.30      0.12
+Pads                        17.71      5.33       0.30
+Chip                        60.96      39.29      1.92
 ==========================  =========  =========  ======
 
 The pads' figure holds their 3.3 V side and the board load of the
 constraints. The clock tree and the other standard cells are split by unit
-and clock branch in the breakdown report beside the power report.
+and clock branch in the breakdown report beside the power report. On the
+layout of release 1.2.1 (E2), where u_gate_direct stood away from the root,
+two tones took 68.4% (16.98 of 24.82 mW); with the gate at the root the
+direct-bin branch's tree takes 0.43 mW with two tones.
 
 4 Full-load IR map
 ==================
@@ -504,16 +513,19 @@ there.
 -----------
 
 The following table gives the worst setup and hold slack of each level in
-ns (runs F10 to F13, record of release 1.2.1).
+ns (runs F14 to F18, record of release 1.3). F15, on the grade's first
+layout of release 1.3 (K4), failed, and the grade's ECO margin was widened
+before K5.
 
-===============  ======  ======  ======  ===
-Level            Layout  Setup   Hold    Run
-===============  ======  ======  ======  ===
-dufur            E2      +0.363  +0.052  F10
-dufur_150        K3      +0.035  +0.070  F11
-dufur_spare      Q1      +0.363  +0.052  F12
-dufur_150_spare  Q2      +0.035  +0.070  F13
-===============  ======  ======  ======  ===
+===============  ======  ============  ============  ===
+Level            Layout  Setup         Hold          Run
+===============  ======  ============  ============  ===
+dufur            E3      +0.382        +0.042        F14
+dufur_150        K4      -0.056        +0.071        F15
+dufur_150        K5      +0.096        +0.071        F16
+dufur_spare      Q3      +0.370        +0.043        F17
+dufur_150_spare  Q4      not finished  not finished  F18
+===============  ======  ============  ============  ===
 
 12 Running
 ==========

@@ -56,6 +56,11 @@ V1   First spare database, clock pins open      Sign-off   -      -      -      
 V2   V1 with every clock pin tied low           Sign-off   -      -      -      -         -     -
 Q1   E2 with 76 spare clusters, 7 rounds        Final      +0.17  0      +0.05  -         0     1.66
 Q2   K3 with 76 spare clusters, 5 rounds        Final      +0.24  0      +0.07  -         0     1.67
+E3   Release 1.3 RTL, root gates by query       Final      +0.20  0      +0.06  -         0     1.63
+K4   E3's scripts at 6.667 ns, ECO margin 0.20  Final      +0.23  0      +0.06  -         0     1.66
+K5   K4 with the grade's ECO margin at 0.35     Final      +0.28  0      +0.06  -         0     1.66
+Q3   E3 with 76 spare clusters, 5 rounds        Final      +0.20  0      +0.06  -         0     1.65
+Q4   K5 with 76 spare clusters, 9 rounds        Final      +0.28  0      +0.06  -         0     1.68
 ===  =========================================  =========  =====  =====  =====  ========  ====  ====
 
 Synthesis slacks are the synthesis tool's own estimate before repair. Hold
@@ -117,6 +122,12 @@ The records are:
 - decap.rst: run D1, decap cells in the final stage of E2, rule M1.b and
   the decap cells' leakage at idle.
 
+- release_1_3.rst: the faults of release 1.2.1 at the link pins and under
+  BIST and the direct-bin root gate, runs E3, K4, K5, Q3 and Q4, the sign-off
+  runs S6 to S9 on them, runs F14 to F18 with grounded fill, and run M8,
+  ``make signoff`` from a clean checkout of all four levels with the release
+  runs R6 to R9.
+
 - release_1_2_1.rst: runs N1 and N2, the cause of the rings on the spare
   tie nets, runs X4 and X5, the kit's extra DRC rules on the spare layouts'
   GDS, runs L1 to L3, the timing models' rst_n arcs, runs F10 to F13, the
@@ -149,3 +160,10 @@ on K3 with its fill grounded, gave +0.035 ns and +0.070 ns.
 F10 to F13, the sign-off's slack check with every fill square grounded,
 gave +0.363 ns setup and +0.052 ns hold on E2 and Q1, and +0.035 ns and
 +0.070 ns on K3 and Q2.
+
+S6 and R6 gave +0.515 ns setup and +0.028 ns hold on E3, where the flow
+reads +0.20 and +0.06 ns. S7 gave +0.087 ns on K4, and S9 and R7 +0.251 ns
+and +0.043 ns on K5, where the flow reads +0.28 and +0.06 ns. With every
+fill square grounded the sign-off's slack check gave +0.382 ns and
++0.042 ns on E3 (F14), -0.056 ns and +0.071 ns on K4 (F15, failed), and
++0.096 ns and +0.071 ns on K5 (F16).

@@ -11,69 +11,65 @@ in the faster grade), and returns a 48-bit phase per tone per frame on a
 Configuration arrives as packets on a 4-bit input link. The core has six
 SRAMs and sits in a 63-pad ring.
 
-![Final layout, run E2](runs/routed.png)
-![Final layout of the 150 MHz grade, run K3](runs/routed_150.png)
+![Final layout, run E3](runs/routed.png)
+![Final layout of the 150 MHz grade, run K5](runs/routed_150.png)
 
-The chip is **signed off** as release 1.2.1: release 1.0 at 137.5 MHz, the
-150 MHz grade, the same RTL laid out for a 6.667 ns core clock
-(`GRADE=150`), and each of them with spare cells for metal-only changes
-(`SPARE=1`). `make signoff` from a clean checkout (run M7) rebuilt all
-four layouts with DEF and netlists identical to runs E2, K3, Q1 and Q2,
-ended SIGNOFF PASS with the release bars for `dufur`, `dufur_150`,
-`dufur_spare` and `dufur_150_spare`, both modes at all three corners, and
-passed every own check of each level, 74 of 74 steps. Every target of the
-table below is met in all four levels.
+Release 1.3 is **not yet signed off**. `make signoff` from a clean checkout
+of commit 7a9b1f6 (run M8) built all four layouts, E3 (137.5 MHz), K5 (the
+150 MHz grade, `GRADE=150`), and Q3 and Q4 with spare cells for metal-only
+changes (`SPARE=1`). The sign-off command ended SIGNOFF PASS with the
+release bars on `dufur`, `dufur_150` and `dufur_spare`. On
+`dufur_150_spare` it ended SIGNOFF FAIL on its record check alone, where a
+figure of the new layout (17,640 excepted endpoints) met the row of the
+earlier one (17,636); run S10 renewed the row, and that release check has
+not run again. Two own checks of M8 failed. views-check of the grade found
+a timing model's rst_n arc 0.0017 ns optimistic, against a limit of
+0.001 ns; the views script was corrected (commit 3270bf8), and views and
+views-check then passed on E3 and K5 (run V1). The spare figures of Q3
+found cluster c22 125 um wide, against 120 um. No `make signoff` from a
+clean checkout has run with the corrected script yet, and the kit's extra
+DRC rules were not run on the GDS of release 1.3. These items stand in
+signoff/pending, and M8's remaining steps are listed in
+[runs/release_1_3.rst](runs/release_1_3.rst). Release 1.2.1 (run M7)
+remains the last release signed off in full.
 
 ## Targets and results
 
 Each figure names the run that made it; the runs are recorded in
-[runs/](runs/README.rst). The final layout of release 1.0 is run E2, a clean
-rebuild of commit 750eb86, whose RTL, constraints and flow scripts equal
-those of release 1.0. S5 is the whole run of the sign-off command on E2,
-both modes at all three corners. M2 and M3 are `make signoff` from clean
-checkouts of commits 5d43266 and 3983e6a, which rebuilt the same layout
-(their DEF and netlist are identical to E2's) and ran every check again, and
-R1 is the release run on commit 3983e6a. The final layout of the 150 MHz
-grade is run K3, built with the flow scripts of commit 42936e2, and S150 is
-the whole run of the sign-off command on it ([runs/grade_closure.rst](runs/grade_closure.rst)).
-M4, `make signoff` from a clean checkout of commit f5d3942, rebuilt both
-final layouts identically and repeated every figure of both columns that
-its steps make, and R2 and R3 are the release runs of release 1.1
-([runs/release_1_1.rst](runs/release_1_1.rst)). The spare layouts are runs
-Q1 (from E2) and Q2 (from K3), built with the scripts of commit b62c18f. M5,
-`make signoff` from a clean checkout of that commit, rebuilt all four
-layouts identically, and its sign-off steps of the spare levels are the
-release runs R4 and R5 ([runs/spare_cells.rst](runs/spare_cells.rst)).
-M7, `make signoff` from a clean checkout of commit 4b20fdf, rebuilt all
-four layouts identically and passed every step, the views and fill-slack
-steps of each level included. The kit's extra DRC rules judged the spare
-layouts' GDS in runs X4 and X5, and F10 to F13 are the sign-off's slack check with grounded
-fill on each level ([runs/release_1_2_1.rst](runs/release_1_2_1.rst)).
+[runs/](runs/README.rst) and release 1.3's in
+[runs/release_1_3.rst](runs/release_1_3.rst). The final layouts are E3
+(release 1.0), K5 (the 150 MHz grade), and Q3 and Q4, the same with spare
+cells. M8 built them from a clean checkout, and R6 to R9 are its runs of
+the sign-off command with the release bars on the four levels. The own
+checks named in the table are steps of M8. F14, F16, F17 and F18 are the
+sign-off's slack check on each layout with its metal fill grounded, F14
+and F16 also run apart on identical layouts, and "fill-timing" is the
+flow's own timing of the fill in M8.
 
 | Target | Limit | Release 1.0 | Run | 150 MHz grade | Run | Release 1.0 with spares | Run | 150 MHz with spares | Run |
 |---|---|---|---|---|---|---|---|---|---|
-| Core clock, all modes and corners | 7.272 ns; 6.667 ns | setup +0.476 ns, hold +0.046 ns (sign-off slack check, 42 items) | S5 | setup +0.166 ns, hold +0.044 ns (42 items) | S150 | setup +0.476 ns, hold +0.046 ns (42 items), as E2 | R4 | setup +0.166 ns, hold +0.044 ns, as K3 | R5 |
-| Timing with the metal fill | no negative slack | setup +0.363 ns, hold +0.052 ns with grounded fill in the sign-off's timing; +0.470 and +0.068 ns in the flow's (port nets as at sign-off), +0.014 and +0.034 ns before that change | F10, F7 on E2; F6 | setup +0.035 ns, hold +0.070 ns grounded in the sign-off's; +0.131 and +0.090 ns in the flow's | F11, F8 on K3 | setup +0.363 ns, hold +0.052 ns grounded in the sign-off's; +0.471 and +0.067 ns in the flow's | F12, M5 | setup +0.035 ns, hold +0.070 ns grounded in the sign-off's; +0.131 and +0.090 ns in the flow's | F13, M5 |
-| Size | about 54,000 cells at LANES = 3 (about 32,000 before synthesis) | 53,876 cells, 8,515 flip-flops | E2 | 56,071 cells, 8,515 flip-flops | S150 | 53,876 cells in synthesis; 66,088 placed, 1,368 of them spares | R4 | 56,071; 68,309 placed, 1,368 spares | R5 |
-| Size ceiling | 64,000 cells planned | 51,778 logic cells, buffers and ties aside | S5 | 54,114 | S150 | 51,778, as E2 | R4 | 54,114, as K3 | R5 |
-| Die | at most 5,852,000 um2 (frozen outline) | 2419 x 2419 um, 5,851,561 um2; start utilization 52.69% | S5, E2 | the same outline; start utilization 53.39% | S150, K3 | the same outline; 56.75% placed against E2's 56.02% | R4, M5 | the same outline; 57.29% against K3's 56.56% | R5, M5 |
-| Full-load throughput | 8 tone updates per frame | 8.000 | S5 | 8.000 | S150 | 8.000 | R4 | 8.000 | R5 |
-| Loop latency | 26 cycles | 23 worst (tones in bins 5, 7, 9, 11), 167 ns | unit-loop | 23 cycles, 153 ns (bound 173 ns) | unit-loop | as release 1.0 (RTL unchanged) | - | as the grade | - |
-| Flip-flops behind a clock gate | 90% | 98.3% of 8,515 on the final netlist | E2 | 98.3% of 8,515 | K3 | 98.3% of 8,515, 152 spares left out | M5 | 98.3% of 8,515, 152 spares left out | M5 |
-| Idle power | 15% of the grade's full load | 6.2% (1.53 of 24.82 mW) on the routed netlist | E2 | 6.3% (1.60 of 25.48 mW) | power on K3 | 6.2% (1.53 of 24.82 mW) | M5 | 6.3% (1.60 of 25.49 mW) | M5 |
-| Two-tone power | 70% of the grade's full load | 68.4% (16.98 of 24.82 mW) on the routed netlist | E2 | 68.7% (17.52 of 25.48 mW) | power on K3 | 68.4% (16.99 of 24.82 mW) | M5 | 68.7% (17.52 of 25.49 mW) | M5 |
-| Only u_ofifo selected when idle | every cycle | 0 cycles of other macros in the idle window; bench assertion in the idle run | idle-memories on E2 | 0 cycles at 6.667 ns | idle-memories, GRADE=150 | 0 cycles | M5 | 0 cycles | M5 |
-| Core clock insertion | 3.5 ns | 2.103 ns from the pad with the late derate, slow corner | clock-insertion on E2 | 2.242 ns | clock-insertion on K3 | 2.103 ns | M5 | 2.242 ns | M5 |
-| Static IR drop | 2% per rail at 1.25 x the grade's full load | 1.58% VDD, 0.95% VSS (own map); sign-off at full load 0.47% and 0.50% (limit 1.6%) | ir-map on E2, S5 | 1.46% VDD, 1.12% VSS; sign-off 0.49% and 0.53% | ir-map on K3, S150 | 1.58% VDD, 0.95% VSS; sign-off 0.50% | M5, R4 | 1.46% VDD, 1.12% VSS; sign-off 0.53% | M5, R5 |
-| Scan chains | every chain shifts | 14 of 14 chains, five patterns | scan-shift on E2 | 14 of 14 chains | scan-shift on K3 | 14 of 14 chains, no spare on a chain | M5 | 14 of 14 chains | M5 |
-| Control outputs known after reset | every cycle | 0 unknown in 500 host cycles | netlist-xcheck on E2 | 0 unknown | netlist-xcheck on K3 | 0 unknown | M5 | 0 unknown | M5 |
-| BIST on the final netlist | passes and detects | bist passes; a stuck cell in each of the six macros is named by BIST | bist-netlist on E2, S5 gatesim | the same | bist-netlist on K3, S150 gatesim | the same as release 1.0 | M5, R4 gatesim | the same | M5, R5 gatesim |
-| Coverage | 90% of lines and branches | 99.3% and 98.6% | S5 | 99.3% and 98.5% | S150 | 99.3% and 98.6% | R4 | 99.3% and 98.5% | R5 |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | S5 | 26 of 30, 17 of 20 | S150 | 26 of 30, 17 of 20 | R4 | 26 of 30, 17 of 20 | R5 |
-| DRC and LVS | clean | DRC clean (main and density rules), LVS clean (25 items) | S5 | the same | S150 | DRC clean, LVS clean (25 items) | R4 | the same | R5 |
-| DRC, the kit's extra rules | clean | no marker in 863 rules on the release GDS | X2 | no marker in 863 rules | X3 | no marker in 863 rules on the handed-over GDS | X4 | no marker in 863 rules | X5 |
-| Hand-off views against sign-off | stated tolerance | func setup +0.391 against +0.476 ns (0.145), hold +0.047 against +0.046 ns (0.020) | views-check on E2 | func setup +0.087 against +0.166 ns (0.133), hold +0.046 against +0.044 ns (0.020) | views-check on K3, M4 | func setup +0.391 against +0.476 ns, hold +0.047 against +0.046 ns | M5 | func setup +0.087 against +0.166 ns, hold +0.046 against +0.044 ns | M5 |
-| Models' rst_n arcs against the netlist | no more optimistic (0.001 ns) | func within 0.001 ns at every corner; shift 0.314 ns pessimistic at the slow corner | L2 | func 0.005 ns pessimistic at most; shift 0.142 ns | L3 | func within 0.001 ns; shift 0.308 ns | M7 | func within 0.001 ns; shift 0.141 ns | M7 |
+| Core clock, all modes and corners | 7.272 ns; 6.667 ns | setup +0.515 ns, hold +0.028 ns (sign-off slack check, 42 items) | R6 | setup +0.251 ns, hold +0.043 ns (42 items) | R7 | setup +0.502 ns, hold +0.028 ns (42 items) | R8 | setup +0.246 ns, hold +0.043 ns | R9 |
+| Timing with the metal fill | no negative slack | setup +0.382 ns, hold +0.042 ns with grounded fill in the sign-off's timing; +0.478 and +0.075 ns in the flow's | F14, fill-timing | setup +0.096 ns, hold +0.071 ns grounded in the sign-off's; +0.233 and +0.089 ns in the flow's | F16, fill-timing | setup +0.370 ns, hold +0.043 ns grounded in the sign-off's | F17 | setup not finished ns, hold not finished ns grounded in the sign-off's | F18 |
+| Size | about 54,000 cells at LANES = 3 (about 32,000 before synthesis) | 54,090 cells, 8,517 flip-flops | R6 | 56,254 cells, 8,517 flip-flops | R7 | 54,090 cells in synthesis; 65,231 placed, 1,368 of them spares | R8 | 56,254; 68,628 placed, 1,368 spares | R9 |
+| Size ceiling | 64,000 cells planned | 51,982 logic cells, buffers and ties aside | R6 | 54,305 | R7 | 51,982 | R8 | 54,305 | R9 |
+| Die | at most 5,852,000 um2 (frozen outline) | 2419 x 2419 um, 5,851,561 um2; start utilization 52.69%, 55.70% placed | R6, floorplan-targets | the same outline; start utilization 53.33%, 56.70% placed | R7 | the same outline; 56.42% placed | R8 | the same outline; 57.43% placed | R9 |
+| Full-load throughput | 8 tone updates per frame | 8.000 | R6 | 8.000 | R7 | 8.000 | R8 | 8.000 | R9 |
+| Loop latency | 26 cycles | 23 worst (tones in bins 5, 7, 9, 11), 167 ns | unit-loop | 23 cycles, 153 ns (bound 173 ns) | unit-loop | as release 1.0 | - | as the grade | - |
+| Flip-flops behind a clock gate | 90% | 98.3% of 8,517 on the final netlist | gated-share | 98.3% of 8,517 | gated-share | 98.3% of 8,517, spares left out | gated-share | 98.3% of 8,517, spares left out | gated-share |
+| Idle power | 15% of the grade's full load | 6.2% (1.51 of 24.41 mW) on the routed netlist | power-ratios | 6.3% (1.61 of 25.48 mW) | power-ratios | 6.2% (1.51 of 24.42 mW) | power-ratios | not finished | power-ratios |
+| Two-tone power | 70% of the grade's full load | 68.2% (16.66 of 24.41 mW) on the routed netlist | power-ratios | 68.3% (17.40 of 25.48 mW) | power-ratios | 68.2% (16.66 of 24.42 mW) | power-ratios | not finished | power-ratios |
+| Only u_ofifo selected when idle | every cycle | 0 cycles of other macros in the idle window; bench assertion in the idle run | idle-memories | 0 cycles at 6.667 ns | idle-memories | 0 cycles | idle-memories | not finished | idle-memories |
+| Core clock insertion | 3.5 ns | 2.036 ns from the pad with the late derate, slow corner; all seven root gates within 21.1 um of the core centre | clock-insertion | 2.192 ns; root gates within 20.2 um | clock-insertion | 2.036 ns; root gates within 21.1 um | clock-insertion | not finished | clock-insertion |
+| Static IR drop | 2% per rail at 1.25 x the grade's full load | 1.38% VDD, 0.99% VSS (own map); sign-off at full load 0.50% (limit 1.6%) | ir-map, R6 | 1.23% VDD, 0.97% VSS; sign-off 0.51% | ir-map, R7 | 1.38% VDD, 0.99% VSS; sign-off 0.50% | ir-map, R8 | not finished | ir-map, R9 |
+| Scan chains | every chain shifts | 14 of 14 chains, five patterns | scan-shift | 14 of 14 chains | scan-shift | 14 of 14 chains | scan-shift | 14 of 14 chains | scan-shift |
+| Control outputs known after reset | every cycle | 0 unknown in 500 host cycles | netlist-xcheck | 0 unknown | netlist-xcheck | 0 unknown | netlist-xcheck | 0 unknown | netlist-xcheck |
+| BIST on the final netlist | passes and detects | bist passes; a stuck cell in each of the six macros is named by BIST | bist-netlist, R6 gatesim | the same | bist-netlist, R7 gatesim | the same as release 1.0 | bist-netlist, R8 gatesim | not finished | bist-netlist, R9 gatesim |
+| Coverage | 90% of lines and branches | 99.3% and 98.6% | R6 | 99.3% and 98.5% | R7 | 99.3% and 98.6% | R8 | 99.3% and 98.5% | R9 |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | R6 | 26 of 30, 17 of 20 | R7 | 26 of 30, 17 of 20 | R8 | 26 of 30, 17 of 20 | R9 |
+| DRC and LVS | clean | DRC clean (main and density rules), LVS clean (25 items) | R6 | the same | R7 | DRC clean, LVS clean (25 items) | R8 | DRC clean, LVS clean (25 items) | R9 |
+| DRC, the kit's extra rules | clean | not run on release 1.3's GDS (release 1.2.1's: no marker, X2) | - | not run (release 1.2.1's: X3) | - | not run (release 1.2.1's: X4) | - | not run (release 1.2.1's: X5) | - |
+| Hand-off views against sign-off | stated tolerance | func setup +0.434 against +0.515 ns (0.145), hold +0.033 against +0.028 ns (0.020) | V1 | func setup +0.177 against +0.251 ns (0.133), hold +0.043 against +0.043 ns (0.020) | V1 | passed | views-check | not finished | views-check |
+| Models' rst_n arcs against the netlist | no more optimistic (0.001 ns) | func within 0.001 ns at every corner, else pessimistic; shift 0.725 ns pessimistic at the slow corner | V1 | func 0.0004 ns optimistic at most (within 0.001 ns); shift 0.675 ns pessimistic | V1 | passed | views-check | not finished | views-check |
 
 ## Release 1.0
 
@@ -149,8 +145,8 @@ starts from E2 and K3. The integration notes, section 8, tell how a fix
 uses the spares and is signed off, and the spare-cell record
 ([runs/spare_cells.rst](runs/spare_cells.rst)) gives the runs.
 
-![Release 1.0 with spare clusters, run Q1](runs/routed_spare.png)
-![150 MHz grade with spare clusters, run Q2](runs/routed_150_spare.png)
+![Release 1.0 with spare clusters, run Q3](runs/routed_spare.png)
+![150 MHz grade with spare clusters, run Q4](runs/routed_150_spare.png)
 
 The pictures mark each cluster by a hatched box; the IR maps of the spare
 layouts are [runs/ir_map_spare.png](runs/ir_map_spare.png) and
@@ -215,6 +211,44 @@ limitations: the shift-mode rst_n arcs are up to 0.31 ns pessimistic,
 since the raised value is the flip-flops' insertion and the worst register
 is a clock gate; the rings stay in Q1 and Q2; and the grade's margin with
 grounded fill stays thin (+0.035 ns).
+
+## Release 1.3
+
+Release 1.3 mends two faults at the ports and the placement of one root
+gate, and lays out all four levels again from the changed RTL and scripts
+([runs/release_1_3.rst](runs/release_1_3.rst)):
+
+- A RESET packet for the output link or the datapath now reaches out_valid
+  and out_data only just after a rising edge of host_clk. The request is
+  synchronized to host_clk before it asserts the link's reset, and the
+  output FIFO's write side follows the read side into reset and out of it
+  (interface specification, section 6). Before, the pins were cleared at a
+  core clock edge between two host_clk rises.
+- A RESET packet during BIST no longer makes BIST fail on fault-free
+  macros. The SRAM wrappers' read registers and the reader's stop handshake
+  are reset by rst_n alone, so a RESET during BIST resets its domains and
+  BIST still reports 0x3F on a good chip (interface specification,
+  section 5).
+- The clock-tree script finds the seven root gates by query and places all
+  of them, the direct-bin unit's gate included, at the core centre, and
+  `make clock-insertion` fails unless each lies within 30 um of it.
+
+The bench runs link_resets and bist_resets and an assertion on the link
+pins show both faults: they fail on the RTL of release 1.2.1 and pass on
+release 1.3's, at both grades. The sign-off command takes twelve bench runs
+at most, so these two run in the project's own bench targets and not in
+the sign-off's bench.
+
+The grade's first layout with the new RTL (K4) signed off, but its setup
+slack with grounded fill was -0.056 ns (F15). The grade's ECO margin went
+from 0.20 to 0.35 ns, and the next layout (K5) leaves +0.096 ns with
+grounded fill (F16). Release 1.0's flow settings are unchanged.
+
+signoff/pending lists what is open: the views check of M8 on the grade,
+mended after M8 but not yet rerun from a clean checkout, the width of one
+spare cluster of Q3, and the kit's extra DRC rules, which the sign-off run
+leaves out at this size and which were not run on release 1.3's GDS. The limitations of release 1.2.1 stand, with the
+figures of the new layouts in the integration notes, section 7.
 
 ## Using the repository
 

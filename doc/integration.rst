@@ -459,12 +459,11 @@ M8     K5      flow      floating  +0.272    +0.070
 M8     K5      flow      grounded  +0.233    +0.089
 R7     K5      sign-off  none      +0.251    +0.043
 F16    K5      sign-off  grounded  +0.096    +0.071
-F18    Q4      sign-off  grounded  -         -
+F18    Q4      sign-off  grounded  +0.093    +0.072
 =====  ======  ========  ========  ========  ========
 
-Every slack stays positive with fill. In M8, ``make fill-timing
-FILL_TIMING_STRICT=1`` and ``make fill-slack`` passed on E3, K5 and Q3, and
-had not run on Q4 when this was written (F18 is open).
+Every slack stays positive with fill, and in M8 ``make fill-timing
+FILL_TIMING_STRICT=1`` and ``make fill-slack`` passed on all four levels.
 Grounded fill costs 0.141 ns of setup on release 1.0 and 0.052 ns on the
 grade in the flow's timing, and 0.133 ns and 0.155 ns in the sign-off's,
 where the grade's worst path with fill is not its worst without. Hold

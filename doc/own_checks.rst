@@ -524,7 +524,7 @@ dufur            E3      +0.382        +0.042        F14
 dufur_150        K4      -0.056        +0.071        F15
 dufur_150        K5      +0.096        +0.071        F16
 dufur_spare      Q3      +0.370        +0.043        F17
-dufur_150_spare  Q4      not finished  not finished  F18
+dufur_150_spare  Q4      +0.093        +0.072        F18
 ===============  ======  ============  ============  ===
 
 12 Running

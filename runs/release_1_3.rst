@@ -123,21 +123,21 @@ and built Q4 from K5 in nine rounds of the spare ECO. Its four runs of the
 sign-off command with the release bars are R6 to R9. The results are given
 in the following table.
 
-================================  =======  =======  =======  ============
+================================  =======  =======  =======  =======
 Figure                            E3 (R6)  K5 (R7)  Q3 (R8)  Q4 (R9)
-================================  =======  =======  =======  ============
+================================  =======  =======  =======  =======
 Verdict                           PASS     PASS     PASS     FAIL
 Setup, hold (ns)                  +0.515   +0.251   +0.502   +0.246
                                   +0.028   +0.043   +0.028   +0.043
-Grounded fill, setup (ns)         +0.382   +0.096   +0.370   not finished
-Two tones, idle (of full load)    68.2%    68.3%    68.2%    not finished
-                                  6.2%     6.3%     6.2%     not finished
-Clock insertion (ns)              2.036    2.192    2.036    not finished
-Root gates from the centre (µm)   21.1     20.2     21.1     not finished
-IR drop at 1.25 x, VDD (own map)  1.38%    1.23%    1.38%    not finished
+Grounded fill, setup (ns)         +0.382   +0.096   +0.370   +0.093
+Two tones, idle (of full load)    68.2%    68.3%    68.2%    68.3%
+                                  6.2%     6.3%     6.2%     6.3%
+Clock insertion (ns)              2.036    2.192    2.036    2.192
+Root gates from the centre (µm)   21.1     20.2     21.1     20.2
+IR drop at 1.25 x, VDD (own map)  1.38%    1.23%    1.38%    1.23%
 Synthesized, logic cells          54,090   56,254   54,090   56,254
                                   51,982   54,305   51,982   54,305
-================================  =======  =======  =======  ============
+================================  =======  =======  =======  =======
 
 Against release 1.2.1 (E2 and K3), two tones fell from 68.4% to 68.2% on
 release 1.0 and from 68.7% to 68.3% on the grade, idle stayed at 6.2% and
@@ -184,10 +184,11 @@ count of excepted endpoints must agree exactly. S10 ran the figure checks
 with ``--record`` on M8's Q4 and renewed the row. The release check of
 that level has not run again since.
 
-At the time of this record M8 had finished 61 of its 74 steps: 58 passed
-and 3 failed (views-check_dufur_150, spare-figures_dufur_spare,
-signoff_dufur_150_spare). The other 13 steps were still running. Their
-results are not part of this record.
+At the time of this record M8 had finished 74 of its 74 steps: 70 passed
+and 4 failed (views-check_dufur_150, spare-figures_dufur_spare,
+signoff_dufur_150_spare, views-check_dufur_150_spare). M8 took 190
+minutes. The grade's spare level failed views-check on the same arc as the
+grade, with the script of 7a9b1f6, and V1 did not cover it.
 
 4 Not run
 =========

@@ -34,19 +34,19 @@ dufur_150,wire_length_um,3.26647e+06
 dufur_150_spare,bench_steady_from_ns,57942
 dufur_150_spare,bench_steady_to_ns,276342
 dufur_150_spare,bench_tone_updates_per_frame,8
-dufur_150_spare,cell_area_um2,1.13688e+06
+dufur_150_spare,cell_area_um2,1.14091e+06
 dufur_150_spare,core_area_um2,2.91959e+06
 dufur_150_spare,die_area_um2,5.85156e+06
-dufur_150_spare,excepted_endpoints,17636
+dufur_150_spare,excepted_endpoints,17640
 dufur_150_spare,exceptions,16
-dufur_150_spare,hold_slack_ns,0.043946
+dufur_150_spare,hold_slack_ns,0.04325
 dufur_150_spare,max_delays_ns,6.667
 dufur_150_spare,period_ns,6.667
-dufur_150_spare,power_mw,54.9694
-dufur_150_spare,setup_slack_ns,0.166009
-dufur_150_spare,synth_cells,56071
+dufur_150_spare,power_mw,55.0039
+dufur_150_spare,setup_slack_ns,0.246212
+dufur_150_spare,synth_cells,56254
 dufur_150_spare,timed_endpoints,55740
-dufur_150_spare,wire_length_um,3.25122e+06
+dufur_150_spare,wire_length_um,3.27777e+06
 dufur_spare,bench_steady_from_ns,58062
 dufur_spare,bench_steady_to_ns,276462
 dufur_spare,bench_tone_updates_per_frame,8

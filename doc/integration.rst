@@ -530,10 +530,16 @@ dufur_150_spare  K5           ``make gds SPARE=1 GRADE=150``    build/grade_150_
 
 The clusters lie on a grid of 10 x 10 points over the 1708.8 µm core. The
 flow asks for a pitch of 180 µm and divides the core into equal steps of
-170.9 µm. Each point is moved by up to 40 µm, or 80 µm where no nearer site
-is usable, towards the most free row length, and a point is kept only where
-standard-cell rows lie all round it and no routing channel (soft blockage)
-is near. The cells of a cluster are listed in the following table.
+170.9 µm. A point is kept only where standard-cell rows lie all round it
+and no routing channel (soft blockage) is near. Each point is moved by up
+to 40 µm, or 80 µm where no nearer point is usable or has room for the
+cluster's two flip-flops, towards that room and then towards the most clear
+row length. Clear row length is the fill cells' length less the Metal1
+wires that cross them and the places where an earlier round of the ECO
+left the router no way into a spare's pin. The flip-flops and the clock
+gate go first, each into the clear gap nearest its point, taken in whole
+cell widths from the gap's start; the legalizer places the other cells
+around them. The cells of a cluster are listed in the following table.
 
 =====  ================  ========================  =======================================
 Kind   Cell              Count                     Function

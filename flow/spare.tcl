@@ -94,49 +94,176 @@ proc usable {x y} {
     return 1
 }
 
-# Free row length in bins of 10 um, from the fill cells
-set bin 10.0
-array set free {}
+# Free row runs: abutting fill cells merged, by row, in database units
+set site   [expr {round(0.48 * $dbu)}]
+set row_dy [expr {round(3.78 * $dbu)}]
+set row_y0 {}
+set row_origin {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set row_origin [$box yMin] [list [$box xMin] [$row getOrient]]
+    if {$row_y0 eq {} || [$box yMin] < $row_y0} {
+        set row_y0 [$box yMin]
+    }
+}
+array set runs {}
+set spacers {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
     set box [$inst getBBox]
-    set key "[expr {int([microns [$box xMin]] / $bin)}],[expr {int([microns [$box yMin]] / $bin)}]"
-    set free($key) [expr {([info exists free($key)] ? $free($key) : 0.0) + [microns [$box getDX]]}]
+    lappend spacers [list [$box yMin] [$box xMin] [$box xMax]]
+}
+foreach item [lsort -integer -index 1 $spacers] {
+    lassign $item y a b
+    if {[info exists runs($y)] && [lindex $runs($y) end 1] == $a} {
+        lset runs($y) end 1 $b
+    } else {
+        lappend runs($y) [list $a $b]
+    }
 }
 
-proc free_near {x y} {
+# Signal wires cross the fill cells on Metal1. A spare there would short
+# them, so no spare goes onto such a shape, nor onto a place where an
+# earlier try left the router no way into a spare's pins.
+set keep_clear [list [[ord::get_db_tech] findLayer Metal1]]
+set margin  [expr {round(0.25 * $dbu)}]
+set metal1  {}
+set walk  [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    $walk begin $wire
+    while {[$walk next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL" || [$via getBottomLayer] ni $keep_clear} continue
+        } elseif {[$shape getTechLayer] ni $keep_clear} {
+            continue
+        }
+        set box [$shape getBox]
+        lappend metal1 [list [expr {[$box xMin] - $margin}] [$box yMin] [expr {[$box xMax] + $margin}] [$box yMax]]
+    }
+}
+
+set avoid [expr {[info exists ::env(SPARE_AVOID)] ? $::env(SPARE_AVOID) : ""}]
+set avoided {}
+if {$avoid ne "" && [file exists $avoid]} {
+    set places [open $avoid]
+    foreach line [split [read $places] "\n"] {
+        if {[llength $line] != 4} continue
+        lappend avoided [lmap value $line { expr {round($value * $dbu)} }]
+    }
+    close $places
+}
+
+# Clear runs: each free run less the shapes and places that cross its row
+array set blocked {}
+foreach box [concat $metal1 $avoided] {
+    lassign $box bx0 by0 bx1 by1
+    for {set y [expr {$row_y0 + (($by0 - $row_y0) / $row_dy) * $row_dy}]} {$y < $by1} {incr y $row_dy} {
+        if {[info exists runs($y)] && $y + $row_dy > $by0} {
+            lappend blocked($y) [list $bx0 $bx1]
+        }
+    }
+}
+# Each piece is cut to whole sites
+proc add_piece {name origin a b} {
+    upvar $name pieces
+    set a [expr {$origin + (($a - $origin + $::site - 1) / $::site) * $::site}]
+    set b [expr {$origin + (($b - $origin) / $::site) * $::site}]
+    if {$b > $a} {
+        lappend pieces [list $a $b]
+    }
+}
+array set clear {}
+foreach y [array names runs] {
+    set origin [lindex [dict get $row_origin $y] 0]
+    set cuts [expr {[info exists blocked($y)] ? [lsort -integer -index 0 $blocked($y)] : {}}]
+    set pieces {}
+    foreach run $runs($y) {
+        lassign $run a b
+        foreach cut $cuts {
+            lassign $cut c d
+            if {$d <= $a} continue
+            if {$c >= $b} break
+            if {$c > $a} {
+                add_piece pieces $origin $a $c
+            }
+            set a [expr {max($a, $d)}]
+        }
+        if {$b > $a} {
+            add_piece pieces $origin $a $b
+        }
+    }
+    set clear($y) $pieces
+}
+
+# Clear row length and room for flip-flops in bins of 10 um
+set bin 10.0
+set dff_at     [lsearch -exact $cluster_cells dff]
+set flop_width [[[ord::get_db] findMaster [lindex $cluster_cells [expr {$dff_at + 1}]]] getWidth]
+set flops_per_cluster [lindex $cluster_cells [expr {$dff_at + 2}]]
+array set free {}
+array set slots {}
+set step [expr {round($bin * $dbu)}]
+foreach y [lsort -integer [array names clear]] {
+    set j [expr {int([microns $y] / $bin)}]
+    foreach piece $clear($y) {
+        lassign $piece a b
+        # Length by bin, and each whole flip-flop's width from the piece's
+        # start in the bin of its centre
+        for {set i [expr {$a / $step}]} {$i * $step < $b} {incr i} {
+            set length [expr {min($b, ($i + 1) * $step) - max($a, $i * $step)}]
+            set free($i,$j) [expr {([info exists free($i,$j)] ? $free($i,$j) : 0.0) + [microns $length]}]
+        }
+        for {set c [expr {$a + $flop_width / 2}]} {$c + $flop_width / 2 <= $b} {incr c $flop_width} {
+            set key "[expr {$c / $step}],$j"
+            set slots($key) [expr {([info exists slots($key)] ? $slots($key) : 0) + 1}]
+        }
+    }
+}
+
+proc room_near {x y} {
     set total 0.0
+    set flops 0
     for {set i [expr {int(($x - 30) / $::bin)}]} {$i <= int(($x + 30) / $::bin)} {incr i} {
         for {set j [expr {int(($y - 15) / $::bin)}]} {$j <= int(($y + 15) / $::bin)} {incr j} {
             if {[info exists ::free($i,$j)]} {
                 set total [expr {$total + $::free($i,$j)}]
             }
+            if {[info exists ::slots($i,$j)]} {
+                incr flops $::slots($i,$j)
+            }
         }
     }
-    return $total
+    list [expr {min($flops, $::flops_per_cluster)}] $total
 }
 
-# Each point moves up to 40 um towards the most free row length, so that a
-# cluster stays compact where the logic is dense
+# Each point moves up to 40 um towards room for the cluster's flip-flops
+# and then the most clear row length, so that a cluster stays compact where
+# the logic is dense. Up to 80 um where no nearer point is usable or has
+# room for the flip-flops.
 set points {}
 for {set j 0} {$j < $up} {incr j} {
     for {set i 0} {$i < $across} {incr i} {
         set best {}
-        set best_free -1.0
+        set best_room {-1 -1.0}
         foreach offsets {{0 -20 20 -40 40} {-60 60 -80 80 0 -20 20 -40 40}} {
             foreach dy $offsets {
                 foreach dx $offsets {
                     set x [expr {$x0 + ($i + 0.5) * $step_x + $dx}]
                     set y [expr {$y0 + ($j + 0.5) * $step_y + $dy}]
                     if {![usable $x $y]} continue
-                    set room [free_near $x $y]
-                    if {$room > $best_free + 1.0} {
+                    lassign [room_near $x $y] flops length
+                    lassign $best_room best_flops best_length
+                    if {$flops > $best_flops || ($flops == $best_flops && $length > $best_length + 1.0)} {
                         set best [list $x $y]
-                        set best_free $room
+                        set best_room [list $flops $length]
                     }
                 }
             }
-            if {$best ne {}} break
+            if {$best ne {} && [lindex $best_room 0] == $flops_per_cluster} break
         }
         if {$best ne {}} {
             lappend points $best
@@ -153,16 +280,14 @@ puts [format "spare: grid %d x %d at %.1f x %.1f um, %d clusters" $across $up $s
 # that the clusters take change
 remove_fillers
 
-# Signal wires cross the fill cells on Metal1. A spare there would short
-# them, so each such shape near a cluster is kept clear by a placement
-# blockage for as long as the spares are placed.
-set keep_clear [list [[ord::get_db_tech] findLayer Metal1]]
-set margin  [expr {round(0.25 * $dbu)}]
+# Each Metal1 shape near a cluster, and each avoided place, is kept clear
+# by a placement blockage for as long as the spares are placed
 set reach_x 100.0
 set reach_y 60.0
 proc near_cluster {box} {
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+    lassign $box bx0 by0 bx1 by1
+    set x [expr {($bx0 + $bx1) / 2.0 / $::dbu}]
+    set y [expr {($by0 + $by1) / 2.0 / $::dbu}]
     foreach point $::points {
         lassign $point px py
         if {abs($x - $px) < $::reach_x && abs($y - $py) < $::reach_y} {
@@ -173,42 +298,66 @@ proc near_cluster {box} {
 }
 
 set keepouts {}
-set walk  [odb::dbWireShapeItr]
-set shape [odb::dbShape]
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} continue
-    $walk begin $wire
-    while {[$walk next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL" || [$via getBottomLayer] ni $keep_clear} continue
-        } elseif {[$shape getTechLayer] ni $keep_clear} {
-            continue
-        }
-        set box [$shape getBox]
-        if {![near_cluster $box]} continue
-        lappend keepouts [odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [$box yMin] \
-                              [expr {[$box xMax] + $margin}] [$box yMax]]
+foreach box $metal1 {
+    if {[near_cluster $box]} {
+        lappend keepouts [odb::dbBlockage_create $block {*}$box]
     }
 }
 puts "spare: [llength $keepouts] Metal1 shapes kept clear"
+foreach box $avoided {
+    lappend keepouts [odb::dbBlockage_create $block {*}$box]
+}
+puts "spare: [llength $avoided] places avoided[expr {$avoid ne {} ? " from $avoid" : {}}]"
 
-# Places where an earlier try left the router no way into a spare's pins
-set avoid [expr {[info exists ::env(SPARE_AVOID)] ? $::env(SPARE_AVOID) : ""}]
-if {$avoid ne "" && [file exists $avoid]} {
-    set places [open $avoid]
-    set count 0
-    foreach line [split [read $places] "\n"] {
-        if {[llength $line] != 4} continue
-        lassign [lmap value $line { expr {round($value * $dbu)} }] ax0 ay0 ax1 ay1
-        lappend keepouts [odb::dbBlockage_create $block $ax0 $ay0 $ax1 $ay1]
-        incr count
+# The flip-flops and clock gates are the widest spares, and the legalizer
+# can find no gap for them among locked cells near a dense point. Each
+# goes into the clear gap nearest its cluster's point, widest first. A
+# piece is taken in whole cell widths from its start, as its room was
+# counted, so that a cell never spoils the room for the next.
+proc take_gap {inst px py} {
+    set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set best {}
+    set best_distance {}
+    foreach y [lsort -integer [array names ::clear]] {
+        set dy [expr {abs($y + $height / 2 - $py)}]
+        if {$dy > 40 * $::dbu} continue
+        set orient [lindex [dict get $::row_origin $y] 1]
+        set index 0
+        foreach piece $::clear($y) {
+            lassign $piece a b
+            set room [expr {($b - $a) / $width}]
+            set k [expr {min(max(round(double($px - $width / 2 - $a) / $width), 0), $room - 1)}]
+            set x [expr {$a + $k * $width}]
+            if {$room > 0} {
+                set distance [expr {abs($x + $width / 2 - $px) + $dy}]
+                if {$best eq {} || $distance < $best_distance} {
+                    set best [list $y $index $x $orient]
+                    set best_distance $distance
+                }
+            }
+            incr index
+        }
     }
-    close $places
-    puts "spare: $count places avoided from $avoid"
+    if {$best eq {}} {
+        return 0
+    }
+    lassign $best y index x orient
+    lassign [lindex $::clear($y) $index] a b
+    set left  [expr {$x > $a ? [list [list $a $x]] : {}}]
+    set right [expr {$x + $width < $b ? [list [list [expr {$x + $width}] $b]] : {}}]
+    set ::clear($y) [lreplace $::clear($y) $index $index {*}$left {*}$right]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    return 1
 }
 
+proc wider {a b} {
+    expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}
+}
+set wide_cell [[[ord::get_db] findMaster $gate_cell] getWidth]
+set gapped 0
 set spares {}
 set cluster 0
 foreach point $points {
@@ -246,9 +395,15 @@ foreach point $points {
             $iterm connect $net
         }
     }
+    foreach inst [lsort -command wider [lmap inst $spares { expr {[string match ${prefix}_* [$inst getName]] ? $inst : [continue]} }]] {
+        if {[[$inst getMaster] getWidth] < $wide_cell} break
+        if {[take_gap $inst [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]} {
+            incr gapped
+        }
+    }
     incr cluster
 }
-puts "spare: [llength $spares] cells"
+puts "spare: [llength $spares] cells, $gapped wide ones in the clear gap nearest their point"
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -157,16 +157,6 @@ if {$avoid ne "" && [file exists $avoid]} {
     close $places
 }
 
-# Clear runs: each free run less the shapes and places that cross its row
-array set blocked {}
-foreach box [concat $metal1 $avoided] {
-    lassign $box bx0 by0 bx1 by1
-    for {set y [expr {$row_y0 + (($by0 - $row_y0) / $row_dy) * $row_dy}]} {$y < $by1} {incr y $row_dy} {
-        if {[info exists runs($y)] && $y + $row_dy > $by0} {
-            lappend blocked($y) [list $bx0 $bx1]
-        }
-    }
-}
 # Each piece is cut to whole sites
 proc add_piece {name origin a b} {
     upvar $name pieces
@@ -176,28 +166,50 @@ proc add_piece {name origin a b} {
         lappend pieces [list $a $b]
     }
 }
-array set clear {}
-foreach y [array names runs] {
-    set origin [lindex [dict get $row_origin $y] 0]
-    set cuts [expr {[info exists blocked($y)] ? [lsort -integer -index 0 $blocked($y)] : {}}]
-    set pieces {}
-    foreach run $runs($y) {
-        lassign $run a b
-        foreach cut $cuts {
-            lassign $cut c d
-            if {$d <= $a} continue
-            if {$c >= $b} break
-            if {$c > $a} {
-                add_piece pieces $origin $a $c
+
+# Clear runs: each free run less the boxes that cross its row, as a
+# dictionary of rows
+proc clear_runs {boxes} {
+    array set blocked {}
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        for {set y [expr {$::row_y0 + (($by0 - $::row_y0) / $::row_dy) * $::row_dy}]} {$y < $by1} {incr y $::row_dy} {
+            if {[info exists ::runs($y)] && $y + $::row_dy > $by0} {
+                lappend blocked($y) [list $bx0 $bx1]
             }
-            set a [expr {max($a, $d)}]
-        }
-        if {$b > $a} {
-            add_piece pieces $origin $a $b
         }
     }
-    set clear($y) $pieces
+    set result {}
+    foreach y [lsort -integer [array names ::runs]] {
+        set origin [lindex [dict get $::row_origin $y] 0]
+        set cuts [expr {[info exists blocked($y)] ? [lsort -integer -index 0 $blocked($y)] : {}}]
+        set pieces {}
+        foreach run $::runs($y) {
+            lassign $run a b
+            foreach cut $cuts {
+                lassign $cut c d
+                if {$d <= $a} continue
+                if {$c >= $b} break
+                if {$c > $a} {
+                    add_piece pieces $origin $a $c
+                }
+                set a [expr {max($a, $d)}]
+            }
+            if {$b > $a} {
+                add_piece pieces $origin $a $b
+            }
+        }
+        dict set result $y $pieces
+    }
+    return $result
 }
+
+# The points are chosen on the runs less the Metal1 shapes alone, so that
+# they stay where they are from one round of the ECO to the next and only
+# the cells that the router blamed move. The cells go into the runs less
+# the avoided places as well.
+set room_runs [clear_runs $metal1]
+array set clear [clear_runs [concat $metal1 $avoided]]
 
 # Clear row length and room for flip-flops in bins of 10 um
 set bin 10.0
@@ -207,9 +219,9 @@ set flops_per_cluster [lindex $cluster_cells [expr {$dff_at + 2}]]
 array set free {}
 array set slots {}
 set step [expr {round($bin * $dbu)}]
-foreach y [lsort -integer [array names clear]] {
+dict for {y pieces} $room_runs {
     set j [expr {int([microns $y] / $bin)}]
-    foreach piece $clear($y) {
+    foreach piece $pieces {
         lassign $piece a b
         # Length by bin, and each whole flip-flop's width from the piece's
         # start in the bin of its centre
@@ -311,9 +323,11 @@ puts "spare: [llength $avoided] places avoided[expr {$avoid ne {} ? " from $avoi
 
 # The flip-flops and clock gates are the widest spares, and the legalizer
 # can find no gap for them among locked cells near a dense point. Each
-# goes into the clear gap nearest its cluster's point, widest first. A
-# piece is taken in whole cell widths from its start, as its room was
-# counted, so that a cell never spoils the room for the next.
+# goes into the clear gap nearest its cluster's point, widest first, and
+# within 40 um of the point across where there is one, so that the cluster
+# stays compact. A piece is taken in whole cell widths from its start, as
+# its room was counted, so that a cell never spoils the room for the next.
+set gap_reach [expr {40 * $dbu}]
 proc take_gap {inst px py} {
     set width  [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
@@ -321,7 +335,7 @@ proc take_gap {inst px py} {
     set best_distance {}
     foreach y [lsort -integer [array names ::clear]] {
         set dy [expr {abs($y + $height / 2 - $py)}]
-        if {$dy > 40 * $::dbu} continue
+        if {$dy > $::gap_reach} continue
         set orient [lindex [dict get $::row_origin $y] 1]
         set index 0
         foreach piece $::clear($y) {
@@ -330,7 +344,10 @@ proc take_gap {inst px py} {
             set k [expr {min(max(round(double($px - $width / 2 - $a) / $width), 0), $room - 1)}]
             set x [expr {$a + $k * $width}]
             if {$room > 0} {
-                set distance [expr {abs($x + $width / 2 - $px) + $dy}]
+                set dx [expr {abs($x + $width / 2 - $px)}]
+                # Beyond the reach across, a gap counts only where no
+                # nearer one is left
+                set distance [expr {$dx + $dy + ($dx > $::gap_reach ? 1000 * $::dbu : 0)}]
                 if {$best eq {} || $distance < $best_distance} {
                     set best [list $y $index $x $orient]
                     set best_distance $distance

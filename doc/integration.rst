@@ -534,12 +534,14 @@ flow asks for a pitch of 180 µm and divides the core into equal steps of
 and no routing channel (soft blockage) is near. Each point is moved by up
 to 40 µm, or 80 µm where no nearer point is usable or has room for the
 cluster's two flip-flops, towards that room and then towards the most clear
-row length. Clear row length is the fill cells' length less the Metal1
-wires that cross them and the places where an earlier round of the ECO
-left the router no way into a spare's pin. The flip-flops and the clock
-gate go first, each into the clear gap nearest its point, taken in whole
-cell widths from the gap's start; the legalizer places the other cells
-around them. The cells of a cluster are listed in the following table.
+row length, which is the fill cells' length less the Metal1 wires that
+cross them. The flip-flops and the clock gate go first, each into the
+nearest clear gap within 40 µm of the point across (further only where no
+such gap is left), taken in whole cell widths from the gap's start; the
+legalizer places the other cells around them. A cell next to which the
+router leaves a violation is placed elsewhere in the ECO's next round,
+while the points stay. The cells of a cluster are listed in the following
+table.
 
 =====  ================  ========================  =======================================
 Kind   Cell              Count                     Function

@@ -324,9 +324,10 @@ puts "spare: [llength $avoided] places avoided[expr {$avoid ne {} ? " from $avoi
 # The flip-flops and clock gates are the widest spares, and the legalizer
 # can find no gap for them among locked cells near a dense point. Each
 # goes into the clear gap nearest its cluster's point, widest first, and
-# within 40 um of the point across where there is one, so that the cluster
-# stays compact. A piece is taken in whole cell widths from its start, as
-# its room was counted, so that a cell never spoils the room for the next.
+# within 40 um of the point across and up where there is one, so that the
+# cluster stays compact; where there is none, into the nearest gap within
+# 120 um. A piece is taken in whole cell widths from its start, as its room
+# was counted, so that a cell never spoils the room for the next.
 set gap_reach [expr {40 * $dbu}]
 proc take_gap {inst px py} {
     set width  [[$inst getMaster] getWidth]
@@ -335,7 +336,7 @@ proc take_gap {inst px py} {
     set best_distance {}
     foreach y [lsort -integer [array names ::clear]] {
         set dy [expr {abs($y + $height / 2 - $py)}]
-        if {$dy > $::gap_reach} continue
+        if {$dy > 3 * $::gap_reach} continue
         set orient [lindex [dict get $::row_origin $y] 1]
         set index 0
         foreach piece $::clear($y) {
@@ -345,9 +346,9 @@ proc take_gap {inst px py} {
             set x [expr {$a + $k * $width}]
             if {$room > 0} {
                 set dx [expr {abs($x + $width / 2 - $px)}]
-                # Beyond the reach across, a gap counts only where no
-                # nearer one is left
-                set distance [expr {$dx + $dy + ($dx > $::gap_reach ? 1000 * $::dbu : 0)}]
+                # Beyond the reach, a gap counts only where no nearer one
+                # is left
+                set distance [expr {$dx + $dy + ($dx > $::gap_reach || $dy > $::gap_reach ? 1000 * $::dbu : 0)}]
                 if {$best eq {} || $distance < $best_distance} {
                     set best [list $y $index $x $orient]
                     set best_distance $distance

@@ -24,10 +24,12 @@ count core cycles, such as the status interval and the BIST run.
 Each figure in this document names the run that made it. Run E3 is the
 final layout of release 1.0 in release 1.3 and K5 that of the 150 MHz
 grade, both built by ``make signoff`` from a clean checkout of commit
-7a9b1f6 (run M8). R6 and R7 are the whole sign-off runs on them with the
-release bars, and Q3 and Q4 are the same layouts with spare cells. Figures
+7a9b1f6 (run M8) and again, with the same DEF, of commit 556d12d (run M9).
+R6 and R7 are M8's whole sign-off runs on them with the release bars, and
+R10 and R11 M9's, with the same figures. Q5 and Q6 are the same layouts
+with spare cells, built by M9 and judged by its runs R12 and R13. Figures
 marked E3 views come from ``make views-check`` on the views of E3 in M8
-(section 6.3).
+and M9 (section 6.3).
 
 1 Board connections
 ===================
@@ -441,8 +443,8 @@ the sign-off's extraction does. The slacks with each fill model are given
 in the following table in ns, as the function mode's worst setup at the
 slow corner and the worst hold at the fast corner. The flow's own timing
 of the fill (``make fill-timing``) and the sign-off's slack check with
-every fill square grounded (``make fill-slack``, runs F14, F16, F17 and
-F18) are steps of M8 on each level. Setup and hold TNS are zero in every
+every fill square grounded (``make fill-slack``, runs F14 and F16 in M8,
+F21 and F22 in M9) are steps of ``make signoff`` on each level. Setup and hold TNS are zero in every
 row.
 
 =====  ======  ========  ========  ========  ========
@@ -453,16 +455,16 @@ M8     E3      flow      floating  +0.551    +0.070
 M8     E3      flow      grounded  +0.478    +0.075
 R6     E3      sign-off  none      +0.515    +0.028
 F14    E3      sign-off  grounded  +0.382    +0.042
-F17    Q3      sign-off  grounded  +0.370    +0.043
+F21    Q5      sign-off  grounded  +0.375    +0.042
 M8     K5      flow      none      +0.285    +0.056
 M8     K5      flow      floating  +0.272    +0.070
 M8     K5      flow      grounded  +0.233    +0.089
 R7     K5      sign-off  none      +0.251    +0.043
 F16    K5      sign-off  grounded  +0.096    +0.071
-F18    Q4      sign-off  grounded  +0.093    +0.072
+F22    Q6      sign-off  grounded  +0.096    +0.071
 =====  ======  ========  ========  ========  ========
 
-Every slack stays positive with fill, and in M8 ``make fill-timing
+Every slack stays positive with fill, and in M8 and M9 ``make fill-timing
 FILL_TIMING_STRICT=1`` and ``make fill-slack`` passed on all four levels.
 Grounded fill costs 0.141 ns of setup on release 1.0 and 0.052 ns on the
 grade in the flow's timing, and 0.133 ns and 0.155 ns in the sign-off's,
@@ -564,7 +566,7 @@ tie    sg13g2_tielo      4, or 5 with a clock      Tie-low cell, at most 8 pins 
 A cell is named spare_c<NN>_<kind>_<k>, where NN is the cluster's number from
 00 and k counts the cells of one kind from 0, and the tie nets are named
 spare_c<NN>_low_<k>. Either spare layout holds 76 clusters with 1,368 cells
-and 21,305 µm² of cell area (runs Q3 and Q4 of the release 1.3 record).
+and 21,305 µm² of cell area (runs Q5 and Q6 of the release 1.3 record).
 
 The ECO places the clusters into the routed layout with the original cells
 locked. Signal wires cross the fill cells on Metal1, so each Metal1 shape of

@@ -513,7 +513,7 @@ there.
 -----------
 
 The following table gives the worst setup and hold slack of each level in
-ns (runs F14 to F18, record of release 1.3). F15, on the grade's first
+ns (runs F14 to F16, F21 and F22, record of release 1.3). F15, on the grade's first
 layout of release 1.3 (K4), failed, and the grade's ECO margin was widened
 before K5.
 
@@ -523,8 +523,8 @@ Level            Layout  Setup         Hold          Run
 dufur            E3      +0.382        +0.042        F14
 dufur_150        K4      -0.056        +0.071        F15
 dufur_150        K5      +0.096        +0.071        F16
-dufur_spare      Q3      +0.370        +0.043        F17
-dufur_150_spare  Q4      +0.093        +0.072        F18
+dufur_spare      Q5      +0.375        +0.042        F21
+dufur_150_spare  Q6      +0.096        +0.071        F22
 ===============  ======  ============  ============  ===
 
 12 Running

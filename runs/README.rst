@@ -61,6 +61,8 @@ K4   E3's scripts at 6.667 ns, ECO margin 0.20  Final      +0.23  0      +0.06  
 K5   K4 with the grade's ECO margin at 0.35     Final      +0.28  0      +0.06  -         0     1.66
 Q3   E3 with 76 spare clusters, 5 rounds        Final      +0.20  0      +0.06  -         0     1.65
 Q4   K5 with 76 spare clusters, 9 rounds        Final      +0.28  0      +0.06  -         0     1.68
+Q5   E3, wide spares into clear gaps, 6 rounds  Final      +0.20  0      +0.06  -         0     1.65
+Q6   K5, wide spares into clear gaps, 8 rounds  Final      +0.28  0      +0.06  -         0     1.68
 ===  =========================================  =========  =====  =====  =====  ========  ====  ====
 
 Synthesis slacks are the synthesis tool's own estimate before repair. Hold
@@ -124,9 +126,11 @@ The records are:
 
 - release_1_3.rst: the faults of release 1.2.1 at the link pins and under
   BIST and the direct-bin root gate, runs E3, K4, K5, Q3 and Q4, the sign-off
-  runs S6 to S9 on them, runs F14 to F18 with grounded fill, and run M8,
+  runs S6 to S9 on them, runs F14 to F18 with grounded fill, run M8,
   ``make signoff`` from a clean checkout of all four levels with the release
-  runs R6 to R9.
+  runs R6 to R9, the spare layouts Q5 and Q6 with compact clusters, and run
+  M9, ``make signoff`` from a clean checkout with the release runs R10 to
+  R13 and the grounded-fill runs F19 to F22.
 
 - release_1_2_1.rst: runs N1 and N2, the cause of the rings on the spare
   tie nets, runs X4 and X5, the kit's extra DRC rules on the spare layouts'
@@ -166,4 +170,9 @@ reads +0.20 and +0.06 ns. S7 gave +0.087 ns on K4, and S9 and R7 +0.251 ns
 and +0.043 ns on K5, where the flow reads +0.28 and +0.06 ns. With every
 fill square grounded the sign-off's slack check gave +0.382 ns and
 +0.042 ns on E3 (F14), -0.056 ns and +0.071 ns on K4 (F15, failed), and
-+0.096 ns and +0.071 ns on K5 (F16).
++0.096 ns and +0.071 ns on K5 (F16). In M9, R10 and R11 repeated R6 and
+R7 on the same E3 and K5, and R12 and R13 gave +0.506 ns and +0.028 ns on
+Q5 and +0.251 ns and +0.043 ns on Q6, where the flow reads +0.20 and
++0.06 ns, and +0.28 and +0.06 ns. With grounded fill F19 and F20 repeated
+F14 and F16, and F21 and F22 gave +0.375 ns and +0.042 ns on Q5 and
++0.096 ns and +0.071 ns on Q6.

@@ -9,9 +9,11 @@ Release 1.3: packet resets, BIST and the direct-bin root gate
 
 Release 1.3 mends two faults at the chip's ports and one in the clock-tree
 script, and lays out all four levels again. The runs are named E3 (release
-1.0's layout), K4 and K5 (the grade's), Q3 and Q4 (the spare layouts), S6
-to S9 (sign-off runs on them), F14 to F16 (the sign-off's slack with
-grounded fill) and M8 (``make signoff`` from a clean checkout).
+1.0's layout), K4 and K5 (the grade's), Q3 and Q4 (the first spare
+layouts), Q5 and Q6 (the spare layouts of the release), S6 to S10 (sign-off
+runs on them), F14 to F22 (the sign-off's slack with grounded fill), M8 and
+M9 (``make signoff`` from a clean checkout) and R6 to R13 (their runs of the
+sign-off command with the release bars).
 
 1 Faults
 ========
@@ -190,11 +192,115 @@ signoff_dufur_150_spare, views-check_dufur_150_spare). M8 took 190
 minutes. The grade's spare level failed views-check on the same arc as the
 grade, with the script of 7a9b1f6, and V1 did not cover it.
 
-4 Not run
+4 Spare clusters (Q5 and Q6)
+============================
+
+M8's spare-figures step failed on Q3::
+
+    fail  every cluster at most 120 um wide and tall (largest c22, 125.28 x 98.28 um)
+
+The ECO set every spare of a cluster at its point and left the legalizer
+to find room among locked cells. Near a dense point it found no gap for the
+16.8 um flip-flops: in the first rounds of the ECO on a rebuild of E3
+(the same DEF as M8's), c22's 17 other cells lay within 35 um of each
+other and its two flip-flops 43 and 74 um to the right of the nearest. The spare script (flow/spare.tcl) now counts
+clear row length, which is the fill cells' runs less the Metal1 wires
+that cross them, and moves each point first towards room for its two
+flip-flops and then towards the most clear length. The flip-flops and the
+clock gate are placed before the legalizer runs, each into the nearest
+clear gap, less the places that earlier rounds avoided, taken in whole
+cell widths from the gap's start.
+
+Three versions of the script were tried on E3 and K5 before the layouts
+below. They are given in the following table with the ECO's router
+violations by round and the widest cluster, which
+``scripts/spare_figures.py`` or the same measure on the ECO's cell list
+gave.
+
+===================================================  ================================  =======================
+Script                                               Violations by round, E3 and K5    Widest cluster
+===================================================  ================================  =======================
+Points chosen with the avoided places counted        165, 76, 51, 37, 23 (stopped);    c57 136.8 um on E3
+                                                     132, 92, 43, 25, 17 (stopped)     (third round)
+Points on fill less Metal1 alone, wide cells within  165, 44, 24 (stopped)             c57 156.5 um on E3
+40 um across in rows within 40 um                                                      (fourth round)
+The same, and the nearest gap within 120 um in any   165, 44, 24, 11, 4, 0 (Q5);       c64 108.96 um on Q5,
+direction where none is within 40 um                 132, 37, 16, 8, 10, 6, 2, 0 (Q6)  c41 96.00 um on Q6
+===================================================  ================================  =======================
+
+With the avoided places counted in the room around a point, a point moved
+whenever a place near it was avoided, and its whole cluster was placed
+anew, so that each round found new violations. In the second version a
+flip-flop of c57 found no gap within 40 um across in the rows it searched
+and went 138 um across. Q5 and Q6 are E3 and K5 with the spare clusters
+of the third version (commit 556d12d). Their spare figures, from
+``make spare-figures`` on the layouts that M9 also built, are given in the
+following table.
+
+======================================  ==================  ==================
+Figure                                  Q5 (E3)             Q6 (K5)
+======================================  ==================  ==================
+ECO rounds                              6                   8
+Spare cells, area                       1,368, 21,305 um2   1,368, 21,305 um2
+Cells added other than spares, moved    0, 0                0, 0
+Widest cluster (target 120 um)          c64, 108.96 um      c41, 96.00 um
+Worst distance to a cluster             299.5 um            337.4 um
+Mean distance to a cluster              95.0 um             95.0 um
+Flow setup and hold after the ECO (ns)  +0.20, +0.06        +0.28, +0.06
+DEF (MD5, first 8 digits)               15f06ee9            772796cc
+======================================  ==================  ==================
+
+The worst distance grew from 277.8 um on Q3 to 299.5 um on Q5, and is
+337.4 um on Q6, since a point now moves up to 80 um where no nearer
+point has room for its flip-flops. In both layouts the worst cell is
+clkbuf_0__020_. The spare-figures target does not bound this distance;
+the architecture plan gives about 180 um for a regular grid.
+
+5 Make signoff (M9)
+===================
+
+M9 ran ``make signoff`` from a clean checkout of commit 556d12d. In its
+first 80 minutes the ECO trials of section 4 ran beside it on the same
+machine, and then nothing else. Two earlier starts of it, on commits b9d4c17 and
+d008080, were stopped while their spare ECOs ran, when the trials showed
+the scripts of those commits too slow to close or too wide (section 4).
+M9 rebuilt E3 and K5 with the DEF of M8 (MD5 b2155a47 and 4acd1a48), and
+Q5 and Q6 with the DEF of the trials (15f06ee9 and 772796cc). Its runs of
+the sign-off command with the release bars are R10 to R13, and its
+``make fill-slack`` steps F19 to F22. The results are given in the
+following table.
+
+=================================  ========  ========  ========  ========
+Figure                             E3 (R10)  K5 (R11)  Q5 (R12)  Q6 (R13)
+=================================  ========  ========  ========  ========
+Verdict                            PASS      PASS      PASS      PASS
+Setup, hold (ns)                   +0.515    +0.251    +0.506    +0.251
+                                   +0.028    +0.043    +0.028    +0.043
+Grounded fill, setup, hold (ns)    +0.382    +0.096    +0.375    +0.096
+                                   +0.042    +0.071    +0.042    +0.071
+Grounded fill run                  F19       F20       F21       F22
+Two tones, idle (of full load)     68.2%     68.3%     68.2%     68.3%
+                                   6.2%      6.3%      6.2%      6.3%
+Clock insertion (ns)               2.036     2.192     2.036     2.192
+Views, func setup (ns)             +0.434    +0.177    +0.424    +0.177
+Sign-off func setup (ns)           +0.515    +0.251    +0.506    +0.251
+Widest spare cluster (um)          -         -         108.96    96.00
+=================================  ========  ========  ========  ========
+
+Every own step passed on every level: floorplan targets, gated share,
+scan shift, netlist X check, power ratios, IR map, clock insertion, idle
+memories, fill timing, fill slack, BIST on the netlist, bench checks,
+reset states, spare figures, views, views check and pinout. M9 passed
+74 of 74 steps in 195 minutes. The release check's record item passed on all
+four levels against runs/signoff.csv, whose rows S6 to S10 wrote, and the frozen
+check of Q5 and Q6 found no change to ports, logic, placement, clock tree,
+pins, pin order or outline beyond the spares.
+
+6 Not run
 =========
 
 The kit's extra DRC rules, which the sign-off run leaves out at this size,
-were not run on the GDS of release 1.3. On release 1.2.1's GDS they found no
+were not run on the GDS of release 1.3 (E3, K5, Q5, Q6). On release 1.2.1's GDS they found no
 marker (runs X2 to X5), and each such run takes two to three hours on one
 core.
 

@@ -14,62 +14,53 @@ SRAMs and sits in a 63-pad ring.
 ![Final layout, run E3](runs/routed.png)
 ![Final layout of the 150 MHz grade, run K5](runs/routed_150.png)
 
-Release 1.3 is **not yet signed off**. `make signoff` from a clean checkout
-of commit 7a9b1f6 (run M8) built all four layouts, E3 (137.5 MHz), K5 (the
-150 MHz grade, `GRADE=150`), and Q3 and Q4 with spare cells for metal-only
-changes (`SPARE=1`). The sign-off command ended SIGNOFF PASS with the
-release bars on `dufur`, `dufur_150` and `dufur_spare`. On
-`dufur_150_spare` it ended SIGNOFF FAIL on its record check alone, where a
-figure of the new layout (17,640 excepted endpoints) met the row of the
-earlier one (17,636); run S10 renewed the row, and that release check has
-not run again. M8 passed 70 of its 74 steps, and three own checks failed.
-views-check of the grade and of its spare level found a timing model's
-rst_n arc 0.0017 ns optimistic, against a limit of 0.001 ns; the views
-script was corrected (commit 3270bf8), and views and views-check then
-passed on E3 and K5 (run V1), but not yet on Q4. The spare figures of Q3
-found cluster c22 125 um wide, against 120 um. No `make signoff` from a
-clean checkout has run with the corrected script yet, and the kit's extra
-DRC rules were not run on the GDS of release 1.3. These items stand in
-signoff/pending and [runs/release_1_3.rst](runs/release_1_3.rst). Release 1.2.1 (run M7)
-remains the last release signed off in full.
+Release 1.3 is signed off. `make signoff` from a clean checkout of commit
+556d12d (run M9) built all four layouts, E3 (137.5 MHz), K5 (the 150 MHz
+grade, `GRADE=150`), and Q5 and Q6 with spare cells for metal-only changes
+(`SPARE=1`), and passed 74 of 74 steps: the sign-off command ended SIGNOFF PASS
+with the release bars on all four levels (runs R10 to R13), and every own
+check passed. E3 and K5 are identical to the layouts of the earlier run M8;
+Q5 and Q6 replace its Q3 and Q4, whose cluster c22 was 125 um wide against
+the 120 um target. The kit's extra DRC rules, which the sign-off run leaves
+out at this size, were not run on release 1.3's GDS; signoff/pending and
+[runs/release_1_3.rst](runs/release_1_3.rst) say so.
 
 ## Targets and results
 
 Each figure names the run that made it; the runs are recorded in
 [runs/](runs/README.rst) and release 1.3's in
 [runs/release_1_3.rst](runs/release_1_3.rst). The final layouts are E3
-(release 1.0), K5 (the 150 MHz grade), and Q3 and Q4, the same with spare
-cells. M8 built them from a clean checkout, and R6 to R9 are its runs of
+(release 1.0), K5 (the 150 MHz grade), and Q5 and Q6, the same with spare
+cells. M9 built them from a clean checkout, and R10 to R13 are its runs of
 the sign-off command with the release bars on the four levels. The own
-checks named in the table are steps of M8. F14, F16, F17 and F18 are the
-sign-off's slack check on each layout with its metal fill grounded, F14
-and F16 also run apart on identical layouts, and "fill-timing" is the
-flow's own timing of the fill in M8.
+checks named in the table are steps of M9. F19 to F22 are the sign-off's
+slack check on each layout with its metal fill grounded, as steps of M9,
+and "fill-timing" is the flow's own timing of the fill in M9.
 
 | Target | Limit | Release 1.0 | Run | 150 MHz grade | Run | Release 1.0 with spares | Run | 150 MHz with spares | Run |
 |---|---|---|---|---|---|---|---|---|---|
-| Core clock, all modes and corners | 7.272 ns; 6.667 ns | setup +0.515 ns, hold +0.028 ns (sign-off slack check, 42 items) | R6 | setup +0.251 ns, hold +0.043 ns (42 items) | R7 | setup +0.502 ns, hold +0.028 ns (42 items) | R8 | setup +0.246 ns, hold +0.043 ns | R9 |
-| Timing with the metal fill | no negative slack | setup +0.382 ns, hold +0.042 ns with grounded fill in the sign-off's timing; +0.478 and +0.075 ns in the flow's | F14, fill-timing | setup +0.096 ns, hold +0.071 ns grounded in the sign-off's; +0.233 and +0.089 ns in the flow's | F16, fill-timing | setup +0.370 ns, hold +0.043 ns grounded in the sign-off's | F17 | setup +0.093 ns, hold +0.072 ns grounded in the sign-off's | F18 |
-| Size | about 54,000 cells at LANES = 3 (about 32,000 before synthesis) | 54,090 cells, 8,517 flip-flops | R6 | 56,254 cells, 8,517 flip-flops | R7 | 54,090 cells in synthesis; 65,231 placed, 1,368 of them spares | R8 | 56,254; 68,628 placed, 1,368 spares | R9 |
-| Size ceiling | 64,000 cells planned | 51,982 logic cells, buffers and ties aside | R6 | 54,305 | R7 | 51,982 | R8 | 54,305 | R9 |
-| Die | at most 5,852,000 um2 (frozen outline) | 2419 x 2419 um, 5,851,561 um2; start utilization 52.69%, 55.70% placed | R6, floorplan-targets | the same outline; start utilization 53.33%, 56.70% placed | R7 | the same outline; 56.42% placed | R8 | the same outline; 57.43% placed | R9 |
-| Full-load throughput | 8 tone updates per frame | 8.000 | R6 | 8.000 | R7 | 8.000 | R8 | 8.000 | R9 |
+| Core clock, all modes and corners | 7.272 ns; 6.667 ns | setup +0.515 ns, hold +0.028 ns (sign-off slack check, 42 items) | R10 | setup +0.251 ns, hold +0.043 ns (42 items) | R11 | setup +0.506 ns, hold +0.028 ns (42 items) | R12 | setup +0.251 ns, hold +0.043 ns (42 items) | R13 |
+| Timing with the metal fill | no negative slack | setup +0.382 ns, hold +0.042 ns with grounded fill in the sign-off's timing; +0.478 and +0.075 ns in the flow's | F19, fill-timing | setup +0.096 ns, hold +0.071 ns grounded in the sign-off's; +0.233 and +0.089 ns in the flow's | F20, fill-timing | setup +0.375 ns, hold +0.042 ns grounded in the sign-off's | F21 | setup +0.096 ns, hold +0.071 ns grounded in the sign-off's | F22 |
+| Size | about 54,000 cells at LANES = 3 (about 32,000 before synthesis) | 54,090 cells, 8,517 flip-flops | R10 | 56,254 cells, 8,517 flip-flops | R11 | 54,090 cells in synthesis; 65,231 placed, 1,368 of them spares | R12 | 56,254; 68,628 placed, 1,368 spares | R13 |
+| Size ceiling | 64,000 cells planned | 51,982 logic cells, buffers and ties aside | R10 | 54,305 | R11 | 51,982 | R12 | 54,305 | R13 |
+| Die | at most 5,852,000 um2 (frozen outline) | 2419 x 2419 um, 5,851,561 um2; start utilization 52.69%, 55.70% placed | R10, floorplan-targets | the same outline; start utilization 53.33%, 56.70% placed | R11 | the same outline; 56.42% placed | R12 | the same outline; 57.43% placed | R13 |
+| Full-load throughput | 8 tone updates per frame | 8.000 | R10 | 8.000 | R11 | 8.000 | R12 | 8.000 | R13 |
 | Loop latency | 26 cycles | 23 worst (tones in bins 5, 7, 9, 11), 167 ns | unit-loop | 23 cycles, 153 ns (bound 173 ns) | unit-loop | as release 1.0 | - | as the grade | - |
 | Flip-flops behind a clock gate | 90% | 98.3% of 8,517 on the final netlist | gated-share | 98.3% of 8,517 | gated-share | 98.3% of 8,517, spares left out | gated-share | 98.3% of 8,517, spares left out | gated-share |
 | Idle power | 15% of the grade's full load | 6.2% (1.51 of 24.41 mW) on the routed netlist | power-ratios | 6.3% (1.61 of 25.48 mW) | power-ratios | 6.2% (1.51 of 24.42 mW) | power-ratios | 6.3% (1.61 of 25.48 mW) | power-ratios |
 | Two-tone power | 70% of the grade's full load | 68.2% (16.66 of 24.41 mW) on the routed netlist | power-ratios | 68.3% (17.40 of 25.48 mW) | power-ratios | 68.2% (16.66 of 24.42 mW) | power-ratios | 68.3% (17.41 of 25.48 mW) | power-ratios |
 | Only u_ofifo selected when idle | every cycle | 0 cycles of other macros in the idle window; bench assertion in the idle run | idle-memories | 0 cycles at 6.667 ns | idle-memories | 0 cycles | idle-memories | 0 cycles | idle-memories |
 | Core clock insertion | 3.5 ns | 2.036 ns from the pad with the late derate, slow corner; all seven root gates within 21.1 um of the core centre | clock-insertion | 2.192 ns; root gates within 20.2 um | clock-insertion | 2.036 ns; root gates within 21.1 um | clock-insertion | 2.192 ns; root gates within 20.2 um | clock-insertion |
-| Static IR drop | 2% per rail at 1.25 x the grade's full load | 1.38% VDD, 0.99% VSS (own map); sign-off at full load 0.50% (limit 1.6%) | ir-map, R6 | 1.23% VDD, 0.97% VSS; sign-off 0.51% | ir-map, R7 | 1.38% VDD, 0.99% VSS; sign-off 0.50% | ir-map, R8 | 1.23% VDD, 0.97% VSS; sign-off 0.51% | ir-map, R9 |
+| Static IR drop | 2% per rail at 1.25 x the grade's full load | 1.38% VDD, 0.99% VSS (own map); sign-off at full load 0.50% (limit 1.6%) | ir-map, R10 | 1.23% VDD, 0.97% VSS; sign-off 0.51% | ir-map, R11 | 1.38% VDD, 0.99% VSS; sign-off 0.50% | ir-map, R12 | 1.23% VDD, 0.97% VSS; sign-off 0.51% | ir-map, R13 |
 | Scan chains | every chain shifts | 14 of 14 chains, five patterns | scan-shift | 14 of 14 chains | scan-shift | 14 of 14 chains | scan-shift | 14 of 14 chains | scan-shift |
 | Control outputs known after reset | every cycle | 0 unknown in 500 host cycles | netlist-xcheck | 0 unknown | netlist-xcheck | 0 unknown | netlist-xcheck | 0 unknown | netlist-xcheck |
-| BIST on the final netlist | passes and detects | bist passes; a stuck cell in each of the six macros is named by BIST | bist-netlist, R6 gatesim | the same | bist-netlist, R7 gatesim | the same as release 1.0 | bist-netlist, R8 gatesim | the same as release 1.0 | bist-netlist, R9 gatesim |
-| Coverage | 90% of lines and branches | 99.3% and 98.6% | R6 | 99.3% and 98.5% | R7 | 99.3% and 98.6% | R8 | 99.3% and 98.5% | R9 |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | R6 | 26 of 30, 17 of 20 | R7 | 26 of 30, 17 of 20 | R8 | 26 of 30, 17 of 20 | R9 |
-| DRC and LVS | clean | DRC clean (main and density rules), LVS clean (25 items) | R6 | the same | R7 | DRC clean, LVS clean (25 items) | R8 | DRC clean, LVS clean (25 items) | R9 |
+| BIST on the final netlist | passes and detects | bist passes; a stuck cell in each of the six macros is named by BIST | bist-netlist, R10 gatesim | the same | bist-netlist, R11 gatesim | the same as release 1.0 | bist-netlist, R12 gatesim | the same as release 1.0 | bist-netlist, R13 gatesim |
+| Coverage | 90% of lines and branches | 99.3% and 98.6% | R10 | 99.3% and 98.5% | R11 | 99.3% and 98.6% | R12 | 99.3% and 98.5% | R13 |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | R10 | 26 of 30, 17 of 20 | R11 | 26 of 30, 17 of 20 | R12 | 26 of 30, 17 of 20 | R13 |
+| DRC and LVS | clean | DRC clean (main and density rules), LVS clean (25 items) | R10 | the same | R11 | DRC clean, LVS clean (25 items) | R12 | DRC clean, LVS clean (25 items) | R13 |
 | DRC, the kit's extra rules | clean | not run on release 1.3's GDS (release 1.2.1's: no marker, X2) | - | not run (release 1.2.1's: X3) | - | not run (release 1.2.1's: X4) | - | not run (release 1.2.1's: X5) | - |
-| Hand-off views against sign-off | stated tolerance | func setup +0.434 against +0.515 ns (0.145), hold +0.033 against +0.028 ns (0.020) | V1 | func setup +0.177 against +0.251 ns (0.133), hold +0.043 against +0.043 ns (0.020) | V1 | passed | views-check | failed | views-check |
-| Models' rst_n arcs against the netlist | no more optimistic (0.001 ns) | func within 0.001 ns at every corner, else pessimistic; shift 0.725 ns pessimistic at the slow corner | V1 | func 0.0004 ns optimistic at most (within 0.001 ns); shift 0.675 ns pessimistic | V1 | passed | views-check | failed | views-check |
+| Hand-off views against sign-off | stated tolerance | func setup +0.434 against +0.515 ns (0.145), hold +0.033 against +0.028 ns (0.020) | views-check | func setup +0.177 against +0.251 ns (0.133), hold +0.043 against +0.043 ns (0.020) | views-check | func setup +0.424 against +0.506 ns (0.145), hold +0.033 against +0.028 ns (0.020) | views-check | func setup +0.177 against +0.251 ns (0.133), hold +0.043 against +0.043 ns (0.020) | views-check |
+| Models' rst_n arcs against the netlist | no more optimistic (0.001 ns) | func within 0.001 ns at every corner, else pessimistic; shift 0.725 ns pessimistic at the slow corner | V1, views-check | func 0.0004 ns optimistic at most (within 0.001 ns); shift 0.675 ns pessimistic | V1, views-check | passed: no arc more than 0.001 ns optimistic | views-check | passed: no arc more than 0.001 ns optimistic | views-check |
 
 ## Release 1.0
 
@@ -145,8 +136,8 @@ starts from E2 and K3. The integration notes, section 8, tell how a fix
 uses the spares and is signed off, and the spare-cell record
 ([runs/spare_cells.rst](runs/spare_cells.rst)) gives the runs.
 
-![Release 1.0 with spare clusters, run Q3](runs/routed_spare.png)
-![150 MHz grade with spare clusters, run Q4](runs/routed_150_spare.png)
+![Release 1.0 with spare clusters, run Q5](runs/routed_spare.png)
+![150 MHz grade with spare clusters, run Q6](runs/routed_150_spare.png)
 
 The pictures mark each cluster by a hatched box; the IR maps of the spare
 layouts are [runs/ir_map_spare.png](runs/ir_map_spare.png) and
@@ -244,10 +235,16 @@ slack with grounded fill was -0.056 ns (F15). The grade's ECO margin went
 from 0.20 to 0.35 ns, and the next layout (K5) leaves +0.096 ns with
 grounded fill (F16). Release 1.0's flow settings are unchanged.
 
-signoff/pending lists what is open: the views check of M8 on the grade,
-mended after M8 but not yet rerun from a clean checkout, the width of one
-spare cluster of Q3, and the kit's extra DRC rules, which the sign-off run
-leaves out at this size and which were not run on release 1.3's GDS. The limitations of release 1.2.1 stand, with the
+The views check failed in M8 on the grade, where a model's rst_n arc was
+0.0017 ns optimistic against a limit of 0.001 ns; each row of that arc is
+now raised by the largest insertion of its own and its neighbouring rows,
+and the views check passed on all four levels in M9. The spare ECO places
+each cluster's flip-flops and clock gate into clear gaps near its point,
+so that the widest cluster is 108.96 um on Q5 and 96.00 um on Q6 (target
+120 um); the worst distance from a standard cell to a cluster grew to
+299.5 um and 337.4 um. signoff/pending lists what is open: the kit's extra
+DRC rules, which the sign-off run leaves out at this size and which were not
+run on release 1.3's GDS. The limitations of release 1.2.1 stand, with the
 figures of the new layouts in the integration notes, section 7.
 
 ## Using the repository

@@ -219,8 +219,8 @@ while BIST runs, it is refused and BIST_REFUSED is set. An accepted BIST runs Ma
 output link reader for its duration, and ends by clearing the output FIFO,
 setting RELOAD and BIST_DONE and reporting BIST_PASS. RELOAD is cleared by the
 next COEF_SWAP. While BIST runs, COEF_WRITE packets wait in the packet FIFO,
-and a STATUS_REQUEST is answered once BIST has ended. A RESET packet while
-BIST runs takes effect at once and resets its domains as at any other time.
+and a STATUS_REQUEST is answered once BIST has ended. A RESET packet is
+not held by BIST and resets its domains as at any other time.
 BIST and the macros' read registers are reset by rst_n alone, so the run
 goes on to its end and BIST_PASS reports every macro as without the RESET.
 

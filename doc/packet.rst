@@ -163,10 +163,10 @@ STATUS_REQUEST  BIST is not active and the previous request has been started    
 ==============  ==============================================================  ============================
 
 BIST is active from acceptance until bist_busy, bist_link_stop and
-bist_link_stopped have all fallen. A RESET while BIST is active is executed
-at once, and the BIST run goes on to its end unchanged, because nothing that
-it passes through is cleared by a packet reset (Dufur-PM clocks, resets and
-test document, section 5.1). A COEF_WRITE to a word address above 95 is
+bist_link_stopped have all fallen. A RESET is not held by BIST, and the
+BIST run goes on to its end unchanged, because nothing that it passes
+through is cleared by a packet reset (Dufur-PM clocks, resets and test
+document, section 5.1). A COEF_WRITE to a word address above 95 is
 taken from the FIFO and ignored.
 
 4.2 Configuration registers

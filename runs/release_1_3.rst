@@ -39,8 +39,8 @@ they were reset by rst_dp_n (u_coef, u_hist0, u_hist1, u_tone0, u_tone1)
 and rst_frame_n (u_ofifo, port A), while u_mbist kept comparing. They are
 now reset by rst_core_n, and the reader's stop synchronizer and its
 acknowledge by rst_host_n, so that no packet reset reaches anything that a
-BIST run passes through. A RESET during BIST is executed at once, as
-before, and BIST reports every macro.
+BIST run passes through. A RESET is not held by BIST, as before,
+and BIST reports every macro.
 
 flow/cts.tcl placed a fixed list of six root gates, which predates the
 direct-bin unit, so u_gate_direct and direct_enable stayed where global

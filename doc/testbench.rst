@@ -197,10 +197,10 @@ retry after it accepted (section 3). In bist_faults each BIST reports the
 macro that holds the stuck cell as failing. The script also writes the ADC
 stream of the last segment of direct_bin, whose noise it chooses (section 3).
 
-The runs link_resets and bist_resets are written by tests/own/own_runs.py,
-which ``make cases`` runs last. It adds them to the model's list of runs in the
-same way, and bist_resets takes the 43 µs BIST span of the bench's own
-script. A RESET packet during BIST needs no rule of its own in the chip model,
+The runs link_resets, bist_resets and reset_status are written by
+tests/own/own_runs.py, which ``make cases`` runs last. It adds them to the
+model's list of runs in the same way, and bist_resets and reset_status
+take the 43 µs BIST span of the bench's own script. A RESET packet during BIST needs no rule of its own in the chip model,
 which resets the packet's domains and leaves the BIST result alone.
 
 2.1 Stimulus
@@ -347,6 +347,12 @@ bist_resets   Eight BIST runs 43 µs apart from reset,     BIST_DONE, BIST_PASS 
               the link stop, in element M2 of the first
               or second March pass or in the last steps,
               and a status request
+reset_status  Two BIST runs from reset, each with a       A status frame for every STATUS_REQUEST     Four status frames as expected, two
+              COEF_WRITE, a RESET of the output link or   behind a RESET                              within 43 µs of their BIST_START and two
+              of the datapath and a STATUS_REQUEST                                                    within 2 µs of their request
+              during BIST; after each run the same
+              RESET and STATUS_REQUEST at the minimum
+              spacing
 ============  ==========================================  ==========================================  ==========================================
 
 In the cold_start run the eight writes that follow the running swap must

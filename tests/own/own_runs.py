@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 # ============================================================================
 # own_runs.py
-# Bench runs of domain resets in frames and BIST
+# Bench runs of domain resets in frames and BIST, and of status requests
+# behind them
 # ============================================================================
 
 import argparse
@@ -109,13 +110,54 @@ def run_bist_resets(words):
     return run
 
 
+# ----------------------------------------------------------------------------
+# reset_status
+# ----------------------------------------------------------------------------
+
+# Host cycles from BIST_START to the COEF_WRITE that BIST holds in the packet
+# FIFO, about 1,100 core cycles at either grade. The RESET and the
+# STATUS_REQUEST follow at the minimum spacing and wait behind it, so the
+# three are executed in consecutive core cycles once BIST has ended.
+HELD_AFTER = 400
+
+# Host cycles allowed for the answer to a request that nothing holds
+ANSWER = 100
+
+
+def run_reset_status(words):
+    run = dufur.Scenario("reset_status", "STATUS_REQUEST right behind output link and datapath RESETs, held "
+                                           "behind BIST and at the minimum spacing, each answered")
+    run.reset_pin()
+    answered = 0
+    for domains in (dufur.LINK, dufur.DATAPATH):
+        # Executed in consecutive core cycles behind a held COEF_WRITE
+        start = run.bist().time
+        run.coef(0, words["A"][0], at=start + HELD_AFTER)
+        run.reset(domains)
+        run.status()
+        answered += 1
+        ready = start + int(dufur_tb_runs.BIST_SPAN_NS / HOST)
+        run.require_status(answered, at=ready - 2)
+        run.cursor = ready
+
+        # At the minimum spacing, with nothing held
+        run.reset(domains)
+        run.status()
+        answered += 1
+        run.cursor = run.require_status(answered, at=run.cursor + ANSWER) + 1
+    run.end(at=run.cursor + 1)
+    return run
+
+
 RUNS = {
     "link_resets": run_link_resets,
     "bist_resets": run_bist_resets,
+    "reset_status": run_reset_status,
 }
 
 MODELS = {
     "bist_resets": dufur_tb_runs.RunModel,
+    "reset_status": dufur_tb_runs.RunModel,
 }
 
 

@@ -251,6 +251,13 @@ While a domain is in reset its port accepts nothing: samples are lost,
 host_valid is ignored and out_valid is 0. Configuration registers and the
 packet receiver are reset by rst_n only.
 
+The packet behind a RESET is executed without waiting for the reset to
+reach its domains, and nothing that it asks for is lost to that reset. A
+STATUS_REQUEST behind a RESET of the output link or the datapath, and a
+periodic request that falls due meanwhile, is answered by a status frame
+once the output link has left reset. A BIST_START behind such a RESET waits
+until the output link is in reset, and is judged with the output FIFO empty.
+
 An output link reset, alone or as part of a datapath reset, reaches the pins
 only at host_clk edges. The request is taken into the host domain by a
 two-stage synchronizer, and out_valid and out_data go to 0 just after the

@@ -62,9 +62,10 @@ u_gate_staging   coef      core   Staging FIFO, swap state, request history   A 
 u_gate_count     status    core   Counters, previous error toggles            sample_lost, an error event or a frame drop
 u_gate_timer     status    core   Periodic timer                              STATUS_PERIOD is not 0 or period_written is high
 u_gate_record    framer    core   Phase record buffer                         phase_valid is high
-u_gate_frame     framer    core   Frame builder, waiting frame, drop flags    A record, phase_done or ofifo_clear arrives, a
-                                                                              frame waits, is due or is being built, or
-                                                                              status_commit or a drop flag is high
+u_gate_frame     framer    core   Frame builder, waiting frame, drop flags,   A record, phase_done or ofifo_clear arrives, a
+                                  link_reset_due                              frame waits, is due or is being built, a link
+                                                                              reset is requested, or status_commit or a drop
+                                                                              flag is high
 u_gate_read      link      host   Reader, read pipeline, link outputs         A frame is started or read, a word is in the read
                                                                               pipeline or on the link, or the synchronized
                                                                               stop request differs from link_stopped
@@ -158,7 +159,8 @@ REG_WRITE       No placement check is in progress                               
 COEF_WRITE      A staging slot is free, no swap is pending, BIST is not active  1
 COEF_SWAP       The staging FIFO is empty and no swap is pending                1, then the swap itself
 RESET           The previous reset request has ended, even while BIST runs      4
-BIST_START      Staging empty, no swap, no placement check, no status pending   1
+BIST_START      Staging empty, no swap, no placement check, no status pending,  1
+                no link reset on its way (section 9)
 STATUS_REQUEST  BIST is not active and the previous request has been started    1
 ==============  ==============================================================  ============================
 
@@ -400,6 +402,22 @@ A reset of the output link drops the frame being written or sent. A frame
 whose records straddle the release is not sent, and the first frame sent is
 the first one whose records all arrive after the release. Status requests
 and counters are on rst_core_n and survive it.
+
+A RESET of the link or the datapath reaches the frame builder only through
+the host domain: rst_frame_n asserts two or three host_clk edges after the
+decoder raised the request, up to about 60 ns later, while the decoder
+executes the next packet in the next core cycle. From the first cycle of the
+request until rst_frame_n asserts, the frame builder starts no status frame.
+It holds this in link_reset_due, which the request sets and only
+rst_frame_n clears. A STATUS_REQUEST executed behind the RESET, and a
+periodic request that falls due meanwhile, therefore stays pending through
+the reset and is answered after the release. BIST_START, whose acceptance
+reads the output FIFO's empty flag from the frame builder, waits while the
+request is high or the synchronized link_reset_due is high, so that it is
+judged while the frame builder is in reset and the FIFO is empty. No other
+packet reaches the link or the frame builder. In test_mode a packet reset
+resets no domain, so after a RESET of the link or the datapath no status
+frame is started until rst_n.
 
 10 Verification
 ===============

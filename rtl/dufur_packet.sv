@@ -126,6 +126,8 @@ module dufur_packet
   logic [8:0]               commit_gray;
   logic [8:0]               read_gray;
   logic                     link_stopped;
+  logic                     link_reset_due;
+  logic                     link_reset_due_synced;
 
   // ==========================================================================
   // Host input link
@@ -180,6 +182,7 @@ module dufur_packet
     .ofifo_empty            (ofifo_empty),
     .datapath_busy          (datapath_busy),
     .bist_busy              (bist_busy),
+    .link_reset_due         (link_reset_due_synced),
     .reg_write              (reg_write),
     .reg_address            (reg_address),
     .reg_data               (reg_data),
@@ -305,6 +308,8 @@ module dufur_packet
     .status_bad          (bad_count),
     .status_dropped      (dropped_count),
     .bist_active         (bist_active),
+    .link_reset_request  (reset_link_request || reset_dp_request),
+    .link_reset_due      (link_reset_due),
     .ofifo_clear         (ofifo_clear),
     .frame_dropped       (frame_dropped),
     .ofifo_empty         (ofifo_empty),
@@ -328,6 +333,14 @@ module dufur_packet
     .link_stopped       (link_stopped),
     .link_data          (link_data),
     .link_valid         (link_valid)
+  );
+
+  // The frame builder's flag falls when its reset asserts, without a clock
+  dufur_sync #(.WIDTH(1)) u_sync_reset_due (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (link_reset_due),
+    .q     (link_reset_due_synced)
   );
 
   dufur_sync #(.WIDTH(1)) u_sync_stopped (

@@ -26,6 +26,7 @@ module dufur_pkt_decoder #(
   input  logic                    ofifo_empty,
   input  logic                    datapath_busy,
   input  logic                    bist_busy,
+  input  logic                    link_reset_due,
 
   // Actions
   output logic                    reg_write,
@@ -67,7 +68,8 @@ module dufur_pkt_decoder #(
       OP_COEF_WRITE:     ready = !staging_full && !swap_busy && !bist_active;
       OP_COEF_SWAP:      ready = staging_empty && !swap_busy;
       OP_RESET:          ready = (reset_hold == 3'd0);
-      OP_BIST_START:     ready = staging_empty && !swap_busy && !config_busy && !status_request_pending;
+      OP_BIST_START:     ready = staging_empty && !swap_busy && !config_busy && !status_request_pending
+                                 && !reset_dp_request && !reset_link_request && !link_reset_due;
       OP_STATUS_REQUEST: ready = !bist_active && !status_request_pending;
       default:           ready = 1'b1;
     endcase
@@ -123,7 +125,10 @@ module dufur_pkt_decoder #(
   end
 
   // BIST acceptance
-  // capture_run follows the mask one cycle later, so the mask stands for it
+  // capture_run follows the mask one cycle later, so the mask stands for it.
+  // BIST_START waits behind a link or datapath reset until the frame
+  // builder is in reset (link_reset_due, synchronized, has fallen), so that
+  // it finds the output FIFO as that reset leaves it.
   assign bist_accept = !tones_enabled && !datapath_busy && ofifo_empty && !bist_active;
 
   always_ff @(posedge state_clk or negedge rst_n) begin

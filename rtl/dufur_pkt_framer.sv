@@ -31,6 +31,8 @@ module dufur_pkt_framer
 
   // Control
   input  logic        bist_active,
+  input  logic        link_reset_request,
+  output logic        link_reset_due,
   input  logic        ofifo_clear,
   output logic [1:0]  frame_dropped,
   output logic        ofifo_empty,
@@ -108,10 +110,11 @@ module dufur_pkt_framer
     end
   end
 
-  // Frame clock, open in reset and while records, a frame or a drop are
-  // under way. An idle builder has its pulses low, but for status_commit in
-  // the cycle after a commit.
+  // Frame clock, open in reset and while records, a frame, a drop or a
+  // link reset request are under way. An idle builder has its pulses low,
+  // but for status_commit in the cycle after a commit.
   assign frame_enable = !rst_n
+                     || link_reset_request
                      || phase_valid
                      || phase_done
                      || ofifo_clear
@@ -244,6 +247,20 @@ module dufur_pkt_framer
     end
   end
 
+  // A link or datapath reset request reaches this side only through the
+  // host domain, two or three host_clk edges after the decoder executed it,
+  // while the packets behind it go on at once. From the request until this
+  // side's reset asserts, no status frame is started, so that a status
+  // request that follows the RESET stays pending through the reset and is
+  // answered after it. The flag is cleared only by that reset.
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_reset_due <= 1'b0;
+    end else if (link_reset_request) begin
+      link_reset_due <= 1'b1;
+    end
+  end
+
   // The flag word is taken at the edge that stores it for the macro
   assign flags_sampled = (state == FRAME_WRITE) && status_kind && (word_index == 3'd1);
 
@@ -279,7 +296,7 @@ module dufur_pkt_framer
               state       <= FRAME_FIT;
               status_kind <= 1'b0;
               length      <= pending_length;
-            end else if (!bist_active && status_due) begin
+            end else if (!bist_active && status_due && !link_reset_request && !link_reset_due) begin
               state        <= FRAME_FIT;
               status_kind  <= 1'b1;
               length       <= 5'd8;

@@ -172,14 +172,32 @@ pinout-check:
 
 # Clock-to-output of out_valid and out_data when an output link or datapath
 # reset clears them, on the views of each corner, which the other checks
-# leave out with every preset and clear arc
-LINK_CLEAR_RUN ?= sta -no_init -no_splash -exit
+# leave out with every preset and clear arc. Each run first times the fast
+# corner against an external delay of 19.5 ns, which leaves 0.5 ns of the
+# host_clk period that no path from a clock edge through a pad can meet,
+# and requires the script to fail there with a negative slack, so that its
+# failing branch is seen to judge. make signoff runs it on every level.
+LINK_CLEAR_RUN   ?= sta -no_init -no_splash -exit
+LINK_CLEAR_PROBE ?= 19.5
 
 .PHONY: link-clear
 
 link-clear:
+	@test -f $(VIEWS_BUILD)/dufur_chip.v || { echo "link-clear: no views in $(VIEWS_BUILD)"; exit 1; }
+	@status=0; \
+	LINK_VIEWS=$(VIEWS_BUILD) LINK_CORNER=fast LINK_OUTPUT_DELAY=$(LINK_CLEAR_PROBE) $(LINK_CLEAR_RUN) \
+	    scripts/link_clear_timing.tcl > $(VIEWS_BUILD)/link_clear_probe.log 2>&1 || status=$$?; \
+	line=$$(grep '^link-clear fast:' $(VIEWS_BUILD)/link_clear_probe.log || true); \
+	if [ $$status = 1 ] && grep -q '^link-clear: FAIL' $(VIEWS_BUILD)/link_clear_probe.log \
+	        && echo "$$line" | grep -q 'slack -[0-9]'; then \
+	    echo "link-clear probe, $(LINK_CLEAR_PROBE) ns external delay, fails as it must: $${line#link-clear }"; \
+	else \
+	    echo "link-clear probe: the script did not fail against a $(LINK_CLEAR_PROBE) ns external delay (exit $$status)"; \
+	    tail -n 5 $(VIEWS_BUILD)/link_clear_probe.log; \
+	    exit 1; \
+	fi
 	@for corner in slow typ fast; do \
-	    LINK_VIEWS=$(VIEWS_BUILD) LINK_CORNER=$$corner $(LINK_CLEAR_RUN) scripts/link_clear_timing.tcl \
+	    LINK_VIEWS=$(VIEWS_BUILD) LINK_CORNER=$$corner LINK_OUTPUT_DELAY= $(LINK_CLEAR_RUN) scripts/link_clear_timing.tcl \
 	        > $(VIEWS_BUILD)/link_clear_$$corner.log 2>&1 || { tail -n 5 $(VIEWS_BUILD)/link_clear_$$corner.log; exit 1; }; \
 	    grep '^link-clear' $(VIEWS_BUILD)/link_clear_$$corner.log; \
 	done

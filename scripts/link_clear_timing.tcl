@@ -27,6 +27,13 @@ link_design dufur_chip
 read_spef $views/dufur_chip_$stdcell($corner).spef
 read_sdc $views/dufur_chip_func.sdc
 set_propagated_clock [all_clocks]
+
+# LINK_OUTPUT_DELAY, in ns, replaces the receiver's external delay, so that
+# a budget that the path cannot meet shows the check failing
+if {[info exists ::env(LINK_OUTPUT_DELAY)] && $::env(LINK_OUTPUT_DELAY) ne ""} {
+    set_output_delay -clock clk_host -max $::env(LINK_OUTPUT_DELAY) [get_ports {out_valid out_data[*]}]
+    puts "link-clear: external delay $::env(LINK_OUTPUT_DELAY) ns in place of the constraints' own"
+}
 set sta_preset_clear_arcs_enabled 1
 
 set request [get_pins u_core/u_crg/u_sync_link_reset/stage2*/CLK]

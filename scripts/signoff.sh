@@ -76,6 +76,7 @@ checks() {
     # Hand-off views of the final layout, checked against the sign-off run
     step "views_${level}"             make views GRADE="$g" SPARE="$s" PNR_THREADS=4
     step "views-check_${level}"       make views-check GRADE="$g" SPARE="$s" PNR_THREADS=4
+    step "link-clear_${level}"        make link-clear GRADE="$g" SPARE="$s"
     step "pinout-check_${level}"      make pinout-check GRADE="$g" SPARE="$s"
 }
 

@@ -192,7 +192,10 @@ proc add_tree_buffer {cell pins x y} {
     return $inst
 }
 
-# Levels from the clear pins up, each buffer at the centre of its loads
+# Levels from the clear pins up, each buffer at the centre of its loads.
+# The rst_n pad's net gets a tree however few its loads are: its loads lie
+# across the core, and left to the pad's own drive the later repairs chain
+# it again, which costs its shift-mode bound several tenths of a ns.
 proc build_reset_tree {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -202,9 +205,10 @@ proc build_reset_tree {net} {
             set driver $iterm
         }
     }
+    set from_pad [string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]
     set level 0
     set added 0
-    while {[llength $loads] > 8} {
+    while {[llength $loads] > 8 || ($from_pad && $level == 0)} {
         set cell [lindex {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} [expr {min($level, 2)}]]
         set next {}
         foreach group [cluster $loads] {

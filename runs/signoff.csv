@@ -2,64 +2,64 @@ name,figure,value
 dufur,bench_steady_from_ns,58062
 dufur,bench_steady_to_ns,276462
 dufur,bench_tone_updates_per_frame,8
-dufur,cell_area_um2,1.0903e+06
+dufur,cell_area_um2,1.09961e+06
 dufur,core_area_um2,2.91959e+06
 dufur,die_area_um2,5.85156e+06
-dufur,excepted_endpoints,17644
+dufur,excepted_endpoints,17648
 dufur,exceptions,16
-dufur,hold_slack_ns,0.027995
+dufur,hold_slack_ns,0.04074
 dufur,max_delays_ns,7.272
 dufur,period_ns,7.272
-dufur,power_mw,54.0228
-dufur,setup_slack_ns,0.515285
-dufur,synth_cells,54090
-dufur,timed_endpoints,55711
-dufur,wire_length_um,3.18596e+06
+dufur,power_mw,54.271
+dufur,setup_slack_ns,0.423871
+dufur,synth_cells,54086
+dufur,timed_endpoints,55726
+dufur,wire_length_um,3.1811e+06
 dufur_150,bench_steady_from_ns,57942
 dufur_150,bench_steady_to_ns,276342
 dufur_150,bench_tone_updates_per_frame,8
-dufur_150,cell_area_um2,1.1196e+06
+dufur_150,cell_area_um2,1.12126e+06
 dufur_150,core_area_um2,2.91959e+06
 dufur_150,die_area_um2,5.85156e+06
-dufur_150,excepted_endpoints,17640
+dufur_150,excepted_endpoints,17644
 dufur_150,exceptions,16
-dufur_150,hold_slack_ns,0.043235
+dufur_150,hold_slack_ns,0.064597
 dufur_150,max_delays_ns,6.667
 dufur_150,period_ns,6.667
-dufur_150,power_mw,55.0005
-dufur_150,setup_slack_ns,0.250824
-dufur_150,synth_cells,56254
-dufur_150,timed_endpoints,55709
-dufur_150,wire_length_um,3.26647e+06
+dufur_150,power_mw,55.3186
+dufur_150,setup_slack_ns,0.283102
+dufur_150,synth_cells,56315
+dufur_150,timed_endpoints,55726
+dufur_150,wire_length_um,3.34859e+06
 dufur_150_spare,bench_steady_from_ns,57942
 dufur_150_spare,bench_steady_to_ns,276342
 dufur_150_spare,bench_tone_updates_per_frame,8
-dufur_150_spare,cell_area_um2,1.14091e+06
+dufur_150_spare,cell_area_um2,1.14257e+06
 dufur_150_spare,core_area_um2,2.91959e+06
 dufur_150_spare,die_area_um2,5.85156e+06
-dufur_150_spare,excepted_endpoints,17640
+dufur_150_spare,excepted_endpoints,17644
 dufur_150_spare,exceptions,16
-dufur_150_spare,hold_slack_ns,0.04325
+dufur_150_spare,hold_slack_ns,0.064566
 dufur_150_spare,max_delays_ns,6.667
 dufur_150_spare,period_ns,6.667
-dufur_150_spare,power_mw,55.0039
-dufur_150_spare,setup_slack_ns,0.246212
-dufur_150_spare,synth_cells,56254
-dufur_150_spare,timed_endpoints,55740
-dufur_150_spare,wire_length_um,3.27777e+06
+dufur_150_spare,power_mw,55.3227
+dufur_150_spare,setup_slack_ns,0.283128
+dufur_150_spare,synth_cells,56315
+dufur_150_spare,timed_endpoints,55726
+dufur_150_spare,wire_length_um,3.35999e+06
 dufur_spare,bench_steady_from_ns,58062
 dufur_spare,bench_steady_to_ns,276462
 dufur_spare,bench_tone_updates_per_frame,8
-dufur_spare,cell_area_um2,1.11161e+06
+dufur_spare,cell_area_um2,1.12091e+06
 dufur_spare,core_area_um2,2.91959e+06
 dufur_spare,die_area_um2,5.85156e+06
-dufur_spare,excepted_endpoints,17644
+dufur_spare,excepted_endpoints,17648
 dufur_spare,exceptions,16
-dufur_spare,hold_slack_ns,0.027995
+dufur_spare,hold_slack_ns,0.040407
 dufur_spare,max_delays_ns,7.272
 dufur_spare,period_ns,7.272
-dufur_spare,power_mw,54.0279
-dufur_spare,setup_slack_ns,0.501639
-dufur_spare,synth_cells,54090
-dufur_spare,timed_endpoints,55740
-dufur_spare,wire_length_um,3.19812e+06
+dufur_spare,power_mw,54.275
+dufur_spare,setup_slack_ns,0.423878
+dufur_spare,synth_cells,54086
+dufur_spare,timed_endpoints,55726
+dufur_spare,wire_length_um,3.19204e+06

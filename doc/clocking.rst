@@ -157,6 +157,7 @@ rst_n                                      pad, all         Asynchronous assert,
 Packet reset requests                      core, ADC        Registered, asynchronous assert, synchronized release
 Output link reset request                  core, host       Level of four core cycles, two flip-flops
 rst_link_n                                 host, core       Asynchronous assert, synchronized release
+link_reset_due, cleared by rst_frame_n     host, core       Inside u_pkt, two flip-flops (u_sync_reset_due)
 Packet FIFO, output FIFO pointers          host and core    Inside u_pkt
 BIST link stop and acknowledge             core, host       Inside u_pkt, four-phase handshake
 test_mode, scan_en                         pad, all         Static in operation

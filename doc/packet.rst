@@ -85,7 +85,7 @@ record.
 The synchronizers, capture_run, the status flags (sticky flags, RELOAD and
 the pending status requests), the used word count of the frame builder and
 the receiver's input registers stay on the ungated clocks. At rest, with
-STATUS_PERIOD at 0, 50 flip-flops of the unit see clk_core and 33 see
+STATUS_PERIOD at 0, 52 flip-flops of the unit see clk_core and 33 see
 clk_host.
 
 2 Receiver

@@ -478,9 +478,24 @@ Run   Delay  Domains      Point of the BIST run
 ====  =====  ===========  ========================================================
 
 Each status frame must show BIST_DONE, BIST_PASS = 0x3F and RELOAD. The run
-ends at 345 µs. Neither reset run is in the sign-off list of runs, which
-holds twelve at most. The bench targets run both (section 5), and so do the
-own checks with their assertions and from random power-up states.
+ends at 345 µs.
+
+The reset_status run checks that a STATUS_REQUEST right behind a RESET of
+the output link or the datapath is answered (interface specification,
+section 6). It asks for BIST twice from reset, 43 µs apart. During each
+BIST run, 400 host cycles after the BIST_START, it sends a COEF_WRITE,
+which BIST holds in the packet FIFO (section 5), then a RESET of the output
+link in the first run and of the datapath in the second, and a
+STATUS_REQUEST, at the minimum spacing. The three wait behind the held
+packet and are executed in consecutive core cycles once BIST has ended.
+After each BIST run the same RESET and a STATUS_REQUEST follow at the
+minimum spacing with nothing held. Every STATUS_REQUEST must be answered:
+the first of each pair within 43 µs of its BIST_START, the second within
+2 µs. The run ends at 92 µs.
+
+None of the three reset runs is in the sign-off list of runs, which holds
+twelve at most. The bench targets run them (section 5), and so do the own
+checks with their assertions and from random power-up states.
 
 The bist_faults run is not in the sign-off list of runs, which is full. It
 asks for BIST seven times, 43 µs apart, with a status request after each.
@@ -698,3 +713,10 @@ On that RTL a datapath reset during BIST gives BIST_PASS 0x01 in element M2
 or M4 of the second pass, and an output link reset gives 0x1F in the same
 elements of either pass. A capture reset, and every reset at the link stop
 or in the last steps, leaves 0x3F.
+
+The reset_status run was written for a fault of the release 1.3 RTL, in
+which the frame builder took a status request between the RESET's execution
+and its own reset, which then cut the frame. On that RTL it fails at both
+grades and in both simulators with ``BENCH FAIL 0 status frames by now,
+expected at least 1`` at 43217.3 ns, and it passes on release 1.4's RTL
+(runs H1 and H2 of the release 1.4 record).

@@ -23,6 +23,8 @@ here. The scan chains, unknown outputs and clock gating of the final netlist
 are checked as well (sections 8 and 9). On the spare levels of release 1.2
 the spare cell clusters are measured too (section 10), and on the 150 MHz
 grade's spare level the sign-off's slack with grounded fill (section 11).
+The clear of the output pins by a reset is timed on each level's views
+(section 12).
 
 1 Core clock insertion
 ======================
@@ -74,31 +76,32 @@ Root gate from the core centre             30 µm
 1.2 Result
 ----------
 
-``make clock-insertion`` was run on the final layouts of release 1.3, E3
-and K5, as steps of run M8. Its parasitics are the slow-corner SPEF of the
-sign-off runs R6 and R7, which exported those very layouts. The results are
-listed in the following table.
+``make clock-insertion`` was run on the final layouts of release 1.4, E4
+and K7, as steps of run M11. Its parasitics are the slow-corner SPEF of the
+sign-off runs R14 and R15, which exported those very layouts. The results
+are listed in the following table.
 
 ==============================  ================  ================
-Quantity                        E3                K5
+Quantity                        E4                K7
 ==============================  ================  ================
 Parasitics                      Sign-off SPEF     Sign-off SPEF
-clk_core sinks                  9,035             9,035
-Pad cell delay (late)           0.137 ns          0.137 ns
-Insertion, late derate, max     2.036 ns          2.192 ns
-Insertion, nominal, max         1.939 ns          2.088 ns
-Insertion, late derate, min     0.441 ns          0.427 ns
-Skew clk_core (7,551 flops)     0.296 ns          0.326 ns
-Skew clk_adc (306 flops)        0.081 ns          0.050 ns
-Skew clk_host (660 flops)       0.146 ns          0.115 ns
-Root gates from the centre      11.2 to 21.1 µm   7.9 to 20.2 µm
+clk_core sinks                  9,038             9,038
+Pad cell delay (late)           0.137 ns          0.123 ns
+Insertion, late derate, max     2.068 ns          2.219 ns
+Insertion, nominal, max         1.969 ns          2.114 ns
+Insertion, late derate, min     0.442 ns          0.444 ns
+Skew clk_core (7,554 flops)     0.278 ns          0.297 ns
+Skew clk_adc (306 flops)        0.142 ns          0.145 ns
+Skew clk_host (660 flops)       0.168 ns          0.119 ns
+Root gates from the centre      4.5 to 21.1 µm    6.0 to 17.3 µm
 Verdict                         Pass              Pass
 ==============================  ================  ================
 
-The latest sinks are a read register of u_tone0 on E3 (2.036 ns) and the
-read slot of u_chn's sequencer on K5 (2.192 ns), and the earliest are the
-root clock gates. All seven root gates, u_gate_direct included, stand in
-one column at the core centre on both layouts. No sink is over the limit.
+The latest sinks are the BIST clock pin of u_tone1's macro on E4
+(2.068 ns) and a flip-flop of u_direct's slots (tail_step[5], 2.219 ns) on
+K7, and the earliest are the root clock
+gates. All seven root gates, u_gate_direct included, stand in one column
+at the core centre on both layouts. No sink is over the limit.
 The check was seen to fail on the placed layout before the clock tree
 (release 1.3's netlist), where the latest sink lies 28.2 ns from the pad and
 the seven root gates lie 172 to 516 µm from the centre.
@@ -186,32 +189,32 @@ reported apart and are not part of the ratios.
 3.2 Result
 ----------
 
-``make power POWER_STAGE=final`` was run on the final layouts E3 and K5 as
-steps of run M8. The standard-cell power with the clock tree is given in the
-following table.
+``make power POWER_STAGE=final`` was run on the final layouts E4 and K7 as
+steps of run M11. The standard-cell power with the clock tree is given in
+the following table.
 
 =====================  ==============  ==============  ==========================
-Workload               E3              K5              Ratio to full load
+Workload               E4              K7              Ratio to full load
 =====================  ==============  ==============  ==========================
-Full load              24.41 mW        25.48 mW        -
-Two tones              16.66 mW        17.40 mW        68.2% and 68.3% (limit 70%)
-Idle                   1.51 mW         1.61 mW         6.2% and 6.3% (limit 15%)
+Full load              24.70 mW        25.82 mW        -
+Two tones              16.82 mW        17.60 mW        68.1% and 68.2% (limit 70%)
+Idle                   1.41 mW         1.78 mW         5.7% and 6.9% (limit 15%)
 =====================  ==============  ==============  ==========================
 
 Both ratios are met on both grades, so the target also passes with
-``POWER_STRICT=1``. On E3 the clock tree takes 6.20 mW at full load, 0.78 mW
-of it on the trunk, and without it two tones would be 65.4% and idle 3.0%.
-Every one of the 64,496 driven nets of E3's routed netlist got simulated
-activity. The report also gives the macros and pads apart, and E3's totals
+``POWER_STRICT=1``. On E4 the clock tree takes 6.28 mW at full load, 0.69 mW
+of it on the trunk, and without it two tones would be 65.0% and idle 3.0%.
+Every one of the 65,064 driven nets of E4's routed netlist got simulated
+activity. The report also gives the macros and pads apart, and E4's totals
 are listed in the following table in mW.
 
 ==========================  =========  =========  ======
 Part                        Full load  Two tones  Idle
 ==========================  =========  =========  ======
-Standard cells              24.41      16.66      1.51
+Standard cells              24.70      16.82      1.41
 SRAMs                       18.84      17.30      0.12
 Pads                        17.71      5.33       0.30
-Chip                        60.96      39.29      1.92
+Chip                        61.25      39.45      1.83
 ==========================  =========  =========  ======
 
 The pads' figure holds their 3.3 V side and the board load of the
@@ -219,7 +222,7 @@ constraints. The clock tree and the other standard cells are split by unit
 and clock branch in the breakdown report beside the power report. On the
 layout of release 1.2.1 (E2), where u_gate_direct stood away from the root,
 two tones took 68.4% (16.98 of 24.82 mW); with the gate at the root the
-direct-bin branch's tree takes 0.43 mW with two tones.
+direct-bin branch's tree takes 0.46 mW with two tones on E4.
 
 4 Full-load IR map
 ==================
@@ -233,21 +236,21 @@ the pads' own current, and it treats each bond pad as an ideal source. It
 draws runs/ir_map.png, writes the worst drop of each rail and where it lies,
 and fails when a rail exceeds the limit.
 
-On the final layout of run E2 the analysis draws 31.02 mW in the standard
-cells and 23.54 mW in the SRAMs, 1.25 times the figures of section 3.2, and
-leaves out the pads' 22.14 mW. The worst drop of each rail is given in the
-following table at the typical corner (1.20 V).
+On the final layout E4, as a step of run M11, the analysis draws 30.87 mW
+in the standard cells and 23.55 mW in the SRAMs, 1.25 times the figures of
+section 3.2, and leaves out the pads' 22.14 mW. The worst drop of each rail
+is given in the following table at the typical corner (1.20 V).
 
 ====  =========  =========  ==========  ==================  =======
 Rail  Worst      Share      Mean        Worst at (µm)       Verdict
 ====  =========  =========  ==========  ==================  =======
-VDD   18.98 mV   1.58%      5.42 mV     1241.4, 1628.8      Pass
-VSS   11.43 mV   0.95%      5.08 mV     850.8, 1731.6       Pass
+VDD   17.92 mV   1.49%      5.40 mV     1241.2, 1704.6      Pass
+VSS   11.76 mV   0.98%      5.06 mV     1241.1, 1701.3      Pass
 ====  =========  =========  ==========  ==================  =======
 
-The worst VDD drop lies in u_chn north of the core centre, and the worst VSS
-drop at a clock buffer of the core's north-west quarter. At full load the
-sign-off command's own analysis of S5 gives 0.47% on VDD and 0.50% on VSS.
+Both rails' worst drop lies at the same cell of u_chn's branch summer,
+north of the core centre. At full load the sign-off command's own analysis
+of R14 gives 0.47% on VDD and 0.50% on VSS.
 
 5 Testbench assertions
 ======================
@@ -513,21 +516,76 @@ there.
 -----------
 
 The following table gives the worst setup and hold slack of each level in
-ns (runs F14 to F16, F21 and F22, record of release 1.3). F15, on the grade's first
-layout of release 1.3 (K4), failed, and the grade's ECO margin was widened
-before K5.
+ns, as steps of run M11 (runs F23 to F26, record of release 1.4).
 
 ===============  ======  ============  ============  ===
 Level            Layout  Setup         Hold          Run
 ===============  ======  ============  ============  ===
-dufur            E3      +0.382        +0.042        F14
-dufur_150        K4      -0.056        +0.071        F15
-dufur_150        K5      +0.096        +0.071        F16
-dufur_spare      Q5      +0.375        +0.042        F21
-dufur_150_spare  Q6      +0.096        +0.071        F22
+dufur            E4      +0.350        +0.057        F23
+dufur_150        K7      +0.062        +0.079        F24
+dufur_spare      Q7      +0.350        +0.057        F25
+dufur_150_spare  Q8      +0.062        +0.080        F26
 ===============  ======  ============  ============  ===
 
-12 Running
+12 Reset clear of the output pins
+=================================
+
+12.1 Measurement
+----------------
+
+An output link or datapath reset clears out_valid and out_data through the
+clear pins of the output registers, from the host_clk edge at which the
+link's reset synchronizer raises the request (Dufur-PM interface
+specification, section 6). The sign-off command's timing and the views'
+checks leave preset and clear arcs out, so ``make link-clear``
+(scripts/link_clear_timing.tcl, in OpenSTA) times this path on the
+hand-off views of each corner: the views' netlist, the SPEF and Liberty of
+the corner, and the views' function-mode SDC with propagated clocks and
+clear arcs enabled. It reports the latest and the earliest clear over all
+17 outputs, from the host_clk pin, and the setup slack against the
+receiver's 8 ns external delay, which leaves 12 ns of the 20 ns host_clk
+period.
+
+Before the three corners, the target times the fast corner once more with
+the external delay replaced by 19.5 ns, which leaves 0.5 ns that no path
+from a clock edge through a pad can meet, and requires the script to fail
+there with a negative slack. A probe that passes, or ends for any other
+reason, fails the target, so the failing branch is seen to judge on every
+run.
+
+===========================================  ==================
+Quantity                                     Limit
+===========================================  ==================
+Clear slack against the 8 ns external delay  not negative
+Probe against a 19.5 ns external delay       must fail
+===========================================  ==================
+
+The target is a step of ``make signoff`` on every level, after the views.
+
+12.2 Result
+-----------
+
+``make link-clear`` ran on the views of every level as a step of run M11.
+The latest and earliest clear after the host_clk edge at its pin, in ns at
+each corner, the setup slack at the slow corner against the 8 ns external
+delay, and the probe's slack at the fast corner against 19.5 ns are given
+in the following table. The probe failed on every level, as it must, and
+every level passed.
+
+=====  ========  ======  =======  ======  ===========  ======
+Level  Clear     Slow    Typical  Fast    Slack, slow  Probe
+=====  ========  ======  =======  ======  ===========  ======
+E4     latest    9.10    5.42     3.57    +2.70        -3.27
+       earliest  7.76    4.62     3.06
+K7     latest    9.61    5.71     3.75    +2.19        -3.45
+       earliest  8.21    4.87     3.21
+Q7     latest    9.11    5.42     3.57    +2.69        -3.27
+       earliest  7.76    4.62     3.06
+Q8     latest    9.61    5.71     3.76    +2.19        -3.46
+       earliest  8.22    4.88     3.21
+=====  ========  ======  =======  ======  ===========  ======
+
+13 Running
 ==========
 
 The targets and their main variables are listed in the following table.
@@ -556,6 +614,8 @@ spare-figures      SPARE                        1, as the target belongs to the 
                                                 default
 fill-slack         FILL_SLACK_BUILD             Folder of the filled DEF and the sign-off run,
                                                 BUILD/fill_slack by default
+link-clear         VIEWS_BUILD                  Views folder, FLOW_BUILD/views by default
+                   LINK_CLEAR_PROBE             External delay of the probe, 19.5 ns
 =================  ===========================  ==================================================
 
 The clock, memory, bench and BIST targets write their logs and reports

@@ -63,6 +63,11 @@ Q3   E3 with 76 spare clusters, 5 rounds        Final      +0.20  0      +0.06  
 Q4   K5 with 76 spare clusters, 9 rounds        Final      +0.28  0      +0.06  -         0     1.68
 Q5   E3, wide spares into clear gaps, 6 rounds  Final      +0.20  0      +0.06  -         0     1.65
 Q6   K5, wide spares into clear gaps, 8 rounds  Final      +0.28  0      +0.06  -         0     1.68
+E4   Release 1.4 RTL                            Final      +0.07  0      +0.06  -         0     1.64
+K6   Release 1.4 RTL at 6.667 ns                Final      -0.30  -1.67  +0.08  -         0     1.65
+K7   K6 with a reset tree on the rst_n pad net  Final      +0.36  0      +0.07  -         0     1.66
+Q7   E4 with 76 spare clusters, 6 rounds        Final      +0.07  0      +0.06  -         0     1.66
+Q8   K7 with 76 spare clusters, 8 rounds        Final      +0.36  0      +0.07  -         0     1.68
 ===  =========================================  =========  =====  =====  =====  ========  ====  ====
 
 Synthesis slacks are the synthesis tool's own estimate before repair. Hold
@@ -124,6 +129,13 @@ The records are:
 - decap.rst: run D1, decap cells in the final stage of E2, rule M1.b and
   the decap cells' leakage at idle.
 
+- release_1_4.rst: the status request behind a RESET, runs H1 and H2 of the
+  bench run reset_status, the clear timing as a step of ``make signoff``,
+  runs E4, K6, K7, Q7 and Q8, the sign-off runs S11 to S14 that recorded
+  their figures, run M10, ``make signoff`` on the new RTL before the
+  clock-tree change, and run M11, ``make signoff`` from a clean checkout
+  with the release runs R14 to R17 and the grounded-fill runs F23 to F26.
+
 - release_1_3.rst: the faults of release 1.2.1 at the link pins and under
   BIST and the direct-bin root gate, runs E3, K4, K5, Q3 and Q4, the sign-off
   runs S6 to S9 on them, runs F14 to F18 with grounded fill, run M8,
@@ -148,9 +160,10 @@ The records are:
   with every own check passed, run R1, the release run, which ended SIGNOFF
   PASS, and run X2, the kit's extra DRC rules on the release GDS.
 
-runs/signoff.csv holds the main figures of run S5 (level dufur) and of run
-S150R on K3 (level dufur_150) as the sign-off command wrote them with
-``--record``; its record check compares later runs with them.
+runs/signoff.csv holds the main figures of runs S11 to S14 on E4, K7, Q7
+and Q8 (levels dufur, dufur_150, dufur_spare and dufur_150_spare) as the
+sign-off command wrote them with ``--record``; its record check compares
+later runs with them.
 
 The sign-off runs judge a layout and are not rows of the table. S2 to S4
 gave setup +0.367 ns and hold +0.035 ns in their slack check, where the
@@ -176,3 +189,10 @@ Q5 and +0.251 ns and +0.043 ns on Q6, where the flow reads +0.20 and
 +0.06 ns, and +0.28 and +0.06 ns. With grounded fill F19 and F20 repeated
 F14 and F16, and F21 and F22 gave +0.375 ns and +0.042 ns on Q5 and
 +0.096 ns and +0.071 ns on Q6.
+
+S11 and R14 gave +0.424 ns setup and +0.041 ns hold on E4, where the flow
+reads +0.07 and +0.06 ns, and S12 and R15 +0.283 ns and +0.065 ns on K7, where the flow
+reads +0.36 and +0.07 ns. R16 gave +0.424 ns and +0.040 ns on Q7 and R17
++0.283 ns and +0.065 ns on Q8. With every fill square grounded the sign-off's slack check
+gave +0.350 ns and +0.057 ns on E4 (F23), +0.062 ns and +0.079 ns on K7 (F24),
++0.350 ns and +0.057 ns on Q7 (F25) and +0.062 ns and +0.080 ns on Q8 (F26).

@@ -11,56 +11,57 @@ in the faster grade), and returns a 48-bit phase per tone per frame on a
 Configuration arrives as packets on a 4-bit input link. The core has six
 SRAMs and sits in a 63-pad ring.
 
-![Final layout, run E3](runs/routed.png)
-![Final layout of the 150 MHz grade, run K5](runs/routed_150.png)
+![Final layout, run E4](runs/routed.png)
+![Final layout of the 150 MHz grade, run K7](runs/routed_150.png)
 
-Release 1.3 is signed off. `make signoff` from a clean checkout of commit
-556d12d (run M9) built all four layouts, E3 (137.5 MHz), K5 (the 150 MHz
-grade, `GRADE=150`), and Q5 and Q6 with spare cells for metal-only changes
-(`SPARE=1`), and passed 74 of 74 steps: the sign-off command ended SIGNOFF PASS
-with the release bars on all four levels (runs R10 to R13), and every own
-check passed. E3 and K5 are identical to the layouts of the earlier run M8;
-Q5 and Q6 replace its Q3 and Q4, whose cluster c22 was 125 um wide against
-the 120 um target. The kit's extra DRC rules, which the sign-off run leaves
-out at this size, were not run on release 1.3's GDS; signoff/pending and
-[runs/release_1_3.rst](runs/release_1_3.rst) say so.
+Release 1.4 is signed off. `make signoff` from a clean checkout of commit
+77e29ad (run M11) built all four layouts, E4 (137.5 MHz), K7 (the 150 MHz
+grade, `GRADE=150`), and Q7 and Q8 with spare cells for metal-only changes
+(`SPARE=1`), and passed 78 of 78 steps: the sign-off command ended
+SIGNOFF PASS with the release bars on all four levels (runs R14 to R17),
+and every own check passed, the timing of the output pins' reset clear
+(`make link-clear`) on every level included. The kit's extra DRC rules,
+which the sign-off run leaves out at this size, were not run on release
+1.4's GDS; signoff/pending and [runs/release_1_4.rst](runs/release_1_4.rst)
+say so.
 
 ## Targets and results
 
 Each figure names the run that made it; the runs are recorded in
-[runs/](runs/README.rst) and release 1.3's in
-[runs/release_1_3.rst](runs/release_1_3.rst). The final layouts are E3
-(release 1.0), K5 (the 150 MHz grade), and Q5 and Q6, the same with spare
-cells. M9 built them from a clean checkout, and R10 to R13 are its runs of
+[runs/](runs/README.rst) and release 1.4's in
+[runs/release_1_4.rst](runs/release_1_4.rst). The final layouts are E4
+(release 1.0), K7 (the 150 MHz grade), and Q7 and Q8, the same with spare
+cells. M11 built them from a clean checkout, and R14 to R17 are its runs of
 the sign-off command with the release bars on the four levels. The own
-checks named in the table are steps of M9. F19 to F22 are the sign-off's
-slack check on each layout with its metal fill grounded, as steps of M9,
-and "fill-timing" is the flow's own timing of the fill in M9.
+checks named in the table are steps of M11. F23 to F26 are the sign-off's
+slack check on each layout with its metal fill grounded, as steps of M11,
+and "fill-timing" is the flow's own timing of the fill in M11.
 
 | Target | Limit | Release 1.0 | Run | 150 MHz grade | Run | Release 1.0 with spares | Run | 150 MHz with spares | Run |
 |---|---|---|---|---|---|---|---|---|---|
-| Core clock, all modes and corners | 7.272 ns; 6.667 ns | setup +0.515 ns, hold +0.028 ns (sign-off slack check, 42 items) | R10 | setup +0.251 ns, hold +0.043 ns (42 items) | R11 | setup +0.506 ns, hold +0.028 ns (42 items) | R12 | setup +0.251 ns, hold +0.043 ns (42 items) | R13 |
-| Timing with the metal fill | no negative slack | setup +0.382 ns, hold +0.042 ns with grounded fill in the sign-off's timing; +0.478 and +0.075 ns in the flow's | F19, fill-timing | setup +0.096 ns, hold +0.071 ns grounded in the sign-off's; +0.233 and +0.089 ns in the flow's | F20, fill-timing | setup +0.375 ns, hold +0.042 ns grounded in the sign-off's | F21 | setup +0.096 ns, hold +0.071 ns grounded in the sign-off's | F22 |
-| Size | about 54,000 cells at LANES = 3 (about 32,000 before synthesis) | 54,090 cells, 8,517 flip-flops | R10 | 56,254 cells, 8,517 flip-flops | R11 | 54,090 cells in synthesis; 65,231 placed, 1,368 of them spares | R12 | 56,254; 68,628 placed, 1,368 spares | R13 |
-| Size ceiling | 64,000 cells planned | 51,982 logic cells, buffers and ties aside | R10 | 54,305 | R11 | 51,982 | R12 | 54,305 | R13 |
-| Die | at most 5,852,000 um2 (frozen outline) | 2419 x 2419 um, 5,851,561 um2; start utilization 52.69%, 55.70% placed | R10, floorplan-targets | the same outline; start utilization 53.33%, 56.70% placed | R11 | the same outline; 56.42% placed | R12 | the same outline; 57.43% placed | R13 |
-| Full-load throughput | 8 tone updates per frame | 8.000 | R10 | 8.000 | R11 | 8.000 | R12 | 8.000 | R13 |
+| Core clock, all modes and corners | 7.272 ns; 6.667 ns | setup +0.424 ns, hold +0.041 ns (sign-off slack check, 42 items) | R14 | setup +0.283 ns, hold +0.065 ns (42 items) | R15 | setup +0.424 ns, hold +0.040 ns (42 items) | R16 | setup +0.283 ns, hold +0.065 ns (42 items) | R17 |
+| Timing with the metal fill | no negative slack | setup +0.350 ns, hold +0.057 ns with grounded fill in the sign-off's timing; +0.343 and +0.081 ns in the flow's | F23, fill-timing | setup +0.062 ns, hold +0.079 ns grounded in the sign-off's; +0.203 and +0.087 ns in the flow's | F24, fill-timing | setup +0.350 ns, hold +0.057 ns grounded in the sign-off's | F25 | setup +0.062 ns, hold +0.080 ns grounded in the sign-off's | F26 |
+| Size | about 54,000 cells at LANES = 3 (about 32,000 before synthesis) | 54,086 cells, 8,520 flip-flops | R14 | 56,315 cells, 8,520 flip-flops | R15 | 54,086 cells in synthesis; 65,800 placed, 1,368 of them spares | R16 | 56,315; 68,800 placed, 1,368 spares | R17 |
+| Size ceiling | 64,000 cells planned | 51,872 logic cells, buffers and ties aside | R14 | 54,546 | R15 | 51,872 | R16 | 54,546 | R17 |
+| Die | at most 5,852,000 um2 (frozen outline) | 2419 x 2419 um, 5,851,561 um2; start utilization 52.71%, 56.01% placed | R14, floorplan-targets | the same outline; start utilization 53.36%, 56.76% placed | R15 | the same outline; 56.74% placed | R16 | the same outline; 57.49% placed | R17 |
+| Full-load throughput | 8 tone updates per frame | 8.000 | R14 | 8.000 | R15 | 8.000 | R16 | 8.000 | R17 |
 | Loop latency | 26 cycles | 23 worst (tones in bins 5, 7, 9, 11), 167 ns | unit-loop | 23 cycles, 153 ns (bound 173 ns) | unit-loop | as release 1.0 | - | as the grade | - |
-| Flip-flops behind a clock gate | 90% | 98.3% of 8,517 on the final netlist | gated-share | 98.3% of 8,517 | gated-share | 98.3% of 8,517, spares left out | gated-share | 98.3% of 8,517, spares left out | gated-share |
-| Idle power | 15% of the grade's full load | 6.2% (1.51 of 24.41 mW) on the routed netlist | power-ratios | 6.3% (1.61 of 25.48 mW) | power-ratios | 6.2% (1.51 of 24.42 mW) | power-ratios | 6.3% (1.61 of 25.48 mW) | power-ratios |
-| Two-tone power | 70% of the grade's full load | 68.2% (16.66 of 24.41 mW) on the routed netlist | power-ratios | 68.3% (17.40 of 25.48 mW) | power-ratios | 68.2% (16.66 of 24.42 mW) | power-ratios | 68.3% (17.41 of 25.48 mW) | power-ratios |
+| Flip-flops behind a clock gate | 90% | 98.3% of 8,520 on the final netlist | gated-share | 98.3% of 8,520 | gated-share | 98.3% of 8,520, spares left out | gated-share | 98.3% of 8,520, spares left out | gated-share |
+| Idle power | 15% of the grade's full load | 5.7% (1.41 of 24.70 mW) on the routed netlist | power-ratios | 6.9% (1.78 of 25.82 mW) | power-ratios | 5.7% (1.41 of 24.70 mW) | power-ratios | 6.9% (1.78 of 25.83 mW) | power-ratios |
+| Two-tone power | 70% of the grade's full load | 68.1% (16.82 of 24.70 mW) on the routed netlist | power-ratios | 68.2% (17.60 of 25.82 mW) | power-ratios | 68.1% (16.83 of 24.70 mW) | power-ratios | 68.2% (17.61 of 25.83 mW) | power-ratios |
 | Only u_ofifo selected when idle | every cycle | 0 cycles of other macros in the idle window; bench assertion in the idle run | idle-memories | 0 cycles at 6.667 ns | idle-memories | 0 cycles | idle-memories | 0 cycles | idle-memories |
-| Core clock insertion | 3.5 ns | 2.036 ns from the pad with the late derate, slow corner; all seven root gates within 21.1 um of the core centre | clock-insertion | 2.192 ns; root gates within 20.2 um | clock-insertion | 2.036 ns; root gates within 21.1 um | clock-insertion | 2.192 ns; root gates within 20.2 um | clock-insertion |
-| Static IR drop | 2% per rail at 1.25 x the grade's full load | 1.38% VDD, 0.99% VSS (own map); sign-off at full load 0.50% (limit 1.6%) | ir-map, R10 | 1.23% VDD, 0.97% VSS; sign-off 0.51% | ir-map, R11 | 1.38% VDD, 0.99% VSS; sign-off 0.50% | ir-map, R12 | 1.23% VDD, 0.97% VSS; sign-off 0.51% | ir-map, R13 |
+| Core clock insertion | 3.5 ns | 2.068 ns from the pad with the late derate, slow corner; all seven root gates within 21.1 um of the core centre | clock-insertion | 2.219 ns; root gates within 17.3 um | clock-insertion | 2.068 ns; root gates within 21.1 um | clock-insertion | 2.219 ns; root gates within 17.3 um | clock-insertion |
+| Static IR drop | 2% per rail at 1.25 x the grade's full load | 1.49% VDD, 0.98% VSS (own map); sign-off at full load 0.50% (limit 1.6%) | ir-map, R14 | 1.02% VDD, 0.89% VSS; sign-off 0.51% | ir-map, R15 | 1.49% VDD, 0.98% VSS; sign-off 0.50% | ir-map, R16 | 1.02% VDD, 0.90% VSS; sign-off 0.51% | ir-map, R17 |
 | Scan chains | every chain shifts | 14 of 14 chains, five patterns | scan-shift | 14 of 14 chains | scan-shift | 14 of 14 chains | scan-shift | 14 of 14 chains | scan-shift |
 | Control outputs known after reset | every cycle | 0 unknown in 500 host cycles | netlist-xcheck | 0 unknown | netlist-xcheck | 0 unknown | netlist-xcheck | 0 unknown | netlist-xcheck |
-| BIST on the final netlist | passes and detects | bist passes; a stuck cell in each of the six macros is named by BIST | bist-netlist, R10 gatesim | the same | bist-netlist, R11 gatesim | the same as release 1.0 | bist-netlist, R12 gatesim | the same as release 1.0 | bist-netlist, R13 gatesim |
-| Coverage | 90% of lines and branches | 99.3% and 98.6% | R10 | 99.3% and 98.5% | R11 | 99.3% and 98.6% | R12 | 99.3% and 98.5% | R13 |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | R10 | 26 of 30, 17 of 20 | R11 | 26 of 30, 17 of 20 | R12 | 26 of 30, 17 of 20 | R13 |
-| DRC and LVS | clean | DRC clean (main and density rules), LVS clean (25 items) | R10 | the same | R11 | DRC clean, LVS clean (25 items) | R12 | DRC clean, LVS clean (25 items) | R13 |
-| DRC, the kit's extra rules | clean | not run on release 1.3's GDS (release 1.2.1's: no marker, X2) | - | not run (release 1.2.1's: X3) | - | not run (release 1.2.1's: X4) | - | not run (release 1.2.1's: X5) | - |
-| Hand-off views against sign-off | stated tolerance | func setup +0.434 against +0.515 ns (0.145), hold +0.033 against +0.028 ns (0.020) | views-check | func setup +0.177 against +0.251 ns (0.133), hold +0.043 against +0.043 ns (0.020) | views-check | func setup +0.424 against +0.506 ns (0.145), hold +0.033 against +0.028 ns (0.020) | views-check | func setup +0.177 against +0.251 ns (0.133), hold +0.043 against +0.043 ns (0.020) | views-check |
-| Models' rst_n arcs against the netlist | no more optimistic (0.001 ns) | func within 0.001 ns at every corner, else pessimistic; shift 0.725 ns pessimistic at the slow corner | V1, views-check | func 0.0004 ns optimistic at most (within 0.001 ns); shift 0.675 ns pessimistic | V1, views-check | passed: no arc more than 0.001 ns optimistic | views-check | passed: no arc more than 0.001 ns optimistic | views-check |
+| BIST on the final netlist | passes and detects | bist passes; a stuck cell in each of the six macros is named by BIST | bist-netlist, R14 gatesim | the same | bist-netlist, R15 gatesim | the same as release 1.0 | bist-netlist, R16 gatesim | the same as release 1.0 | bist-netlist, R17 gatesim |
+| Coverage | 90% of lines and branches | 99.4% and 98.6% | R14 | 99.4% and 98.5% | R15 | 99.4% and 98.6% | R16 | 99.4% and 98.5% | R17 |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | R14 | 26 of 30, 17 of 20 | R15 | 26 of 30, 17 of 20 | R16 | 26 of 30, 17 of 20 | R17 |
+| DRC and LVS | clean | DRC clean (main and density rules), LVS clean (25 items) | R14 | the same | R15 | DRC clean, LVS clean (25 items) | R16 | DRC clean, LVS clean (25 items) | R17 |
+| DRC, the kit's extra rules | clean | not run on release 1.4's GDS (release 1.2.1's: no marker, X2) | - | not run (release 1.2.1's: X3) | - | not run (release 1.2.1's: X4) | - | not run (release 1.2.1's: X5) | - |
+| Hand-off views against sign-off | stated tolerance | func setup +0.325 against +0.424 ns (0.145), hold +0.046 against +0.041 ns (0.020) | views-check | func setup +0.211 against +0.283 ns (0.133), hold +0.068 against +0.065 ns (0.020) | views-check | func setup +0.325 against +0.424 ns (0.145), hold +0.045 against +0.040 ns (0.020) | views-check | func setup +0.211 against +0.283 ns (0.133), hold +0.068 against +0.065 ns (0.020) | views-check |
+| Models' rst_n arcs against the netlist | no more optimistic (0.001 ns) | func pessimistic by 0.001 to 0.093 ns at every corner; shift 0.703 ns pessimistic at the slow corner | views-check | func pessimistic by 0.001 to 0.013 ns at every corner; shift 0.425 ns pessimistic at the slow corner | views-check | passed: no arc more than 0.001 ns optimistic | views-check | passed: no arc more than 0.001 ns optimistic | views-check |
+| Reset clear of out_valid and out_data | 12 ns clock-to-output (8 ns external) | latest 9.10 ns at the slow corner, slack +2.70 ns; the probe at 19.5 ns external fails (-3.27 ns) | link-clear | latest 9.61 ns, slack +2.19 ns; probe fails (-3.45 ns) | link-clear | latest 9.11 ns, slack +2.69 ns; probe fails (-3.27 ns) | link-clear | latest 9.61 ns, slack +2.19 ns; probe fails (-3.46 ns) | link-clear |
 
 ## Release 1.0
 
@@ -247,6 +248,36 @@ DRC rules, which the sign-off run leaves out at this size and which were not
 run on release 1.3's GDS. The limitations of release 1.2.1 stand, with the
 figures of the new layouts in the integration notes, section 7.
 
+## Release 1.4
+
+Release 1.4 mends one fault of release 1.3 in the packet unit, makes the
+timing of the output pins' reset clear a step of `make signoff`, and lays
+out all four levels again from the changed RTL
+([runs/release_1_4.rst](runs/release_1_4.rst)):
+
+- A STATUS_REQUEST executed right behind a RESET of the output link or the
+  datapath, and a periodic request that falls due before the reset reaches
+  the frame builder, is answered by a status frame once the link has left
+  reset, and a BIST_START behind such a RESET is judged with the output
+  FIFO empty (interface specification, section 6). The bench run
+  reset_status, in the project's own bench targets, fails on release 1.3's
+  RTL and passes on release 1.4's at both grades.
+- `make link-clear` times the clear of out_valid and out_data by a reset on
+  each level's views, after a probe that must fail against a budget that the
+  path cannot meet, and is a step of `make signoff` on all four levels
+  (own checks, section 12).
+- The clock-tree stage gives the rst_n pad's net a reset tree however few
+  its loads, which the grade's layout needed with the new RTL.
+
+No ECO script or metal patch of an earlier release fell out of use: the
+timing ECO (flow/eco.tcl) and the spare ECO (flow/spare.tcl) run in every
+build. Known limitations: no bench run times a periodic request into the
+window between a RESET and the frame builder's reset, and none sends
+BIST_START right behind a RESET; in test_mode a packet reset resets no
+domain, so after a RESET of the link or the datapath no status frame is
+started and BIST_START waits until rst_n (packet interface implementation,
+section 9).
+
 ## Using the repository
 
 | Command | What it does |
@@ -266,6 +297,7 @@ figures of the new layouts in the integration notes, section 7.
 | `make views` | The hand-off views of the final layout: GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode |
 | `make views-check` | The views timed afresh against the sign-off run of the same layout, and each model against the netlist port by port |
 | `make pinout-check` | The pinout document against the final DEF, pad by pad |
+| `make link-clear` | The clear of out_valid and out_data by a reset, timed on the views of each corner, after a probe that must fail |
 | `make power POWER_STAGE=final` | Workload power by unit and clock class and the two budget ratios on the routed chip |
 | `make ir-map` | The static IR drop map at 1.25 times full-load power, runs/ir_map.png |
 | `make fill-timing` | Setup and hold of the final layout with its metal fill as floating and grounded metal |

@@ -226,6 +226,7 @@ module dufur_packet
     .push_address      (coef_push_address),
     .push_data         (coef_push_data),
     .swap_request      (swap_request),
+    .reset_request     (reset_dp_request),
     .full              (staging_full),
     .empty             (staging_empty),
     .swap_busy         (swap_busy),

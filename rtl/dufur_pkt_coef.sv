@@ -16,6 +16,7 @@ module dufur_pkt_coef #(
   input  logic [6:0]            push_address,
   input  logic [16*LANES-1:0]   push_data,
   input  logic                  swap_request,
+  input  logic                  reset_request,
   output logic                  full,
   output logic                  empty,
   output logic                  swap_busy,
@@ -107,7 +108,11 @@ module dufur_pkt_coef #(
     end
   end
 
-  assign coef_valid = !empty && clock_running;
+  // No word is offered while the decoder requests a datapath reset. That
+  // reset asserts just after the next edge and clears the channelizer's
+  // port registers before the macro's write, so a word taken at that edge
+  // would be lost. The word waits here, where only rst_n clears it.
+  assign coef_valid = !empty && clock_running && !reset_request;
 
   // Swap request, one pulse, then wait for the channelizer to finish it
   always_ff @(posedge staging_clk or negedge rst_n) begin

@@ -12,7 +12,7 @@ PYTHON        ?= python3
 
 BENCH_BUILD   := $(BUILD)/bench
 BENCH_RUNS    := workload two_tones idle bist cold_start resets enables traffic bist_refused saturation test_mode \
-                 direct_bin link_resets bist_resets reset_status
+                 direct_bin link_resets bist_resets reset_status coef_reset
 BENCH_PERIOD  := $(or $(CORE_PERIOD),7.272)
 BENCH_RTL     ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),rtl/dufur_pkg.sv $(filter-out rtl/dufur_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 BENCH_TB      := tb/dufur_tb_scoreboard.sv tb/dufur_tb_host_driver.sv tb/dufur_tb_adc_driver.sv \

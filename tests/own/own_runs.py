@@ -1,8 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # own_runs.py
-# Bench runs of domain resets in frames and BIST, and of status requests
-# behind them
+# Bench runs of domain resets and packets around them
 # ============================================================================
 
 import argparse
@@ -149,15 +148,68 @@ def run_reset_status(words):
     return run
 
 
+# ----------------------------------------------------------------------------
+# coef_reset
+# ----------------------------------------------------------------------------
+
+# Packets between the held COEF_WRITE and the datapath RESET in the three
+# BIST runs, and the word that each COEF_WRITE carries. The REG_WRITEs go to
+# an unlisted address, so they change nothing.
+BETWEEN = [1, 0, 2]
+HELD_WORDS = [75, 11, 52]
+UNLISTED = 0x20
+
+# Tones and phase frames after the history fill of each segment
+COEF_MASK = 0x05
+COEF_FRAMES = 6
+
+
+def run_coef_reset(words):
+    run = dufur.Scenario("coef_reset", "COEF_WRITE held behind BIST, then zero to two packets and a datapath "
+                                         "RESET in consecutive core cycles, phases from all 96 words")
+    run.reset_pin()
+    run.configure(adapt=1)
+    answered = 0
+    for between, address in zip(BETWEEN, HELD_WORDS):
+        start = run.bist().time
+        run.coef(address, words["A"][address], at=start + HELD_AFTER)
+        for _ in range(between):
+            run.reg(UNLISTED, 0)
+        run.reset(dufur.DATAPATH)
+        run.status()
+        answered += 1
+        ready = start + int(dufur_tb_runs.BIST_SPAN_NS / HOST)
+        run.require_status(answered, at=ready - 2)
+        run.cursor = ready
+
+        # The other 95 words and the swap that makes their half active, then
+        # the other half, since BIST destroyed both and the chip model asks
+        # for both after a datapath reset
+        for other, word in enumerate(words["A"]):
+            if other != address:
+                run.coef(other, word)
+        run.swap()
+        run.load(words["A"])
+        run.enable(COEF_MASK)
+        stop = run.disable(frame=FILL + COEF_FRAMES)
+        run.require_phase(at=stop.time + int(2 * dufur.OUTPUT_LATENCY / HOST))
+        run.cursor += int(dufur.DRAIN_NS / HOST)
+    run.end(at=run.cursor)
+    run.tones = dufur._tones(COEF_MASK)
+    return run
+
+
 RUNS = {
     "link_resets": run_link_resets,
     "bist_resets": run_bist_resets,
     "reset_status": run_reset_status,
+    "coef_reset": run_coef_reset,
 }
 
 MODELS = {
     "bist_resets": dufur_tb_runs.RunModel,
     "reset_status": dufur_tb_runs.RunModel,
+    "coef_reset": dufur_tb_runs.RunModel,
 }
 
 

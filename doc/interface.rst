@@ -240,7 +240,8 @@ rst_n              Every register at its reset value, both FIFOs empty,   A pack
                                                                           after rst_n rises
 Datapath (bit 0)   Channelizer, direct-bin unit, FFT, canceller, tone     The capture restarts with a new frame 0 and a history
                    loop, capture and output link cleared; configuration,  fill; the next phase frame is the first after the fill
-                   active coefficient half and a pending swap kept
+                   coefficient words, active half and a pending swap
+                   kept
 Capture (bit 1)    Capture FIFO empty, partial frame discarded            The capture restarts with a new frame 0 and a history
                                                                           fill; tones start again from their initial state
 Output link        Output FIFO empty, frame being written dropped,        The first frame sent is the next one written whole
@@ -257,6 +258,9 @@ STATUS_REQUEST behind a RESET of the output link or the datapath, and a
 periodic request that falls due meanwhile, is answered by a status frame
 once the output link has left reset. A BIST_START behind such a RESET waits
 until the output link is in reset, and is judged with the output FIFO empty.
+A COEF_WRITE executed before a datapath RESET is written to the inactive
+half, before the reset or after its release, whatever the spacing of the two
+packets.
 
 An output link reset, alone or as part of a datapath reset, reaches the pins
 only at host_clk edges. The request is taken into the host domain by a

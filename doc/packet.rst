@@ -203,6 +203,13 @@ request, so coef_valid is raised only once coef_pending has been high for
 two cycles. A word is taken at every edge at which coef_valid and coef_ready
 are both high.
 
+coef_valid is held low while the decoder's reset_dp_request is high. The
+datapath reset asserts just after the next edge and clears the channelizer's
+coefficient port registers before the macro's write, so a word taken at that
+edge would be lost. The word stays in the staging FIFO, which only rst_n
+clears, and is taken once the channelizer has left reset. In test_mode, where
+the request resets nothing, the word waits the four cycles of the request.
+
 A COEF_SWAP waits until the staging FIFO is empty, so every word written
 before it lands in the half that is inactive before the swap. The swap is
 then handed over as follows:

@@ -197,10 +197,10 @@ retry after it accepted (section 3). In bist_faults each BIST reports the
 macro that holds the stuck cell as failing. The script also writes the ADC
 stream of the last segment of direct_bin, whose noise it chooses (section 3).
 
-The runs link_resets, bist_resets and reset_status are written by
-tests/own/own_runs.py, which ``make cases`` runs last. It adds them to the
-model's list of runs in the same way, and bist_resets and reset_status
-take the 43 µs BIST span of the bench's own script. A RESET packet during BIST needs no rule of its own in the chip model,
+The runs link_resets, bist_resets, reset_status and coef_reset are written
+by tests/own/own_runs.py, which ``make cases`` runs last. It adds them to the
+model's list of runs in the same way, and all but link_resets take the
+43 µs BIST span of the bench's own script. A RESET packet during BIST needs no rule of its own in the chip model,
 which resets the packet's domains and leaves the BIST result alone.
 
 2.1 Stimulus
@@ -353,6 +353,11 @@ reset_status  Two BIST runs from reset, each with a       A status frame for eve
               during BIST; after each run the same
               RESET and STATUS_REQUEST at the minimum
               spacing
+coef_reset    Three BIST runs from reset, each with a     Every phase frame, computed from all 96     Three segments of six phase frames of two
+              COEF_WRITE, one, none or two REG_WRITEs     words of the active half                    tones match, three status frames as
+              and a datapath RESET during BIST; then                                                  expected
+              the other words, a swap, the other half
+              and two tones
 ============  ==========================================  ==========================================  ==========================================
 
 In the cold_start run the eight writes that follow the running swap must
@@ -493,7 +498,21 @@ minimum spacing with nothing held. Every STATUS_REQUEST must be answered:
 the first of each pair within 43 µs of its BIST_START, the second within
 2 µs. The run ends at 92 µs.
 
-None of the three reset runs is in the sign-off list of runs, which holds
+The coef_reset run checks that a COEF_WRITE executed right before a datapath
+RESET is written to the inactive half (interface specification, sections
+2.3 and 6). It asks for BIST three times from reset. During each BIST run,
+400 host cycles after the BIST_START, it sends a COEF_WRITE, which BIST
+holds in the packet FIFO, then one, none or two REG_WRITEs to the unlisted
+address 0x20, a RESET of the datapath and a STATUS_REQUEST, at the minimum
+spacing. Once BIST has ended the packets are executed in consecutive core
+cycles, so the RESET follows the COEF_WRITE by two, one and three cycles.
+The held words are 75, 11 and 52. The other 95 words, a COEF_SWAP and the
+other half follow, then tones 0 and 2 for six phase frames after the
+history fill. The chip model computes the phases from all 96 words, so a
+word that was not written gives a phase frame that matches no capture
+start. The run ends at 396 µs.
+
+None of the four reset runs is in the sign-off list of runs, which holds
 twelve at most. The bench targets run them (section 5), and so do the own
 checks with their assertions and from random power-up states.
 
@@ -720,3 +739,9 @@ and its own reset, which then cut the frame. On that RTL it fails at both
 grades and in both simulators with ``BENCH FAIL 0 status frames by now,
 expected at least 1`` at 43217.3 ns, and it passes on release 1.4's RTL
 (runs H1 and H2 of the release 1.4 record).
+
+The coef_reset run fails on the RTL of release 1.4 at both grades and in
+both simulators with ``BENCH FAIL phase frame 9 of capture segment 0 matches
+no capture start`` at 114802.3 ns (114702.3 ns at 150 MHz), in the segment
+with one REG_WRITE between the COEF_WRITE and the RESET. It passes on
+release 1.5's RTL (runs H3 and H4 of the release 1.5 record).

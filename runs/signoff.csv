@@ -2,35 +2,35 @@ name,figure,value
 dufur,bench_steady_from_ns,58062
 dufur,bench_steady_to_ns,276462
 dufur,bench_tone_updates_per_frame,8
-dufur,cell_area_um2,1.09961e+06
+dufur,cell_area_um2,1.09745e+06
 dufur,core_area_um2,2.91959e+06
 dufur,die_area_um2,5.85156e+06
-dufur,excepted_endpoints,17648
+dufur,excepted_endpoints,17644
 dufur,exceptions,16
-dufur,hold_slack_ns,0.04074
+dufur,hold_slack_ns,0.059507
 dufur,max_delays_ns,7.272
 dufur,period_ns,7.272
-dufur,power_mw,54.271
-dufur,setup_slack_ns,0.423871
-dufur,synth_cells,54086
-dufur,timed_endpoints,55726
-dufur,wire_length_um,3.1811e+06
+dufur,power_mw,54.7715
+dufur,setup_slack_ns,0.558621
+dufur,synth_cells,54176
+dufur,timed_endpoints,55730
+dufur,wire_length_um,3.18225e+06
 dufur_150,bench_steady_from_ns,57942
 dufur_150,bench_steady_to_ns,276342
 dufur_150,bench_tone_updates_per_frame,8
-dufur_150,cell_area_um2,1.12126e+06
+dufur_150,cell_area_um2,1.11166e+06
 dufur_150,core_area_um2,2.91959e+06
 dufur_150,die_area_um2,5.85156e+06
 dufur_150,excepted_endpoints,17644
 dufur_150,exceptions,16
-dufur_150,hold_slack_ns,0.064597
+dufur_150,hold_slack_ns,0.056748
 dufur_150,max_delays_ns,6.667
 dufur_150,period_ns,6.667
-dufur_150,power_mw,55.3186
-dufur_150,setup_slack_ns,0.283102
-dufur_150,synth_cells,56315
-dufur_150,timed_endpoints,55726
-dufur_150,wire_length_um,3.34859e+06
+dufur_150,power_mw,54.9072
+dufur_150,setup_slack_ns,0.269194
+dufur_150,synth_cells,56204
+dufur_150,timed_endpoints,55730
+dufur_150,wire_length_um,3.24286e+06
 dufur_150_spare,bench_steady_from_ns,57942
 dufur_150_spare,bench_steady_to_ns,276342
 dufur_150_spare,bench_tone_updates_per_frame,8

@@ -93,6 +93,12 @@ asserted, and out_valid is low while rst_link_n is asserted. The state after
 each reset and the first transfer after its release are given in section 6
 of the Dufur-PM interface specification.
 
+Where logic that a packet reset leaves alone hands an item to registers
+that the reset clears, the hand-over stops while the reset is requested, so
+that no item is taken at the edge after which the reset asserts. The
+coefficient staging FIFO then offers no word, and the frame builder starts
+no status frame (packet interface implementation, sections 4.3 and 9).
+
 3 Units
 =======
 

@@ -50,16 +50,16 @@ dufur_150_spare,wire_length_um,3.35999e+06
 dufur_spare,bench_steady_from_ns,58062
 dufur_spare,bench_steady_to_ns,276462
 dufur_spare,bench_tone_updates_per_frame,8
-dufur_spare,cell_area_um2,1.12091e+06
+dufur_spare,cell_area_um2,1.11876e+06
 dufur_spare,core_area_um2,2.91959e+06
 dufur_spare,die_area_um2,5.85156e+06
-dufur_spare,excepted_endpoints,17648
+dufur_spare,excepted_endpoints,17644
 dufur_spare,exceptions,16
-dufur_spare,hold_slack_ns,0.040407
+dufur_spare,hold_slack_ns,0.062055
 dufur_spare,max_delays_ns,7.272
 dufur_spare,period_ns,7.272
-dufur_spare,power_mw,54.275
-dufur_spare,setup_slack_ns,0.423878
-dufur_spare,synth_cells,54086
-dufur_spare,timed_endpoints,55726
-dufur_spare,wire_length_um,3.19204e+06
+dufur_spare,power_mw,54.7751
+dufur_spare,setup_slack_ns,0.558603
+dufur_spare,synth_cells,54176
+dufur_spare,timed_endpoints,55730
+dufur_spare,wire_length_um,3.19294e+06

@@ -34,19 +34,19 @@ dufur_150,wire_length_um,3.24286e+06
 dufur_150_spare,bench_steady_from_ns,57942
 dufur_150_spare,bench_steady_to_ns,276342
 dufur_150_spare,bench_tone_updates_per_frame,8
-dufur_150_spare,cell_area_um2,1.14257e+06
+dufur_150_spare,cell_area_um2,1.13297e+06
 dufur_150_spare,core_area_um2,2.91959e+06
 dufur_150_spare,die_area_um2,5.85156e+06
 dufur_150_spare,excepted_endpoints,17644
 dufur_150_spare,exceptions,16
-dufur_150_spare,hold_slack_ns,0.064566
+dufur_150_spare,hold_slack_ns,0.056812
 dufur_150_spare,max_delays_ns,6.667
 dufur_150_spare,period_ns,6.667
-dufur_150_spare,power_mw,55.3227
-dufur_150_spare,setup_slack_ns,0.283128
-dufur_150_spare,synth_cells,56315
-dufur_150_spare,timed_endpoints,55726
-dufur_150_spare,wire_length_um,3.35999e+06
+dufur_150_spare,power_mw,54.9111
+dufur_150_spare,setup_slack_ns,0.269166
+dufur_150_spare,synth_cells,56204
+dufur_150_spare,timed_endpoints,55730
+dufur_150_spare,wire_length_um,3.25472e+06
 dufur_spare,bench_steady_from_ns,58062
 dufur_spare,bench_steady_to_ns,276462
 dufur_spare,bench_tone_updates_per_frame,8

@@ -68,6 +68,10 @@ K6   Release 1.4 RTL at 6.667 ns                Final      -0.30  -1.67  +0.08  
 K7   K6 with a reset tree on the rst_n pad net  Final      +0.36  0      +0.07  -         0     1.66
 Q7   E4 with 76 spare clusters, 6 rounds        Final      +0.07  0      +0.06  -         0     1.66
 Q8   K7 with 76 spare clusters, 8 rounds        Final      +0.36  0      +0.07  -         0     1.68
+E5   Release 1.5 RTL                            Final      +0.11  0      +0.06  -         0     1.63
+K8   Release 1.5 RTL at 6.667 ns                Final      +0.28  0      +0.07  -         0     1.65
+Q9   E5 with 76 spare clusters, 4 rounds        Final      +0.11  0      +0.06  -         0     1.65
+Q10  K8 with 76 spare clusters, 8 rounds        Final      +0.28  0      +0.07  -         0     1.67
 ===  =========================================  =========  =====  =====  =====  ========  ====  ====
 
 Synthesis slacks are the synthesis tool's own estimate before repair. Hold
@@ -136,6 +140,12 @@ The records are:
   clock-tree change, and run M11, ``make signoff`` from a clean checkout
   with the release runs R14 to R17 and the grounded-fill runs F23 to F26.
 
+- release_1_5.rst: the coefficient word ahead of a datapath RESET, runs
+  H3 and H4 of the bench run coef_reset, runs E5, K8, Q9 and Q10, the
+  sign-off runs S15 to S18 that recorded their figures, and run M12,
+  ``make signoff`` from a clean checkout with the release runs R18 to R21
+  and the grounded-fill runs F27 to F30.
+
 - release_1_3.rst: the faults of release 1.2.1 at the link pins and under
   BIST and the direct-bin root gate, runs E3, K4, K5, Q3 and Q4, the sign-off
   runs S6 to S9 on them, runs F14 to F18 with grounded fill, run M8,
@@ -160,10 +170,11 @@ The records are:
   with every own check passed, run R1, the release run, which ended SIGNOFF
   PASS, and run X2, the kit's extra DRC rules on the release GDS.
 
-runs/signoff.csv holds the main figures of runs S11 to S14 on E4, K7, Q7
-and Q8 (levels dufur, dufur_150, dufur_spare and dufur_150_spare) as the
-sign-off command wrote them with ``--record``; its record check compares
-later runs with them.
+runs/signoff.csv holds the main figures of runs S15 to S18 on E5, K8, Q9
+and Q10 (levels dufur, dufur_150, dufur_spare and dufur_150_spare) as the
+sign-off command wrote them with ``--record``, and the bench's figures of
+S11 and S12 (release 1.4), which R18 and R19 repeat; its record check
+compares later runs with them.
 
 The sign-off runs judge a layout and are not rows of the table. S2 to S4
 gave setup +0.367 ns and hold +0.035 ns in their slack check, where the
@@ -196,3 +207,11 @@ reads +0.36 and +0.07 ns. R16 gave +0.424 ns and +0.040 ns on Q7 and R17
 +0.283 ns and +0.065 ns on Q8. With every fill square grounded the sign-off's slack check
 gave +0.350 ns and +0.057 ns on E4 (F23), +0.062 ns and +0.079 ns on K7 (F24),
 +0.350 ns and +0.057 ns on Q7 (F25) and +0.062 ns and +0.080 ns on Q8 (F26).
+
+S15 and R18 gave +0.559 ns setup and +0.060 ns hold on E5, where the flow
+reads +0.11 and +0.06 ns, and S16 and R19 +0.269 ns and +0.057 ns on K8,
+where the flow reads +0.28 and +0.07 ns. S17 and R20 gave +0.559 ns and
++0.062 ns on Q9, and S18 and R21 +0.269 ns and +0.057 ns on Q10. With every
+fill square grounded the sign-off's slack check gave +0.474 ns and
++0.080 ns on E5 (F27), +0.159 ns and +0.070 ns on K8 (F28), +0.475 ns and
++0.080 ns on Q9 (F29) and +0.158 ns and +0.070 ns on Q10 (F30).

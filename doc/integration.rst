@@ -21,15 +21,15 @@ specification, section 9). The board connections and the configuration
 sequence are the same for both, apart from the core clock and the times that
 count core cycles, such as the status interval and the BIST run.
 
-Each figure in this document names the run that made it. Run E4 is the
-final layout of release 1.0 in release 1.4 and K7 that of the 150 MHz
-grade, and Q7 and Q8 are the same layouts with spare cells, all four built
-by ``make signoff`` from a clean checkout of commit 77e29ad (run M11).
-R14 to R17 are M11's whole sign-off runs on E4, K7, Q7 and Q8 with the
-release bars, F23 to F26 its sign-off slack checks with grounded fill, and
-figures marked E4 views or K7 views come from its ``make views-check``
+Each figure in this document names the run that made it. Run E5 is the
+final layout of release 1.0 in release 1.5 and K8 that of the 150 MHz
+grade, and Q9 and Q10 are the same layouts with spare cells, all four built
+by ``make signoff`` from a clean checkout (run M12, record of release 1.5).
+R18 to R21 are M12's whole sign-off runs on E5, K8, Q9 and Q10 with the
+release bars, F27 to F30 its sign-off slack checks with grounded fill, and
+figures marked E5 views or K8 views come from its ``make views-check``
 steps (section 6.3). The other figures named by a check come from that
-check's step in M11.
+check's step in M12.
 
 1 Board connections
 ===================
@@ -58,11 +58,11 @@ The supply figures are given in the following table.
 =============================================  ==================  ===========
 Figure                                         Value               Run
 =============================================  ==================  ===========
-Power of the sign-off workload                 54.3 mW             R14
-Of which macros                                15.1 mW             R14
-Of which pads                                  13.7 mW             R14
-Static IR drop, VDD and VSS                    0.47% and 0.50%     R14
-Static IR drop at 1.25 x full load, VDD, VSS   1.49% and 0.98%     ir-map on E4
+Power of the sign-off workload                 54.8 mW             R18
+Of which macros                                15.1 mW             R18
+Of which pads                                  13.7 mW             R18
+Static IR drop, VDD and VSS                    0.49% and 0.51%     R18
+Static IR drop at 1.25 x full load, VDD, VSS   1.39% and 0.99%     ir-map on E5
 =============================================  ==================  ===========
 
 1.2 Clocks and signals
@@ -104,13 +104,13 @@ derates of the constraints.
 =================================  ======  =======  ======  ============
 Figure                             Slow    Typical  Fast    Run
 =================================  ======  =======  ======  ============
-adc_data setup margin              10.80   11.94    12.57   E4 views
-adc_data hold margin               0.75    0.45     0.29    E4 views
-host_data and host_valid setup     7.84    9.00     9.62    E4 views
-host_data and host_valid hold      2.61    2.36     2.26    E4 views
-out_data and out_valid setup       4.38    7.21     8.64    E4 views
-Clock-to-output, latest            7.42    4.59     3.16    E4 views
-Clock-to-output, earliest          5.93    3.48     2.30    E4 views
+adc_data setup margin              10.10   11.50    12.28   E5 views
+adc_data hold margin               1.10    0.65     0.44    E5 views
+host_data and host_valid setup     7.63    8.88     9.55    E5 views
+host_data and host_valid hold      2.80    2.48     2.32    E5 views
+out_data and out_valid setup       4.46    7.26     8.68    E5 views
+Clock-to-output, latest            7.34    4.54     3.12    E5 views
+Clock-to-output, earliest          6.03    3.54     2.34    E5 views
 =================================  ======  =======  ======  ============
 
 An output link or datapath reset clears out_valid and out_data from a
@@ -120,19 +120,19 @@ out, so ``make link-clear`` times that path on the views of each corner, as
 a step of ``make signoff`` on every level (Dufur-PM own checks, section
 12). The clear reaches the pins within the times of the following table in
 ns, after the host_clk edge at its pin, inside the 12 ns that the
-receiver's 8 ns leave in a host_clk period (link-clear steps of run M11).
+receiver's 8 ns leave in a host_clk period (link-clear steps of run M12).
 
 =====  ========  ======  =======  ======  ===========  ======
 Level  Clear     Slow    Typical  Fast    Slack, slow  Probe
 =====  ========  ======  =======  ======  ===========  ======
-E4     latest    9.10    5.42     3.57    +2.70        -3.27
-       earliest  7.76    4.62     3.06
-K7     latest    9.61    5.71     3.75    +2.19        -3.45
-       earliest  8.21    4.87     3.21
-Q7     latest    9.11    5.42     3.57    +2.69        -3.27
-       earliest  7.76    4.62     3.06
-Q8     latest    9.61    5.71     3.76    +2.19        -3.46
-       earliest  8.22    4.88     3.21
+E5     latest    9.31    5.52     3.64    +2.50        -3.34
+       earliest  8.03    4.76     3.14
+K8     latest    9.13    5.42     3.56    +2.68        -3.26
+       earliest  7.81    4.62     3.04
+Q9     latest    9.31    5.52     3.64    +2.50        -3.34
+       earliest  8.03    4.76     3.14
+Q10    latest    9.13    5.42     3.56    +2.68        -3.26
+       earliest  7.81    4.62     3.04
 =====  ========  ======  =======  ======  ===========  ======
 
 2 Power-up and reset
@@ -258,12 +258,12 @@ so only rst_n clears flip-flops. The chains shift on core_clk at up to
 =============================  ===========================================  ============
 Figure                         Value                                        Run
 =============================  ===========================================  ============
-Chains                         14, chain i in on adc_data[i], out on        E4
+Chains                         14, chain i in on adc_data[i], out on        E5
                                out_data[i]
-Flip-flops per chain           606 to 610 (8,520 in all)                    E4
-Lockup latches                 25, where a chain changes clock tree         E4
-Shift cycles for one load      610, 30.5 µs at 20 MHz                       E4
-Shift check                    14 of 14 chains, five patterns               scan-shift on E4
+Flip-flops per chain           607 to 610 (8,520 in all)                    E5
+Lockup latches                 26, where a chain changes clock tree         E5
+Shift cycles for one load      610, 30.5 µs at 20 MHz                       E5
+Shift check                    14 of 14 chains, five patterns               scan-shift on E5
 =============================  ===========================================  ============
 
 Each chain's scan output passes a mux selected by test_mode ahead of its
@@ -284,7 +284,7 @@ macro in the status flags. A good chip returns 0x3F in BIST_PASS, and the
 coefficients must then be loaded again (section 3). The read path of the
 output FIFO's port B is exercised by the output link and not by the BIST. The
 BIST passes on the synthesized and final netlists in the gate-level runs of
-R14, and on the final netlist of E4 it also names every macro that holds a
+R18, and on the final netlist of E5 it also names every macro that holds a
 stuck cell (Dufur-PM own checks, section 7).
 
 6 Hand-off views
@@ -302,7 +302,7 @@ views and the work files. The views are listed in the following table.
 File                               Target       Contents and use
 =================================  ===========  ==============================================================
 dufur_chip.gds                     views        Layout with bond pads, seal ring and metal, Activ and GatPoly
-                                                fill, as judged by DRC and LVS in R14, for the tape-out
+                                                fill, as judged by DRC and LVS in R18, for the tape-out
 dufur_chip.lef                     views        Abstract with the die, each port's pin on its bond pad and
                                                 every used layer blocked, for a package or system layout
 dufur_chip.v                       views        Final netlist with fill and tap cells, for gate-level
@@ -359,20 +359,20 @@ slacks of each mode are given in the following table in ns.
 =====  =====  ========  ========  ==========  ==============
 Mode   Check  Views     Sign-off  Difference  Run
 =====  =====  ========  ========  ==========  ==============
-func   setup  +0.325    +0.424    -0.099      E4 views, R14
-func   hold   +0.046    +0.041    +0.005      E4 views, R14
-shift  setup  +3.781    +3.792    -0.011      E4 views, R14
-shift  hold   +0.046    +0.041    +0.005      E4 views, R14
+func   setup  +0.469    +0.559    -0.090      E5 views, R18
+func   hold   +0.059    +0.060    0.000       E5 views, R18
+shift  setup  +3.570    +3.593    -0.023      E5 views, R18
+shift  hold   +0.059    +0.060    0.000       E5 views, R18
 =====  =====  ========  ========  ==========  ==============
 
 Every clocked port arc of the timing models lies within 0.011 ns of the
-netlist's timing at every corner (E4 views), 3% of its limit. The rst_n
+netlist's timing at every corner (E5 views), 3% of its limit. The rst_n
 arcs are given in section 7.
 
 ``make pinout-check`` compares the Dufur-PM pinout with the final DEF pad by
 pad, and fails on any difference in side, order, centre, cell, signal or
 direction, in the pad counts or in the ring's dimensions. On the final DEF
-of E4 all 63 pads agree, on a die of 2419 µm with the bond pads 105 µm inside
+of E5 all 63 pads agree, on a die of 2419 µm with the bond pads 105 µm inside
 its edge.
 
 6.4 Figures of a new layout
@@ -401,18 +401,18 @@ Spare clusters and their reach             ``make spare-figures SPARE=1``       
 ``make views GRADE=150`` writes the same views of the grade's final layout
 into ``build/grade_150/flow/views``, and ``make views-check GRADE=150`` and
 ``make pinout-check GRADE=150`` judge them as above, with the setup
-tolerance at 2% of 6.667 ns. The grade's final layout is run K7, and its
-views agree with the sign-off's timing of it (R15) as given in the
-following table in ns (K7 views). All 63 pads of K7 agree with the
+tolerance at 2% of 6.667 ns. The grade's final layout is run K8, and its
+views agree with the sign-off's timing of it (R19) as given in the
+following table in ns (K8 views). All 63 pads of K8 agree with the
 pinout.
 
 =====  =====  ========  ========  ==========  ==============
 Mode   Check  Views     Sign-off  Difference  Run
 =====  =====  ========  ========  ==========  ==============
-func   setup  +0.211    +0.283    -0.072      K7 views, R15
-func   hold   +0.068    +0.065    +0.004      K7 views, R15
-shift  setup  +3.181    +3.191    -0.010      K7 views, R15
-shift  hold   +0.068    +0.065    +0.004      K7 views, R15
+func   setup  +0.202    +0.269    -0.068      K8 views, R19
+func   hold   +0.058    +0.057    +0.002      K8 views, R19
+shift  setup  +2.589    +2.607    -0.019      K8 views, R19
+shift  hold   +0.058    +0.057    +0.002      K8 views, R19
 =====  =====  ========  ========  ==========  ==============
 
 The grade's metal fill and its margins are given in section 7.
@@ -428,54 +428,54 @@ following table.
 Figure                                      Slow       Typical    Fast       Run
 ==========================================  =========  =========  =========  ============
 Output pads' max_capacitance (load 10 pF)   2.63 pF    4.53 pF    9.69 pF    Liberty
-Output transition into 10 pF (limit 1.2)    2.545 ns   1.671 ns   1.220 ns   E4 views
-Shift models' rst_n slack below netlist     0.70 ns    0.43 ns    0.21 ns    E4 views
-Views' worst func setup against R14         -0.099 ns  -0.001 ns  -0.001 ns  E4 views, R14
+Output transition into 10 pF (limit 1.2)    2.545 ns   1.671 ns   1.220 ns   E5 views
+Shift models' rst_n slack below netlist     0.53 ns    0.31 ns    0.16 ns    E5 views
+Views' worst func setup against R18         -0.090 ns  +0.004 ns  -0.002 ns  E5 views, R18
 ==========================================  =========  =========  =========  ============
 
 The output pads drive the board's 10 pF, which lies within the pads' delay
 tables (up to 30 pF) but above their stated capacitance and transition
-limits. All 17 output pads of E4 are over both limits in each mode at every
+limits. All 17 output pads of E5 are over both limits in each mode at every
 corner, at the fast corner by 0.31 pF and 0.020 ns. The sign-off holds the
 board load at these pins to the delay tables' range and does not judge
 their slew, and the output timing of section 1.3 includes that load.
 
 The metal fill exists only in the GDS, so neither the sign-off's timing nor
-the views' SPEF sees its capacitance. It adds about 6.5% to the wire
-capacitance of the design's nets as floating metal and 13.3 to 13.6% when every
+the views' SPEF sees its capacitance. It adds about 6.3% to the wire
+capacitance of the design's nets as floating metal and 13.2 to 13.3% when every
 square is grounded, and grounded fill bounds the floating fill's effect on
 setup. The fill timing leaves the 42 port nets out of its extraction, as
 the sign-off's extraction does. The slacks with each fill model are given
 in the following table in ns, as the function mode's worst setup at the
 slow corner and the worst hold at the fast corner. The flow's own timing
 of the fill (``make fill-timing``) and the sign-off's slack check with
-every fill square grounded (``make fill-slack``, runs F23 to F26) are
+every fill square grounded (``make fill-slack``, runs F27 to F30) are
 steps of ``make signoff`` on each level, and the table gives them as steps
-of M11. Setup and hold TNS are zero in every row.
+of M12. Setup and hold TNS are zero in every row.
 
 =====  ======  ========  ========  ========  ========
 Run    Layout  Timer     Fill      Setup     Hold
 =====  ======  ========  ========  ========  ========
-M11    E4      flow      none      +0.427    +0.064
-M11    E4      flow      floating  +0.387    +0.073
-M11    E4      flow      grounded  +0.343    +0.081
-R14    E4      sign-off  none      +0.424    +0.041
-F23    E4      sign-off  grounded  +0.350    +0.057
-F25    Q7      sign-off  grounded  +0.350    +0.057
-M11    K7      flow      none      +0.356    +0.070
-M11    K7      flow      floating  +0.309    +0.077
-M11    K7      flow      grounded  +0.203    +0.087
-R15    K7      sign-off  none      +0.283    +0.065
-F24    K7      sign-off  grounded  +0.062    +0.079
-F26    Q8      sign-off  grounded  +0.062    +0.080
+M12    E5      flow      none      +0.583    +0.069
+M12    E5      flow      floating  +0.537    +0.077
+M12    E5      flow      grounded  +0.492    +0.082
+R18    E5      sign-off  none      +0.559    +0.060
+F27    E5      sign-off  grounded  +0.474    +0.080
+F29    Q9      sign-off  grounded  +0.475    +0.080
+M12    K8      flow      none      +0.281    +0.072
+M12    K8      flow      floating  +0.282    +0.081
+M12    K8      flow      grounded  +0.249    +0.089
+R19    K8      sign-off  none      +0.269    +0.057
+F28    K8      sign-off  grounded  +0.159    +0.070
+F30    Q10     sign-off  grounded  +0.158    +0.070
 =====  ======  ========  ========  ========  ========
 
-Every slack stays positive with fill, and in M11 ``make fill-timing
+Every slack stays positive with fill, and in M12 ``make fill-timing
 FILL_TIMING_STRICT=1`` and ``make fill-slack`` passed on all four levels.
-Grounded fill costs 0.084 ns of setup on release 1.0 and 0.153 ns on the
-grade in the flow's timing, and 0.074 ns and 0.221 ns in the sign-off's.
+Grounded fill costs 0.091 ns of setup on release 1.0 and 0.032 ns on the
+grade in the flow's timing, and 0.085 ns and 0.110 ns in the sign-off's.
 Hold rises with fill. The grade's margin with every fill square grounded
-is +0.062 ns.
+is +0.158 ns.
 
 The views' SPEF comes from the layout tool's extraction, which differs from
 the sign-off's on the same layout. The sign-off's figures bind, and the
@@ -492,16 +492,16 @@ The models' rst_n slack then lies within 0.001 ns of the netlist's or below
 it in func mode, and below it in shift mode, where the arc's worst register
 is a clock gate with less insertion than the flip-flops. The following
 table gives the netlist's rst_n setup slack and the model's difference from
-it in ns at each corner, a positive difference being pessimism (E4 views,
-and in brackets the netlist's slack and the difference on K7 views).
+it in ns at each corner, a positive difference being pessimism (E5 views,
+and in brackets the netlist's slack and the difference on K8 views).
 
 =====  =========  ===================================  ===================================  ===================================
 Mode   Clock      Slow                                 Typical                              Fast
 =====  =========  ===================================  ===================================  ===================================
-func   clk_core   +5.829, +0.002 (+4.865, +0.008)      +6.362, +0.002 (+5.544, +0.005)      +6.677, +0.001 (+5.939, +0.001)
-func   clk_adc    +6.006, +0.004 (+5.380, +0.004)      +6.475, +0.003 (+5.861, +0.004)      +6.750, +0.002 (+6.141, +0.002)
-func   clk_host   +5.697, +0.092 (+5.284, +0.012)      +6.288, +0.057 (+5.802, +0.013)      +6.631, +0.034 (+6.102, +0.012)
-shift  clk_scan   +3.781, +0.703 (+3.181, +0.425)      +5.089, +0.433 (+4.473, +0.287)      +5.774, +0.213 (+5.211, +0.201)
+func   clk_core   +5.434, +0.087 (+4.124, +0.043)      +6.112, +0.038 (+5.083, +0.027)      +6.504, +0.005 (+5.637, +0.016)
+func   clk_adc    +5.885, +0.006 (+4.608, +0.003)      +6.399, +0.004 (+5.382, +0.003)      +6.698, +0.002 (+5.827, +0.002)
+func   clk_host   +5.875, +0.001 (+5.269, +0.001)      +6.394, +0.001 (+5.793, +0.000)      +6.699, +0.001 (+6.097, +0.000)
+shift  clk_scan   +3.570, +0.527 (+2.589, +0.159)      +4.950, +0.314 (+4.082, +0.095)      +5.706, +0.161 (+4.938, +0.071)
 =====  =========  ===================================  ===================================  ===================================
 
 No rst_n arc of either layout is more optimistic than the netlist. The
@@ -513,7 +513,7 @@ characterized at -55 °C.
 
 The pending list of the sign-off configuration holds one row of the
 project's own: the kit's extra DRC rules, which the sign-off run leaves out
-at this size, were not run on the GDS of release 1.4. The chip's sign-off
+at this size, were not run on the GDS of release 1.5. The chip's sign-off
 verdict is given in the README.
 
 8 Metal-only changes
@@ -528,8 +528,8 @@ gives.
 ===============  ===========  ================================  ==========================
 Level            Starts from  Command                           Build folder
 ===============  ===========  ================================  ==========================
-dufur_spare      E4           ``make gds SPARE=1``              build/spare/flow
-dufur_150_spare  K7           ``make gds SPARE=1 GRADE=150``    build/grade_150_spare/flow
+dufur_spare      E5           ``make gds SPARE=1``              build/spare/flow
+dufur_150_spare  K8           ``make gds SPARE=1 GRADE=150``    build/grade_150_spare/flow
 ===============  ===========  ================================  ==========================
 
 8.1 Spare cells
@@ -571,7 +571,7 @@ tie    sg13g2_tielo      4, or 5 with a clock      Tie-low cell, at most 8 pins 
 A cell is named spare_c<NN>_<kind>_<k>, where NN is the cluster's number from
 00 and k counts the cells of one kind from 0, and the tie nets are named
 spare_c<NN>_low_<k>. Either spare layout holds 76 clusters with 1,368 cells
-and 21,305 µm² of cell area (Q7 and Q8, spare-figures steps of M11).
+and 21,305 µm² of cell area (Q9 and Q10, spare-figures steps of M12).
 
 The ECO places the clusters into the routed layout with the original cells
 locked. Signal wires cross the fill cells on Metal1, so each Metal1 shape of

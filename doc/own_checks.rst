@@ -76,30 +76,30 @@ Root gate from the core centre             30 µm
 1.2 Result
 ----------
 
-``make clock-insertion`` was run on the final layouts of release 1.4, E4
-and K7, as steps of run M11. Its parasitics are the slow-corner SPEF of the
-sign-off runs R14 and R15, which exported those very layouts. The results
+``make clock-insertion`` was run on the final layouts of release 1.5, E5
+and K8, as steps of run M12. Its parasitics are the slow-corner SPEF of the
+sign-off runs R18 and R19, which exported those very layouts. The results
 are listed in the following table.
 
 ==============================  ================  ================
-Quantity                        E4                K7
+Quantity                        E5                K8
 ==============================  ================  ================
 Parasitics                      Sign-off SPEF     Sign-off SPEF
-clk_core sinks                  9,038             9,038
-Pad cell delay (late)           0.137 ns          0.123 ns
-Insertion, late derate, max     2.068 ns          2.219 ns
-Insertion, nominal, max         1.969 ns          2.114 ns
-Insertion, late derate, min     0.442 ns          0.444 ns
-Skew clk_core (7,554 flops)     0.278 ns          0.297 ns
-Skew clk_adc (306 flops)        0.142 ns          0.145 ns
-Skew clk_host (660 flops)       0.168 ns          0.119 ns
-Root gates from the centre      4.5 to 21.1 µm    6.0 to 17.3 µm
+clk_core sinks                  9,040             9,040
+Pad cell delay (late)           0.137 ns          0.137 ns
+Insertion, late derate, max     2.311 ns          2.072 ns
+Insertion, nominal, max         2.201 ns          1.973 ns
+Insertion, late derate, min     0.690 ns          0.432 ns
+Skew clk_core (7,554 flops)     0.290 ns          0.301 ns
+Skew clk_adc (306 flops)        0.153 ns          0.126 ns
+Skew clk_host (660 flops)       0.066 ns          0.092 ns
+Root gates from the centre      6.0 to 17.3 µm    6.5 to 21.2 µm
 Verdict                         Pass              Pass
 ==============================  ================  ================
 
-The latest sinks are the BIST clock pin of u_tone1's macro on E4
-(2.068 ns) and a flip-flop of u_direct's slots (tail_step[5], 2.219 ns) on
-K7, and the earliest are the root clock
+The latest sinks are the read data registers of u_ofifo's port A on E5
+(a_read_data[14], 2.311 ns) and of u_tone1's port A on K8
+(a_read_data[31], 2.072 ns), and the earliest are the root clock
 gates. All seven root gates, u_gate_direct included, stand in one column
 at the core centre on both layouts. No sink is over the limit.
 The check was seen to fail on the placed layout before the clock tree
@@ -189,32 +189,32 @@ reported apart and are not part of the ratios.
 3.2 Result
 ----------
 
-``make power POWER_STAGE=final`` was run on the final layouts E4 and K7 as
-steps of run M11. The standard-cell power with the clock tree is given in
+``make power POWER_STAGE=final`` was run on the final layouts E5 and K8 as
+steps of run M12. The standard-cell power with the clock tree is given in
 the following table.
 
 =====================  ==============  ==============  ==========================
-Workload               E4              K7              Ratio to full load
+Workload               E5              K8              Ratio to full load
 =====================  ==============  ==============  ==========================
-Full load              24.70 mW        25.82 mW        -
-Two tones              16.82 mW        17.60 mW        68.1% and 68.2% (limit 70%)
-Idle                   1.41 mW         1.78 mW         5.7% and 6.9% (limit 15%)
+Full load              25.22 mW        25.35 mW        -
+Two tones              17.31 mW        17.24 mW        68.6% and 68.0% (limit 70%)
+Idle                   1.67 mW         1.71 mW         6.6% and 6.8% (limit 15%)
 =====================  ==============  ==============  ==========================
 
 Both ratios are met on both grades, so the target also passes with
-``POWER_STRICT=1``. On E4 the clock tree takes 6.28 mW at full load, 0.69 mW
-of it on the trunk, and without it two tones would be 65.0% and idle 3.0%.
-Every one of the 65,064 driven nets of E4's routed netlist got simulated
-activity. The report also gives the macros and pads apart, and E4's totals
+``POWER_STRICT=1``. On E5 the clock tree takes 6.81 mW at full load, 0.93 mW
+of it on the trunk, and without it two tones would be 65.2% and idle 3.0%.
+Every one of the 64,880 driven nets of E5's routed netlist got simulated
+activity. The report also gives the macros and pads apart, and E5's totals
 are listed in the following table in mW.
 
 ==========================  =========  =========  ======
 Part                        Full load  Two tones  Idle
 ==========================  =========  =========  ======
-Standard cells              24.70      16.82      1.41
+Standard cells              25.22      17.31      1.67
 SRAMs                       18.84      17.30      0.12
-Pads                        17.71      5.33       0.30
-Chip                        61.25      39.45      1.83
+Pads                        17.72      5.33       0.30
+Chip                        61.78      39.94      2.08
 ==========================  =========  =========  ======
 
 The pads' figure holds their 3.3 V side and the board load of the
@@ -222,7 +222,7 @@ constraints. The clock tree and the other standard cells are split by unit
 and clock branch in the breakdown report beside the power report. On the
 layout of release 1.2.1 (E2), where u_gate_direct stood away from the root,
 two tones took 68.4% (16.98 of 24.82 mW); with the gate at the root the
-direct-bin branch's tree takes 0.46 mW with two tones on E4.
+direct-bin branch's tree takes 0.43 mW with two tones on E5.
 
 4 Full-load IR map
 ==================
@@ -236,21 +236,22 @@ the pads' own current, and it treats each bond pad as an ideal source. It
 draws runs/ir_map.png, writes the worst drop of each rail and where it lies,
 and fails when a rail exceeds the limit.
 
-On the final layout E4, as a step of run M11, the analysis draws 30.87 mW
+On the final layout E5, as a step of run M12, the analysis draws 31.53 mW
 in the standard cells and 23.55 mW in the SRAMs, 1.25 times the figures of
-section 3.2, and leaves out the pads' 22.14 mW. The worst drop of each rail
+section 3.2, and leaves out the pads' 22.15 mW. The worst drop of each rail
 is given in the following table at the typical corner (1.20 V).
 
 ====  =========  =========  ==========  ==================  =======
 Rail  Worst      Share      Mean        Worst at (µm)       Verdict
 ====  =========  =========  ==========  ==================  =======
-VDD   17.92 mV   1.49%      5.40 mV     1241.2, 1704.6      Pass
-VSS   11.76 mV   0.98%      5.06 mV     1241.1, 1701.3      Pass
+VDD   16.68 mV   1.39%      5.48 mV     1244.7, 1681.7      Pass
+VSS   11.84 mV   0.99%      5.14 mV     1240.4, 1678.1      Pass
 ====  =========  =========  ==========  ==================  =======
 
-Both rails' worst drop lies at the same cell of u_chn's branch summer,
-north of the core centre. At full load the sign-off command's own analysis
-of R14 gives 0.47% on VDD and 0.50% on VSS.
+Both rails' worst drop lies north of the core centre, within 5 µm of each
+other, at a clock buffer on VDD and at a cell of u_chn's branch summer on
+VSS. At full load the sign-off command's own analysis of R18 gives 0.49% on
+VDD and 0.51% on VSS.
 
 5 Testbench assertions
 ======================
@@ -516,15 +517,15 @@ there.
 -----------
 
 The following table gives the worst setup and hold slack of each level in
-ns, as steps of run M11 (runs F23 to F26, record of release 1.4).
+ns, as steps of run M12 (runs F27 to F30, record of release 1.5).
 
 ===============  ======  ============  ============  ===
 Level            Layout  Setup         Hold          Run
 ===============  ======  ============  ============  ===
-dufur            E4      +0.350        +0.057        F23
-dufur_150        K7      +0.062        +0.079        F24
-dufur_spare      Q7      +0.350        +0.057        F25
-dufur_150_spare  Q8      +0.062        +0.080        F26
+dufur            E5      +0.474        +0.080        F27
+dufur_150        K8      +0.159        +0.070        F28
+dufur_spare      Q9      +0.475        +0.080        F29
+dufur_150_spare  Q10     +0.158        +0.070        F30
 ===============  ======  ============  ============  ===
 
 12 Reset clear of the output pins
@@ -565,7 +566,7 @@ The target is a step of ``make signoff`` on every level, after the views.
 12.2 Result
 -----------
 
-``make link-clear`` ran on the views of every level as a step of run M11.
+``make link-clear`` ran on the views of every level as a step of run M12.
 The latest and earliest clear after the host_clk edge at its pin, in ns at
 each corner, the setup slack at the slow corner against the 8 ns external
 delay, and the probe's slack at the fast corner against 19.5 ns are given
@@ -575,14 +576,14 @@ every level passed.
 =====  ========  ======  =======  ======  ===========  ======
 Level  Clear     Slow    Typical  Fast    Slack, slow  Probe
 =====  ========  ======  =======  ======  ===========  ======
-E4     latest    9.10    5.42     3.57    +2.70        -3.27
-       earliest  7.76    4.62     3.06
-K7     latest    9.61    5.71     3.75    +2.19        -3.45
-       earliest  8.21    4.87     3.21
-Q7     latest    9.11    5.42     3.57    +2.69        -3.27
-       earliest  7.76    4.62     3.06
-Q8     latest    9.61    5.71     3.76    +2.19        -3.46
-       earliest  8.22    4.88     3.21
+E5     latest    9.31    5.52     3.64    +2.50        -3.34
+       earliest  8.03    4.76     3.14
+K8     latest    9.13    5.42     3.56    +2.68        -3.26
+       earliest  7.81    4.62     3.04
+Q9     latest    9.31    5.52     3.64    +2.50        -3.34
+       earliest  8.03    4.76     3.14
+Q10    latest    9.13    5.42     3.56    +2.68        -3.26
+       earliest  7.81    4.62     3.04
 =====  ========  ======  =======  ======  ===========  ======
 
 13 Running

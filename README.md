@@ -11,57 +11,58 @@ in the faster grade), and returns a 48-bit phase per tone per frame on a
 Configuration arrives as packets on a 4-bit input link. The core has six
 SRAMs and sits in a 63-pad ring.
 
-![Final layout, run E4](runs/routed.png)
-![Final layout of the 150 MHz grade, run K7](runs/routed_150.png)
+![Final layout, run E5](runs/routed.png)
+![Final layout of the 150 MHz grade, run K8](runs/routed_150.png)
 
-Release 1.4 is signed off. `make signoff` from a clean checkout of commit
-77e29ad (run M11) built all four layouts, E4 (137.5 MHz), K7 (the 150 MHz
-grade, `GRADE=150`), and Q7 and Q8 with spare cells for metal-only changes
+Release 1.5 is signed off. `make signoff` from a clean checkout (run M12)
+built all four layouts, E5 (137.5 MHz), K8 (the 150 MHz grade,
+`GRADE=150`), and Q9 and Q10 with spare cells for metal-only changes
 (`SPARE=1`), and passed 78 of 78 steps: the sign-off command ended
-SIGNOFF PASS with the release bars on all four levels (runs R14 to R17),
-and every own check passed, the timing of the output pins' reset clear
-(`make link-clear`) on every level included. The kit's extra DRC rules,
-which the sign-off run leaves out at this size, were not run on release
-1.4's GDS; signoff/pending and [runs/release_1_4.rst](runs/release_1_4.rst)
-say so.
+SIGNOFF PASS with the release bars on all four levels (runs R18 to R21),
+and every own check passed. M12 started from commit 7b71d1d, and its
+checkout was moved to e1eb2e4, which adds the spare levels' recorded
+figures, before their sign-off runs began; no flow input differs between
+the two. The kit's extra DRC rules, which the sign-off run leaves out at
+this size, were not run on release 1.5's GDS; signoff/pending and
+[runs/release_1_5.rst](runs/release_1_5.rst) say so.
 
 ## Targets and results
 
 Each figure names the run that made it; the runs are recorded in
-[runs/](runs/README.rst) and release 1.4's in
-[runs/release_1_4.rst](runs/release_1_4.rst). The final layouts are E4
-(release 1.0), K7 (the 150 MHz grade), and Q7 and Q8, the same with spare
-cells. M11 built them from a clean checkout, and R14 to R17 are its runs of
+[runs/](runs/README.rst) and release 1.5's in
+[runs/release_1_5.rst](runs/release_1_5.rst). The final layouts are E5
+(release 1.0), K8 (the 150 MHz grade), and Q9 and Q10, the same with spare
+cells. M12 built them from a clean checkout, and R18 to R21 are its runs of
 the sign-off command with the release bars on the four levels. The own
-checks named in the table are steps of M11. F23 to F26 are the sign-off's
-slack check on each layout with its metal fill grounded, as steps of M11,
-and "fill-timing" is the flow's own timing of the fill in M11.
+checks named in the table are steps of M12. F27 to F30 are the sign-off's
+slack check on each layout with its metal fill grounded, as steps of M12,
+and "fill-timing" is the flow's own timing of the fill in M12.
 
 | Target | Limit | Release 1.0 | Run | 150 MHz grade | Run | Release 1.0 with spares | Run | 150 MHz with spares | Run |
 |---|---|---|---|---|---|---|---|---|---|
-| Core clock, all modes and corners | 7.272 ns; 6.667 ns | setup +0.424 ns, hold +0.041 ns (sign-off slack check, 42 items) | R14 | setup +0.283 ns, hold +0.065 ns (42 items) | R15 | setup +0.424 ns, hold +0.040 ns (42 items) | R16 | setup +0.283 ns, hold +0.065 ns (42 items) | R17 |
-| Timing with the metal fill | no negative slack | setup +0.350 ns, hold +0.057 ns with grounded fill in the sign-off's timing; +0.343 and +0.081 ns in the flow's | F23, fill-timing | setup +0.062 ns, hold +0.079 ns grounded in the sign-off's; +0.203 and +0.087 ns in the flow's | F24, fill-timing | setup +0.350 ns, hold +0.057 ns grounded in the sign-off's | F25 | setup +0.062 ns, hold +0.080 ns grounded in the sign-off's | F26 |
-| Size | about 54,000 cells at LANES = 3 (about 32,000 before synthesis) | 54,086 cells, 8,520 flip-flops | R14 | 56,315 cells, 8,520 flip-flops | R15 | 54,086 cells in synthesis; 65,800 placed, 1,368 of them spares | R16 | 56,315; 68,800 placed, 1,368 spares | R17 |
-| Size ceiling | 64,000 cells planned | 51,872 logic cells, buffers and ties aside | R14 | 54,546 | R15 | 51,872 | R16 | 54,546 | R17 |
-| Die | at most 5,852,000 um2 (frozen outline) | 2419 x 2419 um, 5,851,561 um2; start utilization 52.71%, 56.01% placed | R14, floorplan-targets | the same outline; start utilization 53.36%, 56.76% placed | R15 | the same outline; 56.74% placed | R16 | the same outline; 57.49% placed | R17 |
-| Full-load throughput | 8 tone updates per frame | 8.000 | R14 | 8.000 | R15 | 8.000 | R16 | 8.000 | R17 |
+| Core clock, all modes and corners | 7.272 ns; 6.667 ns | setup +0.559 ns, hold +0.060 ns (sign-off slack check, 42 items) | R18 | setup +0.269 ns, hold +0.057 ns (42 items) | R19 | setup +0.559 ns, hold +0.062 ns (42 items) | R20 | setup +0.269 ns, hold +0.057 ns (42 items) | R21 |
+| Timing with the metal fill | no negative slack | setup +0.474 ns, hold +0.080 ns with grounded fill in the sign-off's timing; +0.492 and +0.082 ns in the flow's | F27, fill-timing | setup +0.159 ns, hold +0.070 ns grounded in the sign-off's; +0.249 and +0.089 ns in the flow's | F28, fill-timing | setup +0.475 ns, hold +0.080 ns grounded in the sign-off's | F29 | setup +0.158 ns, hold +0.070 ns grounded in the sign-off's | F30 |
+| Size | about 54,000 cells at LANES = 3 (about 32,000 before synthesis) | 54,176 cells, 8,520 flip-flops | R18 | 56,204 cells, 8,520 flip-flops | R19 | 54,176 cells in synthesis; 65,616 placed, 1,368 of them spares | R20 | 56,204; 67,697 placed, 1,368 spares | R21 |
+| Size ceiling | 64,000 cells planned | 52,028 logic cells, buffers and ties aside | R18 | 54,329 | R19 | 52,028 | R20 | 54,329 | R21 |
+| Die | at most 5,852,000 um2 (frozen outline) | 2419 x 2419 um, 5,851,561 um2; start utilization 52.73%, 55.94% placed | R18, floorplan-targets | the same outline; start utilization 53.34%, 56.43% placed | R19 | the same outline; 56.67% placed | R20 | the same outline; 57.16% placed | R21 |
+| Full-load throughput | 8 tone updates per frame | 8.000 | R18 | 8.000 | R19 | 8.000 | R20 | 8.000 | R21 |
 | Loop latency | 26 cycles | 23 worst (tones in bins 5, 7, 9, 11), 167 ns | unit-loop | 23 cycles, 153 ns (bound 173 ns) | unit-loop | as release 1.0 | - | as the grade | - |
 | Flip-flops behind a clock gate | 90% | 98.3% of 8,520 on the final netlist | gated-share | 98.3% of 8,520 | gated-share | 98.3% of 8,520, spares left out | gated-share | 98.3% of 8,520, spares left out | gated-share |
-| Idle power | 15% of the grade's full load | 5.7% (1.41 of 24.70 mW) on the routed netlist | power-ratios | 6.9% (1.78 of 25.82 mW) | power-ratios | 5.7% (1.41 of 24.70 mW) | power-ratios | 6.9% (1.78 of 25.83 mW) | power-ratios |
-| Two-tone power | 70% of the grade's full load | 68.1% (16.82 of 24.70 mW) on the routed netlist | power-ratios | 68.2% (17.60 of 25.82 mW) | power-ratios | 68.1% (16.83 of 24.70 mW) | power-ratios | 68.2% (17.61 of 25.83 mW) | power-ratios |
+| Idle power | 15% of the grade's full load | 6.6% (1.67 of 25.22 mW) on the routed netlist | power-ratios | 6.8% (1.71 of 25.35 mW) | power-ratios | 6.6% (1.67 of 25.23 mW) | power-ratios | 6.8% (1.71 of 25.36 mW) | power-ratios |
+| Two-tone power | 70% of the grade's full load | 68.6% (17.31 of 25.22 mW) on the routed netlist | power-ratios | 68.0% (17.24 of 25.35 mW) | power-ratios | 68.6% (17.31 of 25.23 mW) | power-ratios | 68.0% (17.24 of 25.36 mW) | power-ratios |
 | Only u_ofifo selected when idle | every cycle | 0 cycles of other macros in the idle window; bench assertion in the idle run | idle-memories | 0 cycles at 6.667 ns | idle-memories | 0 cycles | idle-memories | 0 cycles | idle-memories |
-| Core clock insertion | 3.5 ns | 2.068 ns from the pad with the late derate, slow corner; all seven root gates within 21.1 um of the core centre | clock-insertion | 2.219 ns; root gates within 17.3 um | clock-insertion | 2.068 ns; root gates within 21.1 um | clock-insertion | 2.219 ns; root gates within 17.3 um | clock-insertion |
-| Static IR drop | 2% per rail at 1.25 x the grade's full load | 1.49% VDD, 0.98% VSS (own map); sign-off at full load 0.50% (limit 1.6%) | ir-map, R14 | 1.02% VDD, 0.89% VSS; sign-off 0.51% | ir-map, R15 | 1.49% VDD, 0.98% VSS; sign-off 0.50% | ir-map, R16 | 1.02% VDD, 0.90% VSS; sign-off 0.51% | ir-map, R17 |
+| Core clock insertion | 3.5 ns | 2.311 ns from the pad with the late derate, slow corner; all seven root gates within 17.3 um of the core centre | clock-insertion | 2.072 ns; root gates within 21.2 um | clock-insertion | 2.317 ns; root gates within 17.3 um | clock-insertion | 2.072 ns; root gates within 21.2 um | clock-insertion |
+| Static IR drop | 2% per rail at 1.25 x the grade's full load | 1.39% VDD, 0.99% VSS (own map); sign-off at full load 0.51% (limit 1.6%) | ir-map, R18 | 1.13% VDD, 0.94% VSS; sign-off 0.51% | ir-map, R19 | 1.39% VDD, 0.99% VSS; sign-off 0.51% | ir-map, R20 | 1.13% VDD, 0.94% VSS; sign-off 0.51% | ir-map, R21 |
 | Scan chains | every chain shifts | 14 of 14 chains, five patterns | scan-shift | 14 of 14 chains | scan-shift | 14 of 14 chains | scan-shift | 14 of 14 chains | scan-shift |
 | Control outputs known after reset | every cycle | 0 unknown in 500 host cycles | netlist-xcheck | 0 unknown | netlist-xcheck | 0 unknown | netlist-xcheck | 0 unknown | netlist-xcheck |
-| BIST on the final netlist | passes and detects | bist passes; a stuck cell in each of the six macros is named by BIST | bist-netlist, R14 gatesim | the same | bist-netlist, R15 gatesim | the same as release 1.0 | bist-netlist, R16 gatesim | the same as release 1.0 | bist-netlist, R17 gatesim |
-| Coverage | 90% of lines and branches | 99.4% and 98.6% | R14 | 99.4% and 98.5% | R15 | 99.4% and 98.6% | R16 | 99.4% and 98.5% | R17 |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | R14 | 26 of 30, 17 of 20 | R15 | 26 of 30, 17 of 20 | R16 | 26 of 30, 17 of 20 | R17 |
-| DRC and LVS | clean | DRC clean (main and density rules), LVS clean (25 items) | R14 | the same | R15 | DRC clean, LVS clean (25 items) | R16 | DRC clean, LVS clean (25 items) | R17 |
-| DRC, the kit's extra rules | clean | not run on release 1.4's GDS (release 1.2.1's: no marker, X2) | - | not run (release 1.2.1's: X3) | - | not run (release 1.2.1's: X4) | - | not run (release 1.2.1's: X5) | - |
-| Hand-off views against sign-off | stated tolerance | func setup +0.325 against +0.424 ns (0.145), hold +0.046 against +0.041 ns (0.020) | views-check | func setup +0.211 against +0.283 ns (0.133), hold +0.068 against +0.065 ns (0.020) | views-check | func setup +0.325 against +0.424 ns (0.145), hold +0.045 against +0.040 ns (0.020) | views-check | func setup +0.211 against +0.283 ns (0.133), hold +0.068 against +0.065 ns (0.020) | views-check |
-| Models' rst_n arcs against the netlist | no more optimistic (0.001 ns) | func pessimistic by 0.001 to 0.093 ns at every corner; shift 0.703 ns pessimistic at the slow corner | views-check | func pessimistic by 0.001 to 0.013 ns at every corner; shift 0.425 ns pessimistic at the slow corner | views-check | passed: no arc more than 0.001 ns optimistic | views-check | passed: no arc more than 0.001 ns optimistic | views-check |
-| Reset clear of out_valid and out_data | 12 ns clock-to-output (8 ns external) | latest 9.10 ns at the slow corner, slack +2.70 ns; the probe at 19.5 ns external fails (-3.27 ns) | link-clear | latest 9.61 ns, slack +2.19 ns; probe fails (-3.45 ns) | link-clear | latest 9.11 ns, slack +2.69 ns; probe fails (-3.27 ns) | link-clear | latest 9.61 ns, slack +2.19 ns; probe fails (-3.46 ns) | link-clear |
+| BIST on the final netlist | passes and detects | bist passes; a stuck cell in each of the six macros is named by BIST | bist-netlist, R18 gatesim | the same | bist-netlist, R19 gatesim | the same as release 1.0 | bist-netlist, R20 gatesim | the same as release 1.0 | bist-netlist, R21 gatesim |
+| Coverage | 90% of lines and branches | 99.4% and 98.6% | R18 | 99.4% and 98.5% | R19 | 99.4% and 98.6% | R20 | 99.4% and 98.5% | R21 |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | R18 | 26 of 30, 17 of 20 | R19 | 26 of 30, 17 of 20 | R20 | 26 of 30, 17 of 20 | R21 |
+| DRC and LVS | clean | DRC clean (main and density rules), LVS clean (25 items) | R18 | the same | R19 | DRC clean, LVS clean (25 items) | R20 | DRC clean, LVS clean (25 items) | R21 |
+| DRC, the kit's extra rules | clean | not run on release 1.5's GDS (release 1.2.1's: no marker, X2) | - | not run (release 1.2.1's: X3) | - | not run (release 1.2.1's: X4) | - | not run (release 1.2.1's: X5) | - |
+| Hand-off views against sign-off | stated tolerance | func setup +0.469 against +0.559 ns (0.145), hold +0.059 against +0.060 ns (0.020) | views-check | func setup +0.202 against +0.269 ns (0.133), hold +0.058 against +0.057 ns (0.020) | views-check | func setup +0.469 against +0.559 ns (0.145), hold +0.062 against +0.062 ns (0.020) | views-check | func setup +0.198 against +0.269 ns (0.133), hold +0.058 against +0.057 ns (0.020) | views-check |
+| Models' rst_n arcs against the netlist | no more optimistic (0.001 ns) | func pessimistic by 0.001 to 0.087 ns at every corner; shift 0.527 ns pessimistic at the slow corner | views-check | func pessimistic by 0.000 to 0.043 ns at every corner; shift 0.159 ns pessimistic at the slow corner | views-check | passed: no arc more than 0.001 ns optimistic | views-check | passed: no arc more than 0.001 ns optimistic | views-check |
+| Reset clear of out_valid and out_data | 12 ns clock-to-output (8 ns external) | latest 9.31 ns at the slow corner, slack +2.50 ns; the probe at 19.5 ns external fails (-3.34 ns) | link-clear | latest 9.13 ns, slack +2.68 ns; probe fails (-3.26 ns) | link-clear | latest 9.31 ns, slack +2.50 ns; probe fails (-3.34 ns) | link-clear | latest 9.13 ns, slack +2.68 ns; probe fails (-3.26 ns) | link-clear |
 
 ## Release 1.0
 
@@ -277,6 +278,29 @@ BIST_START right behind a RESET; in test_mode a packet reset resets no
 domain, so after a RESET of the link or the datapath no status frame is
 started and BIST_START waits until rst_n (packet interface implementation,
 section 9).
+
+## Release 1.5
+
+Release 1.5 mends one fault in the coefficient path, which every earlier
+release has, and lays out all four levels again from the changed RTL
+([runs/release_1_5.rst](runs/release_1_5.rst)):
+
+- A COEF_WRITE executed just ahead of a datapath RESET is now written to
+  the inactive half whatever the spacing of the two packets (interface
+  specification, section 6). The staging FIFO offers no word to the
+  channelizer while a datapath reset is requested (packet interface
+  implementation, section 4.3). The bench run coef_reset, in the project's
+  own bench targets, fails on release 1.4's RTL and passes on release
+  1.5's at both grades.
+
+No ECO script or metal patch of an earlier release fell out of use: the
+timing ECO (flow/eco.tcl) and the spare ECO (flow/spare.tcl) run in every
+build. Known limitations: no bench run places a datapath RESET a few idle
+host cycles behind a COEF_WRITE while tones run, and that case rests on the
+same rule. The limitations of release 1.4 stand, with the figures of the
+new layouts in the integration notes, section 7. The grade's setup margin
+with grounded fill is +0.159 ns (F28), and the worst distance from a
+standard cell to a spare cluster is 344.6 um on Q9 and 303.8 um on Q10.
 
 ## Using the repository
 

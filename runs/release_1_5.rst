@@ -202,6 +202,11 @@ repair south of the tone-state macros, near the routing channel between
 them (load_slew14804 at 1199.5, 359.1 um); no target bounds it. CI (.ci/run on a clean clone of
 e1eb2e4 with an empty home folder) passed 22 of 22 steps.
 
+The layout pictures (runs/routed*.png) were drawn by
+scripts/layout_picture.tcl after M12 from the final DEF of E5, K8 and Q9 in
+M12's build and from Q10's DEF of the separate build, which is the same
+file (9e61ce5f). The IR maps are those of M12's ir-map steps.
+
 5 Not run
 =========
 

@@ -23,8 +23,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ring's supply bus, which the five VDD and five VSS pads drive.
 define_pdn_grid -name core -voltage_domains CORE
 
-# The ring fills the 35 um band between the core and the pad cells
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 5.0 \
+# The ring takes 30 um of the 35 um band between the core and the pad
+# cells. Its two lines stand 5 um apart, because TopMetal2 lines wider than
+# 5 um need that space over a parallel run of more than 50 um (TM2.bR).
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 5.0 \
     -connect_to_pads -connect_to_pad_layers {TopMetal1 TopMetal2}
 
 # Rails under the cells, and straps at 20 rows on both top metals

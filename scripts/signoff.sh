@@ -78,6 +78,7 @@ checks() {
     step "views-check_${level}"       make views-check GRADE="$g" SPARE="$s" PNR_THREADS=4
     step "link-clear_${level}"        make link-clear GRADE="$g" SPARE="$s"
     step "pinout-check_${level}"      make pinout-check GRADE="$g" SPARE="$s"
+    step "tm2-space_${level}"         make tm2-space GRADE="$g" SPARE="$s"
 }
 
 # ----------------------------------------------------------------------------

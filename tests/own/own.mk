@@ -11,7 +11,7 @@ FLOW_BUILD  ?= $(or $(BUILD),build)/flow
 OWN_BUILD   ?= $(or $(BUILD),build)/own
 OWN_THREADS ?= 2
 
-.PHONY: clock-insertion idle-memories bench-checks reset-states bist-faults bist-netlist
+.PHONY: clock-insertion idle-memories bench-checks reset-states bist-faults bist-netlist tm2-space
 
 # ----------------------------------------------------------------------------
 # Core clock insertion
@@ -165,3 +165,13 @@ bist-netlist: $(BENCH_MODELS)
 	done; \
 	grep -h 'status frames' $(BIST_NETLIST_BUILD)/bist.log $(BIST_NETLIST_BUILD)/bist_faults.log || true; \
 	test $$failed = 0
+
+# ----------------------------------------------------------------------------
+# Space beside wide TopMetal2 lines
+# ----------------------------------------------------------------------------
+
+# The kit's recommended rule TM2.bR, which the sign-off's DRC leaves out
+TM2_SPACE_GDS ?= $(FLOW_BUILD)/final/dufur_chip.gds
+
+tm2-space:
+	$(or $(PYTHON_EXE),$(PYTHON)) scripts/tm2_wide_space.py --gds $(TM2_SPACE_GDS)

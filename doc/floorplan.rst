@@ -209,12 +209,20 @@ drive. The grid's parts are listed in the following table.
 =====================  ===========  ==========  ==========  ==========================================
 Part                   Layer        Width       Pitch       Notes
 =====================  ===========  ==========  ==========  ==========================================
-Core ring              TopMetal1/2  10 µm       3 µm gap    5 µm from the core, wired to the pad rail
+Core ring              TopMetal1/2  10 µm       5 µm gap    5 µm from the core, wired to the pad rail
 Straps, upright        TopMetal1    2.2 µm      75.6 µm     Every 20 rows, offset 13.6 µm
 Straps, level          TopMetal2    2.2 µm      75.6 µm     Offset 13.6 µm
 Rails                  Metal1       0.44 µm     3.78 µm     Along every row, up to TopMetal1 by vias
 Macro straps           Metal5       2.0 µm      20 µm       Across the macro's Metal4 supply pins
 =====================  ===========  ==========  ==========  ==========================================
+
+The ring's two lines on each side run the length of the core, 10 µm wide.
+On TopMetal2 the kit's recommended rule TM2.bR asks for 5 µm beside a line
+wider than 5 µm over a parallel run of more than 50 µm, so the lines stand
+5 µm apart on both top metals. The ring then takes 30 µm of the 35 µm band
+and ends 5 µm from the pad cells. The sign-off's DRC leaves the recommended
+rules out, and ``make tm2-space`` measures this rule on the final GDS (Own
+checks, section 13).
 
 The SRAMs' VDD!, VDDARRAY! and VSS! pins join VDD and VSS, and their Metal5
 straps connect down to the Metal4 pins and up to the TopMetal1 straps that

@@ -24,7 +24,8 @@ are checked as well (sections 8 and 9). On the spare levels of release 1.2
 the spare cell clusters are measured too (section 10), and on the 150 MHz
 grade's spare level the sign-off's slack with grounded fill (section 11).
 The clear of the output pins by a reset is timed on each level's views
-(section 12).
+(section 12), and the space beside wide TopMetal2 lines is measured on each
+level's GDS (section 13).
 
 1 Core clock insertion
 ======================
@@ -76,29 +77,29 @@ Root gate from the core centre             30 µm
 1.2 Result
 ----------
 
-``make clock-insertion`` was run on the final layouts of release 1.5, E5
-and K8, as steps of run M12. Its parasitics are the slow-corner SPEF of the
-sign-off runs R18 and R19, which exported those very layouts. The results
+``make clock-insertion`` was run on the final layouts of release 1.6, E6
+and K9, as steps of run M13. Its parasitics are the slow-corner SPEF of the
+sign-off runs R22 and R23, which exported those very layouts. The results
 are listed in the following table.
 
 ==============================  ================  ================
-Quantity                        E5                K8
+Quantity                        E6                K9
 ==============================  ================  ================
 Parasitics                      Sign-off SPEF     Sign-off SPEF
 clk_core sinks                  9,040             9,040
 Pad cell delay (late)           0.137 ns          0.137 ns
-Insertion, late derate, max     2.311 ns          2.072 ns
-Insertion, nominal, max         2.201 ns          1.973 ns
-Insertion, late derate, min     0.690 ns          0.432 ns
+Insertion, late derate, max     2.304 ns          2.072 ns
+Insertion, nominal, max         2.194 ns          1.973 ns
+Insertion, late derate, min     0.686 ns          0.432 ns
 Skew clk_core (7,554 flops)     0.290 ns          0.301 ns
-Skew clk_adc (306 flops)        0.153 ns          0.126 ns
-Skew clk_host (660 flops)       0.066 ns          0.092 ns
+Skew clk_adc (306 flops)        0.154 ns          0.126 ns
+Skew clk_host (660 flops)       0.082 ns          0.092 ns
 Root gates from the centre      6.0 to 17.3 µm    6.5 to 21.2 µm
 Verdict                         Pass              Pass
 ==============================  ================  ================
 
-The latest sinks are the read data registers of u_ofifo's port A on E5
-(a_read_data[14], 2.311 ns) and of u_tone1's port A on K8
+The latest sinks are the read data registers of u_ofifo's port A on E6
+(a_read_data[14], 2.304 ns) and of u_tone1's port A on K9
 (a_read_data[31], 2.072 ns), and the earliest are the root clock
 gates. All seven root gates, u_gate_direct included, stand in one column
 at the core centre on both layouts. No sink is over the limit.
@@ -189,32 +190,32 @@ reported apart and are not part of the ratios.
 3.2 Result
 ----------
 
-``make power POWER_STAGE=final`` was run on the final layouts E5 and K8 as
-steps of run M12. The standard-cell power with the clock tree is given in
+``make power POWER_STAGE=final`` was run on the final layouts E6 and K9 as
+steps of run M13. The standard-cell power with the clock tree is given in
 the following table.
 
 =====================  ==============  ==============  ==========================
-Workload               E5              K8              Ratio to full load
+Workload               E6              K9              Ratio to full load
 =====================  ==============  ==============  ==========================
-Full load              25.22 mW        25.35 mW        -
-Two tones              17.31 mW        17.24 mW        68.6% and 68.0% (limit 70%)
+Full load              25.12 mW        25.35 mW        -
+Two tones              17.28 mW        17.24 mW        68.8% and 68.0% (limit 70%)
 Idle                   1.67 mW         1.71 mW         6.6% and 6.8% (limit 15%)
 =====================  ==============  ==============  ==========================
 
 Both ratios are met on both grades, so the target also passes with
-``POWER_STRICT=1``. On E5 the clock tree takes 6.81 mW at full load, 0.93 mW
-of it on the trunk, and without it two tones would be 65.2% and idle 3.0%.
-Every one of the 64,880 driven nets of E5's routed netlist got simulated
-activity. The report also gives the macros and pads apart, and E5's totals
+``POWER_STRICT=1``. On E6 the clock tree takes 6.82 mW at full load, 0.93 mW
+of it on the trunk, and without it two tones would be 65.3% and idle 3.0%.
+Every one of the 64,886 driven nets of E6's routed netlist got simulated
+activity. The report also gives the macros and pads apart, and E6's totals
 are listed in the following table in mW.
 
 ==========================  =========  =========  ======
 Part                        Full load  Two tones  Idle
 ==========================  =========  =========  ======
-Standard cells              25.22      17.31      1.67
+Standard cells              25.12      17.28      1.67
 SRAMs                       18.84      17.30      0.12
 Pads                        17.72      5.33       0.30
-Chip                        61.78      39.94      2.08
+Chip                        61.68      39.91      2.08
 ==========================  =========  =========  ======
 
 The pads' figure holds their 3.3 V side and the board load of the
@@ -222,7 +223,7 @@ constraints. The clock tree and the other standard cells are split by unit
 and clock branch in the breakdown report beside the power report. On the
 layout of release 1.2.1 (E2), where u_gate_direct stood away from the root,
 two tones took 68.4% (16.98 of 24.82 mW); with the gate at the root the
-direct-bin branch's tree takes 0.43 mW with two tones on E5.
+direct-bin branch's tree takes 0.43 mW with two tones on E6.
 
 4 Full-load IR map
 ==================
@@ -236,21 +237,21 @@ the pads' own current, and it treats each bond pad as an ideal source. It
 draws runs/ir_map.png, writes the worst drop of each rail and where it lies,
 and fails when a rail exceeds the limit.
 
-On the final layout E5, as a step of run M12, the analysis draws 31.53 mW
-in the standard cells and 23.55 mW in the SRAMs, 1.25 times the figures of
+On the final layout E6, as a step of run M13, the analysis draws 31.41 mW
+in the standard cells and 23.54 mW in the SRAMs, 1.25 times the figures of
 section 3.2, and leaves out the pads' 22.15 mW. The worst drop of each rail
 is given in the following table at the typical corner (1.20 V).
 
 ====  =========  =========  ==========  ==================  =======
 Rail  Worst      Share      Mean        Worst at (µm)       Verdict
 ====  =========  =========  ==========  ==================  =======
-VDD   16.68 mV   1.39%      5.48 mV     1244.7, 1681.7      Pass
-VSS   11.84 mV   0.99%      5.14 mV     1240.4, 1678.1      Pass
+VDD   16.73 mV   1.39%      5.48 mV     1244.7, 1681.7      Pass
+VSS   11.83 mV   0.99%      5.13 mV     1240.4, 1678.1      Pass
 ====  =========  =========  ==========  ==================  =======
 
 Both rails' worst drop lies north of the core centre, within 5 µm of each
 other, at a clock buffer on VDD and at a cell of u_chn's branch summer on
-VSS. At full load the sign-off command's own analysis of R18 gives 0.49% on
+VSS. At full load the sign-off command's own analysis of R22 gives 0.49% on
 VDD and 0.51% on VSS.
 
 5 Testbench assertions
@@ -517,15 +518,15 @@ there.
 -----------
 
 The following table gives the worst setup and hold slack of each level in
-ns, as steps of run M12 (runs F27 to F30, record of release 1.5).
+ns, as steps of run M13 (runs F31 to F34, record of release 1.6).
 
 ===============  ======  ============  ============  ===
 Level            Layout  Setup         Hold          Run
 ===============  ======  ============  ============  ===
-dufur            E5      +0.474        +0.080        F27
-dufur_150        K8      +0.159        +0.070        F28
-dufur_spare      Q9      +0.475        +0.080        F29
-dufur_150_spare  Q10     +0.158        +0.070        F30
+dufur            E6      +0.536        +0.071        F31
+dufur_150        K9      +0.159        +0.070        F32
+dufur_spare      Q11     +0.536        +0.071        F33
+dufur_150_spare  Q12     +0.158        +0.070        F34
 ===============  ======  ============  ============  ===
 
 12 Reset clear of the output pins
@@ -566,7 +567,7 @@ The target is a step of ``make signoff`` on every level, after the views.
 12.2 Result
 -----------
 
-``make link-clear`` ran on the views of every level as a step of run M12.
+``make link-clear`` ran on the views of every level as a step of run M13.
 The latest and earliest clear after the host_clk edge at its pin, in ns at
 each corner, the setup slack at the slow corner against the 8 ns external
 delay, and the probe's slack at the fast corner against 19.5 ns are given
@@ -576,17 +577,62 @@ every level passed.
 =====  ========  ======  =======  ======  ===========  ======
 Level  Clear     Slow    Typical  Fast    Slack, slow  Probe
 =====  ========  ======  =======  ======  ===========  ======
-E5     latest    9.31    5.52     3.64    +2.50        -3.34
+E6     latest    9.31    5.53     3.64    +2.49        -3.34
        earliest  8.03    4.76     3.14
-K8     latest    9.13    5.42     3.56    +2.68        -3.26
-       earliest  7.81    4.62     3.04
-Q9     latest    9.31    5.52     3.64    +2.50        -3.34
+K9     latest    9.13    5.42     3.56    +2.67        -3.26
+       earliest  7.82    4.63     3.04
+Q11    latest    9.31    5.53     3.64    +2.49        -3.34
        earliest  8.03    4.76     3.14
-Q10    latest    9.13    5.42     3.56    +2.68        -3.26
-       earliest  7.81    4.62     3.04
+Q12    latest    9.13    5.42     3.56    +2.67        -3.26
+       earliest  7.82    4.63     3.04
 =====  ========  ======  =======  ======  ===========  ======
 
-13 Running
+13 Space beside wide TopMetal2 lines
+====================================
+
+13.1 Measurement
+----------------
+
+The kit's recommended rule TM2.bR asks for 5.0 µm between TopMetal2 lines
+where one of them is wider than 5.0 µm and the two run side by side for
+more than 50.0 µm, outside inductor regions. The sign-off's DRC leaves the
+kit's recommended rules out. ``make tm2-space`` reads the final GDS in
+KLayout, merges the drawn TopMetal2 shapes (134/0) less any IND region
+(27/0), and finds the facing edges closer than 5.0 µm whose common
+projection is more than 50.0 µm. A pair counts where one of its edges runs
+along a part wider than 5.0 µm, found by shrinking and growing the merged
+shapes by 2.5 µm, for more than 50.0 µm. Each marker is printed with its gap
+and centre, and the target fails on any marker, on a missing top cell and
+on a GDS without TopMetal2.
+
+=====================================  ======
+Quantity                               Limit
+=====================================  ======
+TM2.bR markers in dufur_chip           0
+=====================================  ======
+
+The kit's own TopMetal2 table, run alone with its recommended rules on, was
+tried first and reported no marker on a ring with 3 µm between its lines
+(run Y1), so it cannot stand in for this check. The kit's other recommended
+rules cover MIM capacitors and npn transistors, which the design has none
+of, and the exit metal of bond pads (Pad.fR), whose markers where the kit's
+bond pad meets its I/O cell the sign-off notes and does not count. They are
+not run by the project.
+
+13.2 Result
+-----------
+
+``make tm2-space`` ran on the GDS of every level as a step of run M13 and
+found 217 merged TopMetal2 polygons and no pair of edges closer than 5.0 µm
+over more than 50.0 µm on each, so every level passed with 0 markers. On
+release 1.5's GDS of E5, whose ring lines stand 3 µm apart, it failed with
+the following two markers (run Y2)::
+
+    tm2-space: TM2.bR space 3.00 um < 5 um at (1209.60, 2080.38) over 1738.80 x 3.00 um
+    tm2-space: TM2.bR space 3.00 um < 5 um at (1209.60, 338.82) over 1738.80 x 3.00 um
+    tm2-space: 2 markers of TM2.bR in dufur_chip
+
+14 Running
 ==========
 
 The targets and their main variables are listed in the following table.
@@ -617,6 +663,7 @@ fill-slack         FILL_SLACK_BUILD             Folder of the filled DEF and the
                                                 BUILD/fill_slack by default
 link-clear         VIEWS_BUILD                  Views folder, FLOW_BUILD/views by default
                    LINK_CLEAR_PROBE             External delay of the probe, 19.5 ns
+tm2-space          TM2_SPACE_GDS                GDS, FLOW_BUILD/final/dufur_chip.gds by default
 =================  ===========================  ==================================================
 
 The clock, memory, bench and BIST targets write their logs and reports

@@ -21,15 +21,15 @@ specification, section 9). The board connections and the configuration
 sequence are the same for both, apart from the core clock and the times that
 count core cycles, such as the status interval and the BIST run.
 
-Each figure in this document names the run that made it. Run E5 is the
-final layout of release 1.0 in release 1.5 and K8 that of the 150 MHz
-grade, and Q9 and Q10 are the same layouts with spare cells, all four built
-by ``make signoff`` from a clean checkout (run M12, record of release 1.5).
-R18 to R21 are M12's whole sign-off runs on E5, K8, Q9 and Q10 with the
-release bars, F27 to F30 its sign-off slack checks with grounded fill, and
-figures marked E5 views or K8 views come from its ``make views-check``
+Each figure in this document names the run that made it. Run E6 is the
+final layout of release 1.0 in release 1.6 and K9 that of the 150 MHz
+grade, and Q11 and Q12 are the same layouts with spare cells, all four built
+by ``make signoff`` from a clean checkout (run M13, record of release 1.6).
+R22 to R25 are M13's whole sign-off runs on E6, K9, Q11 and Q12 with the
+release bars, F31 to F34 its sign-off slack checks with grounded fill, and
+figures marked E6 views or K9 views come from its ``make views-check``
 steps (section 6.3). The other figures named by a check come from that
-check's step in M12.
+check's step in M13.
 
 1 Board connections
 ===================
@@ -58,11 +58,11 @@ The supply figures are given in the following table.
 =============================================  ==================  ===========
 Figure                                         Value               Run
 =============================================  ==================  ===========
-Power of the sign-off workload                 54.8 mW             R18
-Of which macros                                15.1 mW             R18
-Of which pads                                  13.7 mW             R18
-Static IR drop, VDD and VSS                    0.49% and 0.51%     R18
-Static IR drop at 1.25 x full load, VDD, VSS   1.39% and 0.99%     ir-map on E5
+Power of the sign-off workload                 54.7 mW             R22
+Of which macros                                15.1 mW             R22
+Of which pads                                  13.7 mW             R22
+Static IR drop, VDD and VSS                    0.49% and 0.51%     R22
+Static IR drop at 1.25 x full load, VDD, VSS   1.39% and 0.99%     ir-map on E6
 =============================================  ==================  ===========
 
 1.2 Clocks and signals
@@ -104,13 +104,13 @@ derates of the constraints.
 =================================  ======  =======  ======  ============
 Figure                             Slow    Typical  Fast    Run
 =================================  ======  =======  ======  ============
-adc_data setup margin              10.10   11.50    12.28   E5 views
-adc_data hold margin               1.10    0.65     0.44    E5 views
-host_data and host_valid setup     7.63    8.88     9.55    E5 views
-host_data and host_valid hold      2.80    2.48     2.32    E5 views
-out_data and out_valid setup       4.46    7.26     8.68    E5 views
-Clock-to-output, latest            7.34    4.54     3.12    E5 views
-Clock-to-output, earliest          6.03    3.54     2.34    E5 views
+adc_data setup margin              10.10   11.50    12.28   E6 views
+adc_data hold margin               1.08    0.64     0.43    E6 views
+host_data and host_valid setup     7.71    8.92     9.57    E6 views
+host_data and host_valid hold      2.77    2.47     2.32    E6 views
+out_data and out_valid setup       4.48    7.27     8.68    E6 views
+Clock-to-output, latest            7.33    4.53     3.12    E6 views
+Clock-to-output, earliest          6.02    3.53     2.33    E6 views
 =================================  ======  =======  ======  ============
 
 An output link or datapath reset clears out_valid and out_data from a
@@ -120,19 +120,19 @@ out, so ``make link-clear`` times that path on the views of each corner, as
 a step of ``make signoff`` on every level (Dufur-PM own checks, section
 12). The clear reaches the pins within the times of the following table in
 ns, after the host_clk edge at its pin, inside the 12 ns that the
-receiver's 8 ns leave in a host_clk period (link-clear steps of run M12).
+receiver's 8 ns leave in a host_clk period (link-clear steps of run M13).
 
 =====  ========  ======  =======  ======  ===========  ======
 Level  Clear     Slow    Typical  Fast    Slack, slow  Probe
 =====  ========  ======  =======  ======  ===========  ======
-E5     latest    9.31    5.52     3.64    +2.50        -3.34
+E6     latest    9.31    5.53     3.64    +2.49        -3.34
        earliest  8.03    4.76     3.14
-K8     latest    9.13    5.42     3.56    +2.68        -3.26
-       earliest  7.81    4.62     3.04
-Q9     latest    9.31    5.52     3.64    +2.50        -3.34
+K9     latest    9.13    5.42     3.56    +2.67        -3.26
+       earliest  7.82    4.63     3.04
+Q11    latest    9.31    5.53     3.64    +2.49        -3.34
        earliest  8.03    4.76     3.14
-Q10    latest    9.13    5.42     3.56    +2.68        -3.26
-       earliest  7.81    4.62     3.04
+Q12    latest    9.13    5.42     3.56    +2.67        -3.26
+       earliest  7.82    4.63     3.04
 =====  ========  ======  =======  ======  ===========  ======
 
 2 Power-up and reset
@@ -258,12 +258,12 @@ so only rst_n clears flip-flops. The chains shift on core_clk at up to
 =============================  ===========================================  ============
 Figure                         Value                                        Run
 =============================  ===========================================  ============
-Chains                         14, chain i in on adc_data[i], out on        E5
+Chains                         14, chain i in on adc_data[i], out on        E6
                                out_data[i]
-Flip-flops per chain           607 to 610 (8,520 in all)                    E5
-Lockup latches                 26, where a chain changes clock tree         E5
-Shift cycles for one load      610, 30.5 µs at 20 MHz                       E5
-Shift check                    14 of 14 chains, five patterns               scan-shift on E5
+Flip-flops per chain           607 to 610 (8,520 in all)                    E6
+Lockup latches                 26, where a chain changes clock tree         E6
+Shift cycles for one load      610, 30.5 µs at 20 MHz                       E6
+Shift check                    14 of 14 chains, five patterns               scan-shift on E6
 =============================  ===========================================  ============
 
 Each chain's scan output passes a mux selected by test_mode ahead of its
@@ -284,7 +284,7 @@ macro in the status flags. A good chip returns 0x3F in BIST_PASS, and the
 coefficients must then be loaded again (section 3). The read path of the
 output FIFO's port B is exercised by the output link and not by the BIST. The
 BIST passes on the synthesized and final netlists in the gate-level runs of
-R18, and on the final netlist of E5 it also names every macro that holds a
+R22, and on the final netlist of E6 it also names every macro that holds a
 stuck cell (Dufur-PM own checks, section 7).
 
 6 Hand-off views
@@ -302,7 +302,7 @@ views and the work files. The views are listed in the following table.
 File                               Target       Contents and use
 =================================  ===========  ==============================================================
 dufur_chip.gds                     views        Layout with bond pads, seal ring and metal, Activ and GatPoly
-                                                fill, as judged by DRC and LVS in R18, for the tape-out
+                                                fill, as judged by DRC and LVS in R22, for the tape-out
 dufur_chip.lef                     views        Abstract with the die, each port's pin on its bond pad and
                                                 every used layer blocked, for a package or system layout
 dufur_chip.v                       views        Final netlist with fill and tap cells, for gate-level
@@ -359,20 +359,20 @@ slacks of each mode are given in the following table in ns.
 =====  =====  ========  ========  ==========  ==============
 Mode   Check  Views     Sign-off  Difference  Run
 =====  =====  ========  ========  ==========  ==============
-func   setup  +0.469    +0.559    -0.090      E5 views, R18
-func   hold   +0.059    +0.060    0.000       E5 views, R18
-shift  setup  +3.570    +3.593    -0.023      E5 views, R18
-shift  hold   +0.059    +0.060    0.000       E5 views, R18
+func   setup  +0.582    +0.657    -0.074      E6 views, R22
+func   hold   +0.061    +0.055    +0.006      E6 views, R22
+shift  setup  +3.569    +3.579    -0.010      E6 views, R22
+shift  hold   +0.061    +0.055    +0.006      E6 views, R22
 =====  =====  ========  ========  ==========  ==============
 
-Every clocked port arc of the timing models lies within 0.011 ns of the
-netlist's timing at every corner (E5 views), 3% of its limit. The rst_n
+Every clocked port arc of the timing models lies within 0.009 ns of the
+netlist's timing at every corner (E6 views), 2% of its limit. The rst_n
 arcs are given in section 7.
 
 ``make pinout-check`` compares the Dufur-PM pinout with the final DEF pad by
 pad, and fails on any difference in side, order, centre, cell, signal or
 direction, in the pad counts or in the ring's dimensions. On the final DEF
-of E5 all 63 pads agree, on a die of 2419 µm with the bond pads 105 µm inside
+of E6 all 63 pads agree, on a die of 2419 µm with the bond pads 105 µm inside
 its edge.
 
 6.4 Figures of a new layout
@@ -392,6 +392,7 @@ Output transition into 10 pF               ``make views-check`` (limits files)  
 Slack, power and IR drop of the sign-off   Whole run of the sign-off command     1.1, 6.3
 Slack with the metal fill                  ``make fill-timing``                  7
 Pad order and ring dimensions              ``make pinout-check``                 Pinout
+Space beside wide TopMetal2 lines          ``make tm2-space``                    Own checks, 13
 Spare clusters and their reach             ``make spare-figures SPARE=1``        8.1, 8.4
 =========================================  ====================================  ==============
 
@@ -401,18 +402,18 @@ Spare clusters and their reach             ``make spare-figures SPARE=1``       
 ``make views GRADE=150`` writes the same views of the grade's final layout
 into ``build/grade_150/flow/views``, and ``make views-check GRADE=150`` and
 ``make pinout-check GRADE=150`` judge them as above, with the setup
-tolerance at 2% of 6.667 ns. The grade's final layout is run K8, and its
-views agree with the sign-off's timing of it (R19) as given in the
-following table in ns (K8 views). All 63 pads of K8 agree with the
+tolerance at 2% of 6.667 ns. The grade's final layout is run K9, and its
+views agree with the sign-off's timing of it (R23) as given in the
+following table in ns (K9 views). All 63 pads of K9 agree with the
 pinout.
 
 =====  =====  ========  ========  ==========  ==============
 Mode   Check  Views     Sign-off  Difference  Run
 =====  =====  ========  ========  ==========  ==============
-func   setup  +0.202    +0.269    -0.068      K8 views, R19
-func   hold   +0.058    +0.057    +0.002      K8 views, R19
-shift  setup  +2.589    +2.607    -0.019      K8 views, R19
-shift  hold   +0.058    +0.057    +0.002      K8 views, R19
+func   setup  +0.202    +0.269    -0.068      K9 views, R23
+func   hold   +0.058    +0.057    +0.002      K9 views, R23
+shift  setup  +2.589    +2.608    -0.019      K9 views, R23
+shift  hold   +0.058    +0.057    +0.002      K9 views, R23
 =====  =====  ========  ========  ==========  ==============
 
 The grade's metal fill and its margins are given in section 7.
@@ -428,52 +429,52 @@ following table.
 Figure                                      Slow       Typical    Fast       Run
 ==========================================  =========  =========  =========  ============
 Output pads' max_capacitance (load 10 pF)   2.63 pF    4.53 pF    9.69 pF    Liberty
-Output transition into 10 pF (limit 1.2)    2.545 ns   1.671 ns   1.220 ns   E5 views
-Shift models' rst_n slack below netlist     0.53 ns    0.31 ns    0.16 ns    E5 views
-Views' worst func setup against R18         -0.090 ns  +0.004 ns  -0.002 ns  E5 views, R18
+Output transition into 10 pF (limit 1.2)    2.545 ns   1.671 ns   1.220 ns   E6 views
+Shift models' rst_n slack below netlist     0.52 ns    0.28 ns    0.14 ns    E6 views
+Views' worst func setup against R22         -0.074 ns  +0.000 ns  +0.000 ns  E6 views, R22
 ==========================================  =========  =========  =========  ============
 
 The output pads drive the board's 10 pF, which lies within the pads' delay
 tables (up to 30 pF) but above their stated capacitance and transition
-limits. All 17 output pads of E5 are over both limits in each mode at every
+limits. All 17 output pads of E6 are over both limits in each mode at every
 corner, at the fast corner by 0.31 pF and 0.020 ns. The sign-off holds the
 board load at these pins to the delay tables' range and does not judge
 their slew, and the output timing of section 1.3 includes that load.
 
 The metal fill exists only in the GDS, so neither the sign-off's timing nor
-the views' SPEF sees its capacitance. It adds about 6.3% to the wire
-capacitance of the design's nets as floating metal and 13.2 to 13.3% when every
+the views' SPEF sees its capacitance. It adds about 6.4% to the wire
+capacitance of the design's nets as floating metal and 13.3 to 13.5% when every
 square is grounded, and grounded fill bounds the floating fill's effect on
 setup. The fill timing leaves the 42 port nets out of its extraction, as
 the sign-off's extraction does. The slacks with each fill model are given
 in the following table in ns, as the function mode's worst setup at the
 slow corner and the worst hold at the fast corner. The flow's own timing
 of the fill (``make fill-timing``) and the sign-off's slack check with
-every fill square grounded (``make fill-slack``, runs F27 to F30) are
+every fill square grounded (``make fill-slack``, runs F31 to F34) are
 steps of ``make signoff`` on each level, and the table gives them as steps
-of M12. Setup and hold TNS are zero in every row.
+of M13. Setup and hold TNS are zero in every row.
 
 =====  ======  ========  ========  ========  ========
 Run    Layout  Timer     Fill      Setup     Hold
 =====  ======  ========  ========  ========  ========
-M12    E5      flow      none      +0.583    +0.069
-M12    E5      flow      floating  +0.537    +0.077
-M12    E5      flow      grounded  +0.492    +0.082
-R18    E5      sign-off  none      +0.559    +0.060
-F27    E5      sign-off  grounded  +0.474    +0.080
-F29    Q9      sign-off  grounded  +0.475    +0.080
-M12    K8      flow      none      +0.281    +0.072
-M12    K8      flow      floating  +0.282    +0.081
-M12    K8      flow      grounded  +0.249    +0.089
-R19    K8      sign-off  none      +0.269    +0.057
-F28    K8      sign-off  grounded  +0.159    +0.070
-F30    Q10     sign-off  grounded  +0.158    +0.070
+M13    E6      flow      none      +0.743    +0.076
+M13    E6      flow      floating  +0.690    +0.078
+M13    E6      flow      grounded  +0.630    +0.078
+R22    E6      sign-off  none      +0.657    +0.055
+F31    E6      sign-off  grounded  +0.536    +0.071
+F33    Q11     sign-off  grounded  +0.536    +0.071
+M13    K9      flow      none      +0.281    +0.072
+M13    K9      flow      floating  +0.282    +0.081
+M13    K9      flow      grounded  +0.249    +0.089
+R23    K9      sign-off  none      +0.269    +0.057
+F32    K9      sign-off  grounded  +0.159    +0.070
+F34    Q12     sign-off  grounded  +0.158    +0.070
 =====  ======  ========  ========  ========  ========
 
-Every slack stays positive with fill, and in M12 ``make fill-timing
+Every slack stays positive with fill, and in M13 ``make fill-timing
 FILL_TIMING_STRICT=1`` and ``make fill-slack`` passed on all four levels.
-Grounded fill costs 0.091 ns of setup on release 1.0 and 0.032 ns on the
-grade in the flow's timing, and 0.085 ns and 0.110 ns in the sign-off's.
+Grounded fill costs 0.113 ns of setup on release 1.0 and 0.032 ns on the
+grade in the flow's timing, and 0.121 ns and 0.110 ns in the sign-off's.
 Hold rises with fill. The grade's margin with every fill square grounded
 is +0.158 ns.
 
@@ -492,16 +493,16 @@ The models' rst_n slack then lies within 0.001 ns of the netlist's or below
 it in func mode, and below it in shift mode, where the arc's worst register
 is a clock gate with less insertion than the flip-flops. The following
 table gives the netlist's rst_n setup slack and the model's difference from
-it in ns at each corner, a positive difference being pessimism (E5 views,
-and in brackets the netlist's slack and the difference on K8 views).
+it in ns at each corner, a positive difference being pessimism (E6 views,
+and in brackets the netlist's slack and the difference on K9 views).
 
 =====  =========  ===================================  ===================================  ===================================
 Mode   Clock      Slow                                 Typical                              Fast
 =====  =========  ===================================  ===================================  ===================================
-func   clk_core   +5.434, +0.087 (+4.124, +0.043)      +6.112, +0.038 (+5.083, +0.027)      +6.504, +0.005 (+5.637, +0.016)
-func   clk_adc    +5.885, +0.006 (+4.608, +0.003)      +6.399, +0.004 (+5.382, +0.003)      +6.698, +0.002 (+5.827, +0.002)
-func   clk_host   +5.875, +0.001 (+5.269, +0.001)      +6.394, +0.001 (+5.793, +0.000)      +6.699, +0.001 (+6.097, +0.000)
-shift  clk_scan   +3.570, +0.527 (+2.589, +0.159)      +4.950, +0.314 (+4.082, +0.095)      +5.706, +0.161 (+4.938, +0.071)
+func   clk_core   +5.428, +0.081 (+4.124, +0.043)      +6.108, +0.035 (+5.083, +0.027)      +6.502, +0.004 (+5.637, +0.016)
+func   clk_adc    +5.885, +0.006 (+4.608, +0.003)      +6.398, +0.004 (+5.382, +0.003)      +6.698, +0.002 (+5.827, +0.002)
+func   clk_host   +5.874, +0.001 (+5.269, +0.001)      +6.394, +0.001 (+5.793, +0.000)      +6.699, +0.000 (+6.097, +0.000)
+shift  clk_scan   +3.569, +0.522 (+2.589, +0.159)      +4.910, +0.282 (+4.082, +0.095)      +5.671, +0.141 (+4.938, +0.071)
 =====  =========  ===================================  ===================================  ===================================
 
 No rst_n arc of either layout is more optimistic than the netlist. The
@@ -513,7 +514,7 @@ characterized at -55 °C.
 
 The pending list of the sign-off configuration holds one row of the
 project's own: the kit's extra DRC rules, which the sign-off run leaves out
-at this size, were not run on the GDS of release 1.5. The chip's sign-off
+at this size, were not run on the GDS of release 1.6. The chip's sign-off
 verdict is given in the README.
 
 8 Metal-only changes
@@ -528,8 +529,8 @@ gives.
 ===============  ===========  ================================  ==========================
 Level            Starts from  Command                           Build folder
 ===============  ===========  ================================  ==========================
-dufur_spare      E5           ``make gds SPARE=1``              build/spare/flow
-dufur_150_spare  K8           ``make gds SPARE=1 GRADE=150``    build/grade_150_spare/flow
+dufur_spare      E6           ``make gds SPARE=1``              build/spare/flow
+dufur_150_spare  K9           ``make gds SPARE=1 GRADE=150``    build/grade_150_spare/flow
 ===============  ===========  ================================  ==========================
 
 8.1 Spare cells
@@ -571,7 +572,7 @@ tie    sg13g2_tielo      4, or 5 with a clock      Tie-low cell, at most 8 pins 
 A cell is named spare_c<NN>_<kind>_<k>, where NN is the cluster's number from
 00 and k counts the cells of one kind from 0, and the tie nets are named
 spare_c<NN>_low_<k>. Either spare layout holds 76 clusters with 1,368 cells
-and 21,305 µm² of cell area (Q9 and Q10, spare-figures steps of M12).
+and 21,305 µm² of cell area (Q11 and Q12, spare-figures steps of M13).
 
 The ECO places the clusters into the routed layout with the original cells
 locked. Signal wires cross the fill cells on Metal1, so each Metal1 shape of

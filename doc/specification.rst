@@ -499,9 +499,9 @@ with separate canceller and tone loop gates, gave 71.5% routed (run W4), as
 estimated. The packet interface's core-side registers, which were clocked in
 every cycle, now sit behind clock gates of their own register groups, and
 that removes about 2.4 mW from every workload, half of it in the trunk tree.
-The routed netlist of the final layout of release 1.0 in release 1.5 (run
-E5, power-ratios step of run M12) gives 68.6% at two tones (25.22 mW full
-load, 17.31 mW at two tones) and 6.6% idle (1.67 mW). The figures by unit and clock class are in the run record on workload power and
+The routed netlist of the final layout of release 1.0 in release 1.6 (run
+E6, power-ratios step of run M13) gives 68.8% at two tones (25.12 mW full
+load, 17.28 mW at two tones) and 6.6% idle (1.67 mW). The figures by unit and clock class are in the run record on workload power and
 datapath clock requests.
 
 7 Test

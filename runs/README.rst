@@ -72,6 +72,10 @@ E5   Release 1.5 RTL                            Final      +0.11  0      +0.06  
 K8   Release 1.5 RTL at 6.667 ns                Final      +0.28  0      +0.07  -         0     1.65
 Q9   E5 with 76 spare clusters, 4 rounds        Final      +0.11  0      +0.06  -         0     1.65
 Q10  K8 with 76 spare clusters, 8 rounds        Final      +0.28  0      +0.07  -         0     1.67
+E6   Ring lines 5 um apart                      Final      +0.11  0      +0.05  -         0     1.63
+K9   E6's ring at 6.667 ns                      Final      +0.28  0      +0.07  -         0     1.65
+Q11  E6 with 76 spare clusters, 7 rounds        Final      +0.11  0      +0.05  -         0     1.65
+Q12  K9 with 76 spare clusters, 8 rounds        Final      +0.28  0      +0.07  -         0     1.67
 ===  =========================================  =========  =====  =====  =====  ========  ====  ====
 
 Synthesis slacks are the synthesis tool's own estimate before repair. Hold
@@ -146,6 +150,12 @@ The records are:
   ``make signoff`` from a clean checkout with the release runs R18 to R21
   and the grounded-fill runs F27 to F30.
 
+- release_1_6.rst: the gap between the core ring's lines, runs Y1 to Y3 of
+  the space beside wide TopMetal2 lines on release 1.5's and 1.6's GDS,
+  and run M13, ``make signoff`` from a clean checkout with the layouts E6,
+  K9, Q11 and Q12, the release runs R22 to R25 and the grounded-fill runs
+  F31 to F34.
+
 - release_1_3.rst: the faults of release 1.2.1 at the link pins and under
   BIST and the direct-bin root gate, runs E3, K4, K5, Q3 and Q4, the sign-off
   runs S6 to S9 on them, runs F14 to F18 with grounded fill, run M8,
@@ -215,3 +225,12 @@ where the flow reads +0.28 and +0.07 ns. S17 and R20 gave +0.559 ns and
 fill square grounded the sign-off's slack check gave +0.474 ns and
 +0.080 ns on E5 (F27), +0.159 ns and +0.070 ns on K8 (F28), +0.475 ns and
 +0.080 ns on Q9 (F29) and +0.158 ns and +0.070 ns on Q10 (F30).
+
+R22 gave +0.657 ns setup and +0.055 ns hold on E6, where the flow reads
++0.11 and +0.05 ns, and R23 +0.269 ns and +0.057 ns on K9, where the flow
+reads +0.28 and +0.07 ns. R24 gave +0.657 ns and +0.056 ns on Q11, and R25
++0.269 ns and +0.057 ns on Q12. With every fill square grounded the
+sign-off's slack check gave +0.536 ns and +0.071 ns on E6 (F31), +0.159 ns
+and +0.070 ns on K9 (F32), +0.536 ns and +0.071 ns on Q11 (F33) and
++0.158 ns and +0.070 ns on Q12 (F34). Their record checks passed against
+the rows of S15 to S18 in runs/signoff.csv.

@@ -11,58 +11,57 @@ in the faster grade), and returns a 48-bit phase per tone per frame on a
 Configuration arrives as packets on a 4-bit input link. The core has six
 SRAMs and sits in a 63-pad ring.
 
-![Final layout, run E5](runs/routed.png)
-![Final layout of the 150 MHz grade, run K8](runs/routed_150.png)
+![Final layout, run E6](runs/routed.png)
+![Final layout of the 150 MHz grade, run K9](runs/routed_150.png)
 
-Release 1.5 is signed off. `make signoff` from a clean checkout (run M12)
-built all four layouts, E5 (137.5 MHz), K8 (the 150 MHz grade,
-`GRADE=150`), and Q9 and Q10 with spare cells for metal-only changes
-(`SPARE=1`), and passed 78 of 78 steps: the sign-off command ended
-SIGNOFF PASS with the release bars on all four levels (runs R18 to R21),
-and every own check passed. M12 started from commit 7b71d1d, and its
-checkout was moved to e1eb2e4, which adds the spare levels' recorded
-figures, before their sign-off runs began; no flow input differs between
-the two. The kit's extra DRC rules, which the sign-off run leaves out at
-this size, were not run on release 1.5's GDS; signoff/pending and
-[runs/release_1_5.rst](runs/release_1_5.rst) say so.
+Release 1.6 is signed off. `make signoff` from a clean checkout of commit
+bbb142c (run M13) built all four layouts, E6 (137.5 MHz), K9 (the 150 MHz
+grade, `GRADE=150`), and Q11 and Q12 with spare cells for metal-only
+changes (`SPARE=1`), and passed 82 of 82 steps: the sign-off command ended
+SIGNOFF PASS with the release bars on all four levels (runs R22 to R25),
+and every own check passed, the space beside wide TopMetal2 lines
+(`make tm2-space`) included. The kit's extra DRC rules, which the sign-off
+run leaves out at this size, were not run on release 1.6's GDS;
+signoff/pending and [runs/release_1_6.rst](runs/release_1_6.rst) say so.
 
 ## Targets and results
 
 Each figure names the run that made it; the runs are recorded in
-[runs/](runs/README.rst) and release 1.5's in
-[runs/release_1_5.rst](runs/release_1_5.rst). The final layouts are E5
-(release 1.0), K8 (the 150 MHz grade), and Q9 and Q10, the same with spare
-cells. M12 built them from a clean checkout, and R18 to R21 are its runs of
+[runs/](runs/README.rst) and release 1.6's in
+[runs/release_1_6.rst](runs/release_1_6.rst). The final layouts are E6
+(release 1.0), K9 (the 150 MHz grade), and Q11 and Q12, the same with spare
+cells. M13 built them from a clean checkout, and R22 to R25 are its runs of
 the sign-off command with the release bars on the four levels. The own
-checks named in the table are steps of M12. F27 to F30 are the sign-off's
-slack check on each layout with its metal fill grounded, as steps of M12,
-and "fill-timing" is the flow's own timing of the fill in M12.
+checks named in the table are steps of M13. F31 to F34 are the sign-off's
+slack check on each layout with its metal fill grounded, as steps of M13,
+and "fill-timing" is the flow's own timing of the fill in M13.
 
 | Target | Limit | Release 1.0 | Run | 150 MHz grade | Run | Release 1.0 with spares | Run | 150 MHz with spares | Run |
 |---|---|---|---|---|---|---|---|---|---|
-| Core clock, all modes and corners | 7.272 ns; 6.667 ns | setup +0.559 ns, hold +0.060 ns (sign-off slack check, 42 items) | R18 | setup +0.269 ns, hold +0.057 ns (42 items) | R19 | setup +0.559 ns, hold +0.062 ns (42 items) | R20 | setup +0.269 ns, hold +0.057 ns (42 items) | R21 |
-| Timing with the metal fill | no negative slack | setup +0.474 ns, hold +0.080 ns with grounded fill in the sign-off's timing; +0.492 and +0.082 ns in the flow's | F27, fill-timing | setup +0.159 ns, hold +0.070 ns grounded in the sign-off's; +0.249 and +0.089 ns in the flow's | F28, fill-timing | setup +0.475 ns, hold +0.080 ns grounded in the sign-off's | F29 | setup +0.158 ns, hold +0.070 ns grounded in the sign-off's | F30 |
-| Size | about 54,000 cells at LANES = 3 (about 32,000 before synthesis) | 54,176 cells, 8,520 flip-flops | R18 | 56,204 cells, 8,520 flip-flops | R19 | 54,176 cells in synthesis; 65,616 placed, 1,368 of them spares | R20 | 56,204; 67,697 placed, 1,368 spares | R21 |
-| Size ceiling | 64,000 cells planned | 52,028 logic cells, buffers and ties aside | R18 | 54,329 | R19 | 52,028 | R20 | 54,329 | R21 |
-| Die | at most 5,852,000 um2 (frozen outline) | 2419 x 2419 um, 5,851,561 um2; start utilization 52.73%, 55.94% placed | R18, floorplan-targets | the same outline; start utilization 53.34%, 56.43% placed | R19 | the same outline; 56.67% placed | R20 | the same outline; 57.16% placed | R21 |
-| Full-load throughput | 8 tone updates per frame | 8.000 | R18 | 8.000 | R19 | 8.000 | R20 | 8.000 | R21 |
+| Core clock, all modes and corners | 7.272 ns; 6.667 ns | setup +0.657 ns, hold +0.055 ns (sign-off slack check, 42 items) | R22 | setup +0.269 ns, hold +0.057 ns (42 items) | R23 | setup +0.657 ns, hold +0.056 ns (42 items) | R24 | setup +0.269 ns, hold +0.057 ns (42 items) | R25 |
+| Timing with the metal fill | no negative slack | setup +0.536 ns, hold +0.071 ns with grounded fill in the sign-off's timing; +0.630 and +0.078 ns in the flow's | F31, fill-timing | setup +0.159 ns, hold +0.070 ns grounded in the sign-off's; +0.249 and +0.089 ns in the flow's | F32, fill-timing | setup +0.536 ns, hold +0.071 ns grounded in the sign-off's | F33 | setup +0.158 ns, hold +0.070 ns grounded in the sign-off's | F34 |
+| Size | about 54,000 cells at LANES = 3 (about 32,000 before synthesis) | 54,176 cells, 8,520 flip-flops | R22 | 56,204 cells, 8,520 flip-flops | R23 | 54,176 cells in synthesis; 65,621 placed, 1,368 of them spares | R24 | 56,204; 67,697 placed, 1,368 spares | R25 |
+| Size ceiling | 64,000 cells planned | 52,028 logic cells, buffers and ties aside | R22 | 54,329 | R23 | 52,028 | R24 | 54,329 | R25 |
+| Die | at most 5,852,000 um2 (frozen outline) | 2419 x 2419 um, 5,851,561 um2; start utilization 52.73%, 55.86% placed | R22, floorplan-targets | the same outline; start utilization 53.34%, 56.43% placed | R23 | the same outline; 56.59% placed | R24 | the same outline; 57.16% placed | R25 |
+| Full-load throughput | 8 tone updates per frame | 8.000 | R22 | 8.000 | R23 | 8.000 | R24 | 8.000 | R25 |
 | Loop latency | 26 cycles | 23 worst (tones in bins 5, 7, 9, 11), 167 ns | unit-loop | 23 cycles, 153 ns (bound 173 ns) | unit-loop | as release 1.0 | - | as the grade | - |
 | Flip-flops behind a clock gate | 90% | 98.3% of 8,520 on the final netlist | gated-share | 98.3% of 8,520 | gated-share | 98.3% of 8,520, spares left out | gated-share | 98.3% of 8,520, spares left out | gated-share |
-| Idle power | 15% of the grade's full load | 6.6% (1.67 of 25.22 mW) on the routed netlist | power-ratios | 6.8% (1.71 of 25.35 mW) | power-ratios | 6.6% (1.67 of 25.23 mW) | power-ratios | 6.8% (1.71 of 25.36 mW) | power-ratios |
-| Two-tone power | 70% of the grade's full load | 68.6% (17.31 of 25.22 mW) on the routed netlist | power-ratios | 68.0% (17.24 of 25.35 mW) | power-ratios | 68.6% (17.31 of 25.23 mW) | power-ratios | 68.0% (17.24 of 25.36 mW) | power-ratios |
+| Idle power | 15% of the grade's full load | 6.6% (1.67 of 25.12 mW) on the routed netlist | power-ratios | 6.8% (1.71 of 25.35 mW) | power-ratios | 6.6% (1.67 of 25.13 mW) | power-ratios | 6.8% (1.71 of 25.36 mW) | power-ratios |
+| Two-tone power | 70% of the grade's full load | 68.8% (17.28 of 25.12 mW) on the routed netlist | power-ratios | 68.0% (17.24 of 25.35 mW) | power-ratios | 68.8% (17.28 of 25.13 mW) | power-ratios | 68.0% (17.24 of 25.36 mW) | power-ratios |
 | Only u_ofifo selected when idle | every cycle | 0 cycles of other macros in the idle window; bench assertion in the idle run | idle-memories | 0 cycles at 6.667 ns | idle-memories | 0 cycles | idle-memories | 0 cycles | idle-memories |
-| Core clock insertion | 3.5 ns | 2.311 ns from the pad with the late derate, slow corner; all seven root gates within 17.3 um of the core centre | clock-insertion | 2.072 ns; root gates within 21.2 um | clock-insertion | 2.317 ns; root gates within 17.3 um | clock-insertion | 2.072 ns; root gates within 21.2 um | clock-insertion |
-| Static IR drop | 2% per rail at 1.25 x the grade's full load | 1.39% VDD, 0.99% VSS (own map); sign-off at full load 0.51% (limit 1.6%) | ir-map, R18 | 1.13% VDD, 0.94% VSS; sign-off 0.51% | ir-map, R19 | 1.39% VDD, 0.99% VSS; sign-off 0.51% | ir-map, R20 | 1.13% VDD, 0.94% VSS; sign-off 0.51% | ir-map, R21 |
+| Core clock insertion | 3.5 ns | 2.304 ns from the pad with the late derate, slow corner; all seven root gates within 17.3 um of the core centre | clock-insertion | 2.072 ns; root gates within 21.2 um | clock-insertion | 2.307 ns; root gates within 17.3 um | clock-insertion | 2.072 ns; root gates within 21.2 um | clock-insertion |
+| Static IR drop | 2% per rail at 1.25 x the grade's full load | 1.39% VDD, 0.99% VSS (own map); sign-off at full load 0.51% (limit 1.6%) | ir-map, R22 | 1.13% VDD, 0.94% VSS; sign-off 0.51% | ir-map, R23 | 1.39% VDD, 0.99% VSS; sign-off 0.51% | ir-map, R24 | 1.13% VDD, 0.94% VSS; sign-off 0.51% | ir-map, R25 |
 | Scan chains | every chain shifts | 14 of 14 chains, five patterns | scan-shift | 14 of 14 chains | scan-shift | 14 of 14 chains | scan-shift | 14 of 14 chains | scan-shift |
 | Control outputs known after reset | every cycle | 0 unknown in 500 host cycles | netlist-xcheck | 0 unknown | netlist-xcheck | 0 unknown | netlist-xcheck | 0 unknown | netlist-xcheck |
-| BIST on the final netlist | passes and detects | bist passes; a stuck cell in each of the six macros is named by BIST | bist-netlist, R18 gatesim | the same | bist-netlist, R19 gatesim | the same as release 1.0 | bist-netlist, R20 gatesim | the same as release 1.0 | bist-netlist, R21 gatesim |
-| Coverage | 90% of lines and branches | 99.4% and 98.6% | R18 | 99.4% and 98.5% | R19 | 99.4% and 98.6% | R20 | 99.4% and 98.5% | R21 |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | R18 | 26 of 30, 17 of 20 | R19 | 26 of 30, 17 of 20 | R20 | 26 of 30, 17 of 20 | R21 |
-| DRC and LVS | clean | DRC clean (main and density rules), LVS clean (25 items) | R18 | the same | R19 | DRC clean, LVS clean (25 items) | R20 | DRC clean, LVS clean (25 items) | R21 |
-| DRC, the kit's extra rules | clean | not run on release 1.5's GDS (release 1.2.1's: no marker, X2) | - | not run (release 1.2.1's: X3) | - | not run (release 1.2.1's: X4) | - | not run (release 1.2.1's: X5) | - |
-| Hand-off views against sign-off | stated tolerance | func setup +0.469 against +0.559 ns (0.145), hold +0.059 against +0.060 ns (0.020) | views-check | func setup +0.202 against +0.269 ns (0.133), hold +0.058 against +0.057 ns (0.020) | views-check | func setup +0.469 against +0.559 ns (0.145), hold +0.062 against +0.062 ns (0.020) | views-check | func setup +0.198 against +0.269 ns (0.133), hold +0.058 against +0.057 ns (0.020) | views-check |
-| Models' rst_n arcs against the netlist | no more optimistic (0.001 ns) | func pessimistic by 0.001 to 0.087 ns at every corner; shift 0.527 ns pessimistic at the slow corner | views-check | func pessimistic by 0.000 to 0.043 ns at every corner; shift 0.159 ns pessimistic at the slow corner | views-check | passed: no arc more than 0.001 ns optimistic | views-check | passed: no arc more than 0.001 ns optimistic | views-check |
-| Reset clear of out_valid and out_data | 12 ns clock-to-output (8 ns external) | latest 9.31 ns at the slow corner, slack +2.50 ns; the probe at 19.5 ns external fails (-3.34 ns) | link-clear | latest 9.13 ns, slack +2.68 ns; probe fails (-3.26 ns) | link-clear | latest 9.31 ns, slack +2.50 ns; probe fails (-3.34 ns) | link-clear | latest 9.13 ns, slack +2.68 ns; probe fails (-3.26 ns) | link-clear |
+| BIST on the final netlist | passes and detects | bist passes; a stuck cell in each of the six macros is named by BIST | bist-netlist, R22 gatesim | the same | bist-netlist, R23 gatesim | the same as release 1.0 | bist-netlist, R24 gatesim | the same as release 1.0 | bist-netlist, R25 gatesim |
+| Coverage | 90% of lines and branches | 99.4% and 98.6% | R22 | 99.4% and 98.5% | R23 | 99.4% and 98.6% | R24 | 99.4% and 98.5% | R25 |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | R22 | 26 of 30, 17 of 20 | R23 | 26 of 30, 17 of 20 | R24 | 26 of 30, 17 of 20 | R25 |
+| DRC and LVS | clean | DRC clean (main and density rules), LVS clean (25 items) | R22 | the same | R23 | DRC clean, LVS clean (25 items) | R24 | DRC clean, LVS clean (25 items) | R25 |
+| DRC, the kit's recommended rule TM2.bR | no marker | 0 markers | tm2-space | 0 markers | tm2-space | 0 markers | tm2-space | 0 markers | tm2-space |
+| DRC, the kit's extra rules | clean | not run on release 1.6's GDS (release 1.2.1's: no marker, X2) | - | not run (release 1.2.1's: X3) | - | not run (release 1.2.1's: X4) | - | not run (release 1.2.1's: X5) | - |
+| Hand-off views against sign-off | stated tolerance | func setup +0.582 against +0.657 ns (0.145), hold +0.061 against +0.055 ns (0.020) | views-check | func setup +0.202 against +0.269 ns (0.133), hold +0.058 against +0.057 ns (0.020) | views-check | func setup +0.582 against +0.657 ns (0.145), hold +0.061 against +0.056 ns (0.020) | views-check | func setup +0.198 against +0.269 ns (0.133), hold +0.058 against +0.057 ns (0.020) | views-check |
+| Models' rst_n arcs against the netlist | no more optimistic (0.001 ns) | func pessimistic by 0.000 to 0.081 ns at every corner; shift 0.522 ns pessimistic at the slow corner | views-check | func pessimistic by 0.000 to 0.043 ns at every corner; shift 0.159 ns pessimistic at the slow corner | views-check | passed: no arc more than 0.001 ns optimistic | views-check | passed: no arc more than 0.001 ns optimistic | views-check |
+| Reset clear of out_valid and out_data | 12 ns clock-to-output (8 ns external) | latest 9.31 ns at the slow corner, slack +2.49 ns; the probe at 19.5 ns external fails (-3.34 ns) | link-clear | latest 9.13 ns, slack +2.67 ns; probe fails (-3.26 ns) | link-clear | latest 9.31 ns, slack +2.49 ns; probe fails (-3.34 ns) | link-clear | latest 9.13 ns, slack +2.67 ns; probe fails (-3.26 ns) | link-clear |
 
 ## Release 1.0
 
@@ -302,6 +301,36 @@ new layouts in the integration notes, section 7. The grade's setup margin
 with grounded fill is +0.159 ns (F28), and the worst distance from a
 standard cell to a spare cluster is 344.6 um on Q9 and 303.8 um on Q10.
 
+## Release 1.6
+
+Release 1.6 keeps the RTL of release 1.5, widens the gap between the core
+ring's lines, and lays out all four levels again
+([runs/release_1_6.rst](runs/release_1_6.rst)):
+
+- The core ring's VDD and VSS lines, 10 um wide, stand 5 um apart on both
+  top metals, as the kit's recommended rule TM2.bR asks beside a TopMetal2
+  line wider than 5 um over a run of more than 50 um (floorplan, section
+  5.1).
+- `make tm2-space` measures that rule on the final GDS, which the
+  sign-off's DRC does not, and is a step of `make signoff` on all four
+  levels (own checks, section 13). It fails on release 1.5's GDS with two
+  markers, one on each TopMetal2 side of the ring (run Y2).
+
+The RTL, the timing ECO (flow/eco.tcl) and the spare ECO (flow/spare.tcl)
+are those of release 1.5. The grade's layout keeps K8's netlist and
+figures; on release 1.0 the clock-tree stage places some cells differently,
+and its setup slack is +0.657 ns (R22). Known limitations: the kit's own
+TopMetal2 table, run alone with its recommended rules, reports no marker
+on release 1.5's ring (run Y1), so the rule rests on the project's own
+check. The kit's other recommended rules cover MIM capacitors and npn
+transistors, which the design has none of, and the bond pads' exit metal
+(Pad.fR), whose markers at the kit's bond pads the sign-off notes and does
+not count (own checks, section 13). The two-tone ratio of release 1.0 is 68.8% against the 70% limit. The
+limitations of release 1.5 stand, with the figures of the new layouts in
+the integration notes, section 7. The grade's setup margin with grounded
+fill is +0.158 ns (F34), and the worst distance from a standard cell to a
+spare cluster is 356.0 um on Q11 and 303.8 um on Q12.
+
 ## Using the repository
 
 | Command | What it does |
@@ -321,6 +350,7 @@ standard cell to a spare cluster is 344.6 um on Q9 and 303.8 um on Q10.
 | `make views` | The hand-off views of the final layout: GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode |
 | `make views-check` | The views timed afresh against the sign-off run of the same layout, and each model against the netlist port by port |
 | `make pinout-check` | The pinout document against the final DEF, pad by pad |
+| `make tm2-space` | The space beside TopMetal2 lines wider than 5 um on the final GDS (rule TM2.bR) |
 | `make link-clear` | The clear of out_valid and out_data by a reset, timed on the views of each corner, after a probe that must fail |
 | `make power POWER_STAGE=final` | Workload power by unit and clock class and the two budget ratios on the routed chip |
 | `make ir-map` | The static IR drop map at 1.25 times full-load power, runs/ir_map.png |
